@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and had only the requirements and the plan. They worked concrete cases
+through it and recomputed its budgets. Each row below gives the failing case
+that they showed, its severity, the fix that the specification now carries,
+and the test or run that covers it. Rows 13 onward were found while the
+specification was written, and are held to the same standard.
+
+Bench runs are named as in ``tb/runs.json`` (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Drive outputs miss the 400 ps output delay if the budget counts from
+       the clock pin: 350 ps insertion, 5% OCV, 50 ps clock-to-output and
+       25 ps of buffer and wire exceed 388.8 ps.
+     - serious
+     - Port budgets count from the mean clock arrival at the port registers
+       (``at_mean_arrival``). Output registers stay unscheduled, within 30 ps
+       of the mean, at the east edge.
+     - placed and sign-off timing of the output paths at SS in ``func``; the
+       run record quotes the worst output path
+   * - 2
+     - Output latency follows each path's settings: path 0 at ``LOG_L`` 3 and
+       ``SPREAD`` 1 and path 1 at ``LOG_L`` 7 and ``SPREAD`` 61 leave the same
+       input 391 cycles apart, and one ``LATENCY`` cannot describe both.
+     - serious
+     - The drive tap is fixed; the envelope reads a second tap G slots
+       shallower, so the latency is one constant.
+     - ``latency``
+   * - 3
+     - With ``pbs_config`` behind the root gate, the clock stops with the
+       carrier off and ``FORCE_ON`` and every write are lost; a packet cut by
+       a clock stop misframes on a data byte of 0xA1, which passes CRC-8 one
+       time in 256.
+     - serious
+     - ``pbs_config`` is clocked ahead of the gate. A header is recognized
+       only after an idle byte.
+     - ``idle`` (``FORCE_ON`` with the gate closed), ``packets`` (packet
+       across a gate closing, header-like data bytes after a reset)
+   * - 4
+     - A ``DRAIN`` shorter than the latency stops the clock with valid
+       samples in flight: TVALID is held high through the uplink slot and
+       the old samples leave at the next transmit slot.
+     - serious
+     - The enable clears only when ``DRAIN`` has expired and no sample is in
+       flight.
+     - ``idle`` (``DRAIN`` 0 and the strobe advance)
+   * - 5
+     - ``APPLY`` checks only the total delay: ``SPREAD`` 63 makes a 64-word
+       window return each value 4 cycles after writing, ``SPREAD`` 0 merges
+       into the word being assembled, ``LOG_L`` 2 subtracts a stale value
+       forever, ``NPASS`` 0 removes every pass.
+     - serious
+     - Every field is range-checked at ``APPLY``; an out-of-range ``APPLY`` is
+       refused whole, with its own ``STATUS`` bit.
+     - ``apply_limits``
+   * - 6
+     - The cascade output at cycle n belongs to sample n − L + 1, but a flag
+       carried in the delay words arrives from n − L or n − 2L: at L = 32 the
+       floor trails its sample by 33, and by 99 after three passes.
+     - serious
+     - The flag of n − L + 1 is taken from the first stage's tail word and
+       carried through the cascade pipeline.
+     - ``flags`` (isolated one-sample targets at every ``LOG_L``)
+   * - 7
+     - A ``clk_dfe`` reset while the gate is closed releases, the gate closes
+       again, and the clearing runs only at the next transmit slot.
+     - minor
+     - The restart flag, which a reset sets, is ORed into the enable.
+     - ``reset_min``, ``reset_dfe``
+   * - 8
+     - Unwritten lookahead words read as zero, a valid sample, so the drives
+       send up to 1,024 valid zeros after a restart.
+     - minor
+     - Words not written since the reset read as empty.
+     - every reset run checks TVALID low until the first sample arrives; the
+       four-state simulation checks that no TVALID is unknown
+   * - 9
+     - A ``clk_frm`` reset in an uplink slot reopens the gate until the next
+       strobe, a whole slot above the idle limit.
+     - minor
+     - ``frm_slot_tx`` is a level held through the slot, and the controller
+       acts on it at release.
+     - ``reset_frm``
+   * - 10
+     - Rounding and saturating each of the eight products alone:
+       ``W_RE`` 31130, ``W_IM`` 16384, I = Q = 32767 gives 0 for a real part
+       of 29490.
+     - minor
+     - Full width through the complex sum, rounded once, saturated once at
+       the end.
+     - ``toggle`` (that case among the full-scale vectors)
+   * - 11
+     - At 3 or 4 passes the buffer covers only part of the register ranges
+       (at L = 128, ``SPREAD`` up to about 45 at 3 passes).
+     - minor
+     - The specification states the latency rule as one sum and lists the
+       largest legal ``SPREAD`` for each ``LOG_L``.
+     - ``apply_limits``
+   * - 12
+     - Late write clocks cost the window loop more than they gain, because
+       hold cells land on the loop, and an offset on a running sum gains
+       nothing.
+     - minor
+     - Read clocks early, write clocks at the mean, write-pin hold cells ahead
+       of the write mux, running sums unscheduled.
+     - skew schedule report at SS and FF, and the hold-cell count on window
+       write pins in the run record
+   * - 13
+     - Taking the enable straight from ``frm_slot_tx`` when a ``clk_frm``
+       reset ends in an uplink slot stops the clock at once, with valid
+       samples in flight and TVALID held high.
+     - serious
+     - The controller treats the first edge after the reset as a strobe with
+       the current ``frm_slot_tx`` level, so an uplink slot drains first.
+     - ``reset_frm``
+   * - 14
+     - ``T_LEVEL`` is used at the target and at the floor of every pass; a
+       change without a restart mixes two levels in one gate waveform, which
+       no single setting describes.
+     - minor
+     - A ``T_LEVEL`` change restarts the path, like ``LOG_L``, ``SPREAD``,
+       ``LEAD`` and ``NPASS``.
+     - ``restart``
+   * - 15
+     - The drive outputs have no reset on their data registers, so a
+       ``clk_dfe`` reset leaves a stale sample on TDATA beside a TVALID that
+       reset has cleared.
+     - minor
+     - Every output register loads zero while the domain is in reset.
+     - ``reset_dfe``, ``reset_min``
+   * - 16
+     - With ``TH_ON`` at zero, a slot without a sample has a power of zero and
+       would count as above, so the target would stay set in silence.
+     - minor
+     - A slot without a sample is never above.
+     - ``toggle`` (zero thresholds with TVALID toggling)

@@ -1,0 +1,607 @@
+Interface
+=========
+
+This page gives everything that you can see at the ports of ``pbs``: the
+streams, the configuration packets, the registers, the clocks and resets, and
+the outcome wherever two requests meet on one register or resource. It is the
+reference that the testbench and the reference model are written from.
+
+Cycle terms
+-----------
+
+An *edge* is a rising edge of ``clk_dfe`` at the port. Values are sampled at an
+edge and registers change just after it. "After edge *k*" means the value that
+a register holds between edge *k* and edge *k* + 1.
+
+The datapath runs on ``clk_dfe`` behind the root gate. A *datapath edge* is an
+edge that the gate passes. A *slot* is one datapath edge seen from one path: at
+every datapath edge each path takes one slot from its input, with or without a
+sample, and hands one slot to its drive outputs. While the gate is closed no
+slot is taken or produced, and the outputs hold their values.
+
+``clk_frm`` rises together with every tenth ``clk_dfe`` edge.
+
+Ports
+-----
+
+All ports are synchronous to ``clk_dfe`` unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - port
+     - dir
+     - function
+   * - ``clk_dfe``
+     - in
+     - 1228.8 MHz datapath clock (period 813.8 ps)
+   * - ``clk_frm``
+     - in
+     - 122.88 MHz frame clock, edge-aligned with ``clk_dfe`` at 1:10, always on
+   * - ``scan_clk``
+     - in
+     - 100 MHz tester clock, scan shift only, asynchronous to the others
+   * - ``rst_dfe_n``
+     - in
+     - ``clk_dfe`` domain reset, active low, asynchronous assertion
+   * - ``rst_frm_n``
+     - in
+     - ``clk_frm`` domain reset, active low, asynchronous assertion
+   * - ``in0_tdata[31:0]``
+     - in
+     - path 0 sample: I in bits 15:0, Q in bits 31:16, two's complement
+   * - ``in0_tvalid``
+     - in
+     - path 0 sample present
+   * - ``in0_tuser[7:0]``
+     - in
+     - configuration byte stream, read in cycles with ``in0_tvalid`` high
+   * - ``in1_tdata[31:0]``, ``in1_tvalid``
+     - in
+     - path 1 sample, as path 0
+   * - ``frm_slot_strobe``
+     - in
+     - ``clk_frm`` domain: one-cycle pulse at each TDD slot boundary
+   * - ``frm_slot_tx``
+     - in
+     - ``clk_frm`` domain: high for a transmit slot with the carrier on;
+       changes only with the strobe
+   * - ``test_mode``
+     - in
+     - selects ``scan_clk`` at both root muxes; low in functional mode
+   * - ``scan_en``
+     - in
+     - scan shift enable; opens every clock gate; low in functional mode
+   * - ``scan_in[15:0]``
+     - in
+     - scan chain inputs (``scan_clk``)
+   * - ``main0_tdata[31:0]``, ``main0_tvalid``
+     - out
+     - path 0 main drive
+   * - ``main0_tuser[7:0]``
+     - out
+     - read responses, in cycles with ``main0_tvalid`` high; 0x00 otherwise
+   * - ``peak0_tdata[31:0]``, ``peak0_tvalid``
+     - out
+     - path 0 peaking drive
+   * - ``main1_tdata[31:0]``, ``main1_tvalid``
+     - out
+     - path 1 main drive
+   * - ``peak1_tdata[31:0]``, ``peak1_tvalid``
+     - out
+     - path 1 peaking drive
+   * - ``scan_out[15:0]``
+     - out
+     - scan chain outputs (``scan_clk``); low in the RTL, where the chains are
+       not yet stitched
+
+There is no TREADY. Every stream moves one transfer per cycle when valid.
+
+Sample streams
+--------------
+
+Input
+~~~~~
+
+At each datapath edge a path takes its slot from ``inN_tdata`` and
+``inN_tvalid``. A slot with ``inN_tvalid`` low carries no sample. An I or Q
+value of -32768 is saturated to -32767, so every sample lies within ±32767.
+While the ``clk_dfe`` domain is in reset no sample is taken.
+
+Outputs
+~~~~~~~
+
+The main and peaking outputs of a path carry the same slot on the same cycle.
+The slot taken at datapath edge *k* is driven from datapath edge
+*k* + ``LATENCY``, for both paths and every setting. ``LATENCY`` is a constant,
+readable at register ``LATENCY``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - constant
+     - value
+     - meaning
+   * - ``LATENCY``
+     - 1033
+     - datapath edges from input to drive outputs
+
+A slot without a sample leaves with TVALID low and TDATA zero. While the
+``clk_dfe`` domain is in reset, every output register loads zero at each edge
+(TVALID, TDATA and ``main0_tuser``). A slot with a sample leaves with TVALID
+high and:
+
+* main I = sat((``G_MAIN`` · I + 2\ :sup:`13`) >> 14), and Q alike;
+* P\ :sub:`re` = ``W_RE`` · I − ``W_IM`` · Q and
+  P\ :sub:`im` = ``W_RE`` · Q + ``W_IM`` · I, at full width;
+* R = (P + 2\ :sup:`13`) >> 14 for each part, an 18-bit signed value;
+* peak = sat((g · R + 2\ :sup:`14`) >> 15) for each part, where g is the
+  slot's gate value (0 to 0x7FFF);
+
+where >> is an arithmetic shift (floor) and sat() limits to -32767 and +32767.
+``G_MAIN``, ``W_RE`` and ``W_IM`` are signed Q1.14. The gate value is given in
+the specification, section "Gate pipeline".
+
+Configuration packets
+---------------------
+
+Packets arrive on ``in0_tuser`` one byte per cycle, counting only cycles with
+``in0_tvalid`` high (other cycles are skipped and do not break a packet). The
+byte 0x00 is idle. A packet is seven bytes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - write request
+     - read request
+     - read response
+   * - 0
+     - 0xA1
+     - 0xA2
+     - 0xA3
+   * - 1
+     - address
+     - address
+     - address of the request
+   * - 2 to 5
+     - data, most significant byte first
+     - any value
+     - data, most significant byte first
+   * - 6
+     - CRC-8 of bytes 0 to 5
+     - CRC-8 of bytes 0 to 5
+     - CRC-8 of bytes 0 to 5
+
+The CRC-8 has polynomial 0x07 (x\ :sup:`8` + x\ :sup:`2` + x + 1), initial value
+0x00, no reflection and no final inversion. Bytes enter most significant bit
+first.
+
+Framing
+~~~~~~~
+
+The decoder has three states. After a reset, a packet or an error it *hunts*:
+it ignores every byte until an idle byte. After an idle byte it *waits*: a
+further idle byte keeps it waiting, 0xA1 or 0xA2 starts a packet, and any other
+byte counts as a framing error (``FRAME_ERRORS``) and sends it back to hunting.
+Inside a packet it takes the next six bytes, whatever their value. So a packet
+must follow at least one idle byte, and a data byte that looks like a header is
+never taken as one. A packet whose CRC does not match is dropped and counted in
+``CRC_ERRORS``. Reads and writes of an unmapped address pass the CRC check and
+are ignored (a read returns zero).
+
+Timing of a packet
+~~~~~~~~~~~~~~~~~~
+
+Let *c* be the edge that samples the CRC byte. A write is done at edge
+*c* + 2: the register holds the new value after that edge. A read takes its
+value as it stands after edge *c* + 1 and joins the response queue at edge
+*c* + 2. ``APPLY`` copies the shadow registers at edge *c* + 2, called the
+apply edge *a* below. Because packets are at least eight cycles apart, every
+packet sees the effects of all earlier ones.
+
+Read responses
+~~~~~~~~~~~~~~
+
+Responses leave on ``main0_tuser`` in request order from a queue of four. They
+move only on datapath edges that load ``main0_tvalid`` high:
+
+* each such edge loads the next byte of the response being sent;
+* after the CRC byte, the next such edge loads 0x00;
+* when no response is being sent, such an edge starts the oldest queued one
+  (queued at an earlier edge) and loads its header;
+* otherwise ``main0_tuser`` is 0x00. An edge that loads ``main0_tvalid`` low
+  loads 0x00 and moves nothing.
+
+A read whose queue entry would be the fifth (four responses waiting, none of
+them started) is dropped and counted in ``READ_DROPS``, even if a response
+starts on the same edge. Responses therefore need sample traffic on path 0 to
+leave.
+
+Registers
+---------
+
+Addresses are eight bits. Bit 7 selects the *active view* for reads: a read of
+0x80 + A returns the active copy of the shadowed register at A, and the same
+value as A for every other register. Writes to 0x80 to 0xFF are ignored.
+
+Settings marked "shadow" are written to a shadow copy and reach the datapath
+only through ``APPLY``. Reads at A return the shadow copy. Bits beyond a
+register's width are ignored on writes and read as zero.
+
+Global registers
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 8 16 42
+
+   * - addr
+     - name
+     - bits
+     - access
+     - reset
+     - function
+   * - 0x00
+     - ``ID``
+     - 32
+     - RO
+     - 0x5042_5300 + ``PASSES``
+     - block and built pass count
+   * - 0x01
+     - ``STATUS``
+     - 7
+     - RO
+     - 0x30
+     - see below
+   * - 0x02
+     - ``LATENCY``
+     - 11
+     - RO
+     - 1033
+     - input-to-output latency in datapath edges
+   * - 0x03
+     - ``NPASS``
+     - 3
+     - shadow
+     - ``PASSES``
+     - active reshaping passes, 1 to ``PASSES``
+   * - 0x04
+     - ``APPLY``
+     - 1
+     - WO
+     - 0
+     - writing bit 0 high applies the shadow settings; reads zero
+   * - 0x05
+     - ``FORCE_ON``
+     - 1
+     - RW
+     - 0
+     - keeps the datapath clock running
+   * - 0x06
+     - ``DRAIN``
+     - 16
+     - RW
+     - 16
+     - ``clk_frm`` cycles to wait after a non-transmit strobe
+   * - 0x07
+     - ``CRC_ERRORS``
+     - 16
+     - RO
+     - 0
+     - packets dropped for a bad CRC, saturating
+   * - 0x08
+     - ``FRAME_ERRORS``
+     - 16
+     - RO
+     - 0
+     - unknown headers, saturating
+   * - 0x09
+     - ``READ_DROPS``
+     - 16
+     - RO
+     - 0
+     - reads dropped on a full queue, saturating
+
+``FORCE_ON`` and ``DRAIN`` are not shadowed: a write acts at once.
+
+``STATUS`` bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - name
+     - meaning
+   * - 0
+     - ``REFUSED``
+     - the last ``APPLY`` was refused; cleared by an accepted one
+   * - 1
+     - ``RANGE``
+     - the last refusal found a field out of range
+   * - 2
+     - ``LIMIT0``
+     - the last refusal found path 0's gate latency over ``G_MAX``
+   * - 3
+     - ``LIMIT1``
+     - the same for path 1
+   * - 4
+     - ``RESTART0``
+     - path 0's gate pipeline is refilling
+   * - 5
+     - ``RESTART1``
+     - path 1's gate pipeline is refilling
+   * - 6
+     - ``CLOCK_ON``
+     - the root gate's enable
+
+Bits 1 to 3 are all evaluated at a refused ``APPLY``, so more than one can be
+set. An accepted ``APPLY`` clears bits 0 to 3.
+
+Path registers
+~~~~~~~~~~~~~~
+
+Path *N* has base 0x10 + 0x20 · *N* (0x10 for path 0, 0x30 for path 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 8 8 14 46
+
+   * - offset
+     - name
+     - bits
+     - access
+     - reset
+     - function
+   * - 0x0
+     - ``TH_ON``
+     - 32
+     - shadow
+     - 0x0800_0000
+     - power at or above which a sample is above
+   * - 0x1
+     - ``TH_OFF``
+     - 32
+     - shadow
+     - 0x0400_0000
+     - power at or above which an above run continues
+   * - 0x2
+     - ``T_LEVEL``
+     - 15
+     - shadow
+     - 0x6000
+     - gate floor where the target is set
+   * - 0x3
+     - ``LEAD``
+     - 5
+     - shadow
+     - 16
+     - samples by which the target leads
+   * - 0x4
+     - ``W_RE``
+     - 16
+     - shadow
+     - 0x4000
+     - alignment weight, real part, Q1.14
+   * - 0x5
+     - ``W_IM``
+     - 16
+     - shadow
+     - 0x0000
+     - alignment weight, imaginary part, Q1.14
+   * - 0x6
+     - ``G_MAIN``
+     - 16
+     - shadow
+     - 0x4000
+     - main branch gain, Q1.14
+   * - 0x7
+     - ``GATE_LAT``
+     - 10
+     - RO
+     - see below
+     - the active gate latency G
+   * - 0x8 + *p*
+     - ``PASS``\ *p*
+     - 14
+     - shadow
+     - 0x0805
+     - pass *p* (0 to ``PASSES`` − 1): ``LOG_L`` in bits 2:0, ``SPREAD`` in
+       bits 13:8
+
+Offsets 0x8 + ``PASSES`` to 0xF are unmapped. After reset ``GATE_LAT`` holds
+the gate latency of the reset settings.
+
+APPLY
+~~~~~
+
+At the apply edge every field is checked:
+
+* ``LOG_L`` of every built pass within 3 to 7;
+* ``SPREAD`` of every built pass within 1 to 61;
+* ``NPASS`` within 1 to ``PASSES``;
+* each path's gate latency G, computed from its shadow settings, at most
+  ``G_MAX``.
+
+Passes beyond ``NPASS`` are checked too. If any check fails the whole ``APPLY``
+is refused: no active register changes, and ``STATUS`` records the causes.
+Otherwise every shadow setting is copied to the active set at the apply edge,
+and a path *restarts* if any of its ``LOG_L``, ``SPREAD``, ``LEAD`` or
+``T_LEVEL`` fields changed, or ``NPASS`` changed. ``T_LEVEL`` restarts the path
+because it is used at several points of the gate pipeline, which would
+otherwise mix two levels in one gate waveform.
+
+The gate latency is
+
+  G = ``LEAD`` + ``ENV_FIXED`` + Σ\ :sub:`p=1..NPASS` (4 · (``SPREAD``\ :sub:`p` + 2)
+  + 2\ :sup:`LOG_L p` − 1 + ``PASS_FIXED``) + ``GATE_FIXED``
+
+with the constants below. The specification lists the largest legal
+``SPREAD`` for each ``LOG_L``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constant
+     - value
+     - meaning
+   * - ``ENV_FIXED``
+     - 5
+     - envelope detector pipeline, edges
+   * - ``PASS_FIXED``
+     - 8
+     - fixed pipeline of one pass, edges
+   * - ``GATE_FIXED``
+     - 2
+     - last pass to drive stage, edges
+   * - ``G_MAX``
+     - 1016
+     - largest gate latency that the lookahead buffer holds
+   * - ``ENV_CMP``
+     - 3
+     - edges from the envelope tap to the threshold compare
+   * - ``DRIVE_COEF``
+     - 5
+     - edges from weight use to the drive outputs
+   * - ``RESTART_SKIP``
+     - 4
+     - edges after a restart before the new envelope tap delivers
+
+Changes that take effect without a restart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``W_RE``, ``W_IM`` and ``G_MAIN``: an output loaded at datapath edge *x* uses
+the values active before edge *x* − ``DRIVE_COEF``. ``TH_ON`` and ``TH_OFF``:
+the compare of a slot uses the values active before its compare edge
+(specification, "Gate pipeline").
+
+Restart
+~~~~~~~
+
+A restart of path *N* at apply edge *a* sets ``RESTART``\ *N*, which holds the
+root gate open. At edge *r* = *a* + 1 the path's gate pipeline is cleared. The
+gate values used for the slots that reach the drive stage at edges *r* to
+*r* + G + ``RESTART_SKIP`` are full scale (0x7FFF), so the peaking branch works
+as in a plain Doherty amplifier while the pipeline refills. ``RESTART``\ *N* is
+cleared at edge *a* + G + ``RESTART_SKIP`` + 1. Samples keep moving through the
+lookahead buffer at the same latency throughout.
+
+Clocks, idle and resets
+-----------------------
+
+Root gate
+~~~~~~~~~
+
+The datapath clock passes at edge *k* when the gate's enable is high after
+edge *k* − 1. The enable is high when any of these holds:
+
+* the idle controller's enable;
+* the ``clk_frm`` domain is in reset;
+* the ``clk_dfe`` domain is in reset;
+* ``RESTART0`` or ``RESTART1``;
+* ``FORCE_ON``.
+
+The register bank, the packet decoder and the response queue run on the
+ungated clock, so packets are taken while the datapath is stopped.
+
+Idle controller
+~~~~~~~~~~~~~~~
+
+The controller samples ``frm_slot_strobe`` and ``frm_slot_tx`` at each
+``clk_frm`` edge.
+
+* A strobe with ``frm_slot_tx`` high sets the enable and ends any drain.
+* A strobe with ``frm_slot_tx`` low starts a drain with a count of ``DRAIN``.
+  The enable stays as it was.
+* At each later ``clk_frm`` edge without a strobe, a drain with a non-zero
+  count decrements it; a drain with count zero clears the enable and ends, but
+  only if no sample is in flight.
+
+A sample is in flight from the datapath edge that takes it until its slot has
+left and one slot more has been loaded into the outputs, that is through
+datapath edge *k* + ``LATENCY`` for a sample taken at edge *k*. So the outputs
+always show TVALID low before the clock stops. The enable therefore clears at
+least ``DRAIN`` + 1 ``clk_frm`` edges after the strobe.
+
+Resets
+~~~~~~
+
+Both resets assert asynchronously and release through two-flop synchronizers.
+A reset is in force at every edge of its clock that it reaches before the edge:
+from the first edge after the reset input falls to the last edge before the
+domain leaves reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``rst_dfe_n``
+     - 16 ``clk_dfe`` cycles, clocks running
+     - every register bank setting, counter and queue returns to its reset
+       value; the decoder hunts; samples in flight are dropped and the
+       lookahead buffer reads empty; both gate pipelines restart; the root
+       gate is open throughout. The idle controller carries on.
+   * - ``rst_frm_n``
+     - 4 ``clk_frm`` cycles, clocks running
+     - the idle controller returns to its reset state and the root gate is
+       open throughout. Traffic keeps running.
+
+The ``clk_dfe`` domain leaves reset at the third ``clk_dfe`` edge after
+``rst_dfe_n`` rises, called *q*: the slot and the ``in0_tuser`` byte sampled at
+edge *q* are the first taken. Both paths then behave as after a restart at
+edge *r* = *q* − 1 (an apply edge of *q* − 2), so ``RESTART0`` and
+``RESTART1`` are cleared at edge *q* + G + ``RESTART_SKIP`` − 1. Lookahead words not written since the reset read as
+empty, so the drive outputs show TVALID low until the first sample arrives.
+
+The ``clk_frm`` domain leaves reset at the third ``clk_frm`` edge after
+``rst_frm_n`` rises. The controller treats that edge as a strobe with the
+current ``frm_slot_tx`` level: a transmit slot keeps the enable, and any other
+slot drains first, so valid samples still in flight are not stopped. The
+enable is high while the domain is in reset.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - requests
+     - outcome
+   * - a write and an ``APPLY`` on one cycle
+     - cannot occur: both are packets on one byte stream, handled in order. A
+       write in the packet before an ``APPLY`` is copied by it; a write in the
+       packet after is not.
+   * - a read of a register that is being applied
+     - a read is taken after edge *c* + 1, after every earlier packet has
+       acted, so a read after an ``APPLY`` returns the applied value at
+       0x80 + A and ``STATUS`` as the ``APPLY`` left it
+   * - a read of ``STATUS`` during a restart
+     - ``RESTART``\ *N* reads high until the pipeline has refilled
+   * - a new ``APPLY`` during a restart
+     - a restart begins again from the new apply edge; otherwise the new
+       weights, gains and thresholds act as usual and the refill continues
+   * - a packet cut by a ``clk_dfe`` reset
+     - dropped; after the reset the decoder hunts, so the rest of the packet
+       is ignored until an idle byte
+   * - a packet across a root gate closing
+     - unaffected: the decoder runs on the ungated clock
+   * - a read when the response queue is full
+     - dropped and counted, even if a response starts on that edge
+   * - a read when the queue has room, while a response is leaving
+     - queued behind it
+   * - two merges into one correction window word
+     - both pairs of a group of four merge into the same word two cycles
+       apart; the second sees the first, and the result is the saturating sum
+       of both, whatever their order
+   * - a strobe while draining
+     - a transmit strobe ends the drain; another non-transmit strobe restarts
+       the count at ``DRAIN``
+   * - a ``DRAIN`` write while draining
+     - the count in progress is not changed; the next drain uses the new value
+   * - ``FORCE_ON`` cleared while the idle controller's enable is low
+     - the gate closes at the next edge unless a reset or restart holds it

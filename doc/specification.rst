@@ -1,0 +1,332 @@
+Specification
+=============
+
+Rameswaram-PBS shapes the turn-on of the peaking amplifier in two Doherty
+transmit paths. Each path delays its samples in a 1,024-sample lookahead
+buffer while a gate waveform is computed from their envelope. At the drive
+stage each delayed sample leaves twice on the same cycle: scaled by a real gain
+toward the main amplifier, and rotated by a complex alignment weight and
+multiplied by the gate toward the peaking amplifier. Because the gate is
+computed ahead of the samples that it covers, the peaking amplifier is already
+on when the envelope rises.
+
+The block is one flat level, ``pbs``, in ASAP7, clocked at 1228.8 MHz. It takes
+two complex samples per cycle (one per path, 2,457.6 MS/s in all) at any
+setting. The ports, packets and registers are in :doc:`interface`, which you
+should read alongside this page.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 10 46
+
+   * - unit
+     - module
+     - per path
+     - contents
+   * - packet decoder and register bank
+     - ``pbs_config``
+     - no
+     - byte framing, CRC-8, shadow and active registers, response queue
+   * - idle controller
+     - ``pbs_idle``
+     - no
+     - slot strobes, drain count, in-flight count, root gate enable
+   * - clocking
+     - ``pbs_clocks``
+     - no
+     - root muxes, root gate, reset synchronizers
+   * - envelope detector
+     - ``pbs_envelope``
+     - yes
+     - I² + Q², hysteresis, lead
+   * - lookahead buffer
+     - ``pbs_lookahead``
+     - yes
+     - four ``fakeregfile_128x64`` macros
+   * - gate reshaper
+     - ``pbs_reshape_pass`` × ``PASSES``
+     - yes
+     - two ``fakeregfile_64x64`` macros per pass
+   * - drive stage
+     - ``pbs_drive``
+     - yes
+     - alignment weight, gate and main gain
+   * - multiplier
+     - ``pbs_booth_mult``
+     - shared
+     - radix-4 Booth, 4:2 compressor tree, two pipeline stages
+
+``pbs_path`` holds one path and is instantiated twice, as ``u_path0`` and
+``u_path1``. ``PASSES`` is a parameter of ``pbs``. The macro wrappers are
+``pbs_ram_128x64`` and ``pbs_ram_64x64``. The clock gate, clock mux and
+synchronizer wrappers are ``pbs_clock_gate``, ``pbs_clock_mux`` and
+``pbs_reset_sync``.
+
+Data flow
+---------
+
+Every slot enters the lookahead buffer. The drive stage reads it at a fixed
+depth, so the latency from the inputs to the drive outputs is the constant
+``LATENCY`` for both paths and every setting. The envelope detector reads the
+same buffer at a second tap, G slots shallower, where G is the path's gate
+latency. The gate that the passes compute for a slot therefore reaches the
+drive stage together with that slot.
+
+The buffer stores two slots per 64-bit word, 512 words in four macros that are
+selected by the top address bits. A word is written every two cycles. The drive
+tap reads on even cycles and the envelope tap on odd cycles, so no macro's read
+port is asked twice in one cycle. A slot without a sample is stored as
+0x8000_8000, which no saturated sample can take. A fill count per tap, cleared
+by reset, makes words not written since the reset read as empty, because the
+macros power up with random contents.
+
+Gate pipeline
+-------------
+
+This section defines the gate value of every slot exactly. It is written as
+streams of values, one per datapath edge, and is the definition that the
+reference model follows.
+
+Reference edges
+~~~~~~~~~~~~~~~
+
+For the slot taken at datapath edge *k*:
+
+* its outputs are loaded at *O* = *k* + ``LATENCY``;
+* its gate is loaded into the drive stage at *D* = *O* − ``DRIVE_PIPE``;
+* it enters the envelope detector at *E* = *D* − G, with G the gate latency of
+  the path's active settings (:doc:`interface`, "APPLY").
+
+.. list-table::
+   :header-rows: 1
+
+   * - constant
+     - value
+     - meaning
+   * - ``DRIVE_PIPE``
+     - 6
+     - edges from the gate register of the drive stage to the outputs
+
+Envelope detector
+~~~~~~~~~~~~~~~~~
+
+For a slot with a sample, p = I² + Q², an unsigned value below 2\ :sup:`31`. A
+slot is *above*, h = 1, when it has a sample and
+
+  p ≥ ``TH_ON``, or the previous slot was above and p ≥ ``TH_OFF``.
+
+A slot without a sample is never above. The compares are unsigned and use the
+thresholds active before edge *E* + ``ENV_CMP``. The *target flag* of a slot is
+set when any of it and the ``LEAD`` slots after it is above. So the flag rises
+``LEAD`` slots ahead of the first sample above ``TH_ON``. The target value is
+``T_LEVEL`` where the flag is set and zero elsewhere.
+
+Gate values are 16 bits: bit 15 is the target flag and bits 14:0 the gate,
+unsigned, with full scale 0x7FFF. The flag travels with its value through every
+delay line and window, so each pass floors at the target of the same slot.
+
+The target of the slot with envelope edge *E* is held in the target register
+after edge *E* + ``LEAD`` + ``ENV_FIXED``. This register is the input of pass 1.
+
+Reshaping pass
+~~~~~~~~~~~~~~
+
+A pass takes one value per edge from its input register and leaves one in its
+output register. The output register of pass *p* is the input register of pass
+*p* + 1. The output register after edge *x* holds the result for the value
+that the input register held after edge *x* − PL, with the pass latency
+
+  PL = 4 · (``SPREAD`` + 2) + L − 1 + ``PASS_FIXED``, where L = 2\ :sup:`LOG_L`.
+
+Number the values that the input register holds after the pipeline's last
+restart edge *r* as u(0) after edge *r*, u(1) after edge *r* + 1, and so on.
+u(0) is zero with a clear flag, and u(i) for i < 0 is taken as zero with a
+clear flag. For i ≥ 0 the pass computes, with all arithmetic on unsigned
+integers:
+
+1. the first boxcar, y1(i) = (u(i − L + 1) + … + u(i)) >> ``LOG_L``;
+2. the second boxcar, y2(i) = (y1(i − L + 1) + … + y1(i)) >> ``LOG_L``, with
+   y1 of negative index zero;
+3. the clip, c(i) = min(y2(i), 0x7FFF), and the flag f(i) of u(i − L + 1),
+   which is the slot that the cascade output is centred on;
+4. the floor, z(i) = max(c(i), ``T_LEVEL``) where f(i) is set and c(i)
+   elsewhere, and the shortfall e(i) = z(i) − c(i).
+
+The floored values are packed four to a word, word *g* holding
+z(4\ *g*) to z(4\ *g* + 3) and their flags. During group *g* the two pair
+shortfalls
+
+  S0 = e(4\ *g*) + e(4\ *g* + 1) and S1 = e(4\ *g* + 2) + e(4\ *g* + 3)
+
+are merged, S0 first, into word *g* − ``SPREAD``. A merge adds
+(S · (*j* + 1)) >> 4 to the value in position *j* (0 to 3, oldest first) and
+limits the sum to 0x7FFF. The weights (1, 2, 3, 4)/16 rise toward the present,
+so the ramp is raised most just ahead of the samples that fell short. A merge
+into a word of negative index has no effect. Flags are not changed by a merge.
+
+The pass's output for input number *n* is position (*n* + L − 1) mod 4 of word
+⌊(*n* + L − 1) / 4⌋ after both of its merges, with its flag. For
+*n* + L − 1 < 0 it is zero with a clear flag. Because a word leaves
+``SPREAD`` + 2 words after it was written, the window of 64 words holds
+``SPREAD`` up to 61.
+
+Passes beyond ``NPASS`` are bypassed and their clocks are gated off. The gate
+register of the drive stage after edge *x* holds bits 14:0 of the output
+register of pass ``NPASS`` after edge *x* − ``GATE_FIXED``.
+
+Restart
+~~~~~~~
+
+A restart of a path at edge *r* (:doc:`interface`, "Restart") clears its
+envelope detector, target register, boxcar sums, pass registers, delay lines
+and windows: every macro word reads as zero until it is written again. Slots
+with *E* ≤ *r* + ``RESTART_SKIP`` are taken as not above, and the hysteresis
+starts from a slot that was not above. The drive stage uses full scale for the
+slots with *r* ≤ *D* ≤ *r* + G + ``RESTART_SKIP``. A ``clk_dfe`` reset acts as
+a restart of both paths at the last edge of the reset.
+
+Largest legal SPREAD
+~~~~~~~~~~~~~~~~~~~~
+
+``APPLY`` refuses settings whose gate latency exceeds ``G_MAX``. With
+``LEAD`` at 31 and every active pass set alike, the largest legal ``SPREAD`` is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LOG_L``
+     - 2 passes
+     - 3 passes
+     - 4 passes
+   * - 3
+     - 61
+     - 61
+     - 55
+   * - 4
+     - 61
+     - 61
+     - 53
+   * - 5
+     - 61
+     - 61
+     - 49
+   * - 6
+     - 61
+     - 61
+     - 41
+   * - 7
+     - 61
+     - 45
+     - 25
+
+Drive stage
+-----------
+
+The drive stage forms main = ``G_MAIN`` · (I + jQ) and
+peak = g · (``W_RE`` + j\ ``W_IM``) · (I + jQ). That is eight multiplies a
+path, plus the two squarers of the envelope detector: twenty
+``pbs_booth_mult`` instances in all. The complex product keeps its full width
+through its sums and is rounded once, to 18 bits, before the gate multiply.
+Each output is rounded to nearest and saturated once, at the end
+(:doc:`interface`, "Outputs"). Rounding each product alone would lose the
+result at full scale: with ``W_RE`` 31130, ``W_IM`` 16384 and I = Q = 32767 the
+real part is 29490, where a product saturated before the difference gives 0.
+
+Configuration and idle
+----------------------
+
+The register bank, the packet decoder and the response queue are clocked ahead
+of the root gate, so you can write registers and read them while the datapath
+clock is stopped. Their registers are clock-gated by their own write enables.
+
+``frm_slot_strobe`` is a one-cycle pulse at each slot boundary, advanced by the
+timing unit by at least the block's wake time, which is one ``clk_frm`` cycle.
+``frm_slot_tx`` is high for a transmit slot with the carrier on. On a transmit
+strobe the gate opens at once. On any other strobe the controller waits at
+least ``DRAIN`` ``clk_frm`` cycles and until no sample is in flight, then
+closes the gate. ``FORCE_ON`` keeps the clock running. With the clock stopped,
+standard-cell power is leakage plus the ``clk_frm`` domain and the register
+bank, which must stay within 15% of full load at SS.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - what it clocks
+   * - ``clk_dfe``
+     - 813.8 ps
+     - DFE PLL
+     - the datapath behind the root gate; the register bank ahead of it
+   * - ``clk_frm``
+     - 8138 ps
+     - same PLL, edge-aligned at 1:10
+     - idle controller
+   * - ``scan_clk``
+     - 10 ns
+     - tester
+     - every register, in scan shift only
+
+There are two modes, ``func`` and ``shift``, each with its own constraints
+file. ``clk_dfe`` and ``clk_frm`` are timed together as synchronous clocks, so
+the paths between the idle controller and the datapath need no synchronizer.
+The root muxes (``test_mode`` selects ``scan_clk``) sit beside the clock pins,
+and the root gate follows the ``clk_dfe`` mux. In shift, ``scan_en`` opens the
+root gate and every other clock gate.
+
+Datapath registers have no reset. Control registers use the synchronized
+reset synchronously, because no ASAP7 scan flop has an asynchronous reset. Only
+the reset synchronizers themselves reset asynchronously.
+
+Floorplan
+---------
+
+The die is a rectangle of about 1.6:1, sized from the first synthesis at 52%
+utilization (cells and macros over the core). Path 0 takes the north half and
+path 1 the south half, mirrored about the centre line. Each path's ten macros
+stand in one row flush with its outer core edge, in data-flow order from west
+to east: pass 1 boxcar and window, pass 2, pass 3, then the lookahead bank
+nearest the drive stage. Every fakeregfile pin is on M4 along its left edge, so
+the macros are placed as mirrored pairs (R0 and MY) whose pin edges face a
+shared channel, 12 to 15 um wide, that opens on the logic band between the
+rows. Each channel carries a soft placement blockage at its mouth and has room
+for about five hold buffers per pin.
+
+Inputs, ``clk_frm`` and the register bank sit at the west end of the logic
+band, and the multipliers of the drive stage at the east end beside their
+output pins. Signals use M1 to M7; M8 and M9 carry the power grid, whose M9
+straps are the block's supply pins.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - budget
+     - derivation
+   * - output register to pin
+     - 813.8 − 400 (output delay) − 25 (uncertainty) = 388.8 ps from the port
+       register's clock, counted from the mean clock arrival at the port
+       registers
+   * - pin to input register
+     - 813.8 − 330 − 25 = 458.8 ps
+   * - correction window loop
+     - 218 ps read · 1.10 (typical-only macro) = 240 ps, and 50 ps write
+       setup · 1.10 = 55 ps, leave 813.8 − 25 − 240 − 55 = 494 ps less 5% OCV
+       for the bypass mux, four 16-bit saturating adds and wiring
+   * - root gate enable
+     - one ``clk_dfe`` period less the gate's insertion delay
+   * - clock insertion
+     - at most 350 ps from the ``clk_dfe`` pin through the root gate
+   * - skew
+     - at most 80 ps among unscheduled flops; port registers within 30 ps of
+       the mean arrival
