@@ -253,7 +253,7 @@ Global registers
      - ``STATUS``
      - 7
      - RO
-     - 0x30
+     - 0x70
      - see below
    * - 0x02
      - ``LATENCY``
@@ -337,7 +337,10 @@ Global registers
      - the root gate's enable
 
 Bits 1 to 3 are all evaluated at a refused ``APPLY``, so more than one can be
-set. An accepted ``APPLY`` clears bits 0 to 3.
+set. An accepted ``APPLY`` clears bits 0 to 3. After a reset ``STATUS`` reads
+0x70, because both pipelines refill and the refill holds the root gate open.
+The gate latency in ``LIMIT0`` and ``LIMIT1`` sums the passes up to the smaller
+of ``NPASS`` and ``PASSES``.
 
 Path registers
 ~~~~~~~~~~~~~~
@@ -408,7 +411,7 @@ Path *N* has base 0x10 + 0x20 · *N* (0x10 for path 0, 0x30 for path 1).
      - shadow
      - 0x0805
      - pass *p* (0 to ``PASSES`` − 1): ``LOG_L`` in bits 2:0, ``SPREAD`` in
-       bits 13:8
+       bits 13:8; bits 7:3 read as zero
 
 Offsets 0x8 + ``PASSES`` to 0xF are unmapped. After reset ``GATE_LAT`` holds
 the gate latency of the reset settings.
@@ -604,4 +607,8 @@ Where requests meet
    * - a ``DRAIN`` write while draining
      - the count in progress is not changed; the next drain uses the new value
    * - ``FORCE_ON`` cleared while the idle controller's enable is low
-     - the gate closes at the next edge unless a reset or restart holds it
+     - the gate closes at the next edge unless a reset or restart holds it.
+       No drain is made, so clear ``FORCE_ON`` only with no sample in flight,
+       or the outputs can hold TVALID high while the clock is stopped. A
+       restart that ends while the idle enable is low closes the gate the
+       same way.

@@ -4,6 +4,9 @@ include = "signoff/pbs.limits.toml"
 design = "design.json"
 patience = 4
 
+# clk_frm is the DFE PLL divided by ten, edge-aligned with clk_dfe
+related_clocks = [["clk_dfe", "clk_frm"]]
+
 [files]
 synth = "build/flow/results/asap7/pbs/base/1_synth.v"
 odb = "build/flow/results/asap7/pbs/base/6_final.odb"
