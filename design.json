@@ -68,7 +68,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=packets",
+      "+test=apply_limits",
+      "+test=latency",
+      "+test=flags",
+      "+test=merges",
+      "+test=reset_dfe",
+      "+test=reset_frm",
+      "+test=reset_min",
+      "+test=toggle",
+      "+test=restart"
     ]
   },
   "spec": "doc/specification.rst",

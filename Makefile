@@ -1,0 +1,39 @@
+# Rameswaram-PBS build
+
+SIGNOFF_CONFIG := signoff/pbs.toml
+PYTHON ?= python3
+
+.PHONY: all cases lint bench mutants ci early signoff clean
+
+all: cases lint
+
+# Regenerate the test vectors from the reference model
+cases:
+	$(PYTHON) model/gen_vectors.py
+
+# Lint the RTL
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Irtl \
+		$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+		rtl/macro_models/*.sv --top-module pbs
+
+# Bench on the RTL
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# Bench with mutants
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+
+include flow/flow.mk
+
+# Constraints and taps on the placed database
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
+
+# What CI runs on every landing
+ci:
+	bash scripts/ci_checks.sh
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,839 @@
+# PBS bench scenarios
+
+import numpy as np
+
+import pbs_model
+from constants import *
+from stimulus import *
+
+TESTS = {}
+
+
+def test(function):
+    TESTS[function.__name__] = function
+    return function
+
+
+def finish(stim, **options):
+    return stim, pbs_model.run(stim.arrays(), **options)
+
+
+def latency_of(settings, npass=PASSES):
+    return pbs_model.gate_latency(settings.get("lead", LEAD_RESET), settings["passes"], npass)
+
+
+def traffic(stim, rng, start, stop, rms=6000, paths=(0, 1)):
+    for path in paths:
+        i_part, q_part = bursty(rng, stop - start, rms)
+        stim.samples(path, start, i_part, q_part)
+
+
+def status(refused=0, range_bit=0, limit0=0, limit1=0, restart0=0, restart1=0, clock_on=1):
+    value = STATUS_REFUSED if refused else 0
+    value |= STATUS_RANGE if range_bit else 0
+    value |= STATUS_LIMIT[0] if limit0 else 0
+    value |= STATUS_LIMIT[1] if limit1 else 0
+    value |= STATUS_RESTART[0] if restart0 else 0
+    value |= STATUS_RESTART[1] if restart1 else 0
+    value |= STATUS_CLOCK_ON if clock_on else 0
+    return value
+
+
+def pass_value(log_l, spread):
+    return (spread << 8) | log_l
+
+
+def closed_after(result, cycle):
+    gate = result["control"]["gate_pass"]
+    return cycle + int(np.argmax(~gate[cycle:]))
+
+
+def opened_after(result, cycle):
+    gate = result["control"]["gate_pass"]
+    return cycle + int(np.argmax(gate[cycle:]))
+
+
+# 1. Sustained workload
+
+WORKLOAD_PATH0 = {
+    "th_on": 0x0600_0000, "th_off": 0x0300_0000, "t_level": 0x5000, "lead": 20,
+    "w_re": 0x3B00, "w_im": 0x0E00, "g_main": 0x3C00,
+    "passes": [(4, 6), (5, 10), (6, 3)],
+}
+WORKLOAD_PATH1 = {
+    "th_on": 0x0A00_0000, "th_off": 0x0500_0000, "t_level": 0x6800, "lead": 12,
+    "w_re": 0x3E00, "w_im": 0xF800, "g_main": 0x4200,
+    "passes": [(3, 2), (5, 12), (4, 20)],
+}
+
+
+@test
+def workload():
+    rng = np.random.default_rng(101)
+    stim = Stimulus("workload", 5600)
+    q = stim.power_up(tx=1)
+    traffic(stim, rng, q, stim.cycles)
+
+    # Configure both paths and apply
+    cycle = stim.configure(q + 2, 0, WORKLOAD_PATH0)
+    cycle = stim.configure(cycle + 2, 1, WORKLOAD_PATH1)
+    cycle = stim.apply(cycle + 2)
+    cycle = stim.read(cycle + 2, ADDR_STATUS, status(restart0=1, restart1=1))
+    cycle = stim.read(cycle + 2, PATH_BASE[0] + OFFSET_GATE_LAT, latency_of(WORKLOAD_PATH0))
+    stim.read(cycle + 2, PATH_BASE[1] + OFFSET_GATE_LAT, latency_of(WORKLOAD_PATH1))
+
+    # Poll status and change a weight in the steady state
+    for cycle in range(1400, 5200, 600):
+        stim.read(cycle, ADDR_STATUS, status())
+    cycle = stim.write_path(3000, 0, OFFSET_W_IM, 0x1000)
+    stim.apply(cycle + 2)
+
+    # Count throughput once both outputs are full
+    stim.mark(MARK_WINDOW, q + LATENCY + 40, stim.cycles - 8)
+    return finish(stim)
+
+
+# 3. Packets and registers
+
+def register_sweep(stim, cycle):
+    # Shadowed registers: all ones, then a pattern
+    patterns = {ADDR_NPASS: 0x2}
+    for path in range(2):
+        base = PATH_BASE[path]
+        patterns[base + OFFSET_TH_ON] = 0x0A1A_2A1A + path
+        patterns[base + OFFSET_TH_OFF] = 0xA1A2_A1A2 - path
+        patterns[base + OFFSET_T_LEVEL] = 0x5A5A + path
+        patterns[base + OFFSET_LEAD] = 0x0B + path
+        patterns[base + OFFSET_W_RE] = 0x8001 + path
+        patterns[base + OFFSET_W_IM] = 0x7FFE - path
+        patterns[base + OFFSET_G_MAIN] = 0x00A2 + path
+        for p in range(PASSES):
+            patterns[base + OFFSET_PASS + p] = pass_value(3 + p + path, 5 * p + 1 + path)
+    # Leave PASS bits 7:3 clear, because the register table does not say whether they are stored
+    for address, mask in pbs_model.SHADOW_MASKS.items():
+        written = 0xFFFF_FF07 if address >= 0x10 and (address & 0xF) >= OFFSET_PASS else 0xFFFF_FFFF
+        cycle = stim.write(cycle + 2, address, written)
+        cycle = stim.read(cycle + 2, address, written & mask)
+        cycle = stim.read(cycle + 2, ACTIVE_VIEW | address, pbs_model.reset_settings()[address])
+        cycle = stim.write(cycle + 2, address, patterns[address] | (0xFFFF_0000 if mask != MASK_TH else 0))
+        cycle = stim.read(cycle + 2, address, patterns[address] & mask)
+    return cycle, patterns
+
+
+@test
+def packets():
+    stim = Stimulus("packets", 4800)
+    q = stim.power_up(tx=1)
+
+    # Header-like bytes in the first cycles after reset are ignored
+    ignored = [WRITE_HEADER, ADDR_FORCE_ON, 0xA2, 0xA1, 0x11, 0x01, READ_HEADER, ADDR_DRAIN, 0xA1, 0xA2]
+    for offset, byte in enumerate(ignored):
+        stim.valid[0, q + offset] = 1
+        stim.user[q + offset] = byte
+        stim.busy[q + offset] = True
+
+    # Five reads back to back with no valid output on path 0
+    cycle = q + len(ignored) + 1
+    cycle = stim.read(cycle, ADDR_ID, ID_VALUE)
+    cycle = stim.read(cycle + 1, ADDR_FORCE_ON, 0)
+    cycle = stim.read(cycle + 1, ADDR_LATENCY, LATENCY)
+    cycle = stim.read(cycle + 1, ADDR_DRAIN, DRAIN_RESET)
+    cycle = stim.read(cycle + 1, ADDR_READ_DROPS, dropped=True)
+
+    # Path 0 carries samples from here on, so responses can leave
+    rng = np.random.default_rng(303)
+    traffic(stim, rng, 200, stim.cycles, rms=3000)
+
+    # Counters after the drop, a bad CRC and an unknown header
+    cycle = stim.read(1240, ADDR_READ_DROPS, 1)
+    cycle = stim.write(cycle + 2, PATH_BASE[0] + OFFSET_TH_ON, 0x1234_5678, corrupt=True)
+    cycle = stim.read(cycle + 2, PATH_BASE[0] + OFFSET_TH_ON, TH_ON_RESET)
+    cycle = stim.read(cycle + 2, ADDR_CRC_ERRORS, 1)
+    for header in (0xA5, RESPONSE_HEADER):
+        stim.user[cycle + 2] = 0
+        stim.user[cycle + 3] = header
+        stim.user[cycle + 4] = WRITE_HEADER
+        stim.busy[cycle + 2:cycle + 5] = True
+        cycle += 5
+    cycle = stim.read(cycle + 2, ADDR_FRAME_ERRORS, 2)
+
+    # A header right after a packet, with no idle byte, is not taken
+    cycle = stim.write(cycle + 2, ADDR_DRAIN, 0x55)
+    body = [WRITE_HEADER, ADDR_DRAIN, 0x11, 0x22, 0x33, 0x44]
+    for offset, byte in enumerate(body + [pbs_model.crc8(body)]):
+        stim.user[cycle + 1 + offset] = byte
+        stim.busy[cycle + 1 + offset] = True
+    cycle = stim.read(cycle + 10, ADDR_DRAIN, 0x55)
+
+    # Every register, both views
+    cycle, patterns = register_sweep(stim, cycle)
+
+    # Read-only and write-only registers ignore writes
+    read_only = {
+        ADDR_ID: ID_VALUE, ADDR_LATENCY: LATENCY, ADDR_CRC_ERRORS: 1, ADDR_FRAME_ERRORS: 2,
+        ADDR_READ_DROPS: 1, ADDR_APPLY: 0,
+        PATH_BASE[0] + OFFSET_GATE_LAT: None, PATH_BASE[1] + OFFSET_GATE_LAT: None,
+    }
+    for address, value in read_only.items():
+        if address != ADDR_APPLY:
+            cycle = stim.write(cycle + 2, address, 0x0000_0101)
+        cycle = stim.read(cycle + 2, address, value)
+        cycle = stim.read(cycle + 2, ACTIVE_VIEW | address, value)
+
+    # Global read-write registers
+    cycle = stim.write(cycle + 2, ADDR_FORCE_ON, 0xFFFF_FFFE)
+    cycle = stim.read(cycle + 2, ADDR_FORCE_ON, 0)
+    cycle = stim.write(cycle + 2, ADDR_FORCE_ON, 0xFFFF_FFFF)
+    cycle = stim.read(cycle + 2, ADDR_FORCE_ON, 1)
+    cycle = stim.read(cycle + 2, ACTIVE_VIEW | ADDR_FORCE_ON, 1)
+    cycle = stim.write(cycle + 2, ADDR_DRAIN, 0xFFFF_A1A2)
+    cycle = stim.read(cycle + 2, ADDR_DRAIN, 0xA1A2)
+    cycle = stim.read(cycle + 2, ACTIVE_VIEW | ADDR_DRAIN, 0xA1A2)
+    cycle = stim.write(cycle + 2, ADDR_FORCE_ON, 0)
+
+    # Unmapped addresses and writes to the active view
+    for address in (0x0A, 0x0F, 0x1B, 0x1F, 0x20, 0x2F, 0x3B, 0x3F, 0x40, 0x7F):
+        cycle = stim.write(cycle + 2, address, 0xFFFF_FFFF)
+        cycle = stim.read(cycle + 2, address, 0)
+        cycle = stim.read(cycle + 2, ACTIVE_VIEW | address, 0)
+    cycle = stim.write(cycle + 2, ACTIVE_VIEW | (PATH_BASE[0] + OFFSET_LEAD), 0x1F)
+    cycle = stim.write(cycle + 2, ACTIVE_VIEW | ADDR_DRAIN, 0x7)
+    cycle = stim.read(cycle + 2, PATH_BASE[0] + OFFSET_LEAD, patterns[PATH_BASE[0] + OFFSET_LEAD])
+    cycle = stim.read(cycle + 2, ACTIVE_VIEW | (PATH_BASE[0] + OFFSET_LEAD), LEAD_RESET)
+    cycle = stim.read(cycle + 2, ADDR_DRAIN, 0xA1A2)
+
+    # Apply legal settings and read the active view back
+    settings = {"th_on": 0xA1A2_0000, "th_off": 0x00A2_A100, "t_level": 0x21A1, "lead": 7,
+                "w_re": 0xA1A1, "w_im": 0x00A2, "g_main": 0xA200, "passes": [(3, 1), (4, 2), (5, 3)]}
+    cycle = stim.configure(cycle + 2, 0, settings)
+    cycle = stim.write(cycle + 2, ADDR_NPASS, 0xA3)
+    cycle = stim.apply(cycle + 2)
+    cycle = stim.read(cycle + 2, ADDR_STATUS, status(restart0=1, restart1=1))
+    cycle = stim.read(cycle + 2, ACTIVE_VIEW | ADDR_NPASS, 3)
+    for name, offset in (("th_on", OFFSET_TH_ON), ("th_off", OFFSET_TH_OFF), ("t_level", OFFSET_T_LEVEL),
+                         ("lead", OFFSET_LEAD), ("w_re", OFFSET_W_RE), ("g_main", OFFSET_G_MAIN)):
+        cycle = stim.read(cycle + 2, ACTIVE_VIEW | (PATH_BASE[0] + offset), settings[name])
+    cycle = stim.read(cycle + 2, ACTIVE_VIEW | (PATH_BASE[1] + OFFSET_PASS + 2),
+                      patterns[PATH_BASE[1] + OFFSET_PASS + 2])
+    cycle = stim.read(cycle + 2, PATH_BASE[0] + OFFSET_GATE_LAT, latency_of(settings))
+    cycle = stim.read(cycle + 2, PATH_BASE[1] + OFFSET_GATE_LAT, None)
+
+    # Counters at the end
+    cycle = stim.read(cycle + 2, ADDR_CRC_ERRORS, 1)
+    cycle = stim.read(cycle + 2, ADDR_FRAME_ERRORS, 2)
+    stim.read(cycle + 2, ADDR_READ_DROPS, 1)
+    return finish(stim)
+
+
+# 4. APPLY checks at every field's ends
+
+@test
+def apply_limits():
+    stim = Stimulus("apply_limits", 3400)
+    q = stim.power_up(tx=0)
+
+    # Let the gate close in the uplink slot, then read CLOCK_ON low
+    stim.read(340, ADDR_STATUS, status(clock_on=0))
+    stim.slot(400, 1)
+    rng = np.random.default_rng(404)
+    traffic(stim, rng, 410, stim.cycles, rms=4000)
+
+    cases = []
+    small = [(3, 1)] * PASSES
+
+    def case(writes, accepted, cause=0):
+        cases.append((writes, accepted, cause))
+
+    def passes(path, values):
+        return [(PATH_BASE[path] + OFFSET_PASS + p, pass_value(*v)) for p, v in enumerate(values)]
+
+    # Start from small settings on both paths
+    case(passes(0, small) + passes(1, small), True)
+
+    # LOG_L ends
+    for log_l, ok in ((2, False), (0, False), (3, True), (7, True), (3, True)):
+        case([(PATH_BASE[0] + OFFSET_PASS + 1, pass_value(log_l, 1))], ok, 0 if ok else STATUS_RANGE)
+    case([(PATH_BASE[1] + OFFSET_PASS + 2, pass_value(2, 1))], False, STATUS_RANGE)
+    case([(PATH_BASE[1] + OFFSET_PASS + 2, pass_value(3, 1))], True)
+
+    # SPREAD ends
+    for spread, ok in ((0, False), (1, True), (61, True), (62, False), (63, False), (1, True)):
+        case([(PATH_BASE[1] + OFFSET_PASS + 0, pass_value(3, spread))], ok, 0 if ok else STATUS_RANGE)
+
+    # NPASS ends, with the latency well inside the limit
+    for npass, ok in ((0, False), (1, True), (4, False), (5, False), (6, False), (7, False), (3, True)):
+        case([(ADDR_NPASS, npass)], ok, 0 if ok else STATUS_RANGE)
+
+    # Largest settings at one and two passes
+    big = [(7, 61)] * PASSES
+    case([(ADDR_NPASS, 1), (PATH_BASE[0] + OFFSET_LEAD, 31)] + passes(0, big), True)
+    case([(ADDR_NPASS, 2)], True)
+    case([(ADDR_NPASS, 3)], False, STATUS_LIMIT[0])
+
+    # One SPREAD or LEAD step under and over the limit at three passes
+    case(passes(0, [(7, 45), (7, 46), (7, 46)]), True)
+    case(passes(0, [(7, 45), (7, 46), (7, 47)]), False, STATUS_LIMIT[0])
+    case([(PATH_BASE[0] + OFFSET_LEAD, 4)] + passes(0, [(7, 48)] * 3), True)
+    case([(PATH_BASE[0] + OFFSET_LEAD, 5)], False, STATUS_LIMIT[0])
+    case([(PATH_BASE[0] + OFFSET_LEAD, 4), (PATH_BASE[1] + OFFSET_LEAD, 31)] + passes(1, [(6, 61)] * 3), True)
+    case(passes(1, [(7, 46)] * 3), False, STATUS_LIMIT[1])
+    case([(PATH_BASE[0] + OFFSET_LEAD, 5), (PATH_BASE[1] + OFFSET_PASS, pass_value(7, 62))], False,
+         STATUS_RANGE | STATUS_LIMIT[0] | STATUS_LIMIT[1])
+    case(passes(0, [(4, 55)] * 3) + passes(1, [(5, 49)] * 3) + [(PATH_BASE[0] + OFFSET_LEAD, 31)], True)
+
+    # Each APPLY follows its last write in the next packet
+    settled = STATUS_REFUSED | STATUS_RANGE | STATUS_LIMIT[0] | STATUS_LIMIT[1] | STATUS_CLOCK_ON
+    cycle = 1460
+    for writes, accepted, cause in cases:
+        for address, value in writes:
+            cycle = stim.write(cycle + 2, address, value)
+        cycle = stim.apply(cycle + 1)
+        expect = cause | (0 if accepted else STATUS_REFUSED) | STATUS_CLOCK_ON
+        cycle = stim.read(cycle + 1, ADDR_STATUS, (expect, settled))
+        cycle = stim.read(cycle + 1, ACTIVE_VIEW | writes[-1][0], writes[-1][1] if accepted else None)
+
+    # A write in the packet after an APPLY is not copied
+    cycle = stim.write(cycle + 2, PATH_BASE[1] + OFFSET_LEAD, 9)
+    cycle = stim.apply(cycle + 1)
+    cycle = stim.write(cycle + 1, PATH_BASE[1] + OFFSET_LEAD, 10)
+    cycle = stim.read(cycle + 1, ACTIVE_VIEW | (PATH_BASE[1] + OFFSET_LEAD), 9)
+    cycle = stim.read(cycle + 1, PATH_BASE[1] + OFFSET_LEAD, 10)
+    stim.read(cycle + 1, PATH_BASE[0] + OFFSET_GATE_LAT, 31 + 7 + 3 * (4 * 57 + 15 + 8))
+    return finish(stim)
+
+
+# 2. Idle slots and the root gate
+
+def probe(stim, cycle, count=3):
+    for path in range(2):
+        stim.samples(path, cycle, np.full(count, 21000), np.full(count, -9000))
+
+
+@test
+def idle():
+    rng = np.random.default_rng(202)
+    stim = Stimulus("idle", 9600)
+    q = stim.power_up(tx=1)
+
+    # Transmit slot, then an uplink slot announced one clk_frm cycle early
+    traffic(stim, rng, q, 1410)
+    stim.slot(1400, 0)
+
+    # Valid samples in the uplink slot, then FORCE_ON while the gate is closed
+    traffic(stim, rng, 2600, 2700)
+    cycle = stim.write(2800, ADDR_FORCE_ON, 1)
+    force_on_write = cycle
+    cycle = stim.read(cycle + 8, ADDR_STATUS, status())
+    cycle = stim.write(cycle + 40, ADDR_FORCE_ON, 0)
+    force_off_write = cycle
+    stim.read(cycle + 1, ADDR_STATUS, status(clock_on=0))
+
+    # Transmit slot with the samples one clk_frm cycle after the strobe
+    stim.slot(4100, 1)
+    traffic(stim, rng, 4110, 6310)
+    cycle = stim.write(4300, ADDR_DRAIN, 0)
+    stim.read(cycle + 2, ADDR_DRAIN, 0)
+
+    # Carrier off with DRAIN 0
+    stim.slot(6300, 0)
+
+    # Drain ended by a transmit strobe, then restarted by a second non-transmit strobe
+    cycle = stim.write(7400, ADDR_DRAIN, 40)
+    stim.slot(7460, 0)
+    stim.slot(7500, 1)
+    stim.slot(7900, 0)
+    stim.slot(8100, 0)
+    probe(stim, 8400, 1)
+
+    # Power windows of equal length
+    stim.mark(MARK_IDLE, 3000, 4000)
+    stim.mark(MARK_BUSY, 5200, 6200)
+    stim, result = finish(stim)
+
+    # Check the gate against hand-worked edges
+    gate = result["control"]["gate_pass"]
+    closes = []
+    for start in (1400, force_off_write, 6300, 8100):
+        closes.append(closed_after(result, start))
+    assert closes[0] == 1409 + LATENCY + 9 and closes[2] == 6309 + LATENCY + 9, closes
+    assert closes[1] == force_off_write + 3, closes
+    assert closes[3] == 8400 + LATENCY + 8, closes
+    assert opened_after(result, closes[0]) == force_on_write + 3
+    assert not gate[3000:4000].any() and gate[5200:6200].all()
+    assert gate[7501:9400].all()
+
+    # Samples just after each drain closes the gate are not taken
+    for close in (closes[0], closes[2], closes[3]):
+        probe(stim, close)
+    stim, probed = finish(stim)
+    assert np.array_equal(probed["control"]["gate_pass"], gate)
+    return stim, probed
+
+
+# 5. Constant latency at different settings
+
+LATENCY_SHORT = {"lead": 16, "passes": [(3, 1)] * 3, "w_re": 0x3000, "w_im": 0x2000, "t_level": 0x4000}
+LATENCY_LONG = {"lead": 31, "passes": [(7, 45)] * 3, "w_re": 0x2000, "w_im": 0xD000, "t_level": 0x7000}
+
+
+@test
+def latency():
+    rng = np.random.default_rng(505)
+    stim = Stimulus("latency", 5000)
+    q = stim.power_up(tx=1)
+    traffic(stim, rng, q, stim.cycles)
+
+    # Short gate on path 0, longest legal gate on path 1
+    cycle = stim.configure(q + 2, 0, LATENCY_SHORT)
+    cycle = stim.configure(cycle + 2, 1, LATENCY_LONG)
+    first = stim.apply(cycle + 2) + 2
+    cycle = stim.read(first + 2, PATH_BASE[0] + OFFSET_GATE_LAT, latency_of(LATENCY_SHORT))
+    stim.read(cycle + 2, PATH_BASE[1] + OFFSET_GATE_LAT, latency_of(LATENCY_LONG))
+
+    # Swap them mid-stream
+    cycle = stim.configure(2500, 0, LATENCY_LONG)
+    cycle = stim.configure(cycle + 2, 1, LATENCY_SHORT)
+    second = stim.apply(cycle + 2) + 2
+    cycle = stim.read(second + 2, ADDR_STATUS, status(restart0=1, restart1=1))
+    cycle = stim.read(cycle + 2, PATH_BASE[0] + OFFSET_GATE_LAT, latency_of(LATENCY_LONG))
+    stim.read(cycle + 2, PATH_BASE[1] + OFFSET_GATE_LAT, latency_of(LATENCY_SHORT))
+    stim, result = finish(stim)
+
+    # Every input leaves exactly LATENCY cycles later on both paths
+    for path in range(2):
+        taken = stim.valid[path].copy()
+        taken[:q] = 0
+        assert np.array_equal(result["valid%d" % path][LATENCY:], taken[:-LATENCY])
+
+    # Full-scale gate through each refill
+    for apply_edge, settings in ((second, (LATENCY_LONG, LATENCY_SHORT)),):
+        for path in range(2):
+            restart = apply_edge + 1
+            refill = latency_of(settings[path]) + RESTART_SKIP
+            gate = result["gate%d" % path]
+            assert (gate[restart:restart + refill + 1] == GATE_FULL).all()
+            assert (gate[restart + refill + 1:restart + refill + 200] < GATE_FULL).any()
+    return stim, result
+
+
+# 6. Isolated targets at every LOG_L
+
+@test
+def flags():
+    stim = Stimulus("flags", 7200)
+    q = stim.power_up(tx=1)
+    thresholds = {"th_on": 0x2000_0000, "th_off": 0x1000_0000}
+    base0 = dict(thresholds, lead=0, t_level=0x7000)
+    base1 = dict(thresholds, lead=3, t_level=0x4800, w_re=0x2D41, w_im=0x2D41)
+    cycle = stim.configure(q + 2, 0, base0)
+    cycle = stim.configure(cycle + 2, 1, base1)
+
+    # Quiet envelope on path 0, zero samples on path 1
+    i_part, q_part = tone(stim.cycles, 12000, 0.0137)
+    stim.samples(0, 0, i_part, q_part)
+    stim.valid[0, :q] = 0
+    stim.samples(1, q, np.zeros(stim.cycles), np.zeros(stim.cycles))
+
+    spikes = []
+    restart = 1100
+    for log_l in range(LOG_L_MIN, LOG_L_MAX + 1):
+        settings0 = dict(base0, passes=[(log_l, 1), (log_l, 2), (log_l, 3)])
+        settings1 = dict(base1, passes=[(log_l, 3), (log_l, 1), (log_l, 2)])
+        width = 3 * (1 << log_l) + 60
+        refill = max(latency_of(settings0), latency_of(settings1)) + RESTART_SKIP
+
+        # Apply the pass settings just before the restart edge
+        cycle = restart - 1 - 2
+        for path, settings in ((0, settings0), (1, settings1)):
+            for p, (value_l, spread) in enumerate(settings["passes"]):
+                cycle = stim.write_path(cycle - 24, path, OFFSET_PASS + p, pass_value(value_l, spread))
+        stim.apply(restart - 1 - 2 - 7)
+
+        # Two single-sample targets per setting
+        first = restart + refill + width + 10
+        for drive in (first, first + 2 * width + 20):
+            slot = drive - (LATENCY - DRIVE_PIPE)
+            for path in range(2):
+                stim.data_i[path, slot] = 26000
+                stim.data_q[path, slot] = -17000
+            spikes.append((drive, log_l))
+        restart = first + 3 * width + 40
+    assert restart + DRIVE_PIPE < stim.cycles, restart
+    stim, result = finish(stim)
+
+    # The floor lands on the flagged sample itself
+    for drive, log_l in spikes:
+        assert result["gate0"][drive] >= base0["t_level"], (drive, log_l)
+        assert result["gate1"][drive] >= base1["t_level"], (drive, log_l)
+    return stim, result
+
+
+# 7. Merges at every SPREAD class
+
+@test
+def merges():
+    rng = np.random.default_rng(707)
+    stim = Stimulus("merges", 5200)
+    q = stim.power_up(tx=1)
+    traffic(stim, rng, q, stim.cycles, rms=7000)
+    low = {"th_on": 0x0400_0000, "th_off": 0x0200_0000, "lead": 10}
+    epochs = [
+        (dict(low, t_level=0x7000, passes=[(4, 1), (5, 2), (3, 3)]),
+         dict(low, t_level=0x7FFF, passes=[(4, 4), (3, 30), (5, 61)])),
+        (dict(low, t_level=0x7FFF, passes=[(3, 61), (4, 4), (5, 1)]),
+         dict(low, t_level=0x6000, passes=[(5, 3), (4, 2), (3, 1)])),
+    ]
+    cycle = q
+    for settings0, settings1 in epochs:
+        cycle = stim.configure(cycle + 2, 0, settings0)
+        cycle = stim.configure(cycle + 2, 1, settings1)
+        cycle = stim.apply(cycle + 2)
+        cycle = max(cycle + 2000, 2600)
+
+    pbs_model.MERGE_STATS = []
+    stim, result = finish(stim)
+    stats = pbs_model.MERGE_STATS
+    pbs_model.MERGE_STATS = None
+
+    # Both merges of a group land on one word at every spacing
+    for spread in (1, 2, 3, 4, 30, 61):
+        both = sum(entry[1] for entry in stats if entry[0] == spread)
+        assert both > 20, (spread, both)
+    assert sum(entry[2] for entry in stats) > 0
+    return stim, result
+
+
+# 8. clk_dfe reset alone
+
+@test
+def reset_dfe():
+    rng = np.random.default_rng(808)
+    stim = Stimulus("reset_dfe", 6900)
+    q = stim.power_up(tx=1)
+    traffic(stim, rng, q, 3810)
+    settings = {"lead": 5, "t_level": 0x5800, "passes": [(4, 2), (4, 3), (5, 1)]}
+    cycle = stim.configure(q + 2, 0, settings)
+    stim.apply(cycle + 2)
+
+    # Cut a write packet, then take an idle byte and a packet right after the reset
+    body = [WRITE_HEADER, ADDR_DRAIN, 0x00, 0x00, 0x01, 0x23]
+    stim.send(1500, body + [pbs_model.crc8(body)])
+    stim.reset_dfe(1503, 20)
+    first = 1503 + 20 + 2
+    assert not stim.busy[first]
+    stim.write(first + 1, ADDR_DRAIN, 0x77)
+    assert stim.user[first] == IDLE_BYTE and stim.valid[0, first] and stim.valid[1, first]
+
+    # Cut a response on its way out
+    cycle = stim.read(2300, ADDR_ID, ID_VALUE)
+    cycle = stim.read(cycle + 2, ADDR_DRAIN, 0x77)
+    cycle = stim.read(cycle + 2, PATH_BASE[0] + OFFSET_LEAD, LEAD_RESET)
+    stim.read(2690, ADDR_ID, dropped=True)
+
+    # Reset again with a header-like byte first after it
+    stim.reset_dfe(2700)
+    first = 2700 + RESET_DFE_MIN + 2
+    tail = [WRITE_HEADER, ADDR_DRAIN, 0x11, 0x22, 0x33, 0x44, 0xA2, 0xA1]
+    for offset, byte in enumerate(tail):
+        stim.user[first + offset] = byte
+        stim.busy[first + offset] = True
+    cycle = stim.write(first + 12, ADDR_DRAIN, 0x09)
+    cycle = stim.read(3740, ADDR_DRAIN, 0x09)
+    cycle = stim.read(cycle + 2, ADDR_STATUS, status())
+    cycle = stim.read(cycle + 2, ADDR_FRAME_ERRORS, 0)
+
+    # Reset in an uplink slot while the gate is closed
+    stim.slot(3800, 0)
+    stim.reset_dfe(5000)
+    first = 5000 + RESET_DFE_MIN + 2
+    probe(stim, first, 1)
+    stim.slot(5600, 1)
+    traffic(stim, rng, 5610, stim.cycles)
+    cycle = stim.read(5620, ADDR_DRAIN, DRAIN_RESET)
+    stim.read(cycle + 2, ADDR_STATUS, status())
+    stim, result = finish(stim)
+
+    # Restart holds the gate for the refill after the reset, then it closes again
+    gate = result["control"]["gate_pass"]
+    close = closed_after(result, first)
+    assert close == first + pbs_model.gate_latency(LEAD_RESET, [(5, 8)] * 3, 3) + RESTART_SKIP
+    assert gate[5000:close].all() and not gate[close:5600].any()
+    probe(stim, close)
+    stim, probed = finish(stim)
+    assert np.array_equal(probed["control"]["gate_pass"], gate)
+    return stim, probed
+
+
+# 9. clk_frm reset alone
+
+@test
+def reset_frm():
+    rng = np.random.default_rng(909)
+    stim = Stimulus("reset_frm", 5000)
+    q = stim.power_up(tx=1)
+    traffic(stim, rng, q, 2010)
+    cycle = stim.write(q + 2, ADDR_DRAIN, 24)
+
+    # Transmit slot, with a packet across the reset and a strobe as it ends
+    stim.reset_frm(1203, 50)
+    stim.write(1236, ADDR_FORCE_ON, 0)
+    stim.read(1250, ADDR_STATUS, status())
+    stim.slot(1280, 1)
+    stim.slot(1290, 1)
+
+    # Uplink slot with samples in flight
+    stim.slot(2000, 0)
+    stim.reset_frm(2300, 50)
+
+    # Uplink slot with the gate closed, and a non-transmit strobe right after
+    stim.reset_frm(3300)
+    stim.slot(3370, 0)
+
+    # Uplink slot, a sample taken during the reset, and a transmit strobe right after
+    stim.reset_frm(3800)
+    probe(stim, 3801, 1)
+    stim.slot(3870, 1)
+    traffic(stim, rng, 3880, stim.cycles)
+    stim, result = finish(stim)
+
+    # Check the gate against hand-worked edges
+    gate = result["control"]["gate_pass"]
+    assert gate[:3300].sum() == 3051
+    close_inflight = closed_after(result, 2000)
+    close_strobe = closed_after(result, 3300)
+    assert close_inflight == 2009 + LATENCY + 9
+    assert close_strobe == 3370 + 25 * FRAME_RATIO + 1
+    assert gate[3300:close_strobe].all() and gate[3800:].all()
+    for close in (close_inflight, close_strobe):
+        probe(stim, close)
+    stim, probed = finish(stim)
+    assert np.array_equal(probed["control"]["gate_pass"], gate)
+    return stim, probed
+
+
+# 10. Both resets at their minimum lengths
+
+@test
+def reset_min():
+    rng = np.random.default_rng(1010)
+    stim = Stimulus("reset_min", 9300)
+    q = stim.power_up(tx=0)
+    frm_length = RESET_FRM_MIN * FRAME_RATIO
+    late_probes = []
+
+    # clk_frm reset alone in each clk_dfe phase, gate closed
+    for phase in range(FRAME_RATIO):
+        start = 400 + 260 * phase + phase
+        stim.reset_frm(start, frm_length)
+        release = (start + frm_length + FRAME_RATIO - 1) // FRAME_RATIO * FRAME_RATIO + 2 * FRAME_RATIO
+        late_probes.append(release + (DRAIN_RESET + 1) * FRAME_RATIO + 1)
+        if phase == 3:
+            stim.slot(release, 0)
+    cycle = 3060
+
+    # Drain end meeting a clk_frm reset, then a clk_dfe reset
+    stim.slot(cycle, 1)
+    stim.slot(cycle + 50, 0)
+    drain_end = cycle + 50 + (DRAIN_RESET + 1) * FRAME_RATIO
+    stim.reset_frm(drain_end, frm_length)
+    second_end = (drain_end + frm_length) // FRAME_RATIO * FRAME_RATIO + 2 * FRAME_RATIO
+    second_end += (DRAIN_RESET + 1) * FRAME_RATIO
+    stim.reset_dfe(second_end)
+    cycle = second_end + 320
+
+    # clk_dfe reset alone in each phase, gate closed, one starting on a strobe
+    for phase in range(FRAME_RATIO):
+        start = cycle + 300 * phase + phase
+        stim.reset_dfe(start)
+        probe(stim, start + RESET_DFE_MIN + 2, 1)
+        if phase == 5:
+            stim.slot(start - start % FRAME_RATIO + FRAME_RATIO, 0)
+    cycle += 3000
+
+    # Both together in each phase, in a transmit slot with traffic
+    stim.slot(cycle, 1)
+    traffic(stim, rng, cycle + 10, stim.cycles)
+    stim.write(cycle + 20, ADDR_DRAIN, 0x33)
+    for phase in range(FRAME_RATIO):
+        start = cycle + 60 + 100 * phase + phase
+        stim.reset_dfe(start)
+        stim.reset_frm(start, frm_length)
+    last = cycle + 60 + 100 * 9 + 9 + RESET_DFE_MIN + 2
+    read = stim.read(last + 300, ADDR_DRAIN, DRAIN_RESET)
+    stim.read(read + 2, ADDR_STATUS, status())
+    assert last + LATENCY + 200 < stim.cycles
+    stim, result = finish(stim)
+
+    # Samples after each late close are not taken
+    gate = result["control"]["gate_pass"]
+    for cycle in late_probes:
+        assert not gate[cycle] and gate[cycle - 1], cycle
+        probe(stim, cycle)
+    stim, probed = finish(stim)
+    assert np.array_equal(probed["control"]["gate_pass"], gate)
+    return stim, probed
+
+
+# 11. Toggling valid and saturation
+
+@test
+def toggle():
+    rng = np.random.default_rng(1111)
+    stim = Stimulus("toggle", 3800)
+    q = stim.power_up(tx=1)
+
+    # Extreme and zero samples with TVALID toggling
+    extremes = np.array([32767, -32767, -32768, 0, 0, 1, -1, 16384])
+    for path in range(2):
+        choice = rng.integers(0, len(extremes) + 3, size=(2, stim.cycles))
+        noise = rng.integers(-32768, 32768, size=(2, stim.cycles))
+        values = np.where(choice < len(extremes), extremes[np.minimum(choice, len(extremes) - 1)], noise)
+        valid = (np.arange(stim.cycles) + path) % 2 == 0
+        valid[1600:2200] = np.arange(600) % 2 == 0
+        if path == 0:
+            valid[2200:] = True
+        stim.samples(path, 0, values[0], values[1], valid.astype(np.int64))
+    stim.valid[:, :q] = 0
+
+    # Largest gains and weights of both signs
+    saturate0 = {"g_main": 0x7FFF, "w_re": 0x7FFF, "w_im": 0x8000, "t_level": 0x7FFF,
+                 "th_on": 0x0100_0000, "th_off": 0x0080_0000}
+    saturate1 = {"g_main": 0x8000, "w_re": 0x8000, "w_im": 0x7FFF, "t_level": 0x7FFF,
+                 "th_on": 0x0100_0000, "th_off": 0x0080_0000}
+    cycle = stim.configure(q + 2, 0, saturate0, force_valid=False)
+    cycle = stim.configure(cycle + 2, 1, saturate1, force_valid=False)
+    cycle = stim.apply(cycle + 2, force_valid=False)
+    stim.read(1100, ADDR_ID, ID_VALUE, force_valid=False)
+    stim.read(1140, PATH_BASE[1] + OFFSET_W_IM, 0x7FFF, force_valid=False)
+
+    # Rounded-once weight case during a full-scale refill
+    apply_edge = 2600
+    for offset in range(10, 40):
+        slot = apply_edge - (LATENCY - DRIVE_PIPE) + offset
+        stim.data_i[0, slot] = 32767
+        stim.data_q[0, slot] = 32767
+    cycle = stim.write_path(apply_edge - 40, 0, OFFSET_W_RE, 31130)
+    cycle = stim.write_path(cycle + 2, 0, OFFSET_W_IM, 16384)
+    cycle = stim.write_path(cycle + 2, 0, OFFSET_LEAD, 3)
+    assert cycle < apply_edge - 10
+    crc = stim.apply(apply_edge - 8)
+    assert crc + 2 == apply_edge, crc
+    stim, result = finish(stim)
+
+    # Every output saturates both ways, and the weight case keeps its value
+    for key in ("main0", "main1", "peak0", "peak1"):
+        parts = np.concatenate([result[key] & 0xFFFF, result[key] >> 16])
+        assert (parts == 0x7FFF).any() and (parts == 0x8001).any(), key
+    drive = apply_edge + 1 + 10 + DRIVE_PIPE
+    assert result["gate0"][drive - DRIVE_PIPE] == GATE_FULL
+    assert result["peak0"][drive] & 0xFFFF == 29490, hex(result["peak0"][drive])
+    return stim, result
+
+
+# 12. APPLY with and without restart
+
+RESTART_PATH0 = {"lead": 8, "t_level": 0x5000, "passes": [(4, 3), (5, 2), (3, 4)]}
+RESTART_PATH1 = {"lead": 12, "t_level": 0x6400, "passes": [(5, 5), (4, 1), (3, 2)]}
+
+
+@test
+def restart():
+    rng = np.random.default_rng(1212)
+    stim = Stimulus("restart", 7400)
+    q = stim.power_up(tx=1)
+    traffic(stim, rng, q, stim.cycles)
+    active = [dict(RESTART_PATH0), dict(RESTART_PATH1)]
+    state = {"npass": PASSES, "refill": [[], []]}
+
+    def refilling(path, edge):
+        started = [refill for refill in state["refill"][path] if refill[0] <= edge]
+        return bool(started) and edge <= started[-1][1]
+
+    def apply_now(cycle, restarts):
+        crc = stim.apply(cycle)
+        edge = crc + 2
+        for path in restarts:
+            latency = latency_of(active[path], state["npass"])
+            state["refill"][path].append((edge, edge + latency + RESTART_SKIP))
+        return crc
+
+    def check_status(cycle):
+        crc = stim.read(cycle, ADDR_STATUS, None)
+        edge = crc + 1
+        stim.expected_reads[-1] = (ADDR_STATUS, status(restart0=refilling(0, edge), restart1=refilling(1, edge)), False)
+        crc = stim.read(crc + 2, PATH_BASE[0] + OFFSET_GATE_LAT, latency_of(active[0], state["npass"]))
+        return stim.read(crc + 2, PATH_BASE[1] + OFFSET_GATE_LAT, latency_of(active[1], state["npass"]))
+
+    def change(cycle, path, name, value, restarts):
+        if name == "npass":
+            crc = stim.write(cycle, ADDR_NPASS, value)
+            state["npass"] = value
+        elif name == "passes":
+            p, log_l, spread = value
+            crc = stim.write_path(cycle, path, OFFSET_PASS + p, pass_value(log_l, spread))
+            active[path]["passes"] = list(active[path]["passes"])
+            active[path]["passes"][p] = (log_l, spread)
+        else:
+            offsets = {"lead": OFFSET_LEAD, "t_level": OFFSET_T_LEVEL, "w_re": OFFSET_W_RE, "w_im": OFFSET_W_IM,
+                       "g_main": OFFSET_G_MAIN, "th_on": OFFSET_TH_ON, "th_off": OFFSET_TH_OFF}
+            crc = stim.write_path(cycle, path, offsets[name], value)
+            active[path][name] = value
+        crc = apply_now(crc + 2, restarts)
+        return check_status(crc + 2)
+
+    # Starting settings
+    cycle = stim.configure(q + 2, 0, RESTART_PATH0)
+    cycle = stim.configure(cycle + 2, 1, RESTART_PATH1)
+    apply_now(cycle + 2, (0, 1))
+
+    # Each restart field alone, then each other field alone
+    steps = [
+        (0, "passes", (0, 5, 3), (0,)),
+        (1, "passes", (1, 4, 9), (1,)),
+        (0, "lead", 27, (0,)),
+        (1, "t_level", 0x7200, (1,)),
+        (0, "npass", 2, (0, 1)),
+        (0, "w_re", 0x3000, ()),
+        (1, "g_main", 0x2800, ()),
+        (0, "th_on", 0x0300_0000, ()),
+        (1, "th_off", 0x0200_0000, ()),
+        (0, "w_im", 0x0000, ()),
+    ]
+    cycle = 1200
+    for path, name, value, restarts in steps:
+        change(cycle, path, name, value, restarts)
+        cycle += 420 if restarts else 200
+
+    # A second APPLY during a refill, with a restart
+    change(cycle, 0, "lead", 2, (0,))
+    cycle = change(cycle + 120, 0, "passes", (1, 6, 4), (0,))
+    check_status(cycle + 200)
+    cycle += 600
+
+    # A second APPLY during a refill, without a restart
+    change(cycle, 1, "lead", 0, (1,))
+    end = state["refill"][1][-1][1]
+    change(cycle + 60, 1, "w_im", 0x1800, ())
+    check_status(end - 14)
+    check_status(end - 4)
+    cycle += 500
+
+    # A refused APPLY during a refill
+    change(cycle, 0, "npass", 3, (0, 1))
+    crc = stim.write_path(cycle + 60, 1, OFFSET_PASS, pass_value(4, 0))
+    crc = stim.apply(crc + 2)
+    stim.read(crc + 2, ADDR_STATUS, (status(refused=1, range_bit=1, restart0=1, restart1=1), 0x7F))
+    stim, result = finish(stim)
+
+    # Refill flags as worked out above
+    for path in range(2):
+        worked = np.array([refilling(path, edge) for edge in range(1000, stim.cycles)])
+        difference = np.nonzero(result["control"]["restart"][path][1000:] != worked)[0]
+        assert difference.size == 0, (path, difference[:3] + 1000)
+    return stim, result
+
+
+# Run order of the bench
+ORDER = ["workload", "idle", "packets", "apply_limits", "latency", "flags", "merges",
+         "reset_dfe", "reset_frm", "reset_min", "toggle", "restart"]
+TESTS = {name: TESTS[name] for name in ORDER}
