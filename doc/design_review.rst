@@ -145,3 +145,15 @@ Bench runs are named as in ``tb/runs.json`` (``+test=NAME``).
      - minor
      - A slot without a sample is never above.
      - ``toggle`` (zero thresholds with TVALID toggling)
+   * - 17
+     - The planned bypass registers on the correction window would never
+       select: each merge reads at one edge and writes at the next, and the
+       second merge of a group and the read-out read two and three edges
+       after that write, so the macro itself returns the merged word.
+     - minor
+     - No bypass registers. The loop is the macro read, four 16-bit
+       saturating adds and the write setup in one cycle, with the increments
+       registered a cycle ahead; its timing rests on the early window read
+       clock of the skew schedule.
+     - ``merges`` (both merges of a group on one word at ``SPREAD`` 1, 2, 3,
+       4, 30 and 61); placed timing of the window loop in the run record

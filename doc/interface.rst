@@ -453,7 +453,7 @@ with the constants below. The specification lists the largest legal
      - 5
      - envelope detector pipeline, edges
    * - ``PASS_FIXED``
-     - 8
+     - 4
      - fixed pipeline of one pass, edges
    * - ``GATE_FIXED``
      - 2

@@ -204,23 +204,23 @@ Largest legal SPREAD
    * - 3
      - 61
      - 61
-     - 55
+     - 56
    * - 4
      - 61
      - 61
-     - 53
+     - 54
    * - 5
      - 61
      - 61
-     - 49
+     - 50
    * - 6
      - 61
      - 61
-     - 41
+     - 42
    * - 7
      - 61
-     - 45
-     - 25
+     - 46
+     - 26
 
 Drive stage
 -----------

@@ -1,7 +1,7 @@
 // Doherty peaking-branch shaper
 
 module pbs #(
-  parameter int PASSES = 3
+  parameter int PASSES = 2
 ) (
   input  logic clk_dfe,
   input  logic clk_frm,

@@ -8,7 +8,7 @@ package pbs_pkg;
   localparam int DRIVE_COEF = 5;
   localparam int ENV_CMP = 3;
   localparam int ENV_FIXED = 5;
-  localparam int PASS_FIXED = 8;
+  localparam int PASS_FIXED = 4;
   localparam int GATE_FIXED = 2;
   localparam int RESTART_SKIP = 4;
   localparam int G_MAX = 1016;
