@@ -63,7 +63,9 @@ Bench runs are named as in ``tb/runs.json`` (``+test=NAME``).
      - serious
      - Every field is range-checked at ``APPLY``; an out-of-range ``APPLY`` is
        refused whole, with its own ``STATUS`` bit.
-     - ``apply_limits``
+     - ``apply_limits``; with two passes built no setting reaches the
+       gate-latency limit, which the run shows with the largest legal
+       settings accepted
    * - 6
      - The cascade output at cycle n belongs to sample n − L + 1, but a flag
        carried in the delay words arrives from n − L or n − 2L: at L = 32 the

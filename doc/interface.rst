@@ -431,7 +431,8 @@ Passes beyond ``NPASS`` are checked too. If any check fails the whole ``APPLY``
 is refused: no active register changes, and ``STATUS`` records the causes.
 Otherwise every shadow setting is copied to the active set at the apply edge,
 and a path *restarts* if any of its ``LOG_L``, ``SPREAD``, ``LEAD`` or
-``T_LEVEL`` fields changed, or ``NPASS`` changed. ``T_LEVEL`` restarts the path
+``T_LEVEL`` fields changed, those of a pass beyond ``NPASS`` included, or
+``NPASS`` changed. ``T_LEVEL`` restarts the path
 because it is used at several points of the gate pipeline, which would
 otherwise mix two levels in one gate waveform.
 
@@ -441,7 +442,9 @@ The gate latency is
   + 2\ :sup:`LOG_L p` − 1 + ``PASS_FIXED``) + ``GATE_FIXED``
 
 with the constants below. The specification lists the largest legal
-``SPREAD`` for each ``LOG_L``.
+``SPREAD`` for each ``LOG_L``. With ``PASSES`` at 2 as built, the largest
+settings give G = 804, so no setting reaches ``G_MAX`` and ``LIMIT0`` and
+``LIMIT1`` stay clear; they act at 3 and 4 passes.
 
 .. list-table::
    :header-rows: 1

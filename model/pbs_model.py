@@ -496,7 +496,7 @@ def reshape_pass(value, flag, log_l, spread, t_level):
     merged = words.reshape(-1)[:count]
 
     # Read the window out SPREAD + 2 words later
-    shift = 4 * spread + 16
+    shift = 4 * (spread + 2) + PASS_FIXED
     out_value = np.zeros(count, dtype=np.int64)
     out_flag = np.zeros(count, dtype=bool)
     if count > shift:

@@ -22,6 +22,43 @@ def latency_of(settings, npass=PASSES):
     return pbs_model.gate_latency(settings.get("lead", LEAD_RESET), settings["passes"], npass)
 
 
+def built(values):
+    # Keep one setting for each built pass
+    assert len(values) >= PASSES, "a scenario lists settings for up to four passes"
+    return list(values[:PASSES])
+
+
+RESET_PASSES = [pbs_model.pass_fields(PASS_RESET)] * PASSES
+RESET_REFILL = latency_of({"passes": RESET_PASSES}) + RESTART_SKIP
+
+
+def limit_edge(npass):
+    # Raise SPREAD at LOG_L 7 and LEAD 31 one pass at a time until G passes G_MAX
+    spreads = [SPREAD_MIN] * npass
+    under = list(spreads)
+    step = 0
+    while latency_of({"lead": 31, "passes": [(LOG_L_MAX, s) for s in spreads]}, npass) <= G_MAX:
+        under = list(spreads)
+        spreads[step % npass] += 1
+        step += 1
+    assert max(spreads) <= SPREAD_MAX, "G_MAX cannot be reached at NPASS %d" % npass
+    over_latency = latency_of({"lead": 31, "passes": [(LOG_L_MAX, s) for s in spreads]}, npass)
+    return {"under": under, "over": spreads, "exact_lead": 31 - (over_latency - G_MAX)}
+
+
+def limit_reachable(npass):
+    largest = [(LOG_L_MAX, SPREAD_MAX)] * npass
+    return latency_of({"lead": 31, "passes": largest}, npass) > G_MAX
+
+
+def longest_gate():
+    # Largest legal gate latency with every pass alike or nearly so
+    if not limit_reachable(PASSES):
+        return 31, [(LOG_L_MAX, SPREAD_MAX)] * PASSES
+    edge = limit_edge(PASSES)
+    return edge["exact_lead"], [(LOG_L_MAX, s) for s in edge["over"]]
+
+
 def traffic(stim, rng, start, stop, rms=6000, paths=(0, 1)):
     for path in paths:
         i_part, q_part = bursty(rng, stop - start, rms)
@@ -58,12 +95,12 @@ def opened_after(result, cycle):
 WORKLOAD_PATH0 = {
     "th_on": 0x0600_0000, "th_off": 0x0300_0000, "t_level": 0x5000, "lead": 20,
     "w_re": 0x3B00, "w_im": 0x0E00, "g_main": 0x3C00,
-    "passes": [(4, 6), (5, 10), (6, 3)],
+    "passes": built([(4, 6), (5, 10), (6, 3), (3, 8)]),
 }
 WORKLOAD_PATH1 = {
     "th_on": 0x0A00_0000, "th_off": 0x0500_0000, "t_level": 0x6800, "lead": 12,
     "w_re": 0x3E00, "w_im": 0xF800, "g_main": 0x4200,
-    "passes": [(3, 2), (5, 12), (4, 20)],
+    "passes": built([(3, 2), (5, 12), (4, 20), (6, 5)]),
 }
 
 
@@ -191,11 +228,21 @@ def packets():
     cycle = stim.read(cycle + 2, ACTIVE_VIEW | ADDR_DRAIN, 0xA1A2)
     cycle = stim.write(cycle + 2, ADDR_FORCE_ON, 0)
 
-    # Unmapped addresses and writes to the active view
-    for address in (0x0A, 0x0F, 0x1B, 0x1F, 0x20, 0x2F, 0x3B, 0x3F, 0x40, 0x7F):
+    # Unmapped addresses, every pass offset beyond the built passes among them
+    unmapped = [0x0A, 0x0F, 0x20, 0x2F, 0x40, 0x7F]
+    for base in PATH_BASE:
+        unmapped += [base + offset for offset in range(OFFSET_PASS + PASSES, 0x10)]
+    for address in unmapped:
         cycle = stim.write(cycle + 2, address, 0xFFFF_FFFF)
         cycle = stim.read(cycle + 2, address, 0)
         cycle = stim.read(cycle + 2, ACTIVE_VIEW | address, 0)
+
+    # Check that no built pass took one of those writes
+    for base in PATH_BASE:
+        for p in range(PASSES):
+            cycle = stim.read(cycle + 2, base + OFFSET_PASS + p, patterns[base + OFFSET_PASS + p])
+
+    # Writes to the active view
     cycle = stim.write(cycle + 2, ACTIVE_VIEW | (PATH_BASE[0] + OFFSET_LEAD), 0x1F)
     cycle = stim.write(cycle + 2, ACTIVE_VIEW | ADDR_DRAIN, 0x7)
     cycle = stim.read(cycle + 2, PATH_BASE[0] + OFFSET_LEAD, patterns[PATH_BASE[0] + OFFSET_LEAD])
@@ -204,19 +251,25 @@ def packets():
 
     # Apply legal settings and read the active view back
     settings = {"th_on": 0xA1A2_0000, "th_off": 0x00A2_A100, "t_level": 0x21A1, "lead": 7,
-                "w_re": 0xA1A1, "w_im": 0x00A2, "g_main": 0xA200, "passes": [(3, 1), (4, 2), (5, 3)]}
+                "w_re": 0xA1A1, "w_im": 0x00A2, "g_main": 0xA200,
+                "passes": built([(3, 1), (4, 2), (5, 3), (6, 4)])}
     cycle = stim.configure(cycle + 2, 0, settings)
-    cycle = stim.write(cycle + 2, ADDR_NPASS, 0xA3)
+    cycle = stim.write(cycle + 2, ADDR_NPASS, 0xA0 | PASSES)
     cycle = stim.apply(cycle + 2)
     cycle = stim.read(cycle + 2, ADDR_STATUS, status(restart0=1, restart1=1))
-    cycle = stim.read(cycle + 2, ACTIVE_VIEW | ADDR_NPASS, 3)
+    cycle = stim.read(cycle + 2, ACTIVE_VIEW | ADDR_NPASS, PASSES)
     for name, offset in (("th_on", OFFSET_TH_ON), ("th_off", OFFSET_TH_OFF), ("t_level", OFFSET_T_LEVEL),
                          ("lead", OFFSET_LEAD), ("w_re", OFFSET_W_RE), ("g_main", OFFSET_G_MAIN)):
         cycle = stim.read(cycle + 2, ACTIVE_VIEW | (PATH_BASE[0] + offset), settings[name])
-    cycle = stim.read(cycle + 2, ACTIVE_VIEW | (PATH_BASE[1] + OFFSET_PASS + 2),
-                      patterns[PATH_BASE[1] + OFFSET_PASS + 2])
+    for p in range(PASSES):
+        cycle = stim.read(cycle + 2, ACTIVE_VIEW | (PATH_BASE[0] + OFFSET_PASS + p),
+                          pass_value(*settings["passes"][p]))
+        cycle = stim.read(cycle + 2, ACTIVE_VIEW | (PATH_BASE[1] + OFFSET_PASS + p),
+                          patterns[PATH_BASE[1] + OFFSET_PASS + p])
+    path1 = {"lead": patterns[PATH_BASE[1] + OFFSET_LEAD],
+             "passes": [pbs_model.pass_fields(patterns[PATH_BASE[1] + OFFSET_PASS + p]) for p in range(PASSES)]}
     cycle = stim.read(cycle + 2, PATH_BASE[0] + OFFSET_GATE_LAT, latency_of(settings))
-    cycle = stim.read(cycle + 2, PATH_BASE[1] + OFFSET_GATE_LAT, None)
+    cycle = stim.read(cycle + 2, PATH_BASE[1] + OFFSET_GATE_LAT, latency_of(path1))
 
     # Counters at the end
     cycle = stim.read(cycle + 2, ADDR_CRC_ERRORS, 1)
@@ -227,70 +280,129 @@ def packets():
 
 # 4. APPLY checks at every field's ends
 
-@test
-def apply_limits():
-    stim = Stimulus("apply_limits", 3400)
-    q = stim.power_up(tx=0)
-
-    # Let the gate close in the uplink slot, then read CLOCK_ON low
-    stim.read(340, ADDR_STATUS, status(clock_on=0))
-    stim.slot(400, 1)
-    rng = np.random.default_rng(404)
-    traffic(stim, rng, 410, stim.cycles, rms=4000)
-
+def limit_cases():
     cases = []
+    last = PASSES - 1
     small = [(3, 1)] * PASSES
+    largest = [(LOG_L_MAX, SPREAD_MAX)] * PASSES
 
-    def case(writes, accepted, cause=0):
-        cases.append((writes, accepted, cause))
+    def case(writes, accepted, cause=0, latency=False):
+        cases.append((writes, accepted, cause, latency))
 
     def passes(path, values):
         return [(PATH_BASE[path] + OFFSET_PASS + p, pass_value(*v)) for p, v in enumerate(values)]
 
+    def one_pass(path, p, log_l, spread):
+        return [(PATH_BASE[path] + OFFSET_PASS + p, pass_value(log_l, spread))]
+
+    def lead(path, value):
+        return [(PATH_BASE[path] + OFFSET_LEAD, value)]
+
     # Start from small settings on both paths
     case(passes(0, small) + passes(1, small), True)
 
-    # LOG_L ends
+    # LOG_L ends on one pass, and out of range once on every other built pass
     for log_l, ok in ((2, False), (0, False), (3, True), (7, True), (3, True)):
-        case([(PATH_BASE[0] + OFFSET_PASS + 1, pass_value(log_l, 1))], ok, 0 if ok else STATUS_RANGE)
-    case([(PATH_BASE[1] + OFFSET_PASS + 2, pass_value(2, 1))], False, STATUS_RANGE)
-    case([(PATH_BASE[1] + OFFSET_PASS + 2, pass_value(3, 1))], True)
+        case(one_pass(0, 1, log_l, 1), ok, 0 if ok else STATUS_RANGE)
+    for path in range(2):
+        for p in range(PASSES):
+            if (path, p) != (0, 1):
+                case(one_pass(path, p, 2, 1), False, STATUS_RANGE)
+                case(one_pass(path, p, 3, 1), True)
 
     # SPREAD ends
     for spread, ok in ((0, False), (1, True), (61, True), (62, False), (63, False), (1, True)):
-        case([(PATH_BASE[1] + OFFSET_PASS + 0, pass_value(3, spread))], ok, 0 if ok else STATUS_RANGE)
+        case(one_pass(1, 0, 3, spread), ok, 0 if ok else STATUS_RANGE)
+    case(one_pass(0, last, 3, 62), False, STATUS_RANGE)
+    case(one_pass(0, last, 3, 1), True)
+
+    # A pass beyond NPASS is checked too
+    case([(ADDR_NPASS, 1)] + one_pass(0, last, 3, 0), False, STATUS_RANGE)
+    case(one_pass(0, last, 3, 1), True)
 
     # NPASS ends, with the latency well inside the limit
-    for npass, ok in ((0, False), (1, True), (4, False), (5, False), (6, False), (7, False), (3, True)):
+    npass_steps = [(0, False), (1, True)] + [(n, False) for n in range(PASSES + 1, MASK_NPASS + 1)]
+    for npass, ok in npass_steps + [(PASSES, True)]:
         case([(ADDR_NPASS, npass)], ok, 0 if ok else STATUS_RANGE)
 
-    # Largest settings at one and two passes
-    big = [(7, 61)] * PASSES
-    case([(ADDR_NPASS, 1), (PATH_BASE[0] + OFFSET_LEAD, 31)] + passes(0, big), True)
-    case([(ADDR_NPASS, 2)], True)
-    case([(ADDR_NPASS, 3)], False, STATUS_LIMIT[0])
+    # Gate latency limit at each NPASS, on path 0
+    for npass in range(1, PASSES + 1):
+        setup = [(ADDR_NPASS, npass)] + lead(0, 31) + passes(0, largest)
+        if not limit_reachable(npass):
+            # No SPREAD in range reaches G_MAX here, at one pass or at two passes, so LEAD 31 and
+            # LOG_L 7 only show that the largest legal setting is accepted
+            case(setup, True, latency=True)
+            continue
+        edge = limit_edge(npass)
+        rest = largest[npass:]
+        under = [(LOG_L_MAX, s) for s in edge["under"]] + rest
+        over = [(LOG_L_MAX, s) for s in edge["over"]] + rest
+        case(setup, False, STATUS_LIMIT[0], latency=True)
+        case(passes(0, under), True, latency=True)
+        case(passes(0, over), False, STATUS_LIMIT[0], latency=True)
+        case(lead(0, edge["exact_lead"]), True, latency=True)
+        case(lead(0, edge["exact_lead"] + 1), False, STATUS_LIMIT[0], latency=True)
+        case(lead(0, edge["exact_lead"]), True, latency=True)
 
-    # One SPREAD or LEAD step under and over the limit at three passes
-    case(passes(0, [(7, 45), (7, 46), (7, 46)]), True)
-    case(passes(0, [(7, 45), (7, 46), (7, 47)]), False, STATUS_LIMIT[0])
-    case([(PATH_BASE[0] + OFFSET_LEAD, 4)] + passes(0, [(7, 48)] * 3), True)
-    case([(PATH_BASE[0] + OFFSET_LEAD, 5)], False, STATUS_LIMIT[0])
-    case([(PATH_BASE[0] + OFFSET_LEAD, 4), (PATH_BASE[1] + OFFSET_LEAD, 31)] + passes(1, [(6, 61)] * 3), True)
-    case(passes(1, [(7, 46)] * 3), False, STATUS_LIMIT[1])
-    case([(PATH_BASE[0] + OFFSET_LEAD, 5), (PATH_BASE[1] + OFFSET_PASS, pass_value(7, 62))], False,
-         STATUS_RANGE | STATUS_LIMIT[0] | STATUS_LIMIT[1])
-    case(passes(0, [(4, 55)] * 3) + passes(1, [(5, 49)] * 3) + [(PATH_BASE[0] + OFFSET_LEAD, 31)], True)
+    # Gate latency limit on path 1 alone
+    if limit_reachable(PASSES):
+        edge = limit_edge(PASSES)
+        case(lead(1, 31) + passes(1, [(LOG_L_MAX, s) for s in edge["under"]]), True, latency=True)
+        case(passes(1, [(LOG_L_MAX, s) for s in edge["over"]]), False, STATUS_LIMIT[1], latency=True)
+
+    # Set every field to its register maximum. The sum covers the built passes only, even with
+    # NPASS 7, so at two passes G stays under G_MAX and no write can set LIMIT0 or LIMIT1.
+    maxima = [(LOG_L_MAX, 63)] * PASSES
+    worst = latency_of({"lead": 31, "passes": maxima})
+    cause = STATUS_RANGE
+    if worst > G_MAX:
+        cause |= STATUS_LIMIT[0] | STATUS_LIMIT[1]
+    case([(ADDR_NPASS, MASK_NPASS)] + lead(0, 31) + lead(1, 31) + passes(0, maxima) + passes(1, maxima),
+         False, cause, latency=True)
+
+    # Back to legal settings
+    settled0 = [(4, 40)] * PASSES
+    settled1 = [(5, 30)] * PASSES
+    case([(ADDR_NPASS, PASSES)] + lead(1, 12) + passes(0, settled0) + passes(1, settled1), True, latency=True)
+    return cases, {"lead": 31, "passes": settled0}
+
+
+@test
+def apply_limits():
+    cases, settled = limit_cases()
+    packets = sum(len(writes) + (5 if latency else 3) for writes, _, _, latency in cases)
+    rng = np.random.default_rng(404)
+    stim = Stimulus("apply_limits", 1500 + 10 * packets + 200)
+    q = stim.power_up(tx=0)
+
+    # Let the gate close in the uplink slot, then read CLOCK_ON low
+    quiet = max(340, q + RESET_REFILL + 30)
+    stim.read(quiet, ADDR_STATUS, status(clock_on=0))
+    opening = (quiet + 70) // FRAME_RATIO * FRAME_RATIO
+    stim.slot(opening, 1)
+    traffic(stim, rng, opening + 10, stim.cycles, rms=4000)
 
     # Each APPLY follows its last write in the next packet
-    settled = STATUS_REFUSED | STATUS_RANGE | STATUS_LIMIT[0] | STATUS_LIMIT[1] | STATUS_CLOCK_ON
-    cycle = 1460
-    for writes, accepted, cause in cases:
+    shadow = pbs_model.reset_settings()
+    active = dict(shadow)
+    settled_bits = STATUS_REFUSED | STATUS_RANGE | STATUS_LIMIT[0] | STATUS_LIMIT[1] | STATUS_CLOCK_ON
+    cycle = opening + 10 + LATENCY + 10
+    for writes, accepted, cause, latency in cases:
         for address, value in writes:
             cycle = stim.write(cycle + 2, address, value)
+            shadow[address] = value & pbs_model.SHADOW_MASKS[address]
         cycle = stim.apply(cycle + 1)
+        if accepted:
+            active = dict(shadow)
         expect = cause | (0 if accepted else STATUS_REFUSED) | STATUS_CLOCK_ON
-        cycle = stim.read(cycle + 1, ADDR_STATUS, (expect, settled))
-        cycle = stim.read(cycle + 1, ACTIVE_VIEW | writes[-1][0], writes[-1][1] if accepted else None)
+        cycle = stim.read(cycle + 1, ADDR_STATUS, (expect, settled_bits))
+        address = writes[-1][0]
+        cycle = stim.read(cycle + 1, ACTIVE_VIEW | address, active[address])
+        if latency:
+            for path in range(2):
+                expect = pbs_model.settings_latency(pbs_model.path_settings(active, path))
+                assert expect <= G_MAX
+                cycle = stim.read(cycle + 1, PATH_BASE[path] + OFFSET_GATE_LAT, expect)
 
     # A write in the packet after an APPLY is not copied
     cycle = stim.write(cycle + 2, PATH_BASE[1] + OFFSET_LEAD, 9)
@@ -298,7 +410,8 @@ def apply_limits():
     cycle = stim.write(cycle + 1, PATH_BASE[1] + OFFSET_LEAD, 10)
     cycle = stim.read(cycle + 1, ACTIVE_VIEW | (PATH_BASE[1] + OFFSET_LEAD), 9)
     cycle = stim.read(cycle + 1, PATH_BASE[1] + OFFSET_LEAD, 10)
-    stim.read(cycle + 1, PATH_BASE[0] + OFFSET_GATE_LAT, 31 + 7 + 3 * (4 * 57 + 15 + 8))
+    cycle = stim.read(cycle + 1, PATH_BASE[0] + OFFSET_GATE_LAT, latency_of(settled))
+    assert cycle + 100 < stim.cycles, (cycle, stim.cycles)
     return finish(stim)
 
 
@@ -372,8 +485,9 @@ def idle():
 
 # 5. Constant latency at different settings
 
-LATENCY_SHORT = {"lead": 16, "passes": [(3, 1)] * 3, "w_re": 0x3000, "w_im": 0x2000, "t_level": 0x4000}
-LATENCY_LONG = {"lead": 31, "passes": [(7, 45)] * 3, "w_re": 0x2000, "w_im": 0xD000, "t_level": 0x7000}
+LATENCY_SHORT = {"lead": 16, "passes": [(3, 1)] * PASSES, "w_re": 0x3000, "w_im": 0x2000, "t_level": 0x4000}
+LATENCY_LONG = {"lead": longest_gate()[0], "passes": longest_gate()[1], "w_re": 0x2000, "w_im": 0xD000,
+                "t_level": 0x7000}
 
 
 @test
@@ -418,13 +532,27 @@ def latency():
 
 # 6. Isolated targets at every LOG_L
 
+def flag_settings(base0, base1, log_l):
+    settings0 = dict(base0, passes=built([(log_l, 1), (log_l, 2), (log_l, 3), (log_l, 4)]))
+    settings1 = dict(base1, passes=built([(log_l, 3), (log_l, 1), (log_l, 2), (log_l, 1)]))
+    width = PASSES * (1 << log_l) + 60
+    refill = max(latency_of(settings0), latency_of(settings1)) + RESTART_SKIP
+    return settings0, settings1, width, refill
+
+
 @test
 def flags():
-    stim = Stimulus("flags", 7200)
-    q = stim.power_up(tx=1)
     thresholds = {"th_on": 0x2000_0000, "th_off": 0x1000_0000}
     base0 = dict(thresholds, lead=0, t_level=0x7000)
     base1 = dict(thresholds, lead=3, t_level=0x4800, w_re=0x2D41, w_im=0x2D41)
+
+    # Size the run from the settings
+    length = 1100
+    for log_l in range(LOG_L_MIN, LOG_L_MAX + 1):
+        _, _, width, refill = flag_settings(base0, base1, log_l)
+        length += refill + 4 * width + 50
+    stim = Stimulus("flags", length + 100)
+    q = stim.power_up(tx=1)
     cycle = stim.configure(q + 2, 0, base0)
     cycle = stim.configure(cycle + 2, 1, base1)
 
@@ -437,10 +565,7 @@ def flags():
     spikes = []
     restart = 1100
     for log_l in range(LOG_L_MIN, LOG_L_MAX + 1):
-        settings0 = dict(base0, passes=[(log_l, 1), (log_l, 2), (log_l, 3)])
-        settings1 = dict(base1, passes=[(log_l, 3), (log_l, 1), (log_l, 2)])
-        width = 3 * (1 << log_l) + 60
-        refill = max(latency_of(settings0), latency_of(settings1)) + RESTART_SKIP
+        settings0, settings1, width, refill = flag_settings(base0, base1, log_l)
 
         # Apply the pass settings just before the restart edge
         cycle = restart - 1 - 2
@@ -477,11 +602,13 @@ def merges():
     q = stim.power_up(tx=1)
     traffic(stim, rng, q, stim.cycles, rms=7000)
     low = {"th_on": 0x0400_0000, "th_off": 0x0200_0000, "lead": 10}
+
+    # Every SPREAD of the check lies within the first two passes
     epochs = [
-        (dict(low, t_level=0x7000, passes=[(4, 1), (5, 2), (3, 3)]),
-         dict(low, t_level=0x7FFF, passes=[(4, 4), (3, 30), (5, 61)])),
-        (dict(low, t_level=0x7FFF, passes=[(3, 61), (4, 4), (5, 1)]),
-         dict(low, t_level=0x6000, passes=[(5, 3), (4, 2), (3, 1)])),
+        (dict(low, t_level=0x7000, passes=built([(4, 1), (5, 2), (3, 3), (4, 30)])),
+         dict(low, t_level=0x7FFF, passes=built([(4, 4), (3, 30), (5, 61), (3, 2)]))),
+        (dict(low, t_level=0x7FFF, passes=built([(3, 61), (4, 4), (5, 1), (4, 2)])),
+         dict(low, t_level=0x6000, passes=built([(5, 3), (4, 2), (3, 1), (5, 30)]))),
     ]
     cycle = q
     for settings0, settings1 in epochs:
@@ -511,7 +638,7 @@ def reset_dfe():
     stim = Stimulus("reset_dfe", 6900)
     q = stim.power_up(tx=1)
     traffic(stim, rng, q, 3810)
-    settings = {"lead": 5, "t_level": 0x5800, "passes": [(4, 2), (4, 3), (5, 1)]}
+    settings = {"lead": 5, "t_level": 0x5800, "passes": built([(4, 2), (4, 3), (5, 1), (3, 2)])}
     cycle = stim.configure(q + 2, 0, settings)
     stim.apply(cycle + 2)
 
@@ -556,7 +683,7 @@ def reset_dfe():
     # Restart holds the gate for the refill after the reset, then it closes again
     gate = result["control"]["gate_pass"]
     close = closed_after(result, first)
-    assert close == first + pbs_model.gate_latency(LEAD_RESET, [(5, 8)] * 3, 3) + RESTART_SKIP
+    assert close == first + RESET_REFILL
     assert gate[5000:close].all() and not gate[close:5600].any()
     probe(stim, close)
     stim, probed = finish(stim)
@@ -659,7 +786,7 @@ def reset_min():
         stim.reset_dfe(start)
         stim.reset_frm(start, frm_length)
     last = cycle + 60 + 100 * 9 + 9 + RESET_DFE_MIN + 2
-    read = stim.read(last + 300, ADDR_DRAIN, DRAIN_RESET)
+    read = stim.read(last + max(300, RESET_REFILL + 10), ADDR_DRAIN, DRAIN_RESET)
     stim.read(read + 2, ADDR_STATUS, status())
     assert last + LATENCY + 200 < stim.cycles
     stim, result = finish(stim)
@@ -679,7 +806,7 @@ def reset_min():
 @test
 def toggle():
     rng = np.random.default_rng(1111)
-    stim = Stimulus("toggle", 3800)
+    stim = Stimulus("toggle", 5000)
     q = stim.power_up(tx=1)
 
     # Extreme and zero samples with TVALID toggling
@@ -718,7 +845,37 @@ def toggle():
     assert cycle < apply_edge - 10
     crc = stim.apply(apply_edge - 8)
     assert crc + 2 == apply_edge, crc
+
+    # Zero thresholds with bursts of toggling TVALID and long gaps
+    zero_edge = 3000
+    zero = {"th_on": 0, "th_off": 0, "t_level": 0x3000, "lead": 2}
+    cycle = stim.configure(zero_edge - 200, 0, zero)
+    cycle = stim.configure(cycle + 2, 1, zero)
+    crc = stim.apply(cycle + 2)
+    assert crc + 2 <= zero_edge, crc
+    zero_edge = crc + 2
+    zero_first = {0: crc + 2, 1: 2260}
+    period = 170
+    for path in range(2):
+        start = zero_first[path]
+        count = stim.cycles - start
+        burst = (np.arange(count) % period) < 48
+        valid = burst & ((np.arange(count) + path) % 2 == 0)
+        i_part = rng.integers(14000, 30000, size=count) * rng.choice([-1, 1], size=count)
+        q_part = rng.integers(14000, 30000, size=count) * rng.choice([-1, 1], size=count)
+        stim.silence(path, start, stim.cycles)
+        stim.samples(path, start, i_part, q_part, valid.astype(np.int64))
     stim, result = finish(stim)
+
+    # Empty slots in the gaps are not above, so the gate moves off T_LEVEL on sampled slots
+    refill_end = zero_edge + 1 + latency_of(dict(zero, passes=RESET_PASSES)) + RESTART_SKIP
+    for path in range(2):
+        start = max(refill_end, zero_first[path] + LATENCY) + DRIVE_PIPE + 1
+        drives = np.arange(start, stim.cycles)
+        sampled = drives[result["valid%d" % path][drives] == 1]
+        gates = result["gate%d" % path][sampled - DRIVE_PIPE]
+        assert sampled.size > 60, (path, sampled.size)
+        assert (np.abs(gates - zero["t_level"]) >= 64).sum() > 10, (path, gates.min(), gates.max())
 
     # Every output saturates both ways, and the weight case keeps its value
     for key in ("main0", "main1", "peak0", "peak1"):
@@ -732,8 +889,8 @@ def toggle():
 
 # 12. APPLY with and without restart
 
-RESTART_PATH0 = {"lead": 8, "t_level": 0x5000, "passes": [(4, 3), (5, 2), (3, 4)]}
-RESTART_PATH1 = {"lead": 12, "t_level": 0x6400, "passes": [(5, 5), (4, 1), (3, 2)]}
+RESTART_PATH0 = {"lead": 8, "t_level": 0x5000, "passes": built([(4, 3), (5, 2), (3, 4), (4, 1)])}
+RESTART_PATH1 = {"lead": 12, "t_level": 0x6400, "passes": built([(5, 5), (4, 1), (3, 2), (5, 1)])}
 
 
 @test
@@ -792,7 +949,7 @@ def restart():
         (1, "passes", (1, 4, 9), (1,)),
         (0, "lead", 27, (0,)),
         (1, "t_level", 0x7200, (1,)),
-        (0, "npass", 2, (0, 1)),
+        (0, "npass", PASSES - 1, (0, 1)),
         (0, "w_re", 0x3000, ()),
         (1, "g_main", 0x2800, ()),
         (0, "th_on", 0x0300_0000, ()),
@@ -804,9 +961,9 @@ def restart():
         change(cycle, path, name, value, restarts)
         cycle += 420 if restarts else 200
 
-    # A second APPLY during a refill, with a restart
+    # A second APPLY during a refill, with a restart, on the last active pass
     change(cycle, 0, "lead", 2, (0,))
-    cycle = change(cycle + 120, 0, "passes", (1, 6, 4), (0,))
+    cycle = change(cycle + 120, 0, "passes", (state["npass"] - 1, 6, 4), (0,))
     check_status(cycle + 200)
     cycle += 600
 
@@ -819,7 +976,7 @@ def restart():
     cycle += 500
 
     # A refused APPLY during a refill
-    change(cycle, 0, "npass", 3, (0, 1))
+    change(cycle, 0, "npass", PASSES, (0, 1))
     crc = stim.write_path(cycle + 60, 1, OFFSET_PASS, pass_value(4, 0))
     crc = stim.apply(crc + 2)
     stim.read(crc + 2, ADDR_STATUS, (status(refused=1, range_bit=1, restart0=1, restart1=1), 0x7F))
