@@ -78,10 +78,11 @@ drive stage together with that slot.
 The buffer stores two slots per 64-bit word, 512 words in four macros that are
 selected by the top address bits. A word is written every two cycles. The drive
 tap reads on even cycles and the envelope tap on odd cycles, so no macro's read
-port is asked twice in one cycle. A slot without a sample is stored as
-0x8000_8000, which no saturated sample can take. A fill count per tap, cleared
-by reset, makes words not written since the reset read as empty, because the
-macros power up with random contents.
+port is asked twice in one cycle. An odd gate latency makes the envelope tap's
+depth fall within a word, which one extra sample register covers. A slot without a sample is stored as
+0x8000_8000, which no saturated sample can take. A fill count, cleared by
+reset and compared with each tap's depth, makes words not written since the
+reset read as empty, because the macros power up with random contents.
 
 Gate pipeline
 -------------
@@ -233,7 +234,8 @@ through its sums and is rounded once, to 18 bits, before the gate multiply.
 Each output is rounded to nearest and saturated once, at the end
 (:doc:`interface`, "Outputs"). Rounding each product alone would lose the
 result at full scale: with ``W_RE`` 31130, ``W_IM`` 16384 and I = Q = 32767 the
-real part is 29490, where a product saturated before the difference gives 0.
+real part of R is 29491 and the peak output at full-scale gate is 29490, where
+products saturated before the difference give 0.
 
 Configuration and idle
 ----------------------
