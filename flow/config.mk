@@ -1,0 +1,76 @@
+# Flow settings for pbs
+
+# Design
+export PLATFORM = asap7
+export DESIGN_NAME = pbs
+export DESIGN_NICKNAME = pbs
+export VERILOG_FILES = $(addprefix $(PBS_ROOT)/,$(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(PBS_ROOT)/design.json"))["files"]))'))
+export SDC_FILE = $(PBS_ROOT)/constraints/func.sdc
+export NUM_CORES = 8
+
+# SRAM macros
+# The fakeregfile views are typical-only, and the same Liberty serves both corners.
+export FAKEREGFILES = fakeregfile_128x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(FAKEREGFILES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(FAKEREGFILES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+# LVT comes first, so flops and clock buffers are LVT. The stock adder map and
+# the coarse ABC pass leave the multipliers too slow for 813.8 ps.
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 813.8
+
+# Floorplan
+# The first synthesis at two passes gave 52,987 cells of 6,585 um2, and the
+# 16 macros take 4,120 um2, so a core of 181.49 x 113.40 um (1.6:1) starts at
+# 52%.
+export DIE_AREA = 0 0 183.654 115.56
+export CORE_AREA = 1.08 1.08 182.574 114.48
+export IO_CONSTRAINTS = $(PBS_ROOT)/flow/pins.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Macros
+export MACRO_PLACEMENT_TCL = $(PBS_ROOT)/flow/macros.tcl
+export MACRO_HALO = 2.0
+export CHANNEL_WIDTH = 13.5
+
+# Taps and scan flops
+export TAPCELL_TCL = $(PBS_ROOT)/flow/tapcell.tcl
+export MACRO_ROWS_HALO_X = $(MACRO_HALO)
+export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
+export POST_TAPCELL_TCL = $(PBS_ROOT)/flow/scan_swap.tcl
+
+# Power grid
+export PDN_TCL = $(PBS_ROOT)/flow/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PBS_ROOT)/flow/global_connect.tcl
+export POST_RESIZE_TCL = $(PBS_ROOT)/flow/global_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(PBS_ROOT)/flow/place_repair.tcl
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+
+# Clock tree
+# Port budgets follow the built tree, so the constraints are read again before
+# timing repair.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PBS_ROOT)/flow/post_cts.tcl
+export PBS_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(PBS_ROOT)/flow/upper_rc.tcl

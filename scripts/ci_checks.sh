@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# CI checks
+
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# Run one step and count it
+step() {
+    local name=$1
+    shift
+    echo "==== $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "==== $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "==== $name FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+# Judge a signoff verdict line
+verdict() {
+    local log=$1
+    tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'
+}
+
+mkdir -p build/ci
+
+# Function: lock, design, bench and mutants on the RTL
+step function bash -c "signoff run signoff/pbs.toml --only lock,design,bench,mutants --out build/signoff/ci_function -j 8 | tee build/ci/function.log; exit \${PIPESTATUS[0]}"
+step function_verdict verdict build/ci/function.log
+
+# Flow through global placement
+step place make ci-place
+
+# Constraints and taps on the placed database
+step early bash -c "signoff run signoff/pbs.toml --early \$(make -s print-placed-odb) --out build/signoff/ci_early -j 8 | tee build/ci/early.log; exit \${PIPESTATUS[0]}"
+step early_verdict verdict build/ci/early.log
+
+# Floorplan and scan targets
+step floorplan make check-floorplan
+
+echo
+if [ "$failed" -ne 0 ]; then
+    echo "failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,49 @@
+#!/usr/bin/env python3
+"""Layout picture"""
+
+import argparse
+import glob
+import os
+
+import klayout.db as db
+import klayout.lay as lay
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Render a DEF or GDS of pbs to a PNG picture.")
+    parser.add_argument("layout", help="DEF or GDS file")
+    parser.add_argument("picture", help="PNG file to write")
+    parser.add_argument("--width", type=int, default=1200)
+    arguments = parser.parse_args()
+
+    # Read the technology and cell views for a DEF
+    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+    options = db.LoadLayoutOptions()
+    if arguments.layout.endswith(".def"):
+        lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+        lefs += sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
+        lefs += sorted(glob.glob(os.path.join(platform, "lef", "fakeregfile_*.lef")))
+        options.lefdef_config.lef_files = lefs
+        options.lefdef_config.macro_resolution_mode = 1
+    print(f"reading {arguments.layout}")
+
+    # Draw every layer, cells at the top level only
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    view.load_layout(arguments.layout, options, True)
+    view.max_hier()
+    view.add_missing_layers()
+
+    # Write the picture at the outline's aspect ratio
+    cell = view.active_cellview().cell
+    box = cell.dbbox()
+    view.zoom_box(box)
+    height = int(arguments.width * box.height() / box.width())
+    view.save_image(arguments.picture, arguments.width, height)
+    print(f"wrote {arguments.picture} ({arguments.width} x {height})")
+
+
+if __name__ == "__main__":
+    main()
