@@ -53,9 +53,10 @@ set_output_delay {*}$scan_outside -max 4000 $tester_outputs
 set_output_delay {*}$scan_outside -min 0 $tester_outputs
 
 # Functional clock inputs
-# test_mode high blocks clk_dfe and clk_frm at the root muxes. They take a
-# zero delay on scan_clk only so that every input carries a constraint.
-set_input_delay -clock scan_clk 0 [get_ports {clk_dfe clk_frm}]
+# test_mode high blocks clk_dfe and clk_frm at the root muxes. They take the
+# tester's input budget only so that every input carries a constraint.
+set_input_delay {*}$scan_outside -max 4000 [get_ports {clk_dfe clk_frm}]
+set_input_delay {*}$scan_outside -min 0 [get_ports {clk_dfe clk_frm}]
 
 # Asynchronous resets
 # Both resets assert asynchronously and are released through two-flop

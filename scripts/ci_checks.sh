@@ -43,8 +43,9 @@ step place make ci-place
 step early bash -c "signoff run signoff/pbs.toml --early \$(make -s print-placed-odb) --out build/signoff/ci_early -j 8 | tee build/ci/early.log; exit \${PIPESTATUS[0]}"
 step early_verdict verdict build/ci/early.log
 
-# Floorplan and scan targets
+# Floorplan and scan targets, and the same check on a damaged copy
 step floorplan make check-floorplan
+step floorplan_bad make check-floorplan-bad
 
 echo
 if [ "$failed" -ne 0 ]; then

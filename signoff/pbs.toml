@@ -8,7 +8,7 @@ patience = 4
 related_clocks = [["clk_dfe", "clk_frm"]]
 
 [files]
-synth = "build/flow/results/asap7/pbs/base/1_synth.v"
+synth = "build/flow/results/asap7/pbs/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/pbs/base/6_final.odb"
 gds = "build/flow/results/asap7/pbs/base/6_final.gds"
 
@@ -43,3 +43,26 @@ scheme = "reset"
 from = ["rst_dfe_n", "rst_frm_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, released through two-flop synchronizers"
+
+# Port drivers and loads
+# The CFR abuts the block and drives every input from a four-times buffer; the
+# DAC transport takes each drive output into one buffer of about 5 fF.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Test inputs in functional mode
+# scan_clk and scan_in are static while test_mode is low.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+
+# Ports in scan shift
+# Every port is timed on scan_clk with 4 ns of the tester's 10 ns cycle.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
