@@ -1,0 +1,52 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is in ps. Area is the
+standard-cell area without macros or taps, unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 12 10 10 10 10 8 8 12
+
+   * - run
+     - what
+     - stage reached
+     - WNS SS
+     - TNS SS
+     - WNS FF
+     - hold
+     - overflow
+     - DRC
+     - area (um²)
+   * - r01
+     - trial synthesis, 3 and 2 passes
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 12,316.7 and 10,620.8 with macros
+   * - r02
+     - first placement, 2 passes
+     - detailed placement
+     - −19.5
+     - −217.3
+     - +200.9
+     - not repaired
+     - 0 (trial global route)
+     - not run
+     - 7,032
+   * - r03
+     - mutants on the RTL bench
+     - RTL simulation
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+
+Records: :doc:`r01_trial_synthesis`, :doc:`r02_placement`, :doc:`r03_mutants`.
