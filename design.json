@@ -40,7 +40,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -69,8 +69,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=idle",
-      "+test=packets",
+      "+test=idle +segment=test_mode",
+      "+test=packets +segment=counters",
       "+test=apply_limits",
       "+test=latency",
       "+test=flags",

@@ -177,7 +177,10 @@ def main():
             name, stim.cycles, responses, checked, valid_out, size))
     print("all tests: %d cycles, %.1f MB, %.1f s" % (total_cycles, total_bytes / 1e6, time.time() - started))
 
-    runs = ["+test=%s" % name for name in scenarios.TESTS]
+    runs = []
+    for name in scenarios.TESTS:
+        segment = scenarios.SEGMENTS.get(name)
+        runs.append("+test=%s" % name + (" +segment=%s" % segment if segment else ""))
     if not arguments.check_only and not arguments.tests:
         with open(os.path.join(ROOT, "tb", "runs.json"), "w") as handle:
             json.dump(runs, handle, indent=1)

@@ -1,5 +1,7 @@
 # PBS bench scenarios
 
+import math
+
 import numpy as np
 
 import pbs_model
@@ -74,6 +76,9 @@ def status(refused=0, range_bit=0, limit0=0, limit1=0, restart0=0, restart1=0, c
     value |= STATUS_RESTART[1] if restart1 else 0
     value |= STATUS_CLOCK_ON if clock_on else 0
     return value
+
+
+REFILLING = status(restart0=1, restart1=1)
 
 
 def pass_value(log_l, spread):
@@ -530,7 +535,7 @@ def latency():
     return stim, result
 
 
-# 6. Isolated targets at every LOG_L
+# 6. Isolated targets at every LOG_L, and powers at the thresholds
 
 def flag_settings(base0, base1, log_l):
     settings0 = dict(base0, passes=built([(log_l, 1), (log_l, 2), (log_l, 3), (log_l, 4)]))
@@ -540,14 +545,103 @@ def flag_settings(base0, base1, log_l):
     return settings0, settings1, width, refill
 
 
-@test
-def flags():
+def power_pairs(power):
+    # Every (I, Q) with I, Q > 0 and I^2 + Q^2 == power
+    i_part = np.arange(1, min(SAMPLE_MAX, math.isqrt(power)) + 1, dtype=np.int64)
+    rest = power - i_part * i_part
+    q_part = np.array([math.isqrt(int(value)) for value in rest], dtype=np.int64)
+    exact = (q_part * q_part == rest) & (q_part >= 1) & (q_part <= SAMPLE_MAX)
+    return list(zip(i_part[exact].tolist(), q_part[exact].tolist()))
+
+
+def threshold_near(start):
+    # Take the first value from start on that a sample can meet exactly and miss by one
+    for value in range(start, start + 10000):
+        at, below = power_pairs(value), power_pairs(value - 1)
+        if len(at) >= 2 and len(below) >= 3:
+            return value, at, below
+    raise AssertionError("no threshold near 0x%08x" % start)
+
+
+def fewest_carries(pairs):
+    # Put first the pairs whose squares have bit 13 clear, so that the compare's carries vary there
+    return sorted(pairs, key=lambda pair: ((pair[0] ** 2 >> 13) & 1) + ((pair[1] ** 2 >> 13) & 1))
+
+
+# TH_ON and TH_OFF starting points with irregular low bits, per path
+THRESHOLD_STARTS = ((0x2B5C_3A1D, 0x1A2D_4C3B), (0x33A5_C6E9, 0x21B4_D2A7))
+THRESHOLD_KINDS = ("on_below", "on_below", "on_below", "on", "on", "off_below", "off_below", "off", "off")
+THRESHOLD_SPACING = 160
+THRESHOLD_LENGTH = 400 + THRESHOLD_SPACING * len(THRESHOLD_KINDS)
+
+# Threshold moved by one for each kind of event, so that the event's outcome flips
+THRESHOLD_FLIPS = {"on_below": ("th_on", -1), "on": ("th_on", 1), "off_below": ("th_off", -1), "off": ("th_off", 1)}
+
+
+def threshold_values():
+    values = []
+    for on_start, off_start in THRESHOLD_STARTS:
+        th_on, on_at, on_below = threshold_near(on_start)
+        th_off, off_at, off_below = threshold_near(off_start)
+        values.append({"th_on": th_on, "th_off": th_off,
+                       "on": fewest_carries(on_at), "on_below": fewest_carries(on_below),
+                       "off": fewest_carries(off_at), "off_below": fewest_carries(off_below)})
+    return values
+
+
+THRESHOLDS = threshold_values()
+
+
+def threshold_edges(stim, start, flip=None):
+    # Small passes and irregular thresholds on both paths, applied together
+    settings = [
+        {"lead": 4, "t_level": 0x6000, "passes": built([(3, 1), (3, 2), (3, 3), (3, 1)])},
+        {"lead": 2, "t_level": 0x5000, "passes": built([(3, 2), (3, 1), (3, 1), (3, 2)])},
+    ]
+    cycle = start
+    for path in range(2):
+        values = dict(th_on=THRESHOLDS[path]["th_on"], th_off=THRESHOLDS[path]["th_off"])
+        if flip is not None and flip[0] == path:
+            values[flip[1]] += flip[2]
+        cycle = stim.configure(cycle + 2, path, dict(settings[path], **values))
+    apply_edge = stim.apply(cycle + 2) + 2
+    refill = max(latency_of(s) for s in settings) + RESTART_SKIP
+
+    # Quiet tone on path 1 too, so that its peak output shows the gate
+    first_drive = apply_edge + 1 + refill + 80
+    tone_start = first_drive - (LATENCY - DRIVE_PIPE) - 300
+    i_part, q_part = tone(stim.cycles - tone_start, 12000, 0.0071)
+    stim.samples(1, tone_start, i_part, q_part)
+
+    # One event per kind and path: the samples at or just under a threshold
+    events = []
+    used = {}
+    for number, kind in enumerate(THRESHOLD_KINDS):
+        drive = first_drive + THRESHOLD_SPACING * number
+        slot = drive - (LATENCY - DRIVE_PIPE)
+        for path in range(2):
+            take = used.get((path, kind), 0)
+            used[(path, kind)] = take + 1
+            values = THRESHOLDS[path]
+            if kind.startswith("on"):
+                powers = [values[kind][take % len(values[kind])]]
+            else:
+                powers = [values["on"][take % len(values["on"])], values[kind][take % len(values[kind])]]
+            for offset, (i_value, q_value) in enumerate(powers):
+                sign = -1 if (number + offset + path) % 2 else 1
+                stim.data_i[path, slot + offset] = sign * i_value
+                stim.data_q[path, slot + offset] = -sign * q_value
+            events.append((path, kind, drive))
+    return events, first_drive + THRESHOLD_SPACING * len(THRESHOLD_KINDS)
+
+
+def flags_stimulus(flip=None):
     thresholds = {"th_on": 0x2000_0000, "th_off": 0x1000_0000}
     base0 = dict(thresholds, lead=0, t_level=0x7000)
     base1 = dict(thresholds, lead=3, t_level=0x4800, w_re=0x2D41, w_im=0x2D41)
 
     # Size the run from the settings
-    length = 1100
+    length = 1100 + THRESHOLD_LENGTH
     for log_l in range(LOG_L_MIN, LOG_L_MAX + 1):
         _, _, width, refill = flag_settings(base0, base1, log_l)
         length += refill + 4 * width + 50
@@ -583,13 +677,34 @@ def flags():
                 stim.data_q[path, slot] = -17000
             spikes.append((drive, log_l))
         restart = first + 3 * width + 40
-    assert restart + DRIVE_PIPE < stim.cycles, restart
+
+    # Powers at TH_ON and TH_OFF and one below each
+    events, end = threshold_edges(stim, restart, flip)
+    assert end + DRIVE_PIPE < stim.cycles, (end, stim.cycles)
+    return stim, (base0, base1), spikes, events
+
+
+@test
+def flags():
+    stim, (base0, base1), spikes, events = flags_stimulus()
     stim, result = finish(stim)
 
     # The floor lands on the flagged sample itself
     for drive, log_l in spikes:
         assert result["gate0"][drive] >= base0["t_level"], (drive, log_l)
         assert result["gate1"][drive] >= base1["t_level"], (drive, log_l)
+
+    # Each threshold event changes the peak output when its threshold moves by one
+    for path in range(2):
+        for kind, (name, step) in THRESHOLD_FLIPS.items():
+            flipped, _, _, _ = flags_stimulus((path, name, step))
+            other = pbs_model.run(flipped.arrays())
+            for event_path, event_kind, drive in events:
+                if (event_path, event_kind) != (path, kind):
+                    continue
+                window = slice(drive - 40, drive + THRESHOLD_SPACING - 20)
+                key = "peak%d" % path
+                assert (other[key][window] != result[key][window]).any(), (path, kind, drive)
     return stim, result
 
 
@@ -648,7 +763,8 @@ def reset_dfe():
     stim.reset_dfe(1503, 20)
     first = 1503 + 20 + 2
     assert not stim.busy[first]
-    stim.write(first + 1, ADDR_DRAIN, 0x77)
+    cycle = stim.read(first + 1, ADDR_STATUS, REFILLING)
+    stim.write(cycle + 2, ADDR_DRAIN, 0x77)
     assert stim.user[first] == IDLE_BYTE and stim.valid[0, first] and stim.valid[1, first]
 
     # Cut a response on its way out
@@ -664,7 +780,8 @@ def reset_dfe():
     for offset, byte in enumerate(tail):
         stim.user[first + offset] = byte
         stim.busy[first + offset] = True
-    cycle = stim.write(first + 12, ADDR_DRAIN, 0x09)
+    cycle = stim.read(first + 12, ADDR_STATUS, REFILLING)
+    stim.write(cycle + 2, ADDR_DRAIN, 0x09)
     cycle = stim.read(3740, ADDR_DRAIN, 0x09)
     cycle = stim.read(cycle + 2, ADDR_STATUS, status())
     cycle = stim.read(cycle + 2, ADDR_FRAME_ERRORS, 0)
@@ -674,6 +791,7 @@ def reset_dfe():
     stim.reset_dfe(5000)
     first = 5000 + RESET_DFE_MIN + 2
     probe(stim, first, 1)
+    stim.read(first + 1, ADDR_STATUS, REFILLING)
     stim.slot(5600, 1)
     traffic(stim, rng, 5610, stim.cycles)
     cycle = stim.read(5620, ADDR_DRAIN, DRAIN_RESET)
@@ -786,6 +904,7 @@ def reset_min():
         stim.reset_dfe(start)
         stim.reset_frm(start, frm_length)
     last = cycle + 60 + 100 * 9 + 9 + RESET_DFE_MIN + 2
+    stim.read(last + 1, ADDR_STATUS, REFILLING)
     read = stim.read(last + max(300, RESET_REFILL + 10), ADDR_DRAIN, DRAIN_RESET)
     stim.read(read + 2, ADDR_STATUS, status())
     assert last + LATENCY + 200 < stim.cycles
@@ -891,12 +1010,13 @@ def toggle():
 
 RESTART_PATH0 = {"lead": 8, "t_level": 0x5000, "passes": built([(4, 3), (5, 2), (3, 4), (4, 1)])}
 RESTART_PATH1 = {"lead": 12, "t_level": 0x6400, "passes": built([(5, 5), (4, 1), (3, 2), (5, 1)])}
+LONG_REFILL_START = 5800
 
 
 @test
 def restart():
     rng = np.random.default_rng(1212)
-    stim = Stimulus("restart", 7400)
+    stim = Stimulus("restart", 7900)
     q = stim.power_up(tx=1)
     traffic(stim, rng, q, stim.cycles)
     active = [dict(RESTART_PATH0), dict(RESTART_PATH1)]
@@ -938,8 +1058,11 @@ def restart():
         crc = apply_now(crc + 2, restarts)
         return check_status(crc + 2)
 
+    # Both refills after the reset show in the first packet
+    cycle = stim.read(q + 1, ADDR_STATUS, REFILLING)
+
     # Starting settings
-    cycle = stim.configure(q + 2, 0, RESTART_PATH0)
+    cycle = stim.configure(cycle + 2, 0, RESTART_PATH0)
     cycle = stim.configure(cycle + 2, 1, RESTART_PATH1)
     apply_now(cycle + 2, (0, 1))
 
@@ -980,7 +1103,41 @@ def restart():
     crc = stim.write_path(cycle + 60, 1, OFFSET_PASS, pass_value(4, 0))
     crc = stim.apply(crc + 2)
     stim.read(crc + 2, ADDR_STATUS, (status(refused=1, range_bit=1, restart0=1, restart1=1), 0x7F))
+    assert max(refill[-1][1] for refill in state["refill"]) < LONG_REFILL_START
+
+    # Longest refills, path 1 seven edges longer and then seven shorter, read as each flag clears
+    longest = [(LOG_L_MAX, SPREAD_MAX)] * PASSES
+    long_applies = []
+    cycle = LONG_REFILL_START
+    for leads in ((31 - 7, 31), (31, 31 - 7)):
+        for path in range(2):
+            active[path]["lead"] = leads[path]
+            active[path]["passes"] = list(longest)
+            cycle = stim.write_path(cycle + 2, path, OFFSET_LEAD, leads[path])
+            for p in range(PASSES):
+                cycle = stim.write_path(cycle + 2, path, OFFSET_PASS + p, pass_value(*longest[p]))
+        apply_edge = apply_now(cycle + 2, (0, 1)) + 2
+        latency = [latency_of(active[path], state["npass"]) for path in range(2)]
+        assert max(latency) + RESTART_SKIP >= 512 and abs(latency[0] - latency[1]) == 7, latency
+        long_applies.append((apply_edge, latency))
+        last_high = apply_edge + min(latency) + RESTART_SKIP
+        crc = stim.read(last_high - 1 - 6, ADDR_STATUS, REFILLING)
+        assert crc + 1 == last_high, (crc, last_high)
+        crc = stim.read(crc + 2, ADDR_STATUS, status())
+        assert crc + 1 == apply_edge + max(latency) + RESTART_SKIP + 1, crc
+        crc = stim.read(crc + 2, PATH_BASE[0] + OFFSET_GATE_LAT, latency[0])
+        crc = stim.read(crc + 2, PATH_BASE[1] + OFFSET_GATE_LAT, latency[1])
+        cycle = apply_edge + max(latency) + 60
+    assert cycle + 100 < stim.cycles, cycle
     stim, result = finish(stim)
+
+    # Full-scale gate for exactly G + RESTART_SKIP + 1 drive edges from the restart edge
+    for apply_edge, latency in long_applies:
+        for path in range(2):
+            end = apply_edge + 1 + latency[path] + RESTART_SKIP
+            gate = result["gate%d" % path]
+            assert (gate[apply_edge + 1:end + 1] == GATE_FULL).all(), (path, apply_edge)
+            assert gate[end + 1] < GATE_FULL and result["valid%d" % path][end + 1 + DRIVE_PIPE], (path, end)
 
     # Refill flags as worked out above
     for path in range(2):
@@ -994,3 +1151,6 @@ def restart():
 ORDER = ["workload", "idle", "packets", "apply_limits", "latency", "flags", "merges",
          "reset_dfe", "reset_frm", "reset_min", "toggle", "restart"]
 TESTS = {name: TESTS[name] for name in ORDER}
+
+# Procedural segments that the bench runs after the vectors of a test
+SEGMENTS = {"packets": "counters", "idle": "test_mode"}

@@ -8,6 +8,31 @@ module pbs_tb;
   localparam int MAX_ERRORS = 10;
   localparam int PROGRESS_LINES = 2000;
   localparam int FRAME_RATIO = 10;
+  localparam int LATENCY = 1033;
+
+  // Packet bytes and registers used by the procedural segments
+  localparam logic [7:0] IDLE_BYTE = 8'h00;
+  localparam logic [7:0] WRITE_HEADER = 8'hA1;
+  localparam logic [7:0] READ_HEADER = 8'hA2;
+  localparam logic [7:0] RESPONSE_HEADER = 8'hA3;
+  localparam logic [7:0] UNKNOWN_HEADER = 8'hA5;
+  localparam logic [7:0] ADDR_LATENCY = 8'h02;
+  localparam logic [7:0] ADDR_DRAIN = 8'h06;
+  localparam logic [7:0] ADDR_CRC_ERRORS = 8'h07;
+  localparam logic [7:0] ADDR_FRAME_ERRORS = 8'h08;
+  localparam logic [7:0] ADDR_READ_DROPS = 8'h09;
+  localparam logic [31:0] DRAIN_RESET = 32'd16;
+  localparam logic [31:0] COUNTER_MAX = 32'hFFFF;
+
+  // Counter segment length: two bytes per framing error, eight per packet
+  localparam int COUNTER_CYCLES = 2 * 65536 + 8 * 3 * 65536 + 4 * LATENCY + 2000;
+
+  // Test mode segment, in scan_clk edges
+  localparam real SCAN_PERIOD_NS = 10.0;
+  localparam int SCAN_RESET_EDGES = 20;
+  localparam int SCAN_SAMPLE_EDGE = 350;
+  localparam int SCAN_STROBE_EDGE = 400;
+  localparam int SCAN_EDGES = SCAN_STROBE_EDGE + 1 + LATENCY + 24;
 
   // Clocks and resets
   logic clk_dfe = 1'b0;
@@ -74,33 +99,58 @@ module pbs_tb;
     .scan_out(scan_out)
   );
 
+  // Phase of the next clk_dfe edge within the clk_frm cycle
+  int frame_phase = 0;
+  logic functional_clocks = 1'b1;
+  logic clocks_stopped = 1'b0;
+  logic scan_running = 1'b0;
+
   // Generate both clocks in one process so that clk_frm rises in the same time step as clk_dfe
   initial begin : clocks
     real half;
-    int phase;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.8138;
     half = period_ns / 2.0;
-    phase = 0;
-    forever begin
+    while (functional_clocks) begin
       #(half);
       clk_dfe = 1'b1;
-      if (phase == 0)
+      if (frame_phase == 0)
         clk_frm = 1'b1;
-      if (phase == FRAME_RATIO / 2)
+      if (frame_phase == FRAME_RATIO / 2)
         clk_frm = 1'b0;
-      phase = (phase + 1) % FRAME_RATIO;
+      frame_phase = (frame_phase + 1) % FRAME_RATIO;
       #(half);
       clk_dfe = 1'b0;
+    end
+    clk_frm = 1'b0;
+    clocks_stopped = 1'b1;
+  end
+
+  // Tester clock, started by the test mode segment
+  initial begin : tester_clock
+    wait (scan_running);
+    forever begin
+      #(SCAN_PERIOD_NS / 2.0);
+      scan_clk = 1'b1;
+      #(SCAN_PERIOD_NS / 2.0);
+      scan_clk = 1'b0;
     end
   end
 
   // Stop a run that never finishes
   initial begin : watchdog
     real limit_ns;
+    string segment;
     if (!$value$plusargs("period_ns=%f", limit_ns))
       limit_ns = 0.8138;
-    limit_ns = limit_ns * (MAX_LINES + 200);
+    if (!$value$plusargs("segment=%s", segment))
+      segment = "";
+    if (segment == "counters")
+      limit_ns = limit_ns * (MAX_LINES + 200 + COUNTER_CYCLES);
+    else
+      limit_ns = limit_ns * (MAX_LINES + 200);
+    if (segment == "test_mode")
+      limit_ns += SCAN_PERIOD_NS * (SCAN_EDGES + 20);
     #(limit_ns);
     fail($sformatf("watchdog expired at %0.1f ns", $realtime));
   end
@@ -153,10 +203,271 @@ module pbs_tb;
             main0_tdata, peak0_tdata, main1_tdata, peak1_tdata};
   endfunction
 
+  // Procedural segments after the vectors
+  int lines = 0;
+  int segment_cycles = 0;
+  logic [39:0] responses_due [$];
+  logic [7:0] response [7];
+  int response_length = 0;
+
+  function automatic logic [7:0] crc8_step(input logic [7:0] crc, input logic [7:0] data);
+    logic [7:0] value;
+    value = crc ^ data;
+    for (int bit_index = 0; bit_index < 8; bit_index++)
+      value = value[7] ? {value[6:0], 1'b0} ^ 8'h07 : {value[6:0], 1'b0};
+    return value;
+  endfunction
+
+  // Collect main0_tuser bytes into responses and check each against the oldest expected read
+  task automatic watch_response();
+    logic [7:0] crc;
+    logic [39:0] want;
+    logic [39:0] got;
+    if (!main0_tvalid || (response_length == 0 && main0_tuser === IDLE_BYTE)) begin
+      if (main0_tuser !== IDLE_BYTE)
+        check(lines + segment_cycles, "main0_tuser with main0_tvalid low", 32'h0, 32'(main0_tuser));
+      return;
+    end
+    if (response_length == 0)
+      check(lines + segment_cycles, "response header", 32'(RESPONSE_HEADER), 32'(main0_tuser));
+    response[response_length] = main0_tuser;
+    response_length++;
+    if (response_length < 7)
+      return;
+    response_length = 0;
+    crc = 8'h00;
+    for (int index = 0; index < 6; index++)
+      crc = crc8_step(crc, response[index]);
+    check(lines + segment_cycles, "response CRC", 32'(crc), 32'(response[6]));
+    got = {response[1], response[2], response[3], response[4], response[5]};
+    if (responses_due.size() == 0) begin
+      errors++;
+      $display("MISMATCH cycle %0d unexpected response %h", lines + segment_cycles, got);
+      return;
+    end
+    want = responses_due.pop_front();
+    check(lines + segment_cycles, $sformatf("read 0x%02h address", want[39:32]), 32'(want[39:32]), 32'(got[39:32]));
+    check(lines + segment_cycles, $sformatf("read 0x%02h data", want[39:32]), want[31:0], got[31:0]);
+    $display("segment: read 0x%02h returned 0x%08h", got[39:32], got[31:0]);
+  endtask
+
+  // Wait for the next falling clk_dfe edge, with the inputs set for the rising edge before it
+  task automatic next_cycle();
+    @(negedge clk_dfe);
+    segment_cycles++;
+    watch_response();
+    if (segment_cycles % 200000 == 0)
+      $display("segment: cycle %0d, %0d mismatches", segment_cycles, errors);
+  endtask
+
+  task automatic pause(input int count);
+    in0_tvalid = 1'b0;
+    in0_tuser = IDLE_BYTE;
+    repeat (count)
+      next_cycle();
+  endtask
+
+  task automatic send_byte(input logic [7:0] value);
+    in0_tvalid = 1'b1;
+    in0_tuser = value;
+    next_cycle();
+  endtask
+
+  // Send an idle byte and a packet, with its CRC byte flipped in one bit when corrupt is set
+  task automatic send_packet(input logic [7:0] header, input logic [7:0] address, input logic [31:0] data,
+                             input logic corrupt);
+    logic [47:0] body;
+    logic [7:0] crc;
+    body = {header, address, data};
+    crc = 8'h00;
+    send_byte(IDLE_BYTE);
+    for (int index = 5; index >= 0; index--) begin
+      crc = crc8_step(crc, body[8 * index +: 8]);
+      send_byte(body[8 * index +: 8]);
+    end
+    send_byte(crc ^ {7'b0, corrupt});
+  endtask
+
+  task automatic read_register(input logic [7:0] address, input logic [31:0] want);
+    send_packet(READ_HEADER, address, 32'h5AA1_A200, 1'b0);
+    responses_due.push_back({address, want});
+  endtask
+
+  task automatic read_dropped(input logic [7:0] address);
+    send_packet(READ_HEADER, address, 32'h5AA1_A200, 1'b0);
+  endtask
+
+  // Raise the strobe for exactly one clk_frm edge
+  task automatic slot_strobe(input logic transmit);
+    while (frame_phase != 0)
+      next_cycle();
+    frm_slot_strobe = 1'b1;
+    frm_slot_tx = transmit;
+    next_cycle();
+    frm_slot_strobe = 1'b0;
+  endtask
+
+  task automatic expect_no_responses(input string step);
+    if (responses_due.size() != 0 || response_length != 0) begin
+      errors++;
+      $display("MISMATCH %s: %0d responses missing", step, responses_due.size());
+    end
+  endtask
+
+  task automatic counters_segment();
+    $display("segment counters: saturate FRAME_ERRORS, CRC_ERRORS and READ_DROPS");
+
+    // Reset the clk_dfe domain with no traffic
+    in0_tvalid = 1'b0;
+    in1_tvalid = 1'b0;
+    in0_tdata = '0;
+    in1_tdata = '0;
+    rst_dfe_n = 1'b0;
+    pause(20);
+    rst_dfe_n = 1'b1;
+
+    // Stop the datapath in an uplink slot, so that the response queue keeps what it holds
+    slot_strobe(1'b0);
+    pause(LATENCY + 400);
+
+    // Framing errors up to the limit, then one more
+    $display("segment counters: %0d framing errors", COUNTER_MAX + 1);
+    repeat (COUNTER_MAX) begin
+      send_byte(IDLE_BYTE);
+      send_byte(UNKNOWN_HEADER);
+    end
+    read_register(ADDR_FRAME_ERRORS, COUNTER_MAX);
+    send_byte(IDLE_BYTE);
+    send_byte(UNKNOWN_HEADER);
+    read_register(ADDR_FRAME_ERRORS, COUNTER_MAX);
+
+    // Bad CRCs up to the limit, then one more
+    $display("segment counters: %0d packets with a bad CRC", COUNTER_MAX + 1);
+    repeat (COUNTER_MAX)
+      send_packet(WRITE_HEADER, ADDR_DRAIN, 32'h0000_0005, 1'b1);
+    read_register(ADDR_CRC_ERRORS, COUNTER_MAX);
+    send_packet(WRITE_HEADER, ADDR_DRAIN, 32'h0000_0005, 1'b1);
+    read_register(ADDR_CRC_ERRORS, COUNTER_MAX);
+
+    // The queue now holds four responses, so every further read is dropped
+    $display("segment counters: %0d reads on a full queue", COUNTER_MAX);
+    repeat (COUNTER_MAX)
+      read_dropped(ADDR_READ_DROPS);
+
+    // Start the datapath and let the four responses leave
+    slot_strobe(1'b1);
+    in0_tvalid = 1'b1;
+    repeat (48)
+      next_cycle();
+    pause(LATENCY + 60);
+    expect_no_responses("after the first four reads");
+
+    // Fill the queue again before any response can leave, and drop one read beyond the limit
+    read_register(ADDR_READ_DROPS, COUNTER_MAX);
+    read_register(ADDR_DRAIN, DRAIN_RESET);
+    read_register(ADDR_LATENCY, 32'(LATENCY));
+    read_register(ADDR_FRAME_ERRORS, COUNTER_MAX);
+    read_dropped(ADDR_READ_DROPS);
+    pause(LATENCY + 60);
+    read_register(ADDR_READ_DROPS, COUNTER_MAX);
+    read_register(ADDR_CRC_ERRORS, COUNTER_MAX);
+    pause(LATENCY + 60);
+    expect_no_responses("at the end");
+    $display("segment counters: %0d cycles", segment_cycles);
+  endtask
+
+  function automatic logic [31:0] scan_sample(input int path, input int edge_number);
+    logic [15:0] i_part;
+    logic [15:0] q_part;
+    i_part = 16'(3 * edge_number - 2000 + 500 * path);
+    q_part = 16'(1500 - 2 * edge_number - 700 * path);
+    return {q_part, i_part};
+  endfunction
+
+  task automatic scan_check(input int edge_number, input string name, input logic [31:0] want, input logic [31:0] got);
+    if (got !== want) begin
+      errors++;
+      $display("MISMATCH scan edge %0d %s expected %h actual %h", edge_number, name, want, got);
+      if (errors >= MAX_ERRORS)
+        fail($sformatf("stopped after %0d mismatches", errors));
+    end
+  endtask
+
+  // Check the outputs after one scan_clk edge against the interface's timing
+  task automatic scan_expect(input int edge_number);
+    int first_output;
+    int taken;
+    logic valid;
+    first_output = SCAN_STROBE_EDGE + 1 + LATENCY;
+    valid = edge_number >= first_output;
+    taken = edge_number - LATENCY;
+    scan_check(edge_number, "main0_tvalid", 32'(valid), 32'(main0_tvalid));
+    scan_check(edge_number, "peak0_tvalid", 32'(valid), 32'(peak0_tvalid));
+    scan_check(edge_number, "main1_tvalid", 32'(valid), 32'(main1_tvalid));
+    scan_check(edge_number, "peak1_tvalid", 32'(valid), 32'(peak1_tvalid));
+    scan_check(edge_number, "main0_tuser", 32'h0, 32'(main0_tuser));
+    scan_check(edge_number, "main0_tdata", valid ? scan_sample(0, taken) : 32'h0, main0_tdata);
+    scan_check(edge_number, "main1_tdata", valid ? scan_sample(1, taken) : 32'h0, main1_tdata);
+    scan_check(edge_number, "peak0_tdata", 32'h0, peak0_tdata);
+    scan_check(edge_number, "peak1_tdata", 32'h0, peak1_tdata);
+  endtask
+
+  // Inputs for the scan_clk edge after edge_number
+  task automatic scan_drive(input int edge_number);
+    int next_edge;
+    next_edge = edge_number + 1;
+    rst_dfe_n = next_edge > SCAN_RESET_EDGES;
+    rst_frm_n = next_edge > SCAN_RESET_EDGES;
+    in0_tvalid = next_edge >= SCAN_SAMPLE_EDGE;
+    in1_tvalid = next_edge >= SCAN_SAMPLE_EDGE;
+    in0_tdata = in0_tvalid ? scan_sample(0, next_edge) : '0;
+    in1_tdata = in1_tvalid ? scan_sample(1, next_edge) : '0;
+    in0_tuser = IDLE_BYTE;
+    frm_slot_strobe = next_edge == SCAN_STROBE_EDGE;
+    frm_slot_tx = next_edge >= SCAN_STROBE_EDGE;
+  endtask
+
+  // In test mode with scan_en low, both clock domains run on scan_clk and the idle controller
+  // takes every scan_clk edge as a clk_frm edge. After the reset the uplink slot drains in a few
+  // edges, the refill ends and the root gate closes, so no sample is taken until the transmit
+  // strobe at SCAN_STROBE_EDGE opens the gate for the next edge.
+  task automatic test_mode_segment();
+    logic [135:0] after_edge;
+    $display("segment test_mode: capture on scan_clk, transmit strobe at edge %0d", SCAN_STROBE_EDGE);
+
+    // Hold the functional clocks low, then select scan_clk
+    functional_clocks = 1'b0;
+    wait (clocks_stopped);
+    scan_drive(0);
+    #(1.0);
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    scan_running = 1'b1;
+
+    // Sample the outputs after each rising edge and check that they hold until the next one
+    for (int edge_number = 1; edge_number <= SCAN_EDGES; edge_number++) begin
+      @(posedge scan_clk);
+      #(SCAN_PERIOD_NS * 0.1);
+      after_edge = outputs();
+      scan_expect(edge_number);
+      #(SCAN_PERIOD_NS * 0.15);
+      scan_drive(edge_number);
+      for (int step = 0; step < 3; step++) begin
+        #(SCAN_PERIOD_NS * 0.2);
+        if (outputs() !== after_edge) begin
+          errors++;
+          $display("MISMATCH scan edge %0d outputs moved between rising edges at %0.1f ns", edge_number, $realtime);
+        end
+      end
+      if (edge_number % 500 == 0)
+        $display("segment test_mode: edge %0d of %0d, %0d mismatches", edge_number, SCAN_EDGES, errors);
+    end
+  endtask
+
   initial begin : run
     string test;
     string cases;
-    int lines;
+    string segment;
     int window_cycles;
     int window_samples;
     logic [135:0] held;
@@ -224,10 +535,20 @@ module pbs_tb;
         $display("test %s: cycle %0d of %0d, %0d mismatches", test, line + 1, lines, errors);
     end
 
+    // Procedural segment, if the run asks for one
+    if (!$value$plusargs("segment=%s", segment))
+      segment = "";
+    if (segment == "counters")
+      counters_segment();
+    else if (segment == "test_mode")
+      test_mode_segment();
+    else if (segment != "")
+      fail($sformatf("unknown segment %s", segment));
+
     // Figures
     if (window_cycles > 0)
       $display("FIGURE samples_per_cycle %0.4f", real'(window_samples) / real'(window_cycles));
-    $display("FIGURE cycles %0d", lines);
+    $display("FIGURE cycles %0d", lines + segment_cycles);
     if (errors > 0)
       fail($sformatf("%0d mismatches", errors));
     $display("BENCH PASS");
