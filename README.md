@@ -31,7 +31,7 @@ Figures come from commit 926180f and the runs named; runs/ holds their records.
 | hold buffers | under 10% of cell area | not built | none |
 | idle standard-cell power | at most 15% of full load | not measured | none |
 | static IR drop | at most 3% per rail | not measured | none |
-| bench mutants | 85% of 30, 70% of 20 in control | see r03 | r03 |
+| bench mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | r03 |
 
 Open items stand in `signoff/pending`.
 
