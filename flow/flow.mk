@@ -14,6 +14,17 @@ FLOW_MAKE = nice -n 10 $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	PBS_ROOT=$(PBS_ROOT) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
+# Scan work area
+# Scan runs stop at detailed placement and keep their own work area.
+SCAN_WORK = $(PBS_ROOT)/build/scan
+SCAN_RESULTS = $(SCAN_WORK)/results/asap7/pbs/base
+SCAN_MAKE = nice -n 10 $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(PBS_ROOT)/flow/config.mk \
+	WORK_HOME=$(SCAN_WORK) \
+	PBS_ROOT=$(PBS_ROOT) \
+	NUM_CORES=4 \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
 # CI places through global placement, so its database is the one judged
 PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 
@@ -62,3 +73,10 @@ check-floorplan-bad:
 	else \
 		echo "check_floorplan refused the damaged floorplan as expected"; \
 	fi
+
+# Scan chains through detailed placement
+scan-floorplan:
+	$(SCAN_MAKE) floorplan
+
+scan-place:
+	$(SCAN_MAKE) place

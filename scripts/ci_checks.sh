@@ -32,8 +32,8 @@ verdict() {
 
 mkdir -p build/ci
 
-# Function: lock, design, bench and mutants on the RTL
-step function bash -c "signoff run signoff/pbs.toml --only lock,design,bench,mutants --out build/signoff/ci_function -j 8 | tee build/ci/function.log; exit \${PIPESTATUS[0]}"
+# Function: lock, design, bench, mutants and coverage on the RTL
+step function bash -c "signoff run signoff/pbs.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function -j 8 | tee build/ci/function.log; exit \${PIPESTATUS[0]}"
 step function_verdict verdict build/ci/function.log
 
 # Flow through global placement

@@ -56,7 +56,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the RTL bench and the mutants through `signoff`, the flow from
+It runs the RTL bench, the mutants and coverage through `signoff`, the flow from
 synthesis through global placement with its checks, the early sign-off run on
 the placed database, and the floorplan check (also on a damaged copy, which it
 must refuse). Other targets:
