@@ -32,6 +32,7 @@ Figures come from commit 926180f and the runs named; runs/ holds their records.
 | idle standard-cell power | at most 15% of full load | not measured | none |
 | static IR drop | at most 3% per rail | not measured | none |
 | bench mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | r03 |
+| bench coverage | 90% of lines and branches | 100% of lines, 100% of branches | `signoff --only coverage` at commit 4fe3844 |
 
 Open items stand in `signoff/pending`.
 
