@@ -26,6 +26,7 @@ mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
 
 include flow/flow.mk
+include scripts/checks.mk
 
 # Constraints and taps on the placed database
 early: place

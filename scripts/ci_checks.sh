@@ -43,6 +43,15 @@ step place make ci-place
 step early bash -c "signoff run signoff/pbs.toml --early \$(make -s print-placed-odb) --out build/signoff/ci_early -j 8 | tee build/ci/early.log; exit \${PIPESTATUS[0]}"
 step early_verdict verdict build/ci/early.log
 
+# Four-state simulation, and the same run without a reset
+step four_state make four-state
+step four_state_bad make four-state-bad
+
+# SLVT share, hold buffer area and utilization, and impossible limits
+placed=$(make -s print-placed-odb)
+step targets make check-targets CHECK_ODB="$placed"
+step targets_bad make check-targets-bad CHECK_ODB="$placed"
+
 # Floorplan and scan targets, and the same check on a damaged copy
 step floorplan make check-floorplan
 step floorplan_bad make check-floorplan-bad

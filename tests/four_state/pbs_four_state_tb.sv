@@ -139,7 +139,9 @@ module pbs_four_state_tb;
   always @(posedge clk_dfe) begin
     if (check_from >= 0 && edge_count >= check_from) begin
       checked_edges++;
-      if ($isunknown({main0_tvalid, peak0_tvalid, main1_tvalid, peak1_tvalid, main0_tuser, scan_out})) begin
+      // Icarus 13 gave $isunknown true on this concatenation of known bits, so
+      // the reduction XOR, which is X for any X or Z bit, is used instead.
+      if ((^{main0_tvalid, peak0_tvalid, main1_tvalid, peak1_tvalid, main0_tuser, scan_out}) === 1'bx) begin
         unknown_edges++;
         if (unknown_edges <= MAX_REPORTS)
           $display("output X at edge %0d (q + %0d): main0_tvalid %b peak0_tvalid %b main1_tvalid %b peak1_tvalid %b main0_tuser %b scan_out %b",
@@ -148,7 +150,7 @@ module pbs_four_state_tb;
       end
       if (main0_tvalid === 1'b1)
         valid_edges++;
-      if (main0_tuser !== 8'h00 && !$isunknown(main0_tuser))
+      if (main0_tuser !== 8'h00 && (^main0_tuser) !== 1'bx)
         response_bytes++;
     end
   end
@@ -159,9 +161,10 @@ module pbs_four_state_tb;
     @(negedge clk_dfe);
   endtask
 
-  initial begin : sequence
+  initial begin : stimulus
     int release_edge;
     bit skip_dfe_reset;
+    bit start_unknown;
 
     skip_dfe_reset = $test$plusargs("skip_dfe_reset");
     if (skip_dfe_reset)
@@ -173,7 +176,8 @@ module pbs_four_state_tb;
     @(negedge clk_dfe);
     rst_dfe_n = skip_dfe_reset ? 1'b1 : 1'b0;
     rst_frm_n = 1'b0;
-    $display("four-state: resets asserted at %0.3f ns", $realtime);
+    $display("four-state: resets asserted at %0.3f ns, main0_tvalid %b main0_tuser %b", $realtime, main0_tvalid, main0_tuser);
+    start_unknown = main0_tvalid === 1'bx;
 
     // Release rst_dfe_n after its minimum length
     repeat (DFE_RESET_EDGES)
@@ -181,7 +185,7 @@ module pbs_four_state_tb;
     rst_dfe_n = 1'b1;
     release_edge = edge_count;
     check_from = release_edge + 3 + SETTLE_EDGES;
-    $display("four-state: rst_dfe_n released after edge %0d, checks start at edge %0d", release_edge, check_from);
+    $display("four-state: rst_dfe_n high after edge %0d, checks start at edge %0d", release_edge, check_from);
 
     // Release rst_frm_n after its minimum length
     repeat (FRAME_RATIO * FRM_RESET_EDGES - DFE_RESET_EDGES)
@@ -222,7 +226,9 @@ module pbs_four_state_tb;
     // Report
     $display("four-state: %0d edges checked, %0d with X, %0d with main0_tvalid high, %0d response bytes",
              checked_edges, unknown_edges, valid_edges, response_bytes);
-    if (unknown_edges != 0)
+    if (!start_unknown)
+      $display("FOUR-STATE FAIL: the outputs were known before reset, so the start was not unknown");
+    else if (unknown_edges != 0)
       $display("FOUR-STATE FAIL: control outputs unknown at %0d edges", unknown_edges);
     else if (valid_edges != SAMPLE_COUNT)
       $display("FOUR-STATE FAIL: %0d valid outputs seen, %0d sent", valid_edges, SAMPLE_COUNT);
