@@ -45,8 +45,9 @@ Bench runs are named as in ``tb/runs.json`` (``+test=NAME``).
      - serious
      - ``pbs_config`` is clocked ahead of the gate. A header is recognized
        only after an idle byte.
-     - ``idle`` (``FORCE_ON`` with the gate closed), ``packets`` (packet
-       across a gate closing, header-like data bytes after a reset)
+     - ``idle`` (``FORCE_ON`` with the gate closed, a packet across a gate
+       closing), ``packets`` (header-like data bytes after a reset),
+       ``reset_dfe`` (a packet cut by a reset)
    * - 4
      - A ``DRAIN`` shorter than the latency stops the clock with valid
        samples in flight: TVALID is held high through the uplink slot and
