@@ -332,3 +332,10 @@ Budgets
    * - skew
      - at most 80 ps among unscheduled flops; port registers within 30 ps of
        the mean arrival
+   * - port drivers and loads
+     - the CFR abuts the west edge, so an input is driven by a neighbour's
+       output buffer, taken as ``BUFx4_ASAP7_75t_R`` (clocks too); the
+       transport sits across the DFE behind a repeater near the east edge,
+       whose input and local wire are taken as 5 fF on every output
+   * - scan shift ports
+     - 4 ns of the 10 ns tester cycle on every port, both ways
