@@ -304,10 +304,10 @@ for about five hold buffers per pin.
 The outline follows from the first synthesis at two passes (run r01): the
 cells and macros take 10,704.6 um², so 52% utilization needs a core of
 20,586 um², which at 1.6:1 is 181.494 × 113.40 um. With a 1.08 um margin the
-die is 183.654 × 115.56 um. Each macro row is 8 macros of 8.36 um with four
-channels of 13.5 um and end clearances, about 150 um, within the 181 um core;
-the rows are 33.6 um deep, which leaves a logic band of about 46 um between
-them.
+die is 183.654 × 115.56 um. Each macro row holds 8 macros of 8.36 um and
+four channels of 13.5 um, 121 um in all, spread along the 181 um core. The
+rows are at most 33.6 um deep, which leaves a logic band of at least 46 um
+between them.
 
 Inputs, ``clk_frm`` and the register bank sit at the west end of the logic
 band, and the multipliers of the drive stage at the east end beside their
