@@ -49,4 +49,16 @@ standard-cell area without macros or taps, unless the row says otherwise.
      - none
      - none
 
-Records: :doc:`r01_trial_synthesis`, :doc:`r02_placement`, :doc:`r03_mutants`.
+   * - r04
+     - trial stock clock tree and global route
+     - global route
+     - −47.7
+     - −4,910
+     - +187.4
+     - +24.5 SS, +4.3 FF
+     - 0
+     - not run
+     - not read
+
+Records: :doc:`r01_trial_synthesis`, :doc:`r02_placement`, :doc:`r03_mutants`,
+:doc:`r04_trial_tree`.
