@@ -58,7 +58,9 @@ export PDN_TCL = $(PBS_ROOT)/flow/pdn.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PBS_ROOT)/flow/global_connect.tcl
+# Scan chains are stitched by location once the cells are placed, and the
+# stitch script joins its new cells to the supplies.
+export POST_GLOBAL_PLACE_TCL = $(PBS_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PBS_ROOT)/flow/global_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(PBS_ROOT)/flow/place_repair.tcl
 export SETUP_SLACK_MARGIN = 0

@@ -28,7 +28,7 @@ SCAN_MAKE = nice -n 10 $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # CI places through global placement, so its database is the one judged
 PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 
-.PHONY: place print-placed-odb flow-synth flow-floorplan flow-place flow-cts flow-clean ci-place check-floorplan check-floorplan-bad
+.PHONY: place print-placed-odb flow-synth flow-floorplan flow-place flow-cts flow-clean ci-place check-floorplan check-floorplan-bad scan-floorplan scan-place scan-sim scan-sim-bad
 
 # Stages
 flow-synth:
@@ -80,3 +80,28 @@ scan-floorplan:
 
 scan-place:
 	$(SCAN_MAKE) place
+
+# Scan shift simulation on the placed netlist
+SCAN_SIM_WORK = $(SCAN_WORK)/sim
+SCAN_NETLIST = $(SCAN_SIM_WORK)/3_place.v
+
+$(SCAN_RESULTS)/3_place.odb:
+	$(SCAN_MAKE) place
+
+$(SCAN_NETLIST): $(SCAN_RESULTS)/3_place.odb
+	mkdir -p $(SCAN_SIM_WORK)
+	rm -f $@
+	SCAN_ODB=$< SCAN_NETLIST=$@ $(SCAN_MAKE) run RUN_SCRIPT=$(PBS_ROOT)/scripts/scan_shift_sim.tcl RUN_LOG_NAME_STEM=scan_netlist
+	test -s $@
+
+scan-sim: $(SCAN_NETLIST)
+	$(PYTHON) scripts/scan_shift_sim.py $(SCAN_NETLIST) --work $(SCAN_SIM_WORK)/pass
+
+# Skip one flop of chain 0 in a copy, which the simulation must refuse
+scan-sim-bad: $(SCAN_NETLIST)
+	$(PYTHON) scripts/scan_shift_sim.py $(SCAN_NETLIST) --work $(SCAN_SIM_WORK)/bad --damage $(SCAN_SIM_WORK)/bad/3_place_cut.v
+	if $(PYTHON) scripts/scan_shift_sim.py $(SCAN_SIM_WORK)/bad/3_place_cut.v --work $(SCAN_SIM_WORK)/bad; then \
+		echo "scan_shift_sim passed a netlist with a cut chain"; exit 1; \
+	else \
+		echo "scan_shift_sim refused the cut chain as expected"; \
+	fi

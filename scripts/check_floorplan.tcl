@@ -325,21 +325,42 @@ puts "signal layers M2 to $::env(MAX_ROUTING_LAYER), nets above: $high_wires"
 # Check the scan flops
 puts "step: scan"
 set scan_enable [[$block findBTerm scan_en] getNet]
+
+# Follow a net back through buffers to its source net
+proc buffered_source {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
 set scan_flops 0
 set plain {}
 set loose 0
+set lockups 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set master_name [$master getName]
   if {[string match SDF* $master_name]} {
     incr scan_flops
-    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+    if {[buffered_source [[$inst findITerm SE] getNet]] ne $scan_enable} {
       incr loose
     }
   } elseif {[string match ICG* $master_name]} {
-    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+    if {[buffered_source [[$inst findITerm SE] getNet]] ne $scan_enable} {
       fail "clock gate [$inst getName] has SE off scan_en"
     }
+  } elseif {[string match scan_lockup_* [$inst getName]]} {
+    incr lockups
   } elseif {[$master isSequential] && ![$master isBlock]} {
     lappend plain "[$inst getName] ($master_name)"
   }
@@ -355,8 +376,66 @@ foreach entry $plain {
 if {!$scan_flops} {
   fail "no scan flops"
 }
-puts "scan flops $scan_flops, flops with an asynchronous reset left without scan [llength $plain]"
-puts "scan chains: not stitched yet (SI follows D), so chain count and balance are not checked"
+puts "scan flops $scan_flops, lockup latches $lockups, flops with an asynchronous reset left without scan [llength $plain]"
+
+# Trace each chain from scan_in to scan_out
+# A link is the SI pin of a scan flop or the D pin of a lockup latch on the
+# net that the previous element drives; the chain ends where a buffer of the
+# net reaches the scan_out port of the same index.
+set lengths {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set ended 0
+  set seen [dict create]
+  while {$net ne "NULL" && $length <= $scan_flops} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set name [[$inst getMaster] getName]
+      if {([string match SDF* $name] && $pin eq "SI") || ([string match scan_lockup_* [$inst getName]] && $pin eq "D")} {
+        set next $inst
+      }
+    }
+    if {$next eq ""} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "scan_out\[$chain\]"} { set ended 1 }
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          foreach bterm [[[[$iterm getInst] findITerm Y] getNet] getBTerms] {
+            if {[$bterm getName] eq "scan_out\[$chain\]"} { set ended 1 }
+          }
+        }
+      }
+      break
+    }
+    if {[dict exists $seen [$next getName]]} {
+      break
+    }
+    dict set seen [$next getName] 1
+    if {[string match SDF* [[$next getMaster] getName]]} {
+      incr length
+      set net [[$next findITerm QN] getNet]
+    } else {
+      set net [[$next findITerm Q] getNet]
+    }
+  }
+  if {!$ended} {
+    fail "chain $chain does not reach scan_out\[$chain\] (traced $length flops)"
+  }
+  lappend lengths $length
+}
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+if {$longest - $shortest > 1} {
+  fail "chains are not balanced within one flop: $shortest to $longest"
+}
+if {[tcl::mathop::+ {*}$lengths] != $scan_flops} {
+  fail "chains hold [tcl::mathop::+ {*}$lengths] of $scan_flops scan flops"
+}
+puts "scan chains 16, lengths $shortest to $longest"
 
 if {$failures} {
   puts "FLOORPLAN CHECK FAILED: $failures problems"

@@ -35,7 +35,12 @@ model = ["rtl/macro_models/fakeregfile_64x64.sv"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement; in functional mode scan_en and test_mode are low"
+reason = "The flow stitches 16 chains after global placement, with a scan_en buffer tree and lockup latches, and drives scan_out from the chain ends. scan_en and test_mode are low in functional mode."
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latches (DLLx1) join the clk_frm flops to clk_dfe flops on the same chain, and only the scan inputs read them."
 
 # Resets
 [[crossing]]
@@ -53,11 +58,12 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 # Test inputs in functional mode
-# scan_clk and scan_in are static while test_mode is low.
+# scan_clk and scan_in are static while test_mode is low; scan_out repeats a chain's last flop.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 # Ports in scan shift
 # Every port is timed on scan_clk with 4 ns of the tester's 10 ns cycle.
