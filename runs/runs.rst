@@ -60,5 +60,16 @@ standard-cell area without macros or taps, unless the row says otherwise.
      - not run
      - not read
 
+   * - r05
+     - placement with stitched scan chains
+     - detailed placement
+     - −17.4
+     - −169.6
+     - +202.2
+     - not repaired
+     - not run
+     - not run
+     - 7,017
+
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_placement`, :doc:`r03_mutants`,
-:doc:`r04_trial_tree`.
+:doc:`r04_trial_tree`, :doc:`r05_scan`.

@@ -14,21 +14,22 @@ tree, routing, GDS and the full sign-off run are the next work.
 
 ## Targets and measured figures
 
-Figures come from commit 926180f and the runs named; runs/ holds their records.
+Figures come from the runs named, whose records in runs/ give their commits; the latest flow is that of r05 (commit 2a535db).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | 2 samples per cycle | 2.0 | bench `workload` |
-| clk_dfe period | 813.8 ps | placed WNS −19.5 ps at SS, +200.9 ps at FF (no clock tree yet) | r02 |
-| size | about 50,000 placed cells | 52,893 placed cells at 2 passes, 16 macros | r01, r02 |
+| clk_dfe period | 813.8 ps | placed WNS −17.4 ps at SS, +202.2 ps at FF (no clock tree yet) | r05 |
+| size | about 50,000 placed cells | 53,135 placed cells at 2 passes, 16 macros | r01, r05 |
 | starting utilization | 52% | 52.0% at floorplan | r02 |
 | outline | about 1.6:1 | 183.654 × 115.56 um | r02 |
-| SLVT share | at most 28% of cells | 10.3% after placement | r02 |
+| SLVT share | at most 28% of cells | 10.4% after placement | r05 |
+| scan | 16 chains balanced within one flop | 16 chains of 360 and 361 flops, shift simulation passes | r05 |
 | setup and hold with OCV, both modes, SS and FF | no violation | not run on a routed design | none |
 | clk_dfe insertion | at most 350 ps | not built | none |
 | skew among unscheduled flops | at most 80 ps | not built | none |
 | scheduled offsets | within 15 ps at SS | not built | none |
-| hold buffers | under 10% of cell area | not built | none |
+| hold buffers | under 10% of cell area | 2.4% on a trial stock tree, not the planned one | r04 |
 | idle standard-cell power | at most 15% of full load | not measured | none |
 | static IR drop | at most 3% per rail | not measured | none |
 | bench mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | r03 |
@@ -66,6 +67,9 @@ must refuse). Other targets:
     make lint         Verilator lint of the RTL
     make bench        the twelve bench runs on the RTL
     make place        the flow through detailed placement
+    make scan-place   the same flow with the chains stitched, in build/scan
+    make scan-sim     scan shift simulation through every chain (scan-sim-bad must fail)
+    make checks       four-state simulation, SLVT share, hold buffers, utilization
 
 Make `build/` a link to a folder outside the checkout if you want build
 results to survive a fresh checkout.
