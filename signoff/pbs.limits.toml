@@ -76,3 +76,17 @@ output_ns = [0.0, 0.400]
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 2.0
+
+# Outline fixed at RTL freeze
+# The frozen RTL synthesizes to 52,346 cells which, with the 16 macros, take
+# 10,560.8 um2; at 52% starting utilization and 1.6:1 the core is
+# 180.263 x 112.664 um and the die 182.423 x 114.824 um (20,947 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 20950
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.55
+max = 1.65
