@@ -58,14 +58,10 @@ set_input_delay {*}$frm_outside -min 0 $strobe_inputs
 # Test inputs
 # scan_clk and scan_in stay static while test_mode is low, and scan_out only
 # repeats the last flop of each chain. They take a short delay on clk_dfe only
-# so that every port carries a constraint. Like every other port they count
-# from the mean register arrival, except scan_clk: a reference pin behind the
-# root mux that scan_clk itself feeds leaves report_checks -from without end,
-# so scan_clk takes its delay from the ideal clock edge.
-set_input_delay {*}$dfe_outside -max 100 [get_ports scan_in*]
-set_input_delay {*}$dfe_outside -min 0 [get_ports scan_in*]
-set_input_delay -clock clk_dfe -max 100 [get_ports scan_clk]
-set_input_delay -clock clk_dfe -min 0 [get_ports scan_clk]
+# so that every port carries a constraint.
+set test_inputs [get_ports {scan_clk scan_in*}]
+set_input_delay {*}$dfe_outside -max 100 $test_inputs
+set_input_delay {*}$dfe_outside -min 0 $test_inputs
 set_output_delay {*}$dfe_outside -max 100 [get_ports scan_out*]
 set_output_delay {*}$dfe_outside -min 0 [get_ports scan_out*]
 

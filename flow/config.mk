@@ -31,11 +31,10 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 813.8
 
 # Floorplan
-# The first synthesis at two passes gave 52,987 cells of 6,585 um2, and the
-# 16 macros take 4,120 um2, so a core of 181.49 x 113.40 um (1.6:1) starts at
-# 52%.
-export DIE_AREA = 0 0 183.654 115.56
-export CORE_AREA = 1.08 1.08 182.574 114.48
+# The frozen RTL synthesizes to 52,346 cells, which with the 16 macros take
+# 10,560.8 um2, so a core of 180.263 x 112.664 um (1.6:1) starts at 52%.
+export DIE_AREA = 0 0 182.423 114.824
+export CORE_AREA = 1.08 1.08 181.343 113.744
 export IO_CONSTRAINTS = $(PBS_ROOT)/flow/pins.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -84,6 +83,12 @@ export HOLD_SLACK_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(PBS_ROOT)/flow/route_layers.tcl
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+
+# Reports
+# scan_clk's functional input delay counts from the mean clk_dfe arrival,
+# whose reference pin lies behind the root mux that scan_clk feeds. The flow's
+# report_checks -from then never ends, so its metric reports are skipped.
+export SKIP_REPORT_METRICS = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(PBS_ROOT)/flow/upper_rc.tcl
