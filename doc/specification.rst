@@ -296,34 +296,87 @@ the reset synchronizers themselves reset asynchronously.
 Floorplan
 ---------
 
-The die is a rectangle of about 1.6:1, sized from the first synthesis at 52%
-utilization (cells and macros over the core). Path 0 takes the north half and
-path 1 the south half, mirrored about the centre line. Each path's ten macros
-stand in one row flush with its outer core edge, in data-flow order from west
-to east: pass 1 boxcar and window, pass 2, pass 3, then the lookahead bank
-nearest the drive stage. Every fakeregfile pin is on M4 along its left edge, so
-the macros are placed as mirrored pairs (R0 and MY) whose pin edges face a
-shared channel, 12 to 15 um wide, that opens on the logic band between the
-rows. Each channel carries a soft placement blockage at its mouth and has room
-for about five hold buffers per pin.
-
-The outline follows from the first synthesis at two passes (run r01): the
-cells and macros take 10,704.6 um², so 52% utilization needs a core of
-20,586 um², which at 1.6:1 is 181.494 × 113.40 um. With a 1.08 um margin the
-die is 183.654 × 115.56 um, and the layout uses this die.
-
-The frozen RTL synthesizes to 52,346 cells which, with the macros, take
-10,560.8 um² (run r06). At 52% and 1.6:1 that gives a core of
-180.263 × 112.664 um (20,309 um²) and a die of 182.423 × 114.824 um
-(20,947 um²), 1.3% smaller than the die in use. Each macro row holds 8 macros of 8.36 um and
-four channels of 13.5 um, 121 um in all, spread along the 181 um core. The
-rows are at most 33.6 um deep, which leaves a logic band of at least 46 um
-between them.
+Path 0 takes the north half of the die and path 1 the south half, mirrored
+about the centre line. Each path's eight macros stand in one row flush with its
+outer core edge, in data-flow order from west to east: the boxcar and window
+macros of pass 1, those of pass 2, then the four lookahead banks nearest the
+drive stage. Every fakeregfile pin is on M4 along its left edge, so the macros
+are placed as mirrored pairs (R0 and MY) whose pin edges face a shared channel
+of 13.5 um that opens on the logic band between the rows. Each channel carries
+a soft placement blockage at its mouth and has room for about five hold
+buffers per pin. A row holds 8 macros of 8.36 um and four channels, 121 um in
+all, spread along the 180 um core. The rows are at most 33.6 um deep, which
+leaves a logic band of at least 45 um between them.
 
 Inputs, ``clk_frm`` and the register bank sit at the west end of the logic
 band, and the multipliers of the drive stage at the east end beside their
 output pins. Signals use M1 to M7; M8 and M9 carry the power grid, whose M9
 straps are the block's supply pins.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The block is planned at about 50,000 placed cells and 16 macros. The frozen
+RTL synthesizes to 52,346 cells which, with the macros, take 10,560.8 um²
+(run r06). At 52% starting utilization (cells and macros over the core) and
+1.6:1, the core is 180.263 × 112.664 um (20,309 um²). With a 1.08 um margin the
+die is 182.423 × 114.824 um (20,947 um²), and the layout uses this outline
+from run r09 on. Earlier runs used the die of the first synthesis,
+183.654 × 115.56 um.
+
+The limits' cell count of 100,000 is a ceiling on the synthesized netlist, not
+the planned size. It stands at twice the estimate, because synthesis settings
+alone move the count by about half. The planned size is reported from the
+project's own figures in the README.
+
+Power grid
+~~~~~~~~~~
+
+The static drop is judged at SS (0.63 V) on the workload's power, with each
+macro's own Liberty power raised by the limits' macro figures: 4.0 mW on a
+``fakeregfile_128x64`` and 2.5 mW on a ``fakeregfile_64x64``. The views' clock
+pin energy and leakage give about 6.8 mW a macro at 1228.8 MHz, so each macro
+counts as about 10.8 or 9.3 mW. That is 15 to 17 mA a macro and about 255 mA
+for the 16 macros, 160 of the block's 187 mW in run r08.
+
+The current enters at the M9 pins and reaches each macro's M4 supply stripes
+through M8, M7, M6 and M5. On the first grid most of it ran sideways along the
+0.288 um core M6 straps from M7 straps 21.6 um apart, and the drop reached
+6.6% at a window macro (run r08). The grid now takes it straight down over
+every macro:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - over the logic band
+     - over each macro
+   * - M9, M8
+     - 1.6 um at 10.8 um pitch
+     - the same
+   * - M7
+     - 0.544 um at 21.6 um pitch
+     - two pairs of 0.544 um at 4.32 um pitch
+   * - M6
+     - 0.288 um at 5.4 um pitch
+     - 0.288 um at 2.7 um pitch
+   * - M5
+     - 0.12 um at 5.4 um pitch
+     - 0.12 um at 1.08 um pitch
+   * - M1, M2
+     - rails on every row
+     - none
+
+The 64x64 macro's M4 stripes are 1.536 um apart, so each carries about
+0.8 mA, and one V4 cut of 11.8 ohm at that current would drop about 10 mV.
+M5 therefore crosses every stripe eight times. M8 and M9 carry no signals, so
+their pitch is halved, and every macro pair lies within about 5 um of an M9
+pin. The logic band keeps the first grid's M5 to M7 straps, so no signal
+track there is lost. Over a macro row the grid takes about 11% more of the M7
+tracks and 13% more of the M6 tracks. On the routed cells of r08 with this
+grid, the sign-off command measured 1.79% on VDD and 1.63% on VSS, with the
+worst macro at 0.93%; the worst point is a small cell in a macro channel,
+where most of the drop is in the M1 and M2 rails.
 
 Budgets
 -------
