@@ -97,6 +97,16 @@ proc trim_pin {iterm goal} {
 # The step of one cell is measured on the branch itself, so each branch takes
 # up to three rounds, the first of which stays short of the target.
 proc shift_group {label root sinks target} {
+  # Leave a branch that feeds only macro pins
+  set registers 0
+  foreach iterm $sinks {
+    if {![is_macro [$iterm getInst]]} {
+      incr registers
+    }
+  }
+  if {$registers == 0} {
+    return
+  }
   set start [mean_arrival $sinks]
   set step 20.0
   for {set round 0} {$round < 3} {incr round} {
@@ -114,6 +124,39 @@ proc shift_group {label root sinks target} {
     set step [expr {max(8.0, ($after - $before) / $count)}]
   }
   puts [format "clock group %-48s mean %6.1f ps to %6.1f ps (target %6.1f)" $label $start [mean_arrival $sinks] $target]
+}
+
+# Levels of a branch from a net up to its clock gate, or below its tap
+# A pin fed from a tap or the trunk would load it with a long wire and make a
+# whole quadrant late, so only the gates' outputs are open to the read clocks.
+proc branch_levels {net} {
+  set levels {}
+  while {1} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match clock_tap_* [$driver getName]]} {
+      return $levels
+    }
+    lappend levels $net
+    if {![is_buffer $driver] || [string match ICG* [[$driver getMaster] getName]]} {
+      return $levels
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Move a pin's own buffer up its branch while the pin lands late
+proc raise_pin {iterm buffer goal} {
+  set levels [branch_levels [[$buffer findITerm A] getNet]]
+  if {[llength $levels] == 0} {
+    return
+  }
+  set index 0
+  while {[arrival $iterm] > $goal + 8.0 && $index < [llength $levels] - 1} {
+    incr index
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [lindex $levels $index]
+    estimate_parasitics -placement
+  }
 }
 
 # Join the macro clock pins
@@ -189,14 +232,16 @@ global_connect
 estimate_parasitics -placement
 
 # Apply the skew schedule
-# The schedule comes before the branch balance, because its buffers load the
+# The schedule's buffers come before the branch balance, because they load the
 # roots of the branches that feed them. Each macro pin is fed through one
 # buffer from the deepest level of its own branch that lands it early enough,
-# up to the branch's clock gate, and then trimmed with delay cells. Pins at the
-# mean take the same path, because the wire to a macro's pin edge would leave
-# them late on a register's leaf.
+# up to the branch's clock gate or tap. Pins at the mean take the same path,
+# because the wire to a macro's pin edge would leave them late on a register's
+# leaf. The balance moves the mean, so the pins are raised and trimmed to their
+# intent only after it.
 set mean [mean_arrival [group_sinks [[$block findInst clock_trunk_drive] findITerm A]]]
 set ::clock_branch_delay 40.0
+set early_buffers {}
 puts [format "clock mean arrival of the gated registers %.1f ps" $mean]
 foreach entry $scheduled {
   lassign $entry iterm offset
@@ -204,16 +249,9 @@ foreach entry $scheduled {
   set inst [$iterm getInst]
   set label [$inst getName]/[[$iterm getMTerm] getName]
 
-  # Levels of the branch from the leaf up to its clock gate
-  set levels {}
-  set net [$iterm getNet]
-  while {1} {
-    lappend levels $net
-    set driver [[$net getFirstOutput] getInst]
-    if {![is_buffer $driver] || [string match ICG* [[$driver getMaster] getName]]} {
-      break
-    }
-    set net [[$driver findITerm A] getNet]
+  set levels [branch_levels [$iterm getNet]]
+  if {[llength $levels] == 0} {
+    set levels [list [$iterm getNet]]
   }
 
   # Feed the pin through a new buffer from the deepest level predicted to land
@@ -239,16 +277,10 @@ foreach entry $scheduled {
   [$buffer findITerm A] connect [lindex $levels $index]
   global_connect
   estimate_parasitics -placement
-  while {[arrival $iterm] > $goal + 8.0 && $index < [llength $levels] - 1} {
-    incr index
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [lindex $levels $index]
-    estimate_parasitics -placement
-  }
-  set level_arrival [arrival [[lindex $levels $index] getFirstOutput]]
+  raise_pin $iterm $buffer $goal
+  set level_arrival [arrival [[[$buffer findITerm A] getNet] getFirstOutput]]
   set ::clock_branch_delay [expr {0.5 * $::clock_branch_delay + 0.5 * ([arrival $iterm] - $level_arrival)}]
-
-  trim_pin $iterm $goal
+  lappend early_buffers $buffer
   puts [format "clock schedule %-56s intent %+5.0f ps, now %+6.1f ps" $label $offset [expr {[arrival $iterm] - $mean}]]
 }
 
@@ -258,7 +290,7 @@ foreach entry $scheduled {
 # bank's gates and free registers share one root, which moves first.
 set branches {}
 foreach load [[$block findNet clock_trunk] getITerms] {
-  if {[$load isInputSignal]} {
+  if {[$load isInputSignal] && ![string match clock_early_* [[$load getInst] getName]]} {
     lappend branches [[$load getInst] getName] $load [group_sinks $load]
   }
 }
@@ -266,14 +298,15 @@ set target 0.0
 foreach {label root sinks} $branches {
   set target [expr {max($target, [mean_arrival $sinks])}]
 }
-# A pass's delay goes after its clock gate, so that the gate's output stays
-# early enough to feed the scheduled read clocks.
+# A pass's delay goes after its clock gate, in front of the root of the
+# gate's own tree, so that the schedule's buffers on the gate's output stay
+# early enough for the read clocks.
 foreach {label root sinks} $branches {
   set inst [$root getInst]
   if {[string match ICG* [[$inst getMaster] getName]] && [string match u_path* [$inst getName]]} {
     set loads {}
     foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
-      if {[$load isInputSignal]} {
+      if {[$load isInputSignal] && ![string match clock_early_* [[$load getInst] getName]]} {
         lappend loads $load
       }
     }
@@ -313,9 +346,10 @@ foreach load [$frm_net getITerms] {
 estimate_parasitics -placement
 set mean [mean_arrival [group_sinks [[$block findInst clock_trunk_drive] findITerm A]]]
 puts [format "clock mean arrival of the gated registers after balancing %.1f ps" $mean]
-foreach entry $scheduled {
+foreach entry $scheduled buffer $early_buffers {
   lassign $entry iterm offset
   set goal [expr {$mean + $offset}]
+  raise_pin $iterm $buffer $goal
   trim_pin $iterm $goal
   puts [format "clock trim %-60s intent %+5.0f ps, now %+6.1f ps" \
     [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $offset [expr {[arrival $iterm] - $mean}]]

@@ -3,6 +3,9 @@
 # Join the macros and set the skew schedule
 source $::env(PBS_ROOT)/flow/clock_schedule.tcl
 
+# Order the scan chains by clock arrival
+source $::env(PBS_ROOT)/flow/scan_reorder.tcl
+
 # Read the constraints again
 # Port budgets count from the mean register arrival, which exists only once
 # the tree is built, so the delays now get their reference pins.

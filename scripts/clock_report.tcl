@@ -184,6 +184,31 @@ while {[gets $table line] >= 0} {
   }
   lassign $fields pattern intent
   set count 0
+
+  # Rows without a pin name are register groups, judged by their mean
+  if {![regexp {/[a-z]+$} $pattern]} {
+    set values {}
+    foreach pin $flops {
+      set name [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]]
+      if {[string match [string map {[ \\[ ] \\]} $pattern] $name]} {
+        lappend values [arrival $pin]
+      }
+    }
+    if {[llength $values] == 0} {
+      fail "schedule row matches no register: $pattern"
+      continue
+    }
+    set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $mean}]
+    set error [expr {$offset - $intent}]
+    puts [format "group %-61s intent %+5.0f ps, achieved %+6.1f ps, error %+6.1f, %d registers from %+.1f to %+.1f" \
+      $pattern $intent $offset $error [llength $values] \
+      [expr {[tcl::mathfunc::min {*}$values] - $mean}] [expr {[tcl::mathfunc::max {*}$values] - $mean}]]
+    if {$corner eq "slow" && abs($error) > $offset_limit} {
+      fail [format "group %s is %.1f ps from its intent" $pattern $error]
+    }
+    continue
+  }
+
   foreach pin $macros {
     set name [string map {\\ ""} [get_full_name $pin]]
     if {![string match [string map {[ \\[ ] \\]} $pattern] $name] || [info exists matched($name)]} {
