@@ -29,8 +29,10 @@ mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
 
 include flow/flow.mk
+include flow/eco.mk
 include scripts/checks.mk
 include scripts/power.mk
+include scripts/views.mk
 
 # Constraints and taps on the placed database
 early: place

@@ -1,71 +1,266 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``pbs`` in the DFE. The DFE
-carries 16 instances, each serving two transmit paths. The ports and the
-register map are in :doc:`interface`.
+``pbs`` is a hardened block of 183.654 × 115.56 um. The DFE carries 16
+instances, each serving two transmit paths. The ports, packets and registers
+are specified in :doc:`interface`, and the skew schedule inside the block in
+:doc:`skew_schedule`. Figures written as ``|FIGURE name|`` come from the final
+routed database and are filled in from its run; every other figure names the
+run that gave it.
 
-Clocks and resets
------------------
-
-Connect ``clk_dfe`` and ``clk_frm`` to the DFE PLL outputs. ``clk_frm`` must be
-edge-aligned with ``clk_dfe`` at 1:10, because the two are timed together and
-the paths between them have no synchronizer. Balance the ``clk_frm`` tree of
-the chip to the ``clk_dfe`` tree at the block's pins.
-
-``rst_dfe_n`` and ``rst_frm_n`` may come from any source; they are
-synchronized inside. Hold ``rst_dfe_n`` low for at least 16 ``clk_dfe`` cycles
-and ``rst_frm_n`` for at least 4 ``clk_frm`` cycles, with the clocks running.
-
-Keep ``test_mode`` and ``scan_en`` low in functional mode. ``scan_clk`` is used
-only in scan shift.
-
-Timing budgets
+Hand-off views
 --------------
+
+The views are built from the routed database by ``make views`` into
+``build/views``, and ``make views-check`` checks them. Each timing view is
+written in a session with only its own corner loaded, on the sign-off
+extraction of that corner, with the clock tree propagated and without a
+driving cell on the inputs. Add your own drivers at the chip level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``pbs.gds``
+     - routed layout; the fakeregfile macros are empty cells, to be replaced
+       by the memory layouts at the chip level
+   * - ``pbs.lef``
+     - abstract: size, signal pins on M4, obstructions on M1 to M9, supply
+       pins on M9
+   * - ``pbs_SS.lib``, ``pbs_FF.lib``
+     - timing views at SS (0.63 V, 100 C) and FF, cell ``pbs``
+   * - ``pbs.v``
+     - final netlist without taps and fillers
+   * - ``pbs_SS.spef``, ``pbs_FF.spef``
+     - parasitics of the sign-off extraction
+   * - ``pbs_func.sdc``, ``pbs_shift.sdc``
+     - the constraints of each mode as the routed block is timed, with the
+       port delays counted from a reference register
+
+The make variables ``VIEWS_ODB``, ``VIEWS_SPEF_DIR`` and ``VIEWS_OUT`` select
+the database, the parasitics folder and the output folder.
+
+The timing views carry only part of the block's on-chip variation.
+``write_timing_model`` leaves the 5% derates out of the input constraints and
+keeps part of the late derate in the clock-to-output figures.
+``make views-check`` compares each view with the flat block timed with and
+without the derates, and prints the margin that the views leave out. At the
+block's ports you must allow |FIGURE view_ocv_late_ps| ps more for setup and
+|FIGURE view_ocv_early_ps| ps more for hold than the views give. For
+sign-off, time the chip flat with ``pbs.v`` and the SPEF of each corner.
+
+A view has one clock-to-output figure per corner, which serves setup and hold
+alike. The block's earliest clock-to-output at FF, with derates, is
+|FIGURE clock_to_output_min_ff_ps| ps. Use it for hold on the paths that the
+drive outputs start. The fakeregfile macros have a typical view only, which
+serves both corners, so figures through a macro are estimates.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - latency inside the block at SS
+     - latency inside the block at FF
+   * - ``clk_dfe``
+     - 813.8 ps
+     - |FIGURE clk_dfe_latency_ss_ps| ps
+     - |FIGURE clk_dfe_latency_ff_ps| ps
+   * - ``clk_frm``
+     - 8138 ps
+     - |FIGURE clk_frm_latency_ss_ps| ps
+     - |FIGURE clk_frm_latency_ff_ps| ps
+   * - ``scan_clk``
+     - 10 ns
+     - shift only
+     - shift only
+
+The latencies are the views' ``max_clock_tree_path`` figures, from the pin to
+the registers, root gate included. The chip's clock tree must allow for them.
+Balance the chip tree to the views, not to an estimate from the block's clock
+tree stage, because the routed latency differs from that estimate.
+
+Connect ``clk_dfe`` and ``clk_frm`` to the DFE PLL outputs. ``clk_frm`` must
+reach the block's pin edge-aligned with every tenth rising edge of
+``clk_dfe``, at zero phase, because the two are timed together and the paths
+between them have no synchronizer. Inside the block the ``clk_frm`` registers
+are clocked +19.0 ps (SS) and −9.7 ps (FF) from the mean ``clk_dfe`` register
+arrival (run r08).
+
+Port timing
+-----------
+
+Inputs are captured and outputs launched at the rising edge of the clock
+given. The budgets outside the block are counted from the mean clock arrival
+at the block's port registers.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
+     - clock
      - budget outside the block
-     - counted from
    * - ``in0_*``, ``in1_*``
+     - ``clk_dfe``
      - 330 ps input delay
-     - mean ``clk_dfe`` arrival at the block's port registers
    * - ``main*``, ``peak*``
+     - ``clk_dfe``
      - 400 ps output delay
-     - mean ``clk_dfe`` arrival at the block's port registers
    * - ``frm_slot_strobe``, ``frm_slot_tx``
+     - ``clk_frm``
      - 4.0 ns input delay
-     - mean ``clk_frm`` arrival
    * - ``scan_in``, ``scan_out``
-     - 4.0 ns of the 10 ns tester cycle
      - ``scan_clk``
+     - 4.0 ns of the 10 ns tester cycle
 
-Inputs are taken to be driven by a ``BUFx4_ASAP7_75t_R`` and each output to
-drive about 5 fF. The CFR must abut the west edge. The transport receives the
-drives across the DFE, so a repeater close to the east edge is expected.
+The views give the following arcs at the pins. Setup and hold are the times
+before and after the clock edge at the pin, clock-to-output is at a load of
+5 fF.
 
-Placement
----------
+.. list-table::
+   :header-rows: 1
 
-Inputs and ``clk_frm`` are on the west edge, path 0 in the north half and
-path 1 in the south half. The drive outputs are on the east edge in path
-order. Signals use M1 to M7. The block's supply pins are its M9 straps; the
-chip grid must land on them. The static IR-drop limit of 3% per rail is shared
-between the block and the chip grid, since their drops add.
+   * - port
+     - arc
+     - SS
+     - FF
+   * - ``in0_tdata[0]``
+     - setup / hold
+     - |FIGURE in0_setup_ss_ps| / |FIGURE in0_hold_ss_ps| ps
+     - |FIGURE in0_setup_ff_ps| / |FIGURE in0_hold_ff_ps| ps
+   * - ``frm_slot_tx``
+     - setup / hold
+     - |FIGURE frm_setup_ss_ps| / |FIGURE frm_hold_ss_ps| ps
+     - |FIGURE frm_setup_ff_ps| / |FIGURE frm_hold_ff_ps| ps
+   * - ``main0_tdata[0]``
+     - clock-to-output
+     - |FIGURE main0_clock_to_output_ss_ps| ps
+     - |FIGURE main0_clock_to_output_ff_ps| ps
+   * - ``peak1_tdata[31]``
+     - clock-to-output
+     - |FIGURE peak1_clock_to_output_ss_ps| ps
+     - |FIGURE peak1_clock_to_output_ff_ps| ps
 
-Software
---------
+Every input is taken to be driven by a ``BUFx4_ASAP7_75t_R`` and every output
+to drive about 5 fF. The CFR must abut the west edge. The transport receives
+the drives across the DFE, so a repeater close to the east edge is expected.
 
-Configure the block through ``in0_tuser`` packets. Write the shadow settings,
-then ``APPLY``. An ``APPLY`` that changes ``LOG_L``, ``SPREAD``, ``LEAD``,
-``T_LEVEL`` or ``NPASS`` restarts the gate pipeline of the affected path, and
-its peaking branch runs at full-scale gate for about G cycles. Read responses
-leave only while path 0 carries samples.
+Root gate and slot strobes
+--------------------------
 
-Leave at least six idle bytes before each packet. Samples that come with
-packets in an idle slot are discarded, so you can configure the block while
-the datapath clock is stopped without sending stale samples to the DAC.
-Clearing ``FORCE_ON`` while the idle controller's enable is low stops the
-clock at once, which is safe because no valid sample is in flight then.
+The block stops its own datapath clock with a gate at the root of the
+``clk_dfe`` tree. The gate's enable is launched on ``clk_frm``, so it gets one
+``clk_dfe`` period less the gate's insertion delay. The timing unit must
+provide:
+
+* ``frm_slot_strobe``, a one-cycle ``clk_frm`` pulse at each slot boundary,
+  advanced by at least the block's wake time of one ``clk_frm`` cycle;
+* ``frm_slot_tx``, high for a transmit slot with the carrier on, valid with
+  the strobe.
+
+On a transmit strobe the gate opens at once. On any other strobe the block
+waits at least ``DRAIN`` ``clk_frm`` cycles and until no sample is in flight,
+then closes the gate. The drive outputs show TVALID low before every clock
+stop. Samples that arrive in an idle slot are discarded.
+
+Resets
+------
+
+Both resets are active low, assert asynchronously and are released through
+two-flop synchronizers inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - leaves reset
+   * - ``rst_dfe_n``
+     - 16 ``clk_dfe`` cycles, clocks running
+     - at the third ``clk_dfe`` edge after it rises
+   * - ``rst_frm_n``
+     - 4 ``clk_frm`` cycles, clocks running
+     - at the third ``clk_frm`` edge after it rises
+
+Each reset acts on its own domain alone, so they may be asserted and
+released in any order, alone or together. At power-up, start both clocks,
+then hold both resets low for at least 4 ``clk_frm`` cycles (32.6 ns). The
+root gate is open while either domain is in reset. A packet cut by a
+``clk_dfe`` reset is dropped.
+
+Configuration
+-------------
+
+Configure the block through packets on ``in0_tuser``, one byte per cycle with
+``in0_tvalid`` high. Two rules apply on the chip side:
+
+* leave at least six idle bytes (0x00) before each packet header, because the
+  decoder only takes a header after six idle bytes in a row;
+* start packets at least 13 cycles apart (seven bytes and six idle bytes), so
+  that every packet sees the effects of all earlier ones.
+
+Write the shadow settings, then ``APPLY``. An ``APPLY`` that changes
+``LOG_L``, ``SPREAD``, ``LEAD``, ``T_LEVEL`` or ``NPASS`` restarts the gate
+pipeline of the affected path, and its peaking branch runs at full-scale gate
+while the pipeline refills. Read responses leave on ``main0_tuser`` only on
+cycles that load ``main0_tvalid`` high, so path 0 must carry samples for them
+to leave. Packets are taken while the datapath clock is stopped.
+
+Scan
+----
+
+The block has 16 scan chains of 357 and 358 flops, with 11 lockup latches
+where a chain passes from ``clk_frm`` registers to ``clk_dfe`` registers
+(run r08). Every ASAP7 scan flop has an inverting output, so each chain
+inverts its data once per flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clock
+   * - functional
+     - 0
+     - 0
+     - ``clk_dfe`` and ``clk_frm``
+   * - scan shift
+     - 1
+     - 1
+     - ``scan_clk``, up to 100 MHz
+
+``test_mode`` selects ``scan_clk`` at both root muxes. ``scan_en`` opens the
+root gate and every other clock gate and selects the scan inputs. Keep both
+low in functional mode. ``scan_in`` and ``scan_out`` have 4.0 ns of the
+10 ns tester cycle outside the block. Only these two modes are specified
+and timed.
+
+Power
+-----
+
+The supply pins are the block's M9 straps, nine for ``VDD`` and nine for
+``VSS``, 1.6 um wide at a pitch of 21.6 um. Land the chip grid on every
+strap. The static IR-drop limit of 3% per rail is shared between the chip grid
+and the block, since their drops add. The block's own static drop is
+|FIGURE block_drop_vdd_pct|% on ``VDD`` and |FIGURE block_drop_vss_pct|% on
+``VSS`` with a source at every strap, assuming 4.0 mW for each 128x64 macro
+and 2.5 mW for each 64x64 macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - testbench run
+     - standard-cell power at SS
+   * - ``workload`` (full load)
+     - |FIGURE power_full_load_mw| mW
+   * - ``idle`` (``clk_dfe`` stopped)
+     - |FIGURE power_idle_mw| mW, |FIGURE idle_ratio_pct|% of full load
+
+The macros add about 160 mW at SS at the figures assumed above (run r08).
+These figures rest on the fakeregfile models, which exist at the typical
+corner only, so they are estimates.

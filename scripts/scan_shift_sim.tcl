@@ -1,31 +1,5 @@
 # Netlist for scan shift
 
-# Leave out cells with supply pins only (taps, fillers, decaps), which have no
-# simulation model.
+source [file join [file dirname [info script]] netlist.tcl]
 read_db $::env(SCAN_ODB)
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    set signals 0
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] ni {POWER GROUND}} {
-        incr signals
-      }
-    }
-    if {$signals == 0} {
-      lappend physical [$master getName]
-    }
-  }
-}
-
-# Rename nets that share a name with an instance, which Verilog refuses
-# The database is not written back.
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    puts "renamed net [$net getName] apart from its instance"
-    $net rename [$net getName]_net
-  }
-}
-write_verilog -remove_cells $physical $::env(SCAN_NETLIST)
-puts "wrote $::env(SCAN_NETLIST) without [llength $physical] physical-only cells"
+write_logic_netlist $::env(SCAN_NETLIST)

@@ -72,3 +72,13 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# Hand-off views
+# make views writes them from the routed block before the sign-off run.
+[[rebuilt]]
+committed = "views/pbs.lef"
+built = "build/views/pbs.lef"
+
+[[rebuilt]]
+committed = "views/pbs_*.lib"
+built = "build/views/pbs_*.lib"
