@@ -109,10 +109,14 @@ scan-sim-bad: $(SCAN_NETLIST)
 # Later stages
 # The do- targets run one stage from the database on disk, so a stage can be
 # run again after a script change without rebuilding the stages before it.
-.PHONY: flow-route flow-final flow-cts-only flow-route-only flow-grt-only flow-detail-only flow-final-only
+.PHONY: flow-route flow-route-stage flow-final flow-cts-only flow-route-only flow-grt-only flow-detail-only flow-final-only
 
 flow-route:
 	$(FLOW_MAKE) route
+
+# Detailed route without fill, the database that the timing ECO reads
+flow-route-stage:
+	$(FLOW_MAKE) $(FLOW_RESULTS)/5_2_route.odb
 
 flow-final:
 	$(FLOW_MAKE) finish

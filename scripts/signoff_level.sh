@@ -7,22 +7,35 @@ cd "$(dirname "$0")/.."
 source scripts/steps.sh
 
 mkdir -p build/level
-final=build/flow/results/asap7/pbs/base/6_final.odb
+results=build/flow/results/asap7/pbs/base
+final=$results/6_final.odb
+echo "signoff level at commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown), started $(date -u '+%Y-%m-%d %H:%M UTC')"
+start=$SECONDS
 
-# Rebuild the layout from nothing
+# Rebuild the layout from nothing, with the timing ECO on the routed database
 step clean make flow-clean
-step flow make flow-final
+step route make flow-route-stage
+step eco make flow-eco
+step eco_bad make flow-eco-bad
+step final make flow-final
 if [ ! -s "$final" ]; then
     echo "no final database, so the checks below judge nothing"
 fi
 
+# Hand-off views, which the sign-off command compares with the committed ones
+step views make views
+step views_check make views-check
+step views_bad make views-check-bad
+
 # The sign-off command in full
-step signoff bash -c "signoff run signoff/pbs.toml --out build/signoff/pbs -j 8 | tee build/level/signoff.log; exit \${PIPESTATUS[0]}"
+step signoff bash -c "signoff run signoff/pbs.toml --record --out build/signoff/pbs -j 8 | tee build/level/signoff.log; exit \${PIPESTATUS[0]}"
 
 # Own checks of what the command does not measure, each with its bad case
 spef=$PWD/build/signoff/pbs/parasitics
 step clock make clock-report CLOCK_ODB="$PWD/$final" CLOCK_SPEF_DIR="$spef"
 step clock_bad make clock-report-bad CLOCK_ODB="$PWD/$final" CLOCK_SPEF_DIR="$spef"
+step skew_table make skew-table
+step skew_table_bad make skew-table-bad
 step scan make scan-sim-final
 step scan_bad make scan-sim-final-bad
 step four_state make four-state
@@ -32,4 +45,5 @@ step targets_bad make check-targets-bad CHECK_ODB="$final"
 step idle_power make idle-power
 step idle_power_bad make idle-power-bad
 
+echo "signoff level took $(( (SECONDS - start) / 60 )) min"
 summary "signoff level"

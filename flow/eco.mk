@@ -1,0 +1,96 @@
+# Timing ECO on the routed database
+
+# The ECO reads the routed database before fill and writes it again under the
+# same name, so that fill, the final report and the GDS are rebuilt from it.
+# The first run keeps the router's own result as 5_2_route_noeco.odb, and
+# every run starts from that copy.
+ECO_RESULTS ?= $(PBS_ROOT)/build/flow/results/asap7/pbs/base
+ECO_DIR = $(ECO_RESULTS)/eco
+ECO_HOLD_MARGIN ?= 5
+ECO_SETUP_MARGIN ?= 5
+ECO_ROUTE_THREADS ?= 8
+
+ECO_OPENROAD = nice -n 10 openroad -no_init -no_splash -exit
+ECO_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PBS_ROOT=$(PBS_ROOT) \
+	ECO_DIR=$(ECO_DIR) ECO_SPEF=$(ECO_DIR)/route.spef \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4
+
+# Run one step in its own session
+# Arguments: log name, threads, step and its variables. The console shows
+# only the step's own progress lines and errors, and the whole log stays in
+# the ECO folder. A step that fails stops the stage.
+define eco_step
+	@echo "eco: step $(1)"
+	@{ $(ECO_ENV) $(3) $(ECO_OPENROAD) -threads $(2) $(PBS_ROOT)/flow/eco.tcl 2>&1; echo $$? > $(ECO_DIR)/$(1).rc; } \
+		| tee $(ECO_DIR)/$(1).log | grep --line-buffered -E '^eco |^Error|ERROR|Number of violations' || true
+	@test "$$(cat $(ECO_DIR)/$(1).rc)" = 0 || { echo "eco: step $(1) failed, see $(ECO_DIR)/$(1).log"; exit 1; }
+endef
+
+# The clock gates' views as sign-off reads them
+# The kit's sequential Liberty gives each clock gate's arc a when condition on
+# ENA and SE, under which OpenSTA passes no edge through a gate held by case
+# analysis. Sign-off times those registers, so the ECO reads copies without it.
+ECO_SEQ_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach corner,SS FF,asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+.PHONY: flow-eco
+
+flow-eco:
+	@mkdir -p $(ECO_DIR)/liberty
+	@test -f $(ECO_RESULTS)/5_2_route.odb || { echo "eco: no routed database in $(ECO_RESULTS)"; exit 1; }
+
+	@# Keep the router's result, and take a new one if the flow has routed again
+	@if [ ! -f $(ECO_RESULTS)/5_2_route_noeco.odb ] || \
+		{ [ -f $(ECO_DIR)/output.sum ] && [ "$$(cksum < $(ECO_RESULTS)/5_2_route.odb)" != "$$(cat $(ECO_DIR)/output.sum)" ] && \
+		! cmp -s $(ECO_RESULTS)/5_2_route.odb $(ECO_RESULTS)/5_2_route_noeco.odb; }; then \
+		echo "eco: keeping 5_2_route.odb as 5_2_route_noeco.odb"; \
+		cp $(ECO_RESULTS)/5_2_route.odb $(ECO_RESULTS)/5_2_route_noeco.odb; \
+		if [ -f $(ECO_RESULTS)/5_2_route.sdc ]; then cp $(ECO_RESULTS)/5_2_route.sdc $(ECO_RESULTS)/5_2_route_noeco.sdc; fi; \
+	fi
+	@ln -sf $(ECO_RESULTS)/5_2_route_noeco.odb $(ECO_DIR)/input.odb
+	@rm -f $(ECO_DIR)/*.rc $(ECO_DIR)/[2345]_*.odb $(ECO_DIR)/output.sum
+
+	@for lib in $(ECO_SEQ_LIBS); do \
+		awk '/timing_type : combinational/ {arc = 1} \
+			arc && /when : "\(ENA\) \+ \(!ENA \* SE\)";/ {print "        "; arc = 0; next} \
+			/cell_(rise|fall)/ {arc = 0} {print}' \
+			$(FLOW_HOME)/platforms/asap7/lib/NLDM/$$lib > $(ECO_DIR)/liberty/$$lib || exit 1; \
+		test "$$(grep -c 'when : "(ENA) + (!ENA \* SE)"' $(ECO_DIR)/liberty/$$lib)" -lt \
+			"$$(grep -c 'when : "(ENA) + (!ENA \* SE)"' $(FLOW_HOME)/platforms/asap7/lib/NLDM/$$lib)" || \
+			{ echo "eco: no clock gate arc changed in $$lib"; exit 1; }; \
+	done
+
+	$(call eco_step,1_extract,4,ECO_STEP=extract)
+	$(call eco_step,2_clock,4,ECO_STEP=clock)
+	$(call eco_step,3_hold_func,4,ECO_STEP=hold ECO_MODE=func ECO_INPUT=$(ECO_DIR)/2_clock.odb ECO_OUTPUT=$(ECO_DIR)/3_hold_func.odb)
+	$(call eco_step,3_hold_shift,4,ECO_STEP=hold ECO_MODE=shift ECO_INPUT=$(ECO_DIR)/3_hold_func.odb ECO_OUTPUT=$(ECO_DIR)/3_hold.odb)
+	$(call eco_step,4_setup,4,ECO_STEP=setup ECO_INPUT=$(ECO_DIR)/3_hold.odb ECO_OUTPUT=$(ECO_DIR)/4_setup.odb)
+
+	@# Check hold again after setup repair, which can speed up short paths
+	$(call eco_step,4_hold_func,4,ECO_STEP=hold ECO_MODE=func ECO_INPUT=$(ECO_DIR)/4_setup.odb ECO_OUTPUT=$(ECO_DIR)/4_hold_func.odb)
+	$(call eco_step,4_hold_shift,4,ECO_STEP=hold ECO_MODE=shift ECO_INPUT=$(ECO_DIR)/4_hold_func.odb ECO_OUTPUT=$(ECO_DIR)/4_hold.odb)
+
+	$(call eco_step,5_route,$(ECO_ROUTE_THREADS),ECO_STEP=route ECO_INPUT=$(ECO_DIR)/4_hold.odb ECO_OUTPUT=$(ECO_DIR)/5_route.odb)
+
+	@# Hand the result to the later stages
+	cp $(ECO_DIR)/5_route.odb $(ECO_RESULTS)/5_2_route.odb
+	@if [ -f $(ECO_RESULTS)/5_2_route_noeco.sdc ]; then \
+		cp $(ECO_RESULTS)/5_2_route_noeco.sdc $(ECO_RESULTS)/5_2_route.sdc; \
+	else \
+		cp $(ECO_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_2_route.sdc; \
+	fi
+	@cksum < $(ECO_RESULTS)/5_2_route.odb > $(ECO_DIR)/output.sum
+	@echo "eco: wrote $(ECO_RESULTS)/5_2_route.odb"
+
+# Open one net of the result in a copy, which the routing check must refuse
+.PHONY: flow-eco-bad
+
+flow-eco-bad:
+	@test -f $(ECO_DIR)/5_route.odb || { echo "eco: run flow-eco first"; exit 1; }
+	@if $(ECO_ENV) ECO_STEP=damage ECO_INPUT=$(ECO_DIR)/5_route.odb \
+		$(ECO_OPENROAD) -threads 4 $(PBS_ROOT)/flow/eco.tcl > $(ECO_DIR)/damage.log 2>&1; then \
+		echo "eco: the routing check passed an open net"; exit 1; \
+	else \
+		grep -E '^eco |^Error' $(ECO_DIR)/damage.log; \
+		echo "eco: the routing check refused the open net as expected"; \
+	fi

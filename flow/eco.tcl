@@ -1,0 +1,94 @@
+# Timing ECO on the routed database
+
+set ::eco_dir $::env(ECO_DIR)
+set ::eco_step $::env(ECO_STEP)
+set ::eco_start [clock seconds]
+
+# Cells the flow never places
+# This is the flow's own list, so that repairs pick from the same cells as the
+# stages before them.
+set ::eco_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+proc eco_note {text} {
+  puts [format "eco %-6s %5d s  %s" $::eco_step [expr {[clock seconds] - $::eco_start}] $text]
+  flush stdout
+}
+
+# Read one corner's Liberty
+# The sequential views come from the copies in the work folder, which drop the
+# clock gates' when condition so that gated registers are timed as at sign-off.
+proc eco_read_liberty {corner} {
+  set nldm $::env(PLATFORM_DIR)/lib/NLDM
+  foreach vt {RVT LVT SLVT} {
+    foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      read_liberty [lindex [glob $nldm/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${stamp}.lib*] 0]
+    }
+    read_liberty $::eco_dir/liberty/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
+    read_liberty $nldm/$macro.lib
+  }
+}
+
+# Load a database for timing at one corner and mode
+proc eco_load {odb corner mode spef} {
+  eco_read_liberty $corner
+  read_db $odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  if {$spef ne ""} {
+    read_spef $spef
+  }
+  set ::clock_tree_built 1
+  cd $::env(PBS_ROOT)
+  source constraints/$mode.sdc
+  set_dont_use $::eco_dont_use
+  eco_note "loaded [file tail $odb] at $corner in $mode mode"
+}
+
+# Worst slack in ps and the count of endpoints below a margin
+proc eco_slack {kind {margin 0.0}} {
+  set side [expr {$kind eq "setup" ? "max" : "min"}]
+  set worst [expr {[sta::worst_slack_cmd $side] * 1e12}]
+  set ends [find_timing_paths -path_delay $side -group_path_count 1000000 \
+    -endpoint_path_count 1 -slack_max $margin]
+  return [list $worst [llength $ends]]
+}
+
+proc eco_report_slack {kind label {margin 0.0}} {
+  lassign [eco_slack $kind $margin] worst failing
+  eco_note [format "%-5s %-28s worst %7.1f ps, %4d endpoints below %.0f ps" $kind $label $worst $failing $margin]
+  return [list $worst $failing]
+}
+
+# Refuse open nets and router violations
+proc eco_check_routing {drc_report} {
+  if {![design_is_routed -verbose]} {
+    error "the design has unrouted nets"
+  }
+  set violations 0
+  if {[file exists $drc_report]} {
+    set report [open $drc_report]
+    foreach line [split [read $report] \n] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr violations
+      }
+    }
+    close $report
+  }
+  if {$violations} {
+    error "detailed routing left $violations violations (see [file tail $drc_report])"
+  }
+  eco_note "routing complete, no router violations"
+}
+
+proc eco_cell_count {} {
+  return [llength [[ord::get_db_block] getInsts]]
+}
+
+if {[catch {source $::env(PBS_ROOT)/flow/eco_$::eco_step.tcl} message]} {
+  puts "Error: eco step $::eco_step failed: $message"
+  puts $::errorInfo
+  exit 1
+}
+eco_note "done"
+exit 0

@@ -1,0 +1,342 @@
+# Clock balance on extracted parasitics
+
+eco_load $::eco_dir/input.odb SS func $::env(ECO_SPEF)
+set block [ord::get_db_block]
+set ::delay_cell BUFx2_ASAP7_75t_L
+set ::eco_added 0
+set ::eco_removed 0
+
+proc arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [get_property $pin arrival_max_rise]
+}
+
+proc is_macro {inst} {
+  return [string match fakeregfile* [[$inst getMaster] getName]]
+}
+
+proc is_delay {inst} {
+  return [expr {[string match clock_delay_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]}]
+}
+
+proc only_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
+}
+
+# Registers below a clock pin, through buffers and clock gates
+proc group_sinks {root} {
+  set sinks {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set pending [lassign $pending iterm]
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![string match BUF* $master] && ![string match ICG* $master]} {
+      if {![is_macro [$iterm getInst]]} {
+        lappend sinks $iterm
+      }
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lappend pending $load
+          }
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {sinks} {
+  set sum 0.0
+  foreach iterm $sinks {
+    set sum [expr {$sum + [arrival $iterm]}]
+  }
+  return [expr {$sum / max(1, [llength $sinks])}]
+}
+
+# Mean of every register clock pin, as the skew schedule counts offsets
+proc register_mean {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {[string match fakeregfile* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# Delay cells in front of a pin, nearest first
+proc delay_chain {iterm} {
+  set chain {}
+  while {1} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![is_delay [$driver getInst]]} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[only_load [$driver getNet]] eq ""} {
+      break
+    }
+    lappend chain $inst
+    set iterm [$inst findITerm A]
+  }
+  return $chain
+}
+
+proc add_delay {iterm} {
+  set inst [$iterm getInst]
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set name clock_delay_eco_[incr ::eco_added]
+  insert_buffer -net [[$iterm getNet] getName] \
+    -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+    -buffer_cell $::delay_cell \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+    -buffer_name $name -net_name ${name}_net
+}
+
+# Take out the delay cell right in front of a pin
+proc remove_delay {iterm} {
+  set inst [[[$iterm getNet] getFirstOutput] getInst]
+  set upstream [[$inst findITerm A] getNet]
+  set old_net [$iterm getNet]
+  $iterm disconnect
+  [$inst findITerm A] disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $old_net
+  $iterm connect $upstream
+  incr ::eco_removed
+}
+
+# Move a branch to a target mean, one delay cell at a time
+proc shift_branch {label pin sinks target} {
+  set start [mean_arrival $sinks]
+  set step 22.0
+  for {set round 0} {$round < 8} {incr round} {
+    set before [mean_arrival $sinks]
+    set error [expr {$before - $target}]
+    if {$error > 0.5 * $step && [llength [delay_chain $pin]]} {
+      remove_delay $pin
+    } elseif {$error < -0.5 * $step} {
+      add_delay $pin
+    } else {
+      break
+    }
+    set after [mean_arrival $sinks]
+    if {abs($after - $before) > 4.0} {
+      set step [expr {abs($after - $before)}]
+    }
+  }
+
+  # Trim with the size of the last delay cell
+  set chain [delay_chain $pin]
+  if {[llength $chain]} {
+    set cell [lindex $chain 0]
+    set best {}
+    set best_error 1e9
+    foreach size $::trim_sizes {
+      $cell swapMaster [[ord::get_db] findMaster $size]
+      set error [expr {[mean_arrival $sinks] - $target}]
+      if {abs($error) < abs($best_error)} {
+        set best $size
+        set best_error $error
+      }
+    }
+    $cell swapMaster [[ord::get_db] findMaster $best]
+  }
+  eco_note [format "branch %-40s mean %6.1f ps to %6.1f ps (target %6.1f), %d delay cells" \
+    $label $start [mean_arrival $sinks] $target [llength $chain]]
+}
+set ::trim_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+  BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+
+# Find the trunk branches
+# Each branch is adjusted at the pin after its delay cells: a tap's input, or
+# for a pass gate the load after its own delay cells, which keeps the gate's
+# output early for the scheduled read clocks.
+set branches {}
+foreach load [[$block findNet clock_trunk] getITerms] {
+  if {![$load isInputSignal]} {
+    continue
+  }
+  set pin $load
+  while {[is_delay [$pin getInst]]} {
+    set pin [only_load [[[$pin getInst] findITerm Y] getNet]]
+  }
+  set root $pin
+  set inst [$pin getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set next [only_load [[$inst findITerm GCLK] getNet]]
+    while {$next ne "" && [is_delay [$next getInst]]} {
+      set next [only_load [[[$next getInst] findITerm Y] getNet]]
+    }
+    if {$next ne ""} {
+      set pin $next
+    }
+  }
+  lappend branches [$inst getName] $pin [group_sinks $root]
+}
+
+eco_report_slack setup "func SS before clock balance"
+eco_report_slack hold "func SS before clock balance"
+set mean [register_mean]
+eco_note [format "register mean %.1f ps, insertion %.1f ps" $mean [tcl::mathfunc::max {*}[lmap pin [all_registers -clock_pins -edge_triggered] {get_property $pin arrival_max_rise}]]]
+foreach {label pin sinks} $branches {
+  eco_note [format "branch %-40s %5d registers, mean %6.1f ps, %d delay cells" \
+    $label [llength $sinks] [mean_arrival $sinks] [llength [delay_chain $pin]]]
+}
+
+# Choose the common mean
+# The target is the registers' mean over the branches. A late branch without
+# delay cells to remove stays where it is.
+set weighted 0.0
+set count 0
+foreach {label pin sinks} $branches {
+  set branch_mean [mean_arrival $sinks]
+  set weighted [expr {$weighted + $branch_mean * [llength $sinks]}]
+  incr count [llength $sinks]
+}
+set target [expr {$weighted / $count}]
+eco_note [format "branch target %.1f ps" $target]
+
+# Balance the branches
+foreach {label pin sinks} $branches {
+  shift_branch $label $pin $sinks $target
+}
+
+# Bring the macro clock pins to the schedule
+set schedule {}
+set table [open $::env(PBS_ROOT)/flow/skew_schedule.csv]
+gets $table
+while {[gets $table line] >= 0} {
+  lassign [split $line ,] pattern offset
+  lappend schedule $pattern $offset
+}
+close $table
+
+proc pin_offset {name} {
+  foreach {pattern value} $::schedule_rows {
+    if {[string match $pattern [string map {\\ ""} $name]]} {
+      return $value
+    }
+  }
+  error "no schedule row for $name"
+}
+set ::schedule_rows $schedule
+
+# Levels above a macro's early buffer, up to its clock gate or the trunk
+proc feed_levels {buffer} {
+  set levels {}
+  set net [[$buffer findITerm A] getNet]
+  while {1} {
+    lappend levels $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![string match BUF* $master] || [$net getName] eq "clock_trunk"} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $levels
+}
+
+# Fit one macro clock pin to its goal
+# The pin is fed straight from its early buffer, whose size sets the last part
+# of the delay. A pin that stays late at every size moves up a level, and one
+# that stays early gets delay cells in front of the buffer, where each cell
+# drives only the buffer's input and adds about 20 ps.
+set ::early_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+  BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+proc best_size {buffer iterm goal} {
+  set best {}
+  set best_error 1e9
+  foreach size $::early_sizes {
+    $buffer swapMaster [[ord::get_db] findMaster $size]
+    set error [expr {[arrival $iterm] - $goal}]
+    if {abs($error) < abs($best_error)} {
+      set best $size
+      set best_error $error
+    }
+  }
+  $buffer swapMaster [[ord::get_db] findMaster $best]
+  return $best_error
+}
+
+proc fit_pin {iterm goal tolerance} {
+  while {[llength [delay_chain $iterm]]} {
+    remove_delay $iterm
+  }
+  set buffer [[[$iterm getNet] getFirstOutput] getInst]
+  if {![string match clock_early_* [$buffer getName]]} {
+    error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not fed by an early buffer"
+  }
+  set input [$buffer findITerm A]
+  for {set round 0} {$round < 6} {incr round} {
+    set error [best_size $buffer $iterm $goal]
+    if {abs($error) <= $tolerance} {
+      break
+    }
+    if {$error > 0 && [llength [delay_chain $input]]} {
+      remove_delay $input
+    } elseif {$error > 0} {
+      set levels [feed_levels $buffer]
+      if {[llength $levels] < 2} {
+        break
+      }
+      $input disconnect
+      $input connect [lindex $levels 1]
+    } else {
+      for {set count 0} {$count < max(1, int(round(-$error / 20.0)))} {incr count} {
+        add_delay $input
+      }
+    }
+  }
+  return [expr {[arrival $iterm] - $goal}]
+}
+
+set mean [register_mean]
+eco_note [format "register mean after branch balance %.1f ps" $mean]
+set worst_error 0.0
+foreach inst [$block getInsts] {
+  if {![is_macro $inst]} {
+    continue
+  }
+  foreach pin_name {rclk wclk} {
+    set iterm [$inst findITerm $pin_name]
+    set label [$inst getName]/$pin_name
+    set goal [expr {$mean + [pin_offset $label]}]
+    set start [expr {[arrival $iterm] - $goal}]
+    set error [fit_pin $iterm $goal 5.0]
+    set worst_error [expr {max($worst_error, abs($error))}]
+    eco_note [format "schedule %-56s intent %+4.0f ps, error %+6.1f ps to %+6.1f ps, %s" \
+      $label [pin_offset $label] $start $error [[[[[$iterm getNet] getFirstOutput] getInst] getMaster] getName]]
+  }
+}
+
+# Check the result
+set mean [register_mean]
+set insertion [tcl::mathfunc::max {*}[lmap pin [all_registers -clock_pins -edge_triggered] {get_property $pin arrival_max_rise}]]
+eco_note [format "register mean %.1f ps, insertion %.1f ps, worst schedule error %.1f ps" $mean $insertion $worst_error]
+eco_note "delay cells added $::eco_added, removed $::eco_removed"
+eco_report_slack setup "func SS after clock balance"
+eco_report_slack hold "func SS after clock balance"
+if {$insertion > 350.0} {
+  error [format "clock insertion %.1f ps is over 350 ps" $insertion]
+}
+write_db $::eco_dir/2_clock.odb

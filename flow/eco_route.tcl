@@ -1,0 +1,123 @@
+# Legalization and incremental routing
+
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+
+# Read the routed inventory
+set inventory [open $::eco_dir/inventory.txt]
+while {[gets $inventory line] >= 0} {
+  if {[lindex $line 0] eq "inst"} {
+    set routed_cell([lindex $line 1]) [lrange $line 2 end]
+  } else {
+    set routed_pins([lindex $line 1]) [lindex $line 2]
+  }
+}
+close $inventory
+
+# Lock the untouched cells
+# Only new, resized and moved cells are legalized, so the routed wires of
+# every other cell stay valid.
+set locked {}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[info exists routed_cell($name)] && $routed_cell($name) eq $now} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+eco_note "[llength $changed] new or changed cells, [llength $locked] locked"
+
+source $::env(PLATFORM_DIR)/fastroute.tcl
+source $::env(PBS_ROOT)/flow/route_layers.tcl
+
+# Legalize the new and changed cells
+detailed_placement
+check_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Find the nets to route again
+# A net is routed again where its pins changed, or where a cell on it was
+# added, resized or moved by legalization.
+array set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![info exists routed_cell($name)] || $routed_cell($name) ne $now} {
+    set moved($name) 1
+  }
+}
+
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pins [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+  set touched [expr {![info exists routed_pins([$net getName])] || $routed_pins([$net getName]) ne $pins}]
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[info exists moved($name)]} {
+      set touched 1
+    }
+  }
+  if {$touched} {
+    incr rerouted
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+eco_note "[array size moved] cells moved or new, wires of $rerouted nets destroyed"
+
+# Route the changed nets
+# Nets made by the repair sessions have no guides, which an incremental global
+# route in a new session does not give them, and the detailed router leaves a
+# net without guides unrouted. Global routing therefore runs in full, and the
+# detailed router keeps the wires that are still in place.
+# Detailed routing can stop with DRT-1231 on the pin of a net that was not
+# touched. The wires of each net it names are then destroyed, and the router
+# runs again, up to four times.
+global_route -congestion_iterations 30 -congestion_report_file $::eco_dir/congestion.rpt
+eco_note "global route done"
+for {set attempt 1} {1} {incr attempt} {
+  set log $::eco_dir/detailed_route_$attempt.log
+  set command [list detailed_route -output_drc $::eco_dir/route_drc.rpt \
+    -output_maze $::eco_dir/maze.log -droute_end_iter 64 -verbose 1]
+  if {![catch {tee -file $log $command} message]} {
+    break
+  }
+  set channel [open $log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
+  close $channel
+  if {$attempt >= 4 || ![llength $pins]} {
+    error "detailed routing failed: $message"
+  }
+  foreach {match pin} $pins {
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    eco_note "DRT-1231 on $pin, destroying the wires of [$net getName]"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+eco_note "detailed route done"
+
+# Keep a failed result for inspection
+if {[catch {eco_check_routing $::eco_dir/route_drc.rpt} message]} {
+  write_db [file rootname $::env(ECO_OUTPUT)]-failed.odb
+  error $message
+}
+
+global_connect
+write_db $::env(ECO_OUTPUT)
+eco_note "wrote [file tail $::env(ECO_OUTPUT)]"
