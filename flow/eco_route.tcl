@@ -8,8 +8,6 @@ set inventory [open $::eco_dir/inventory.txt]
 while {[gets $inventory line] >= 0} {
   if {[lindex $line 0] eq "inst"} {
     set routed_cell([lindex $line 1]) [lrange $line 2 end]
-  } else {
-    set routed_pins([lindex $line 1]) [lindex $line 2]
   }
 }
 close $inventory
@@ -43,9 +41,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Find the nets to route again
-# A net is routed again where its pins changed, or where a cell on it was
-# added, resized or moved by legalization.
+# Count the cells that legalization placed
 array set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -55,37 +51,28 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Route every signal net again from new guides
+# Nets made by the repair sessions have no guides, which an incremental global
+# route in a new session does not give them. Kept wires next to rerouted ones
+# left shorts against the trunk that the router did not clear, so every signal
+# wire is destroyed and the block is routed as the flow routes it.
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  set pins [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
-  set touched [expr {![info exists routed_pins([$net getName])] || $routed_pins([$net getName]) ne $pins}]
-  foreach iterm [$net getITerms] {
-    set name [[$iterm getInst] getName]
-    if {[info exists moved($name)]} {
-      set touched 1
-    }
-  }
-  if {$touched} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
     incr rerouted
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
   }
 }
 eco_note "[array size moved] cells moved or new, wires of $rerouted nets destroyed"
 
-# Route the changed nets
-# Nets made by the repair sessions have no guides, which an incremental global
-# route in a new session does not give them, and the detailed router leaves a
-# net without guides unrouted. Global routing therefore runs in full, and the
-# detailed router keeps the wires that are still in place.
 # Detailed routing can stop with DRT-1231 on the pin of a net that was not
 # touched. The wires of each net it names are then destroyed, and the router
 # runs again, up to four times.
+pin_access
 global_route -congestion_iterations 30 -congestion_report_file $::eco_dir/congestion.rpt
 eco_note "global route done"
 for {set attempt 1} {1} {incr attempt} {
