@@ -9,11 +9,13 @@ ECO_DIR = $(ECO_RESULTS)/eco
 ECO_HOLD_MARGIN ?= 5
 ECO_SETUP_MARGIN ?= 5
 ECO_ROUTE_THREADS ?= 8
+ECO_BALANCE_BRANCHES ?= 0
 
 ECO_OPENROAD = nice -n 10 openroad -no_init -no_splash -exit
 ECO_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PBS_ROOT=$(PBS_ROOT) \
 	ECO_DIR=$(ECO_DIR) ECO_SPEF=$(ECO_DIR)/route.spef \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_BALANCE_BRANCHES=$(ECO_BALANCE_BRANCHES) \
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4
 
 # Run one step in its own session
@@ -31,7 +33,7 @@ endef
 # The kit's sequential Liberty gives each clock gate's arc a when condition on
 # ENA and SE, under which OpenSTA passes no edge through a gate held by case
 # analysis. Sign-off times those registers, so the ECO reads copies without it.
-ECO_SEQ_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach corner,SS FF,asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+ECO_SEQ_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF,asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 
 .PHONY: flow-eco
 
@@ -62,13 +64,18 @@ flow-eco:
 
 	$(call eco_step,1_extract,4,ECO_STEP=extract)
 	$(call eco_step,2_clock,4,ECO_STEP=clock)
-	$(call eco_step,3_hold_func,4,ECO_STEP=hold ECO_MODE=func ECO_INPUT=$(ECO_DIR)/2_clock.odb ECO_OUTPUT=$(ECO_DIR)/3_hold_func.odb)
-	$(call eco_step,3_hold_shift,4,ECO_STEP=hold ECO_MODE=shift ECO_INPUT=$(ECO_DIR)/3_hold_func.odb ECO_OUTPUT=$(ECO_DIR)/3_hold.odb)
+	$(call eco_step,3_hold_func,4,ECO_STEP=hold ECO_CORNER=FF ECO_MODE=func ECO_INPUT=$(ECO_DIR)/2_clock.odb ECO_OUTPUT=$(ECO_DIR)/3_hold_func.odb)
+	$(call eco_step,3_hold_shift,4,ECO_STEP=hold ECO_CORNER=FF ECO_MODE=shift ECO_INPUT=$(ECO_DIR)/3_hold_func.odb ECO_OUTPUT=$(ECO_DIR)/3_hold.odb)
 	$(call eco_step,4_setup,4,ECO_STEP=setup ECO_INPUT=$(ECO_DIR)/3_hold.odb ECO_OUTPUT=$(ECO_DIR)/4_setup.odb)
 
-	@# Check hold again after setup repair, which can speed up short paths
-	$(call eco_step,4_hold_func,4,ECO_STEP=hold ECO_MODE=func ECO_INPUT=$(ECO_DIR)/4_setup.odb ECO_OUTPUT=$(ECO_DIR)/4_hold_func.odb)
-	$(call eco_step,4_hold_shift,4,ECO_STEP=hold ECO_MODE=shift ECO_INPUT=$(ECO_DIR)/4_hold_func.odb ECO_OUTPUT=$(ECO_DIR)/4_hold.odb)
+	@# Check hold again after setup repair, which can speed up short paths,
+	@# and at TT and SS, where the same skew counts for more picoseconds
+	$(call eco_step,4_hold_func,4,ECO_STEP=hold ECO_CORNER=FF ECO_MODE=func ECO_INPUT=$(ECO_DIR)/4_setup.odb ECO_OUTPUT=$(ECO_DIR)/4_hold_func.odb)
+	$(call eco_step,4_hold_shift,4,ECO_STEP=hold ECO_CORNER=FF ECO_MODE=shift ECO_INPUT=$(ECO_DIR)/4_hold_func.odb ECO_OUTPUT=$(ECO_DIR)/4_hold_ff.odb)
+	$(call eco_step,4_hold_func_tt,4,ECO_STEP=hold ECO_CORNER=TT ECO_MODE=func ECO_INPUT=$(ECO_DIR)/4_hold_ff.odb ECO_OUTPUT=$(ECO_DIR)/4_hold_func_tt.odb)
+	$(call eco_step,4_hold_shift_tt,4,ECO_STEP=hold ECO_CORNER=TT ECO_MODE=shift ECO_INPUT=$(ECO_DIR)/4_hold_func_tt.odb ECO_OUTPUT=$(ECO_DIR)/4_hold_tt.odb)
+	$(call eco_step,4_hold_func_ss,4,ECO_STEP=hold ECO_CORNER=SS ECO_MODE=func ECO_INPUT=$(ECO_DIR)/4_hold_tt.odb ECO_OUTPUT=$(ECO_DIR)/4_hold_func_ss.odb)
+	$(call eco_step,4_hold_shift_ss,4,ECO_STEP=hold ECO_CORNER=SS ECO_MODE=shift ECO_INPUT=$(ECO_DIR)/4_hold_func_ss.odb ECO_OUTPUT=$(ECO_DIR)/4_hold.odb)
 
 	$(call eco_step,5_route,$(ECO_ROUTE_THREADS),ECO_STEP=route ECO_INPUT=$(ECO_DIR)/4_hold.odb ECO_OUTPUT=$(ECO_DIR)/5_route.odb)
 

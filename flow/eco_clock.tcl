@@ -211,9 +211,14 @@ foreach {label pin sinks} $branches {
 set target [expr {$weighted / $count}]
 eco_note [format "branch target %.1f ps" $target]
 
-# Balance the branches
-foreach {label pin sinks} $branches {
-  shift_branch $label $pin $sinks $target
+# Balance the branches where asked
+# A delay cell added or removed on a trunk branch sends the trunk back to the
+# router, and the rerouted trunk moved the taps by more than the balance gained
+# (r09), so the stage leaves the branches as routed unless told otherwise.
+if {$::env(ECO_BALANCE_BRANCHES)} {
+  foreach {label pin sinks} $branches {
+    shift_branch $label $pin $sinks $target
+  }
 }
 
 # Bring the macro clock pins to the schedule
@@ -236,18 +241,20 @@ proc pin_offset {name} {
 }
 set ::schedule_rows $schedule
 
-# Levels above a macro's early buffer, up to its clock gate or the trunk
+# Levels above a macro's early buffer, up to its clock gate or below its tap
+# A pin moved onto a tap or the trunk would send that net back to the router,
+# and every arrival below it would move.
 proc feed_levels {buffer} {
   set levels {}
   set net [[$buffer findITerm A] getNet]
   while {1} {
-    lappend levels $net
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
+    if {$driver eq "NULL" || [$net getName] eq "clock_trunk" ||
+        [string match clock_tap_* [[$driver getInst] getName]]} {
       break
     }
-    set master [[[$driver getInst] getMaster] getName]
-    if {![string match BUF* $master] || [$net getName] eq "clock_trunk"} {
+    lappend levels $net
+    if {![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       break
     }
     set net [[[$driver getInst] findITerm A] getNet]

@@ -1,19 +1,20 @@
-# Hold repair at the fast corner
+# Hold repair at one corner
 
+set corner $::env(ECO_CORNER)
 set mode $::env(ECO_MODE)
 set margin $::env(ECO_HOLD_MARGIN)
-eco_load $::env(ECO_INPUT) FF $mode $::env(ECO_SPEF)
+eco_load $::env(ECO_INPUT) $corner $mode $::env(ECO_SPEF)
 set cells [eco_cell_count]
-eco_report_slack hold "$mode FF before repair" $margin
-eco_report_slack setup "$mode FF before repair"
+eco_report_slack hold "$mode $corner before repair" $margin
+eco_report_slack setup "$mode $corner before repair"
 
 # Repair hold
 # The new cells' nets carry no extracted parasitics, and they lie within a few
 # microns of their loads, so the margin covers them and the rerouted nets.
 repair_timing -hold -hold_margin $margin -max_buffer_percent 5 -verbose
 
-lassign [eco_report_slack hold "$mode FF after repair" $margin] worst failing
-eco_report_slack setup "$mode FF after repair"
+lassign [eco_report_slack hold "$mode $corner after repair" $margin] worst failing
+eco_report_slack setup "$mode $corner after repair"
 eco_note "cells added [expr {[eco_cell_count] - $cells}]"
 
 # Report hold buffer area
@@ -36,6 +37,6 @@ if {$hold_area > 0.1 * $cell_area} {
   error "hold buffers take over 10% of the cell area"
 }
 if {$worst < 0.0} {
-  error [format "hold at FF in $mode mode still fails by %.1f ps" $worst]
+  error [format "hold at $corner in $mode mode still fails by %.1f ps" $worst]
 }
 write_db $::env(ECO_OUTPUT)

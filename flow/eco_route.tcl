@@ -8,6 +8,8 @@ set inventory [open $::eco_dir/inventory.txt]
 while {[gets $inventory line] >= 0} {
   if {[lindex $line 0] eq "inst"} {
     set routed_cell([lindex $line 1]) [lrange $line 2 end]
+  } else {
+    set routed_pins([lindex $line 1]) [lindex $line 2]
   }
 }
 close $inventory
@@ -51,59 +53,104 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Route every signal net again from new guides
-# Nets made by the repair sessions have no guides, which an incremental global
-# route in a new session does not give them. Kept wires next to rerouted ones
-# left shorts against the trunk that the router did not clear, so every signal
-# wire is destroyed and the block is routed as the flow routes it.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
+# Find the nets to route again
+# A net is routed again where its pins changed, or where a cell on it was
+# added, resized or moved by legalization. Every other wire stays, the clock
+# nets' above all, because the repairs were timed on their extracted wires.
+proc touched_nets {block} {
+  upvar routed_pins routed_pins moved moved
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+    set touched [expr {![info exists routed_pins([$net getName])] || $routed_pins([$net getName]) ne $pins}]
+    foreach iterm [$net getITerms] {
+      if {[info exists moved([[$iterm getInst] getName])]} {
+        set touched 1
+      }
+    }
+    if {$touched} {
+      lappend nets $net
+    }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
-  }
+  return $nets
 }
+
+proc destroy_wires {nets} {
+  set count 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+set rerouted [destroy_wires [touched_nets $block]]
 eco_note "[array size moved] cells moved or new, wires of $rerouted nets destroyed"
 
+# Route from new guides
+# Nets made by the repair sessions have no guides, which an incremental global
+# route in a new session does not give them, so global routing runs in full.
 # Detailed routing can stop with DRT-1231 on the pin of a net that was not
 # touched. The wires of each net it names are then destroyed, and the router
 # runs again, up to four times.
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $::eco_dir/congestion.rpt
 eco_note "global route done"
-for {set attempt 1} {1} {incr attempt} {
-  set log $::eco_dir/detailed_route_$attempt.log
-  set command [list detailed_route -output_drc $::eco_dir/route_drc.rpt \
-    -output_maze $::eco_dir/maze.log -droute_end_iter 64 -verbose 1]
-  if {![catch {tee -file $log $command} message]} {
-    break
-  }
-  set channel [open $log]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
-  close $channel
-  if {$attempt >= 4 || ![llength $pins]} {
-    error "detailed routing failed: $message"
-  }
-  foreach {match pin} $pins {
-    regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-    eco_note "DRT-1231 on $pin, destroying the wires of [$net getName]"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+
+proc route_block {block label} {
+  for {set attempt 1} {1} {incr attempt} {
+    set log $::eco_dir/detailed_route_${label}_$attempt.log
+    set command [list detailed_route -output_drc $::eco_dir/route_drc.rpt \
+      -output_maze $::eco_dir/maze.log -droute_end_iter 64 -verbose 1]
+    if {![catch {tee -file $log $command} message]} {
+      break
     }
+    set channel [open $log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    if {$attempt >= 4 || ![llength $pins]} {
+      eco_note "detailed routing stopped: $message"
+      return 0
+    }
+    foreach {match pin} $pins {
+      regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+      set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+      eco_note "DRT-1231 on $pin, destroying the wires of [$net getName]"
+      destroy_wires [list $net]
+    }
+  }
+  if {[catch {eco_check_routing $::eco_dir/route_drc.rpt} message]} {
+    eco_note "detailed routing left the block unfinished: $message"
+    return 0
+  }
+  return 1
+}
+
+# Route the data nets again where the kept wires stop the router
+# Kept wires beside rerouted ones can leave shorts that the router does not
+# clear. Every signal wire but the clock nets' is then destroyed, so the
+# clock arrivals that the repairs were timed on stay as they were.
+if {![route_block $block changed]} {
+  set data_nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+      lappend data_nets $net
+    }
+  }
+  eco_note "wires of [destroy_wires $data_nets] data nets destroyed, clock wires kept"
+  global_route -congestion_iterations 30 -congestion_report_file $::eco_dir/congestion_data.rpt
+  if {![route_block $block data]} {
+    write_db [file rootname $::env(ECO_OUTPUT)]-failed.odb
+    error "detailed routing failed with the clock wires kept"
   }
 }
 eco_note "detailed route done"
-
-# Keep a failed result for inspection
-if {[catch {eco_check_routing $::eco_dir/route_drc.rpt} message]} {
-  write_db [file rootname $::env(ECO_OUTPUT)]-failed.odb
-  error $message
-}
 
 global_connect
 write_db $::env(ECO_OUTPUT)
