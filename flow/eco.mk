@@ -7,13 +7,13 @@
 ECO_RESULTS ?= $(PBS_ROOT)/build/flow/results/asap7/pbs/base
 ECO_DIR = $(ECO_RESULTS)/eco
 ECO_HOLD_MARGIN ?= 5
-ECO_SETUP_MARGIN ?= 5
+ECO_SETUP_MARGIN ?= 10
 ECO_ROUTE_THREADS ?= 8
 ECO_BALANCE_BRANCHES ?= 0
 
 ECO_OPENROAD = nice -n 10 openroad -no_init -no_splash -exit
 ECO_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PBS_ROOT=$(PBS_ROOT) \
-	ECO_DIR=$(ECO_DIR) ECO_SPEF=$(ECO_DIR)/route.spef \
+	ECO_DIR=$(ECO_DIR) ECO_SPEF=$(ECO_DIR)/route.spef ECO_INVENTORY=$(ECO_DIR)/inventory.txt \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	ECO_BALANCE_BRANCHES=$(ECO_BALANCE_BRANCHES) \
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4
@@ -35,6 +35,24 @@ endef
 # analysis. Sign-off times those registers, so the ECO reads copies without it.
 ECO_SEQ_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF,asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 
+# One round of repairs: hold at FF, setup at SS, then hold at FF, TT and SS
+# Arguments: step number, input database, extra variables. Setup repair can
+# speed up short paths, and the same skew counts for more picoseconds at the
+# slow corners, so hold is checked again at every corner after it.
+define eco_repairs
+	$(call eco_step,$(1)_hold_func,4,ECO_STEP=hold ECO_CORNER=FF ECO_MODE=func ECO_INPUT=$(2) ECO_OUTPUT=$(ECO_DIR)/$(1)_hold_a.odb $(3))
+	$(call eco_step,$(1)_hold_shift,4,ECO_STEP=hold ECO_CORNER=FF ECO_MODE=shift ECO_INPUT=$(ECO_DIR)/$(1)_hold_a.odb ECO_OUTPUT=$(ECO_DIR)/$(1)_hold_b.odb $(3))
+	$(call eco_step,$(1)_setup,4,ECO_STEP=setup ECO_INPUT=$(ECO_DIR)/$(1)_hold_b.odb ECO_OUTPUT=$(ECO_DIR)/$(1)_setup.odb $(3))
+	$(call eco_step,$(1)_hold_func_ff,4,ECO_STEP=hold ECO_CORNER=FF ECO_MODE=func ECO_INPUT=$(ECO_DIR)/$(1)_setup.odb ECO_OUTPUT=$(ECO_DIR)/$(1)_hold_c.odb $(3))
+	$(call eco_step,$(1)_hold_shift_ff,4,ECO_STEP=hold ECO_CORNER=FF ECO_MODE=shift ECO_INPUT=$(ECO_DIR)/$(1)_hold_c.odb ECO_OUTPUT=$(ECO_DIR)/$(1)_hold_d.odb $(3))
+	$(call eco_step,$(1)_hold_func_tt,4,ECO_STEP=hold ECO_CORNER=TT ECO_MODE=func ECO_INPUT=$(ECO_DIR)/$(1)_hold_d.odb ECO_OUTPUT=$(ECO_DIR)/$(1)_hold_e.odb $(3))
+	$(call eco_step,$(1)_hold_shift_tt,4,ECO_STEP=hold ECO_CORNER=TT ECO_MODE=shift ECO_INPUT=$(ECO_DIR)/$(1)_hold_e.odb ECO_OUTPUT=$(ECO_DIR)/$(1)_hold_f.odb $(3))
+	$(call eco_step,$(1)_hold_func_ss,4,ECO_STEP=hold ECO_CORNER=SS ECO_MODE=func ECO_INPUT=$(ECO_DIR)/$(1)_hold_f.odb ECO_OUTPUT=$(ECO_DIR)/$(1)_hold_g.odb $(3))
+	$(call eco_step,$(1)_hold_shift_ss,4,ECO_STEP=hold ECO_CORNER=SS ECO_MODE=shift ECO_INPUT=$(ECO_DIR)/$(1)_hold_g.odb ECO_OUTPUT=$(ECO_DIR)/$(1)_hold.odb $(3))
+endef
+
+ECO_ROUND_2 = ECO_SPEF=$(ECO_DIR)/route_2.spef ECO_INVENTORY=$(ECO_DIR)/inventory_2.txt
+
 .PHONY: flow-eco
 
 flow-eco:
@@ -50,7 +68,7 @@ flow-eco:
 		if [ -f $(ECO_RESULTS)/5_2_route.sdc ]; then cp $(ECO_RESULTS)/5_2_route.sdc $(ECO_RESULTS)/5_2_route_noeco.sdc; fi; \
 	fi
 	@ln -sf $(ECO_RESULTS)/5_2_route_noeco.odb $(ECO_DIR)/input.odb
-	@rm -f $(ECO_DIR)/*.rc $(ECO_DIR)/[2345]_*.odb $(ECO_DIR)/output.sum
+	@rm -f $(ECO_DIR)/*.rc $(ECO_DIR)/[2-8]_*.odb $(ECO_DIR)/result.odb $(ECO_DIR)/output.sum
 
 	@for lib in $(ECO_SEQ_LIBS); do \
 		awk '/timing_type : combinational/ {arc = 1} \
@@ -62,25 +80,19 @@ flow-eco:
 			{ echo "eco: no clock gate arc changed in $$lib"; exit 1; }; \
 	done
 
-	$(call eco_step,1_extract,4,ECO_STEP=extract)
+	$(call eco_step,1_extract,4,ECO_STEP=extract ECO_INPUT=$(ECO_DIR)/input.odb)
 	$(call eco_step,2_clock,4,ECO_STEP=clock)
-	$(call eco_step,3_hold_func,4,ECO_STEP=hold ECO_CORNER=FF ECO_MODE=func ECO_INPUT=$(ECO_DIR)/2_clock.odb ECO_OUTPUT=$(ECO_DIR)/3_hold_func.odb)
-	$(call eco_step,3_hold_shift,4,ECO_STEP=hold ECO_CORNER=FF ECO_MODE=shift ECO_INPUT=$(ECO_DIR)/3_hold_func.odb ECO_OUTPUT=$(ECO_DIR)/3_hold.odb)
-	$(call eco_step,4_setup,4,ECO_STEP=setup ECO_INPUT=$(ECO_DIR)/3_hold.odb ECO_OUTPUT=$(ECO_DIR)/4_setup.odb)
+	$(call eco_repairs,3,$(ECO_DIR)/2_clock.odb,)
+	$(call eco_step,5_route,$(ECO_ROUTE_THREADS),ECO_STEP=route ECO_INPUT=$(ECO_DIR)/3_hold.odb ECO_OUTPUT=$(ECO_DIR)/5_route.odb)
 
-	@# Check hold again after setup repair, which can speed up short paths,
-	@# and at TT and SS, where the same skew counts for more picoseconds
-	$(call eco_step,4_hold_func,4,ECO_STEP=hold ECO_CORNER=FF ECO_MODE=func ECO_INPUT=$(ECO_DIR)/4_setup.odb ECO_OUTPUT=$(ECO_DIR)/4_hold_func.odb)
-	$(call eco_step,4_hold_shift,4,ECO_STEP=hold ECO_CORNER=FF ECO_MODE=shift ECO_INPUT=$(ECO_DIR)/4_hold_func.odb ECO_OUTPUT=$(ECO_DIR)/4_hold_ff.odb)
-	$(call eco_step,4_hold_func_tt,4,ECO_STEP=hold ECO_CORNER=TT ECO_MODE=func ECO_INPUT=$(ECO_DIR)/4_hold_ff.odb ECO_OUTPUT=$(ECO_DIR)/4_hold_func_tt.odb)
-	$(call eco_step,4_hold_shift_tt,4,ECO_STEP=hold ECO_CORNER=TT ECO_MODE=shift ECO_INPUT=$(ECO_DIR)/4_hold_func_tt.odb ECO_OUTPUT=$(ECO_DIR)/4_hold_tt.odb)
-	$(call eco_step,4_hold_func_ss,4,ECO_STEP=hold ECO_CORNER=SS ECO_MODE=func ECO_INPUT=$(ECO_DIR)/4_hold_tt.odb ECO_OUTPUT=$(ECO_DIR)/4_hold_func_ss.odb)
-	$(call eco_step,4_hold_shift_ss,4,ECO_STEP=hold ECO_CORNER=SS ECO_MODE=shift ECO_INPUT=$(ECO_DIR)/4_hold_func_ss.odb ECO_OUTPUT=$(ECO_DIR)/4_hold.odb)
-
-	$(call eco_step,5_route,$(ECO_ROUTE_THREADS),ECO_STEP=route ECO_INPUT=$(ECO_DIR)/4_hold.odb ECO_OUTPUT=$(ECO_DIR)/5_route.odb)
+	@# Repair once more on the routed result, whose new nets now have wires
+	$(call eco_step,6_extract,4,ECO_STEP=extract ECO_INPUT=$(ECO_DIR)/5_route.odb $(ECO_ROUND_2))
+	$(call eco_repairs,7,$(ECO_DIR)/5_route.odb,$(ECO_ROUND_2))
+	$(call eco_step,8_route,$(ECO_ROUTE_THREADS),ECO_STEP=route ECO_INPUT=$(ECO_DIR)/7_hold.odb ECO_OUTPUT=$(ECO_DIR)/8_route.odb $(ECO_ROUND_2))
+	cp $(ECO_DIR)/8_route.odb $(ECO_DIR)/result.odb
 
 	@# Hand the result to the later stages
-	cp $(ECO_DIR)/5_route.odb $(ECO_RESULTS)/5_2_route.odb
+	cp $(ECO_DIR)/result.odb $(ECO_RESULTS)/5_2_route.odb
 	@if [ -f $(ECO_RESULTS)/5_2_route_noeco.sdc ]; then \
 		cp $(ECO_RESULTS)/5_2_route_noeco.sdc $(ECO_RESULTS)/5_2_route.sdc; \
 	else \
@@ -93,8 +105,8 @@ flow-eco:
 .PHONY: flow-eco-bad
 
 flow-eco-bad:
-	@test -f $(ECO_DIR)/5_route.odb || { echo "eco: run flow-eco first"; exit 1; }
-	@if $(ECO_ENV) ECO_STEP=damage ECO_INPUT=$(ECO_DIR)/5_route.odb \
+	@test -f $(ECO_DIR)/result.odb || { echo "eco: run flow-eco first"; exit 1; }
+	@if $(ECO_ENV) ECO_STEP=damage ECO_INPUT=$(ECO_DIR)/result.odb \
 		$(ECO_OPENROAD) -threads 4 $(PBS_ROOT)/flow/eco.tcl > $(ECO_DIR)/damage.log 2>&1; then \
 		echo "eco: the routing check passed an open net"; exit 1; \
 	else \

@@ -1,11 +1,11 @@
 # Parasitic extraction of the routed database
 
-read_db $::eco_dir/input.odb
+read_db $::env(ECO_INPUT)
 
 # List cells and net pins as routed
 # The routing step compares the edited database with this list to find the
 # cells that may move and the nets that need new wires.
-set inventory [open $::eco_dir/inventory.txt w]
+set inventory [open $::env(ECO_INVENTORY) w]
 foreach inst [[ord::get_db_block] getInsts] {
   puts $inventory [list inst [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }

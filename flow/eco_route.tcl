@@ -4,7 +4,7 @@ read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 
 # Read the routed inventory
-set inventory [open $::eco_dir/inventory.txt]
+set inventory [open $::env(ECO_INVENTORY)]
 while {[gets $inventory line] >= 0} {
   if {[lindex $line 0] eq "inst"} {
     set routed_cell([lindex $line 1]) [lrange $line 2 end]
@@ -151,6 +151,55 @@ if {![route_block $block changed]} {
   }
 }
 eco_note "detailed route done"
+
+# Clear the markers that a fresh check finds around the rerouted clock nets
+# The router's own check during an incremental route missed spacing against
+# the trunk's wide wires on rerouted clock nets (r10), so the area of those
+# nets is checked afresh, and the nets beside each marker are routed again,
+# the trunk's excepted.
+set dbu [$block getDbUnitsPerMicron]
+set area {}
+foreach net [touched_nets $block] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {![llength $area]} {
+      set area $corners
+    }
+    set area [list [expr {min([lindex $area 0], [lindex $corners 0])}] [expr {min([lindex $area 1], [lindex $corners 1])}] \
+      [expr {max([lindex $area 2], [lindex $corners 2])}] [expr {max([lindex $area 3], [lindex $corners 3])}]]
+  }
+}
+for {set round 1} {[llength $area] && $round <= 2} {incr round} {
+  set margin [expr {2 * $dbu}]
+  set report $::eco_dir/check_$round.rpt
+  drt::check_drc -box [list [expr {[lindex $area 0] - $margin}] [expr {[lindex $area 1] - $margin}] \
+    [expr {[lindex $area 2] + $margin}] [expr {[lindex $area 3] + $margin}]] -output_file $report -marker_name eco
+  set channel [open $report]
+  set names [regexp -all -inline {net:(\S+)} [read $channel]]
+  close $channel
+  set nets {}
+  foreach {match name} $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && $name ne "clock_trunk" && ![$net isSpecial] &&
+        [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
+      lappend nets $net
+    }
+  }
+  eco_note "fresh check $round: [llength $names] net references, [llength $nets] nets to route again"
+  if {![llength $nets]} {
+    break
+  }
+  destroy_wires $nets
+  global_route -congestion_iterations 30 -congestion_report_file $::eco_dir/congestion_check.rpt
+  if {![route_block $block check_$round]} {
+    write_db [file rootname $::env(ECO_OUTPUT)]-failed.odb
+    error "detailed routing failed after the fresh check"
+  }
+}
 
 global_connect
 write_db $::env(ECO_OUTPUT)
