@@ -104,9 +104,32 @@ standard-cell area without macros or taps, unless the row says otherwise.
      - 0
      - 7,533
 
+   * - r09
+     - frozen outline, new grid, clock fixes, timing ECO (pilot)
+     - GDS, sign-off
+     - −30.2
+     - not read
+     - +201.1
+     - −32.0 FF, −20.3 TT, −13.5 SS
+     - 0
+     - 0
+     - 7,358
+
+   * - r10
+     - first ``make signoff`` from a clean checkout
+     - GDS, views, sign-off, own checks
+     - −9.9
+     - −76.7
+     - +207.7
+     - met (+0.9 FF)
+     - 0
+     - 3 markers (trunk spacing)
+     - 7,360
+
 Figures from r07 on are the sign-off command's, on its own extraction. The
 command writes runs/signoff.csv with ``--record``.
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_placement`, :doc:`r03_mutants`,
 :doc:`r04_trial_tree`, :doc:`r05_scan`, :doc:`r06_clock_tree`,
-:doc:`r07_first_signoff`, :doc:`r08_signoff`.
+:doc:`r07_first_signoff`, :doc:`r08_signoff`, :doc:`r09_closure`,
+:doc:`r10_make_signoff`.

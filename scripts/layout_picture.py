@@ -14,6 +14,7 @@ def main():
     parser.add_argument("layout", help="DEF or GDS file")
     parser.add_argument("picture", help="PNG file to write")
     parser.add_argument("--width", type=int, default=1200)
+    parser.add_argument("--layers", help="comma-separated layer names to draw, such as OUTLINE,M8,M9; default all")
     arguments = parser.parse_args()
 
     # Read the technology and cell views for a DEF
@@ -35,6 +36,22 @@ def main():
     view.load_layout(arguments.layout, options, True)
     view.max_hier()
     view.add_missing_layers()
+
+    # Hide the layers that were not asked for
+    if arguments.layers:
+        keep = arguments.layers.split(",")
+        layout = view.active_cellview().layout()
+        found = set()
+        iterator = view.begin_layers()
+        while not iterator.at_end():
+            properties = iterator.current()
+            name = layout.get_info(properties.layer_index()).name if properties.layer_index() >= 0 else ""
+            properties.visible = name in keep
+            found.add(name)
+            iterator.next()
+        missing = [name for name in keep if name not in found]
+        if missing:
+            raise SystemExit(f"no layer named {', '.join(missing)} in {arguments.layout}")
 
     # Write the picture at the outline's aspect ratio
     cell = view.active_cellview().cell
