@@ -35,20 +35,17 @@ endef
 # analysis. Sign-off times those registers, so the ECO reads copies without it.
 ECO_SEQ_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF,asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 
-# One round of repairs: hold at FF, setup at SS, then hold at FF, TT and SS
-# Arguments: step number, input database, extra variables. Setup repair can
-# speed up short paths, and the same skew counts for more picoseconds at the
-# slow corners, so hold is checked again at every corner after it.
+# One round of repairs: hold, setup at SS, and hold again
+# Arguments: step number, input database, extra variables. Hold is repaired
+# with SS, TT and FF loaded together, so that its buffers respect setup at SS,
+# and again after setup repair, which can speed up short paths.
+ECO_HOLD_CORNERS = "SS TT FF"
 define eco_repairs
-	$(call eco_step,$(1)_hold_func,4,ECO_STEP=hold ECO_CORNER=FF ECO_MODE=func ECO_INPUT=$(2) ECO_OUTPUT=$(ECO_DIR)/$(1)_hold_a.odb $(3))
-	$(call eco_step,$(1)_hold_shift,4,ECO_STEP=hold ECO_CORNER=FF ECO_MODE=shift ECO_INPUT=$(ECO_DIR)/$(1)_hold_a.odb ECO_OUTPUT=$(ECO_DIR)/$(1)_hold_b.odb $(3))
+	$(call eco_step,$(1)_hold_func,4,ECO_STEP=hold ECO_CORNER=$(ECO_HOLD_CORNERS) ECO_MODE=func ECO_INPUT=$(2) ECO_OUTPUT=$(ECO_DIR)/$(1)_hold_a.odb $(3))
+	$(call eco_step,$(1)_hold_shift,4,ECO_STEP=hold ECO_CORNER=$(ECO_HOLD_CORNERS) ECO_MODE=shift ECO_INPUT=$(ECO_DIR)/$(1)_hold_a.odb ECO_OUTPUT=$(ECO_DIR)/$(1)_hold_b.odb $(3))
 	$(call eco_step,$(1)_setup,4,ECO_STEP=setup ECO_INPUT=$(ECO_DIR)/$(1)_hold_b.odb ECO_OUTPUT=$(ECO_DIR)/$(1)_setup.odb $(3))
-	$(call eco_step,$(1)_hold_func_ff,4,ECO_STEP=hold ECO_CORNER=FF ECO_MODE=func ECO_INPUT=$(ECO_DIR)/$(1)_setup.odb ECO_OUTPUT=$(ECO_DIR)/$(1)_hold_c.odb $(3))
-	$(call eco_step,$(1)_hold_shift_ff,4,ECO_STEP=hold ECO_CORNER=FF ECO_MODE=shift ECO_INPUT=$(ECO_DIR)/$(1)_hold_c.odb ECO_OUTPUT=$(ECO_DIR)/$(1)_hold_d.odb $(3))
-	$(call eco_step,$(1)_hold_func_tt,4,ECO_STEP=hold ECO_CORNER=TT ECO_MODE=func ECO_INPUT=$(ECO_DIR)/$(1)_hold_d.odb ECO_OUTPUT=$(ECO_DIR)/$(1)_hold_e.odb $(3))
-	$(call eco_step,$(1)_hold_shift_tt,4,ECO_STEP=hold ECO_CORNER=TT ECO_MODE=shift ECO_INPUT=$(ECO_DIR)/$(1)_hold_e.odb ECO_OUTPUT=$(ECO_DIR)/$(1)_hold_f.odb $(3))
-	$(call eco_step,$(1)_hold_func_ss,4,ECO_STEP=hold ECO_CORNER=SS ECO_MODE=func ECO_INPUT=$(ECO_DIR)/$(1)_hold_f.odb ECO_OUTPUT=$(ECO_DIR)/$(1)_hold_g.odb $(3))
-	$(call eco_step,$(1)_hold_shift_ss,4,ECO_STEP=hold ECO_CORNER=SS ECO_MODE=shift ECO_INPUT=$(ECO_DIR)/$(1)_hold_g.odb ECO_OUTPUT=$(ECO_DIR)/$(1)_hold.odb $(3))
+	$(call eco_step,$(1)_hold_func_again,4,ECO_STEP=hold ECO_CORNER=$(ECO_HOLD_CORNERS) ECO_MODE=func ECO_INPUT=$(ECO_DIR)/$(1)_setup.odb ECO_OUTPUT=$(ECO_DIR)/$(1)_hold_c.odb $(3))
+	$(call eco_step,$(1)_hold_shift_again,4,ECO_STEP=hold ECO_CORNER=$(ECO_HOLD_CORNERS) ECO_MODE=shift ECO_INPUT=$(ECO_DIR)/$(1)_hold_c.odb ECO_OUTPUT=$(ECO_DIR)/$(1)_hold.odb $(3))
 endef
 
 ECO_ROUND_2 = ECO_SPEF=$(ECO_DIR)/route_2.spef ECO_INVENTORY=$(ECO_DIR)/inventory_2.txt

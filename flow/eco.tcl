@@ -17,32 +17,46 @@ proc eco_note {text} {
 # Read one corner's Liberty
 # The sequential views come from the copies in the work folder, which drop the
 # clock gates' when condition so that gated registers are timed as at sign-off.
-proc eco_read_liberty {corner} {
+proc eco_read_liberty {corner {scope {}}} {
   set nldm $::env(PLATFORM_DIR)/lib/NLDM
   foreach vt {RVT LVT SLVT} {
     foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-      read_liberty [lindex [glob $nldm/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${stamp}.lib*] 0]
+      read_liberty {*}$scope [lindex [glob $nldm/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${stamp}.lib*] 0]
     }
-    read_liberty $::eco_dir/liberty/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    read_liberty {*}$scope $::eco_dir/liberty/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
   foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
-    read_liberty $nldm/$macro.lib
+    read_liberty {*}$scope $nldm/$macro.lib
   }
 }
 
-# Load a database for timing at one corner and mode
-proc eco_load {odb corner mode spef} {
-  eco_read_liberty $corner
+# Load a database for timing at one or more corners and one mode
+# Hold is repaired with every corner loaded, so that no hold buffer breaks
+# setup at SS. The block has no generated or divided clock, whose latency
+# several corners in one session would mix.
+proc eco_load {odb corners mode spef} {
+  if {[llength $corners] == 1} {
+    eco_read_liberty $corners
+  } else {
+    define_corners {*}$corners
+    foreach corner $corners {
+      eco_read_liberty $corner [list -corner $corner]
+    }
+  }
   read_db $odb
   source $::env(PLATFORM_DIR)/setRC.tcl
-  if {$spef ne ""} {
+  if {$spef ne "" && [llength $corners] == 1} {
     read_spef $spef
+  } elseif {$spef ne ""} {
+    foreach corner $corners {
+      read_spef -corner $corner $spef
+    }
   }
   set ::clock_tree_built 1
   cd $::env(PBS_ROOT)
   source constraints/$mode.sdc
   set_dont_use $::eco_dont_use
-  eco_note "loaded [file tail $odb] at $corner in $mode mode"
+  eco_note "loaded [file tail $odb] at $corners in $mode mode"
 }
 
 # Worst slack in ps and the count of endpoints below a margin

@@ -1,4 +1,4 @@
-# Hold repair at one corner
+# Hold repair
 
 set corner $::env(ECO_CORNER)
 set mode $::env(ECO_MODE)
