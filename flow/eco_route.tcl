@@ -155,8 +155,9 @@ eco_note "detailed route done"
 # Clear the markers that a fresh check finds around the rerouted clock nets
 # The router's own check during an incremental route missed spacing against
 # the trunk's wide wires on rerouted clock nets (r10), so the area of those
-# nets is checked afresh, and the nets beside each marker are routed again,
-# the trunk's excepted.
+# nets is checked afresh, and each net with a marker against the trunk is
+# routed again. A bare check also marks tile edges, so other markers are left
+# to sign-off.
 set dbu [$block getDbUnitsPerMicron]
 set area {}
 foreach net [touched_nets $block] {
@@ -179,17 +180,22 @@ for {set round 1} {[llength $area] && $round <= 2} {incr round} {
   drt::check_drc -box [list [expr {[lindex $area 0] - $margin}] [expr {[lindex $area 1] - $margin}] \
     [expr {[lindex $area 2] + $margin}] [expr {[lindex $area 3] + $margin}]] -output_file $report -marker_name eco
   set channel [open $report]
-  set names [regexp -all -inline {net:(\S+)} [read $channel]]
-  close $channel
+  set markers 0
   set nets {}
-  foreach {match name} $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && $name ne "clock_trunk" && ![$net isSpecial] &&
-        [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
-      lappend nets $net
+  foreach line [split [read $channel] \n] {
+    if {![string match "*srcs:*net:clock_trunk*" $line]} {
+      continue
+    }
+    incr markers
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && $name ne "clock_trunk" && $net ni $nets} {
+        lappend nets $net
+      }
     }
   }
-  eco_note "fresh check $round: [llength $names] net references, [llength $nets] nets to route again"
+  close $channel
+  eco_note "fresh check $round: $markers markers against the trunk, [llength $nets] nets to route again"
   if {![llength $nets]} {
     break
   }
