@@ -1,12 +1,11 @@
 Integration notes
 =================
 
-``pbs`` is a hardened block of 183.654 × 115.56 um. The DFE carries 16
+``pbs`` is a hardened block of 182.423 × 114.824 um. The DFE carries 16
 instances, each serving two transmit paths. The ports, packets and registers
 are specified in :doc:`interface`, and the skew schedule inside the block in
-:doc:`skew_schedule`. Figures written as ``|FIGURE name|`` come from the final
-routed database and are filled in from its run; every other figure names the
-run that gave it.
+:doc:`skew_schedule`. The figures on this page come from the ``make signoff``
+run r10 unless another run is named.
 
 Hand-off views
 --------------
@@ -46,13 +45,13 @@ The timing views carry only part of the block's on-chip variation.
 keeps part of the late derate in the clock-to-output figures.
 ``make views-check`` compares each view with the flat block timed with and
 without the derates, and prints the margin that the views leave out. At the
-block's ports you must allow |FIGURE view_ocv_late_ps| ps more for setup and
-|FIGURE view_ocv_early_ps| ps more for hold than the views give. For
+block's ports you must allow 32.5 ps more for setup and
+67.2 ps more for hold than the views give. For
 sign-off, time the chip flat with ``pbs.v`` and the SPEF of each corner.
 
 A view has one clock-to-output figure per corner, which serves setup and hold
 alike. The block's earliest clock-to-output at FF, with derates, is
-|FIGURE clock_to_output_min_ff_ps| ps. Use it for hold on the paths that the
+223.9 ps. Use it for hold on the paths that the
 drive outputs start. The fakeregfile macros have a typical view only, which
 serves both corners, so figures through a macro are estimates.
 
@@ -68,12 +67,12 @@ Clocks
      - latency inside the block at FF
    * - ``clk_dfe``
      - 813.8 ps
-     - |FIGURE clk_dfe_latency_ss_ps| ps
-     - |FIGURE clk_dfe_latency_ff_ps| ps
+     - 218.0 to 325.4 ps
+     - 125.0 to 210.2 ps
    * - ``clk_frm``
      - 8138 ps
-     - |FIGURE clk_frm_latency_ss_ps| ps
-     - |FIGURE clk_frm_latency_ff_ps| ps
+     - 294.0 to 308.0 ps
+     - 166.6 to 173.2 ps
    * - ``scan_clk``
      - 10 ns
      - shift only
@@ -88,8 +87,8 @@ Connect ``clk_dfe`` and ``clk_frm`` to the DFE PLL outputs. ``clk_frm`` must
 reach the block's pin edge-aligned with every tenth rising edge of
 ``clk_dfe``, at zero phase, because the two are timed together and the paths
 between them have no synchronizer. Inside the block the ``clk_frm`` registers
-are clocked +19.0 ps (SS) and −9.7 ps (FF) from the mean ``clk_dfe`` register
-arrival (run r08).
+are clocked +19.2 ps (SS) and −9.8 ps (FF) from the mean ``clk_dfe`` register
+arrival.
 
 Port timing
 -----------
@@ -130,20 +129,20 @@ before and after the clock edge at the pin, clock-to-output is at a load of
      - FF
    * - ``in0_tdata[0]``
      - setup / hold
-     - |FIGURE in0_setup_ss_ps| / |FIGURE in0_hold_ss_ps| ps
-     - |FIGURE in0_setup_ff_ps| / |FIGURE in0_hold_ff_ps| ps
+     - 66.3 / 147.5 ps
+     - -11.1 / 114.5 ps
    * - ``frm_slot_tx``
      - setup / hold
-     - |FIGURE frm_setup_ss_ps| / |FIGURE frm_hold_ss_ps| ps
-     - |FIGURE frm_setup_ff_ps| / |FIGURE frm_hold_ff_ps| ps
+     - -8.1 / 193.7 ps
+     - -18.0 / 116.5 ps
    * - ``main0_tdata[0]``
      - clock-to-output
-     - |FIGURE main0_clock_to_output_ss_ps| ps
-     - |FIGURE main0_clock_to_output_ff_ps| ps
+     - 435.4 ps
+     - 266.1 ps
    * - ``peak1_tdata[31]``
      - clock-to-output
-     - |FIGURE peak1_clock_to_output_ss_ps| ps
-     - |FIGURE peak1_clock_to_output_ff_ps| ps
+     - 426.5 ps
+     - 257.8 ps
 
 Every input is taken to be driven by a ``BUFx4_ASAP7_75t_R`` and every output
 to drive about 5 fF. The CFR must abut the west edge. The transport receives
@@ -213,9 +212,10 @@ to leave. Packets are taken while the datapath clock is stopped.
 Scan
 ----
 
-The block has 16 scan chains of 357 and 358 flops, with 11 lockup latches
-where a chain passes from ``clk_frm`` registers to ``clk_dfe`` registers
-(run r08). Every ASAP7 scan flop has an inverting output, so each chain
+The block has 16 scan chains of 357 and 358 flops, with 2 lockup latches
+where a chain passes from ``clk_frm`` registers to ``clk_dfe`` registers.
+Within a chain the flops follow falling clock arrival, so that no shift step
+races from an early branch into a late one. Every ASAP7 scan flop has an inverting output, so each chain
 inverts its data once per flop.
 
 .. list-table::
@@ -243,11 +243,11 @@ and timed.
 Power
 -----
 
-The supply pins are the block's M9 straps, nine for ``VDD`` and nine for
-``VSS``, 1.6 um wide at a pitch of 21.6 um. Land the chip grid on every
+The supply pins are the block's M9 straps, 17 for ``VDD`` and 17 for
+``VSS``, 1.6 um wide at a pitch of 10.8 um. Land the chip grid on every
 strap. The static IR-drop limit of 3% per rail is shared between the chip grid
 and the block, since their drops add. The block's own static drop is
-|FIGURE block_drop_vdd_pct|% on ``VDD`` and |FIGURE block_drop_vss_pct|% on
+2.4% on ``VDD`` and 1.8% on
 ``VSS`` with a source at every strap, assuming 4.0 mW for each 128x64 macro
 and 2.5 mW for each 64x64 macro.
 
@@ -257,10 +257,11 @@ and 2.5 mW for each 64x64 macro.
    * - testbench run
      - standard-cell power at SS
    * - ``workload`` (full load)
-     - |FIGURE power_full_load_mw| mW
+     - 24.5 mW
    * - ``idle`` (``clk_dfe`` stopped)
-     - |FIGURE power_idle_mw| mW, |FIGURE idle_ratio_pct|% of full load
+     - 1.6 mW, 6.5% of full load
 
-The macros add about 160 mW at SS at the figures assumed above (run r08).
+The macros add 160.2 mW at SS at the figures assumed above, for 185.9 mW in
+all as the sign-off run counts it.
 These figures rest on the fakeregfile models, which exist at the typical
 corner only, so they are estimates.

@@ -122,7 +122,8 @@ Own checks
 
 The scan shift simulation passed on the routed netlist (16 chains), as did
 the four-state simulation, the SLVT share (10.4%), hold buffers (1.92%) and
-utilization. Every bad case was refused.
+utilization. Idle standard-cell power at SS is 6.51% of the workload's
+(1.594 against 24.472 mW). Every bad case was refused.
 
 Next
 ----

@@ -7,37 +7,46 @@ amplifier with a gained copy and the peaking amplifier with a rotated, gated
 copy, both on the same cycle at a fixed latency. It is one flat ASAP7 block,
 `pbs`, at 1228.8 MHz, taking two complex samples per cycle.
 
-![routed block](runs/r08_routed.png)
+![pbs: the two macro rows, the logic band between them and the M8/M9 grid](runs/r10_floorplan.png)
 
-The block is **not signed off**. It has been taken from RTL to a routed GDS
-and judged by the full sign-off run in both modes. The last run (r08) gives
-`SIGNOFF OPEN`: 26 checks pass, and slack, static IR drop and one port delay
-(`scan_clk`) stand open in `signoff/pending` with their figures, as do the
-skew schedule's offsets from the project's own clock report. Timing closure
-is the next work.
+The picture shows the layout of r10: path 0's eight macros along the north
+edge and path 1's along the south edge (light), the standard cells of the
+logic band between them (dark), and the M8 and M9 supply straps.
+
+The block is **not signed off**. The last `make signoff` from a clean
+checkout (r10, commit 06e8df6) gives `SIGNOFF FAIL`: 25 checks pass, and
+three fail. Setup misses by 9.9 ps at SS on 19 endpoints, three spacing
+markers lie between the clock trunk and two rerouted pass clock nets, and the
+committed views were those of r08 (they are now those of r10). Every open
+item stands in `signoff/pending` with its figure. Hold, IR drop and the port
+delays, open in r08, now pass.
 
 ## Targets and measured figures
 
-Each figure names the run that made it; the records in runs/ give the commits.
-The latest layout is that of r08.
+Each figure names its run; r10 is the `make signoff` run of commit 06e8df6
+(see runs/r10_make_signoff.rst for how the clone was advanced during it).
 
-| target | limit | measured | run |
-|---|---|---|---|
-| throughput | 2 samples per cycle | 2.0 | bench `workload` |
-| clk_dfe period, setup and hold in both modes at SS and FF | no violation | setup SS −29.2 ps (76 endpoints), FF +212.1 ps; hold SS +15.3 ps, TT −3.0 ps, FF −14.7 ps (161 endpoints), the same in `shift` | r08 |
-| size | about 50,000 placed cells | 52,346 synthesized cells at 2 passes, 16 macros; 58,076 cells routed, taps included | r06, r08 |
-| starting utilization | 52% | 52.0% at floorplan | r08 (`make check-targets`) |
-| outline | about 1.6:1 | 183.654 × 115.56 um in use; the frozen RTL gives 182.423 × 114.824 um | r01, r06 |
-| SLVT share | at most 28% of cells | 10.4% | r08 |
-| hold buffers | under 10% of cell area | 4.07% (4,203 cells) | r08 |
-| scan | 16 chains balanced within one flop | 16 chains of 357 and 358 flops; shift simulation on the routed netlist passes | r08 |
-| clk_dfe insertion through the root gate | at most 350 ps | 338.2 ps at SS, 227.0 ps at FF | r08 |
-| skew among unscheduled registers | at most 80 ps | 55.1 ps at SS, 62.2 ps at FF | r08 |
-| scheduled offsets | within 15 ps of intent at SS | 17 of 32 macro clock pins off by more than 15 ps (window read clocks −25 to −61 ps against −70) | r08 |
-| idle standard-cell power | at most 15% of full load at SS | 6.58% (1.631 against 24.783 mW) | r08 |
-| static IR drop | at most 3% per rail | 6.57% on VDD, 5.82% on VSS | r08 |
-| bench mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | r08 |
-| bench coverage | 90% of lines and branches | 100% of lines, 100% of branches | r08 |
+| target | limit | measured | run | state |
+|---|---|---|---|---|
+| throughput | 2 samples per cycle | 2.0 | r10 (bench `workload`) | met |
+| setup, both modes, SS/TT/FF | no violation | SS −9.9 ps (19 endpoints, −76.7 ps in all), TT +131.9 ps, FF +207.7 ps | r10 | open |
+| hold, both modes, SS/TT/FF | no violation | SS +12.9 ps, TT +8.2 ps, FF +0.9 ps | r10 | met |
+| size | about 50,000 placed cells | 52,330 synthesized cells, 16 macros; 55,869 cells placed and routed, taps included | r10 | met |
+| outline | at most 20,950 um², 1.55 to 1.65 | 182.423 × 114.824 um, 20,947 um², 1.589 | r10 | met |
+| starting utilization | 52% | 52.5% effective at floorplan | r10 | met |
+| SLVT share | at most 28% of cells | 10.4% | r10 | met |
+| hold buffers | under 10% of cell area | 1.92% | r10 | met |
+| scan | 16 chains within one flop | 16 chains of 357 and 358 flops, 2 lockup latches; shift simulation on the routed netlist passes | r10 | met |
+| clk_dfe insertion through the root gate | at most 350 ps | 337.6 ps at SS, 222.5 ps at FF | r10 | met |
+| skew among unscheduled registers | at most 80 ps | 60.1 ps at SS | r10 | met |
+| port register skew | within 5% of the period of the mean | 30.5 ps at SS (limit 40.7) | r10 | met |
+| scheduled offsets | within 15 ps of intent at SS | 31 of 32 macro pins and all 6 register groups within 15 ps; the boxcar read clock of pass 2, path 1 is 19.1 ps off | r10 | open |
+| idle standard-cell power | at most 15% of full load at SS | 6.51% (1.594 against 24.472 mW) | r10 | met |
+| power at SS | reported | 185.9 mW, 160.2 mW of it the macros as the limits count them | r10 | |
+| static IR drop | at most 3% per rail | 2.40% on VDD, 1.79% on VSS | r10 | met |
+| routing and DRC | no marker | 3 spacing markers beside the trunk; DRC deck clean | r10 | open |
+| bench mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | r10 | met |
+| bench coverage | 90% of lines and branches | 100% and 100% | r10 | met |
 
 ## RTL freeze
 
@@ -46,9 +55,7 @@ from a report, a review or a failing test, and the run record that gives it.
 The frozen RTL synthesizes to 52,346 cells which, with the 16 macros, take
 10,560.8 um² (r06). At 52% utilization and 1.6:1 that gives a core of
 180.263 × 112.664 um (20,309 um²) and, with a 1.08 um margin, a die of
-182.423 × 114.824 um (20,947 um²). This is the outline to join the limits.
-The layout still uses the die of the first synthesis, 183.654 × 115.56 um
-(21,223 um²), 1.3% larger.
+182.423 × 114.824 um (20,947 um²). The limits now hold this outline, and the layout uses it from r09 on.
 
 ## Layout of the repository
 
@@ -81,14 +88,15 @@ The full sign-off of the level is:
 
     make signoff
 
-It rebuilds the layout from nothing to GDS in build/flow (about an hour on
-eight threads), runs `signoff run signoff/pbs.toml` in full, and then the
-project's own checks, each with the bad input that it must refuse: the clock
-report, the scan shift simulation on the routed netlist, the four-state
-simulation, the SLVT, hold-buffer and utilization check, and the idle power
-check. It runs outside CI. The figures of r08 come from its stages run one
-at a time from a placed database; `make signoff` has not yet been run end to
-end. Other targets:
+It rebuilds the layout from nothing in build/flow up to detailed routing,
+runs the timing ECO on the routed database (`make flow-eco`, below), finishes
+the GDS, builds and checks the hand-off views, runs
+`signoff run signoff/pbs.toml --record` in full, and then the project's own
+checks, each with the bad input that it must refuse: the clock report and
+the skew table, the scan shift simulation on the routed netlist, the
+four-state simulation, the SLVT, hold-buffer and utilization check, and the
+idle power check. It runs outside CI and took 100 min on eight threads in
+r10. Other targets:
 
     make cases            regenerate tests/cases from the reference model
     make lint             Verilator lint of the RTL
@@ -98,6 +106,11 @@ end. Other targets:
     make flow-grt-only    global routing alone, to judge before detailed routing
     make flow-detail-only detailed routing and fill
     make flow-final-only  the final report and the GDS
+    make flow-route-stage the flow up to detailed routing, without fill
+    make flow-eco         the timing ECO on the routed database (flow-eco-bad must fail)
+    make views            the hand-off views in build/views
+    make views-check      the views against the RTL ports and the block's own timing (views-check-bad must fail)
+    make skew-table       doc/skew_schedule.rst from the clock report (skew-table-bad must fail)
     make clock-report     insertion, skew and schedule at SS and FF (clock-report-bad must fail)
     make scan-sim-final   scan shift simulation on the routed netlist (scan-sim-final-bad must fail)
     make idle-power       idle against full-load power at SS (idle-power-bad must fail)
@@ -106,11 +119,41 @@ end. Other targets:
 Make `build/` a link to a folder outside the checkout if you want build
 results to survive a fresh checkout.
 
+## Timing ECO
+
+The flow repairs timing on estimated parasitics with both corners in one
+session, which left hold and setup misses at sign-off. `make flow-eco` keeps
+the router's database as `5_2_route_noeco.odb` and, each step in its own
+session, extracts it as sign-off does, fits the macro clock pins to the skew
+schedule, repairs hold with SS, TT and FF loaded together, repairs setup at
+SS, and routes only the nets that it changed. It then extracts its own
+result and repairs once more. Fill, the final report and the GDS are rebuilt
+from its output.
+
+## Hand-off views
+
+`make views` writes these into build/views from the routed database. The LEF
+and the two Liberty files are also committed in views/, and the sign-off run
+checks that they equal the rebuilt ones. GDS, netlist and SPEF are built,
+never committed. The integration notes (doc/integration.rst) describe how to
+use them, and doc/skew_schedule.rst gives the skew schedule with its achieved
+offsets.
+
+| file | contents |
+|---|---|
+| `pbs.gds` | routed layout; the fakeregfile macros are empty cells |
+| `pbs.lef` | abstract: size, pins on M4, obstructions, M9 supply pins |
+| `pbs_SS.lib`, `pbs_FF.lib` | timing views, each written with one corner loaded |
+| `pbs.v` | final netlist without physical-only cells |
+| `pbs_SS.spef`, `pbs_FF.spef` | parasitics of the sign-off extraction (one rule set serves both) |
+| `pbs_func.sdc`, `pbs_shift.sdc` | each mode's constraints as the routed block is timed |
+
 ## What the sign-off command does not judge
 
 The project's own checks stand in for what `signoff` does not measure, and
 each has been seen to fail on a bad input: the clock figures of the skew
-schedule (`scripts/clock_report.tcl`), the scan chains (`scripts/scan_shift_sim.py`),
+schedule (`scripts/clock_report.tcl`) and its table (`scripts/views/skew_table.py`),
+the hand-off views (`scripts/views/check_views.py`), the ECO's routing (`make flow-eco-bad`), the scan chains (`scripts/scan_shift_sim.py`),
 unknown control outputs after reset (`scripts/four_state_sim.sh`), the SLVT
 share, hold-buffer area and utilization (`scripts/check_targets.tcl`), and
 standard-cell power with the datapath clock stopped (`scripts/idle_power.sh`).
