@@ -159,7 +159,7 @@ views-check-bad: views $(VIEWS_CHECK)/block_SS.log
 	@echo "views-check refused the renamed pin and the slowed arc as expected"
 
 # Skew schedule table from the clock reports
-SKEW_TABLE_RUN ?= r08
+SKEW_TABLE_RUN ?= the make signoff run of commit $(shell git rev-parse --short HEAD 2>/dev/null)
 skew-table:
 	$(VIEWS_PYTHON) $(VIEWS_SCRIPTS)/skew_table.py --slow build/checks/clock/clock_slow.log \
 		--fast build/checks/clock/clock_fast.log --schedule flow/skew_schedule.csv \
