@@ -127,7 +127,7 @@ def main():
         "=============",
         "",
         *textwrap.wrap(
-            f"Offsets are from the mean register arrival of the corner, in ps, on run {args.run}. "
+            f"Offsets are from the mean register arrival of the corner, in ps, from {args.run}. "
             f"A register group's offset is the mean of its registers. At SS every offset must be "
             f"within {LIMIT_PS:.0f} ps of its intent.", 79),
         "",
