@@ -136,7 +136,34 @@ proc route_block {block label} {
 # Kept wires beside rerouted ones can leave shorts that the router does not
 # clear. Every signal wire but the clock nets' is then destroyed, so the
 # clock arrivals that the repairs were timed on stay as they were.
-if {![route_block $block changed]} {
+proc marked_nets {block report} {
+  set nets {}
+  if {![file exists $report]} {
+    return $nets
+  }
+  set channel [open $report]
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && $name ne "clock_trunk" && ![$net isSpecial] &&
+        [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
+      lappend nets $net
+    }
+  }
+  close $channel
+  return $nets
+}
+
+# Route the nets at the router's own markers again before anything wider
+set routed [route_block $block changed]
+if {!$routed} {
+  set nets [marked_nets $block $::eco_dir/route_drc.rpt]
+  eco_note "wires of [destroy_wires $nets] nets at the router's markers destroyed"
+  if {[llength $nets]} {
+    global_route -congestion_iterations 30 -congestion_report_file $::eco_dir/congestion_markers.rpt
+    set routed [route_block $block markers]
+  }
+}
+if {!$routed} {
   set data_nets {}
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
