@@ -29,6 +29,14 @@ define eco_step
 	@test "$$(cat $(ECO_DIR)/$(1).rc)" = 0 || { echo "eco: step $(1) failed, see $(ECO_DIR)/$(1).log"; exit 1; }
 endef
 
+# Run one step that may fail without stopping the stage
+# Its return code stays in the ECO folder for the recipe to read.
+define eco_try
+	@echo "eco: step $(1)"
+	@{ $(ECO_ENV) $(3) $(ECO_OPENROAD) -threads $(2) $(PBS_ROOT)/flow/eco.tcl 2>&1; echo $$? > $(ECO_DIR)/$(1).rc; } \
+		| tee $(ECO_DIR)/$(1).log | grep --line-buffered -E '^eco |^Error|ERROR|Number of violations' || true
+endef
+
 # The clock gates' views as sign-off reads them
 # The kit's sequential Liberty gives each clock gate's arc a when condition on
 # ENA and SE, under which OpenSTA passes no edge through a gate held by case
@@ -83,10 +91,16 @@ flow-eco:
 	$(call eco_step,5_route,$(ECO_ROUTE_THREADS),ECO_STEP=route ECO_INPUT=$(ECO_DIR)/3_hold.odb ECO_OUTPUT=$(ECO_DIR)/5_route.odb)
 
 	@# Repair once more on the routed result, whose new nets now have wires
+	@# The first round's result stands where the second does not route.
 	$(call eco_step,6_extract,4,ECO_STEP=extract ECO_INPUT=$(ECO_DIR)/5_route.odb $(ECO_ROUND_2))
 	$(call eco_repairs,7,$(ECO_DIR)/5_route.odb,$(ECO_ROUND_2))
-	$(call eco_step,8_route,$(ECO_ROUTE_THREADS),ECO_STEP=route ECO_INPUT=$(ECO_DIR)/7_hold.odb ECO_OUTPUT=$(ECO_DIR)/8_route.odb $(ECO_ROUND_2))
-	cp $(ECO_DIR)/8_route.odb $(ECO_DIR)/result.odb
+	$(call eco_try,8_route,$(ECO_ROUTE_THREADS),ECO_STEP=route ECO_INPUT=$(ECO_DIR)/7_hold.odb ECO_OUTPUT=$(ECO_DIR)/8_route.odb $(ECO_ROUND_2))
+	@if [ "$$(cat $(ECO_DIR)/8_route.rc)" = 0 ]; then \
+		cp $(ECO_DIR)/8_route.odb $(ECO_DIR)/result.odb; \
+	else \
+		echo "eco: the second round did not route, so the first round's result stands (see $(ECO_DIR)/8_route.log)"; \
+		cp $(ECO_DIR)/5_route.odb $(ECO_DIR)/result.odb; \
+	fi
 
 	@# Hand the result to the later stages
 	cp $(ECO_DIR)/result.odb $(ECO_RESULTS)/5_2_route.odb
