@@ -163,7 +163,7 @@ SKEW_TABLE_RUN ?= the make signoff run of commit $(shell git rev-parse --short H
 skew-table:
 	$(VIEWS_PYTHON) $(VIEWS_SCRIPTS)/skew_table.py --slow build/checks/clock/clock_slow.log \
 		--fast build/checks/clock/clock_fast.log --schedule flow/skew_schedule.csv \
-		--run $(SKEW_TABLE_RUN) --out doc/skew_schedule.rst
+		--run '$(SKEW_TABLE_RUN)' --out doc/skew_schedule.rst
 
 # Feed a report with a line the table does not know, which it must refuse
 skew-table-bad:
@@ -172,7 +172,7 @@ skew-table-bad:
 	echo "schedule row from a newer report format" >> $(VIEWS_CHECK)/clock_slow_extra.log
 	@if $(VIEWS_PYTHON) $(VIEWS_SCRIPTS)/skew_table.py --slow $(VIEWS_CHECK)/clock_slow_extra.log \
 		--fast build/checks/clock/clock_fast.log --schedule flow/skew_schedule.csv \
-		--run $(SKEW_TABLE_RUN) --out $(VIEWS_CHECK)/skew_schedule_bad.rst > $(VIEWS_CHECK)/skew_table_bad.log 2>&1; then \
+		--run '$(SKEW_TABLE_RUN)' --out $(VIEWS_CHECK)/skew_schedule_bad.rst > $(VIEWS_CHECK)/skew_table_bad.log 2>&1; then \
 		echo "skew_table passed a report with an unknown line"; exit 1; \
 	fi
 	@grep -E '^skew-table: FAIL: .* unparsed: schedule row from a newer report format' $(VIEWS_CHECK)/skew_table_bad.log
