@@ -126,10 +126,32 @@ standard-cell area without macros or taps, unless the row says otherwise.
      - 3 markers (trunk spacing)
      - 7,360
 
+   * - r11
+     - second ``make signoff``; the ECO's second route failed
+     - GDS, views, sign-off, own checks
+     - −26.5
+     - −237.3
+     - not read
+     - −12.5 SS, −8.7 TT, −6.4 FF
+     - 0
+     - 0
+     - 7,351
+
+   * - r12
+     - r11's database with the ECO's first round, stages by hand
+     - GDS, views, sign-off
+     - −7.2
+     - not read
+     - not read
+     - met (+0.9 FF)
+     - 0
+     - 3 markers (trunk spacing)
+     - 7,360
+
 Figures from r07 on are the sign-off command's, on its own extraction. The
 command writes runs/signoff.csv with ``--record``.
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_placement`, :doc:`r03_mutants`,
 :doc:`r04_trial_tree`, :doc:`r05_scan`, :doc:`r06_clock_tree`,
 :doc:`r07_first_signoff`, :doc:`r08_signoff`, :doc:`r09_closure`,
-:doc:`r10_make_signoff`.
+:doc:`r10_make_signoff`, :doc:`r11_make_signoff`, :doc:`r12_eco_first_round`.

@@ -13,13 +13,14 @@ The picture shows the layout of r10: path 0's eight macros along the north
 edge and path 1's along the south edge (light), the standard cells of the
 logic band between them (dark), and the M8 and M9 supply straps.
 
-The block is **not signed off**. The last `make signoff` from a clean
-checkout (r10, commit 06e8df6) gives `SIGNOFF FAIL`: 25 checks pass, and
-three fail. Setup misses by 9.9 ps at SS on 19 endpoints, three spacing
-markers lie between the clock trunk and two rerouted pass clock nets, and the
-committed views were those of r08 (they are now those of r10). Every open
-item stands in `signoff/pending` with its figure. Hold, IR drop and the port
-delays, open in r08, now pass.
+The block is **not signed off**. The best layout is r12: the database of
+the second clean `make signoff` run (r11) with the timing ECO's first round,
+whose last stages were run by hand because the ECO's second route did not
+finish in r11. It gives `SIGNOFF FAIL`: 26 checks pass, setup misses by
+7.2 ps at SS on 8 endpoints (open), and three spacing markers lie between the
+clock trunk and its neighbours. The first full clean run, r10, gave 25 passes
+with setup at −9.9 ps. Every open item stands in `signoff/pending` with its
+figure. Hold, IR drop and the port delays, open in r08, pass.
 
 ## Targets and measured figures
 
@@ -29,7 +30,7 @@ Each figure names its run; r10 is the `make signoff` run of commit 06e8df6
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | throughput | 2 samples per cycle | 2.0 | r10 (bench `workload`) | met |
-| setup, both modes, SS/TT/FF | no violation | SS −9.9 ps (19 endpoints, −76.7 ps in all), TT +131.9 ps, FF +207.7 ps | r10 | open |
+| setup, both modes, SS/TT/FF | no violation | SS −7.2 ps (8 endpoints) in r12; −9.9 ps (19 endpoints), TT +131.9 ps, FF +207.7 ps in r10 | r12, r10 | open |
 | hold, both modes, SS/TT/FF | no violation | SS +12.9 ps, TT +8.2 ps, FF +0.9 ps | r10 | met |
 | size | about 50,000 placed cells | 52,330 synthesized cells, 16 macros; 55,869 cells placed and routed, taps included | r10 | met |
 | outline | at most 20,950 um², 1.55 to 1.65 | 182.423 × 114.824 um, 20,947 um², 1.589 | r10 | met |
@@ -44,7 +45,7 @@ Each figure names its run; r10 is the `make signoff` run of commit 06e8df6
 | idle standard-cell power | at most 15% of full load at SS | 6.51% (1.594 against 24.472 mW) | r10 | met |
 | power at SS | reported | 185.9 mW, 160.2 mW of it the macros as the limits count them | r10 | |
 | static IR drop | at most 3% per rail | 2.40% on VDD, 1.79% on VSS | r10 | met |
-| routing and DRC | no marker | 3 spacing markers beside the trunk; DRC deck clean | r10 | open |
+| routing and DRC | no marker | 3 spacing markers beside the trunk; DRC deck clean | r10, r12 | open |
 | bench mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | r10 | met |
 | bench coverage | 90% of lines and branches | 100% and 100% | r10 | met |
 
