@@ -3,6 +3,30 @@
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 
+# Hold the trunk's rule to the LEF's spacing for its width
+# The trunk's rule sets twice the minimum spacing, 0.064 um on M6 and M7, but
+# the LEF's spacing table asks 0.072 um beside a wire of its 0.096 um width.
+# The router and its check keep the rule's spacing, so wires that the ECO
+# routed beside the trunk passed here and failed sign-off's check, which reads
+# the LEF (r10, r12). The rule is raised to the table's value before routing.
+set trunk_rule [$block findNonDefaultRule clock_trunk_rule]
+if {$trunk_rule ne "NULL"} {
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    set rule [$trunk_rule getLayerRule $layer]
+    if {$rule eq "NULL"} {
+      continue
+    }
+    set table [$layer getSpacing [$rule getWidth] 0]
+    if {$table > [$rule getSpacing]} {
+      eco_note "trunk rule on [$layer getName]: spacing [$rule getSpacing] raised to the LEF's $table for width [$rule getWidth] (dbu)"
+      $rule setSpacing $table
+    }
+  }
+}
+
 # Read the routed inventory
 set inventory [open $::env(ECO_INVENTORY)]
 while {[gets $inventory line] >= 0} {
@@ -37,7 +61,18 @@ source $::env(PLATFORM_DIR)/fastroute.tcl
 source $::env(PBS_ROOT)/flow/route_layers.tcl
 
 # Legalize the new and changed cells
+# Each new or changed cell keeps a free site on either side. Packed against
+# their neighbours with no gap, the second round's hold buffers left pins
+# without access (DRT-1231) and M2 shorts at their pins that the router did not
+# clear even with every data net routed again (r11).
+set padded [lmap inst $changed {sta::find_instance [$inst getName]}]
+if {[llength $padded]} {
+  set_placement_padding -instances $padded -left 1 -right 1
+}
 detailed_placement
+if {[llength $padded]} {
+  set_placement_padding -instances $padded -left 0 -right 0
+}
 check_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -179,15 +214,20 @@ if {!$routed} {
 }
 eco_note "detailed route done"
 
-# Clear the markers that a fresh check finds around the rerouted clock nets
+# Clear the markers that a fresh check finds around the trunk
 # The router's own check during an incremental route missed spacing against
-# the trunk's wide wires on rerouted clock nets (r10), so the area of those
-# nets is checked afresh, and each net with a marker against the trunk is
-# routed again. A bare check also marks tile edges, so other markers are left
-# to sign-off.
+# the trunk's wide wires (r10, r12), so the area of the trunk and of the
+# rerouted clock nets is checked afresh, and each net with a marker against
+# the trunk is routed again. A bare check also marks tile edges, so other
+# markers are left to sign-off.
 set dbu [$block getDbUnitsPerMicron]
 set area {}
-foreach net [touched_nets $block] {
+set check_nets [touched_nets $block]
+set trunk [$block findNet clock_trunk]
+if {$trunk ne "NULL" && $trunk ni $check_nets} {
+  lappend check_nets $trunk
+}
+foreach net $check_nets {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
