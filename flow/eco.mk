@@ -95,8 +95,13 @@ flow-eco:
 	$(call eco_step,6_extract,4,ECO_STEP=extract ECO_INPUT=$(ECO_DIR)/5_route.odb $(ECO_ROUND_2))
 	$(call eco_repairs,7,$(ECO_DIR)/5_route.odb,$(ECO_ROUND_2))
 	$(call eco_try,8_route,$(ECO_ROUTE_THREADS),ECO_STEP=route ECO_INPUT=$(ECO_DIR)/7_hold.odb ECO_OUTPUT=$(ECO_DIR)/8_route.odb $(ECO_ROUND_2))
+
+	@# Keep the second round only where its routed setup at SS is better
+	@# Its repairs are timed before its new wires exist: on r11's database
+	@# it reached +2.0 ps on its own timer and -18.7 ps once routed, against
+	@# -7.2 ps for the first round.
 	@if [ "$$(cat $(ECO_DIR)/8_route.rc)" = 0 ]; then \
-		cp $(ECO_DIR)/8_route.odb $(ECO_DIR)/result.odb; \
+		$(MAKE) --no-print-directory eco-judge-rounds; \
 	else \
 		echo "eco: the second round did not route, so the first round's result stands (see $(ECO_DIR)/8_route.log)"; \
 		cp $(ECO_DIR)/5_route.odb $(ECO_DIR)/result.odb; \
@@ -111,6 +116,34 @@ flow-eco:
 	fi
 	@cksum < $(ECO_RESULTS)/5_2_route.odb > $(ECO_DIR)/output.sum
 	@echo "eco: wrote $(ECO_RESULTS)/5_2_route.odb"
+
+# Time both rounds' routed results at SS and keep the better
+# Each is timed on its own extraction in a session of its own. A tie keeps
+# the first round, which has fewer new cells.
+.PHONY: eco-judge-rounds eco-judge-rounds-bad
+
+eco-judge-rounds:
+	$(call eco_step,9_extract,4,ECO_STEP=extract ECO_INPUT=$(ECO_DIR)/8_route.odb ECO_SPEF=$(ECO_DIR)/route_3.spef ECO_INVENTORY=$(ECO_DIR)/inventory_3.txt)
+	$(call eco_step,9_judge_1,4,ECO_STEP=judge ECO_INPUT=$(ECO_DIR)/5_route.odb ECO_SPEF=$(ECO_DIR)/route_2.spef ECO_JUDGE=$(ECO_DIR)/judge_1.txt)
+	$(call eco_step,9_judge_2,4,ECO_STEP=judge ECO_INPUT=$(ECO_DIR)/8_route.odb ECO_SPEF=$(ECO_DIR)/route_3.spef ECO_JUDGE=$(ECO_DIR)/judge_2.txt)
+	@python3 $(PBS_ROOT)/flow/eco_choose.py $(ECO_DIR)/judge_1.txt $(ECO_DIR)/judge_2.txt > $(ECO_DIR)/choice.txt
+	@cat $(ECO_DIR)/choice.txt
+	@case "$$(head -1 $(ECO_DIR)/choice.txt)" in \
+		"round 1"*) cp $(ECO_DIR)/5_route.odb $(ECO_DIR)/result.odb ;; \
+		"round 2"*) cp $(ECO_DIR)/8_route.odb $(ECO_DIR)/result.odb ;; \
+		*) echo "eco: no choice between the rounds"; exit 1 ;; \
+	esac
+
+# A figure that can't be read must stop the choice
+eco-judge-rounds-bad:
+	@mkdir -p $(PBS_ROOT)/build/checks/eco_choose
+	@printf '%s\n' '-7.20 8' > $(PBS_ROOT)/build/checks/eco_choose/good.txt
+	@printf '%s\n' 'worst' > $(PBS_ROOT)/build/checks/eco_choose/bad.txt
+	@if python3 $(PBS_ROOT)/flow/eco_choose.py $(PBS_ROOT)/build/checks/eco_choose/good.txt $(PBS_ROOT)/build/checks/eco_choose/bad.txt; then \
+		echo "eco: the choice took an unreadable figure"; exit 1; \
+	else \
+		echo "eco: the choice refused the unreadable figure as expected"; \
+	fi
 
 # Open one net of the result in a copy, which the routing check must refuse
 .PHONY: flow-eco-bad

@@ -5,10 +5,12 @@ set block [ord::get_db_block]
 
 # Hold the trunk's rule to the LEF's spacing for its width
 # The trunk's rule sets twice the minimum spacing, 0.064 um on M6 and M7, but
-# the LEF's spacing table asks 0.072 um beside a wire of its 0.096 um width.
-# The router and its check keep the rule's spacing, so wires that the ECO
-# routed beside the trunk passed here and failed sign-off's check, which reads
-# the LEF (r10, r12). The rule is raised to the table's value before routing.
+# the LEF's spacing table asks 0.072 um beside a wire of its 0.096 um width,
+# so the rule is raised to the table's value before routing. This did not
+# remove the three spacing markers that sign-off finds beside the trunk after
+# the ECO (r10, r12): in r13 and r14 they stayed where they were, and the
+# router's own check in this session finds none there, with the rule or
+# without it. Their cause is still open.
 set trunk_rule [$block findNonDefaultRule clock_trunk_rule]
 if {$trunk_rule ne "NULL"} {
   foreach layer [[ord::get_db_tech] getLayers] {
