@@ -17,6 +17,7 @@ step clean make flow-clean
 step route make flow-route-stage
 step eco make flow-eco
 step eco_bad make flow-eco-bad
+step eco_choose_bad make eco-judge-rounds-bad
 step final make flow-final
 if [ ! -s "$final" ]; then
     echo "no final database, so the checks below judge nothing"
