@@ -148,10 +148,33 @@ standard-cell area without macros or taps, unless the row says otherwise.
      - 3 markers (trunk spacing)
      - 7,360
 
+   * - r13
+     - both ECO rounds on r11's database (c277182's ECO route)
+     - GDS, sign-off slack, routing, clocks
+     - −18.7 (first round −7.3)
+     - −278.8
+     - not read
+     - not read
+     - 0
+     - 3 markers (trunk spacing)
+     - not read
+
+   * - r14
+     - ``make signoff`` at c277182; the second round kept
+     - GDS, views, sign-off, own checks
+     - −18.7
+     - −278.8
+     - +207.8
+     - met (+5.0 FF)
+     - 0
+     - 3 markers (trunk spacing)
+     - 7,362
+
 Figures from r07 on are the sign-off command's, on its own extraction. The
 command writes runs/signoff.csv with ``--record``.
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_placement`, :doc:`r03_mutants`,
 :doc:`r04_trial_tree`, :doc:`r05_scan`, :doc:`r06_clock_tree`,
 :doc:`r07_first_signoff`, :doc:`r08_signoff`, :doc:`r09_closure`,
-:doc:`r10_make_signoff`, :doc:`r11_make_signoff`, :doc:`r12_eco_first_round`.
+:doc:`r10_make_signoff`, :doc:`r11_make_signoff`, :doc:`r12_eco_first_round`,
+:doc:`r13_eco_trial`, :doc:`r14_make_signoff`.

@@ -127,9 +127,12 @@ session, which left hold and setup misses at sign-off. `make flow-eco` keeps
 the router's database as `5_2_route_noeco.odb` and, each step in its own
 session, extracts it as sign-off does, fits the macro clock pins to the skew
 schedule, repairs hold with SS, TT and FF loaded together, repairs setup at
-SS, and routes only the nets that it changed. It then extracts its own
-result and repairs once more. Fill, the final report and the GDS are rebuilt
-from its output.
+SS, and routes only the nets that it changed, with a free site beside each
+new or changed cell. It then extracts its own result, repairs and routes once
+more, times both routed rounds at SS on their own extractions and keeps the
+better (in r13 and r14 the second round's repairs, timed before their wires
+existed, gave −18.7 ps routed against −7.3 ps for the first round). Fill, the
+final report and the GDS are rebuilt from its output.
 
 ## Hand-off views
 
@@ -154,7 +157,7 @@ offsets.
 The project's own checks stand in for what `signoff` does not measure, and
 each has been seen to fail on a bad input: the clock figures of the skew
 schedule (`scripts/clock_report.tcl`) and its table (`scripts/views/skew_table.py`),
-the hand-off views (`scripts/views/check_views.py`), the ECO's routing (`make flow-eco-bad`), the scan chains (`scripts/scan_shift_sim.py`),
+the hand-off views (`scripts/views/check_views.py`), the ECO's routing (`make flow-eco-bad`) and its choice between rounds (`make eco-judge-rounds-bad`), the scan chains (`scripts/scan_shift_sim.py`),
 unknown control outputs after reset (`scripts/four_state_sim.sh`), the SLVT
 share, hold-buffer area and utilization (`scripts/check_targets.tcl`), and
 standard-cell power with the datapath clock stopped (`scripts/idle_power.sh`).
