@@ -5,7 +5,8 @@ Integration notes
 instances, each serving two transmit paths. The ports, packets and registers
 are specified in :doc:`interface`, and the skew schedule inside the block in
 :doc:`skew_schedule`. The figures on this page come from the ``make signoff``
-run r10 unless another run is named.
+run r15 of release 1.0 unless another run is named, as
+``scripts/integration_figures.py`` prints them from that run's outputs.
 
 Hand-off views
 --------------
@@ -45,7 +46,7 @@ The timing views carry only part of the block's on-chip variation.
 keeps part of the late derate in the clock-to-output figures.
 ``make views-check`` compares each view with the flat block timed with and
 without the derates, and prints the margin that the views leave out. At the
-block's ports you must allow 32.5 ps more for setup and
+block's ports you must allow 30.6 ps more for setup and
 67.2 ps more for hold than the views give. For
 sign-off, time the chip flat with ``pbs.v`` and the SPEF of each corner.
 
@@ -67,8 +68,8 @@ Clocks
      - latency inside the block at FF
    * - ``clk_dfe``
      - 813.8 ps
-     - 218.0 to 325.4 ps
-     - 125.0 to 210.2 ps
+     - 217.3 to 325.4 ps
+     - 124.8 to 210.2 ps
    * - ``clk_frm``
      - 8138 ps
      - 294.0 to 308.0 ps
@@ -87,7 +88,7 @@ Connect ``clk_dfe`` and ``clk_frm`` to the DFE PLL outputs. ``clk_frm`` must
 reach the block's pin edge-aligned with every tenth rising edge of
 ``clk_dfe``, at zero phase, because the two are timed together and the paths
 between them have no synchronizer. Inside the block the ``clk_frm`` registers
-are clocked +19.2 ps (SS) and −9.8 ps (FF) from the mean ``clk_dfe`` register
+are clocked +18.9 ps (SS) and −9.9 ps (FF) from the mean ``clk_dfe`` register
 arrival.
 
 Port timing
@@ -129,16 +130,16 @@ before and after the clock edge at the pin, clock-to-output is at a load of
      - FF
    * - ``in0_tdata[0]``
      - setup / hold
-     - 66.3 / 147.5 ps
-     - -11.1 / 114.5 ps
+     - 30.2 / 147.6 ps
+     - -21.7 / 114.5 ps
    * - ``frm_slot_tx``
      - setup / hold
      - -8.1 / 193.7 ps
      - -18.0 / 116.5 ps
    * - ``main0_tdata[0]``
      - clock-to-output
-     - 435.4 ps
-     - 266.1 ps
+     - 435.3 ps
+     - 266.0 ps
    * - ``peak1_tdata[31]``
      - clock-to-output
      - 426.5 ps
@@ -247,7 +248,7 @@ The supply pins are the block's M9 straps, 17 for ``VDD`` and 17 for
 ``VSS``, 1.6 um wide at a pitch of 10.8 um. Land the chip grid on every
 strap. The static IR-drop limit of 3% per rail is shared between the chip grid
 and the block, since their drops add. The block's own static drop is
-2.4% on ``VDD`` and 1.8% on
+1.99% on ``VDD`` and 1.78% on
 ``VSS`` with a source at every strap, assuming 4.0 mW for each 128x64 macro
 and 2.5 mW for each 64x64 macro.
 
@@ -257,9 +258,9 @@ and 2.5 mW for each 64x64 macro.
    * - testbench run
      - standard-cell power at SS
    * - ``workload`` (full load)
-     - 24.5 mW
+     - 24.48 mW
    * - ``idle`` (``clk_dfe`` stopped)
-     - 1.6 mW, 6.5% of full load
+     - 1.60 mW, 6.52% of full load
 
 The macros add 160.2 mW at SS at the figures assumed above, for 185.9 mW in
 all as the sign-off run counts it.

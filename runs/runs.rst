@@ -170,6 +170,17 @@ standard-cell area without macros or taps, unless the row says otherwise.
      - 3 markers (trunk spacing)
      - 7,362
 
+   * - r15
+     - ``make signoff`` at 08a8658, release 1.0; the first round kept
+     - GDS, views, sign-off, own checks
+     - −7.3
+     - −22.0
+     - +206.9
+     - met (+0.7 FF)
+     - 0
+     - 3 markers (trunk spacing)
+     - 7,360
+
 Figures from r07 on are the sign-off command's, on its own extraction. The
 command writes runs/signoff.csv with ``--record``.
 
@@ -177,4 +188,5 @@ Records: :doc:`r01_trial_synthesis`, :doc:`r02_placement`, :doc:`r03_mutants`,
 :doc:`r04_trial_tree`, :doc:`r05_scan`, :doc:`r06_clock_tree`,
 :doc:`r07_first_signoff`, :doc:`r08_signoff`, :doc:`r09_closure`,
 :doc:`r10_make_signoff`, :doc:`r11_make_signoff`, :doc:`r12_eco_first_round`,
-:doc:`r13_eco_trial`, :doc:`r14_make_signoff`.
+:doc:`r13_eco_trial`, :doc:`r14_make_signoff`, :doc:`r15_make_signoff`,
+:doc:`release_1.0`.

@@ -11,11 +11,11 @@ pbs,die_area_um2,20946.5
 pbs,die_aspect,1.58872
 pbs,excepted_endpoints,16
 pbs,exceptions,8
-pbs,hold_slack_ns,0.000905
+pbs,hold_slack_ns,0.00074
 pbs,max_delays_ns,10.8138
 pbs,period_ns,0.8138
 pbs,power_mw,185.947
-pbs,setup_slack_ns,-0.007163
+pbs,setup_slack_ns,-0.007349
 pbs,synth_cells,52330
 pbs,timed_endpoints,25762
-pbs,wire_length_um,331810
+pbs,wire_length_um,331850

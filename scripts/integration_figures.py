@@ -125,6 +125,13 @@ def main():
             put(f'schedule rows / worst error {corner}', f'{len(errors)} / {max(errors):.1f} ps', f'clock_{corner}.log')
             put(f'schedule rows over 15 ps {corner}', str(sum(error > 15 for error in errors)), f'clock_{corner}.log')
 
+        # Targets that the project's own check measures
+        for key in ('slvt_share_pct', 'hold_buffer_area_pct', 'floorplan_utilization_pct'):
+            found = need(re.search(r'^' + key + r' ([0-9.]+)', log, re.M), key)
+            put(key, f'{float(found.group(1)):.2f} %', 'check-targets')
+        scan = need(re.search(r'SCAN SHIFT (PASS|FAIL): (\d+) chains', log), 'scan shift result')
+        put('scan shift on the routed netlist', f'{scan.group(1)}, {scan.group(2)} chains', 'scan-sim-final')
+
         # Idle power
         for window in ('workload', 'idle'):
             row = need(re.search(r'idle-power: ' + window + r'\s+[0-9.]+ [0-9.]+\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)', log),
@@ -144,7 +151,10 @@ def main():
                                  ('placed_cells', 1, ''), ('cell_area_um2', 1, 'um2'), ('utilisation_pct', 1, '%'),
                                  ('router_violations', 1, ''), ('clock_skew_ns', 1000, 'ps'),
                                  ('clock_latency_ns', 1000, 'ps'), ('port_skew_ns', 1000, 'ps'),
-                                 ('clock_slew_ps', 1, 'ps')):
+                                 ('clock_slew_ps', 1, 'ps'), ('mutants_percent', 1, '%'),
+                                 ('control_mutants_percent', 1, '%'), ('lines_percent', 1, '%'),
+                                 ('branches_percent', 1, '%'), ('bench_samples_per_cycle', 1, ''),
+                                 ('setup_slack_func_TT_ns', 1000, 'ps'), ('setup_slack_func_FF_ns', 1000, 'ps')):
             if key not in figures:
                 raise Missing(f'{key} in report.json')
             put(key, f'{figures[key] * scale:.1f} {unit}'.strip(), 'report.json')

@@ -7,47 +7,51 @@ amplifier with a gained copy and the peaking amplifier with a rotated, gated
 copy, both on the same cycle at a fixed latency. It is one flat ASAP7 block,
 `pbs`, at 1228.8 MHz, taking two complex samples per cycle.
 
-![pbs: the two macro rows, the logic band between them and the M8/M9 grid](runs/r10_floorplan.png)
+![pbs: the two macro rows, the logic band between them and the M8/M9 grid](runs/r15_final.png)
 
-The picture shows the layout of r10: path 0's eight macros along the north
-edge and path 1's along the south edge (light), the standard cells of the
-logic band between them (dark), and the M8 and M9 supply straps.
+The picture shows the final layout of r15, the release run: path 0's eight
+macros along the north edge and path 1's along the south edge (light), the
+standard cells of the logic band between them (dark red), and the M8 and M9
+supply straps over everything.
 
-The block is **not signed off**. The best layout is r12: the database of
-the second clean `make signoff` run (r11) with the timing ECO's first round,
-whose last stages were run by hand because the ECO's second route did not
-finish in r11. It gives `SIGNOFF FAIL`: 26 checks pass, setup misses by
-7.2 ps at SS on 8 endpoints (open), and three spacing markers lie between the
-clock trunk and its neighbours. The first full clean run, r10, gave 25 passes
-with setup at −9.9 ps. Every open item stands in `signoff/pending` with its
-figure. Hold, IR drop and the port delays, open in r08, pass.
+The block is **not signed off**. Release 1.0 (runs/release_1.0.rst) is built
+by `make signoff` at commit 08a8658 (run r15), from a clean checkout. Its sign-off
+step gave `SIGNOFF FAIL`: 25 checks pass, slack and routing are open, and
+rebuilt failed there because views/ still held r12's views. The release
+commit holds r15's views, and the verdict of `signoff run --release` on it is
+in the release record. Setup misses by 7.3 ps at SS on 7 endpoints, and three spacing
+markers lie between the clock trunk and its neighbours after the timing ECO.
+Two of the 32 macro clock pins are 18.8 ps from their intended offset at SS, against a limit of 15 ps.
+Every open item stands in `signoff/pending` with its figure.
+Hold, IR drop, the port delays, power and the area targets pass.
 
 ## Targets and measured figures
 
-Each figure names its run; r10 is the `make signoff` run of commit 06e8df6
-(see runs/r10_make_signoff.rst for how the clone was advanced during it).
+Each figure is from r15, the `make signoff` run of commit 08a8658, unless
+the row names another run. `python3 scripts/integration_figures.py
+--level-log LOG` prints them from the run's outputs.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| throughput | 2 samples per cycle | 2.0 | r10 (bench `workload`) | met |
-| setup, both modes, SS/TT/FF | no violation | SS −7.2 ps (8 endpoints) in r12; −9.9 ps (19 endpoints), TT +131.9 ps, FF +207.7 ps in r10 | r12, r10 | open |
-| hold, both modes, SS/TT/FF | no violation | SS +12.9 ps, TT +8.2 ps, FF +0.9 ps | r10 | met |
-| size | about 50,000 placed cells | 52,330 synthesized cells, 16 macros; 55,869 cells placed and routed, taps included | r10 | met |
-| outline | at most 20,950 um², 1.55 to 1.65 | 182.423 × 114.824 um, 20,947 um², 1.589 | r10 | met |
-| starting utilization | 52% | 52.5% effective at floorplan | r10 | met |
-| SLVT share | at most 28% of cells | 10.4% | r10 | met |
-| hold buffers | under 10% of cell area | 1.92% | r10 | met |
-| scan | 16 chains within one flop | 16 chains of 357 and 358 flops, 2 lockup latches; shift simulation on the routed netlist passes | r10 | met |
-| clk_dfe insertion through the root gate | at most 350 ps | 337.6 ps at SS, 222.5 ps at FF | r10 | met |
-| skew among unscheduled registers | at most 80 ps | 60.1 ps at SS | r10 | met |
-| port register skew | within 5% of the period of the mean | 30.5 ps at SS (limit 40.7) | r10 | met |
-| scheduled offsets | within 15 ps of intent at SS | 31 of 32 macro pins and all 6 register groups within 15 ps; the boxcar read clock of pass 2, path 1 is 19.1 ps off | r10 | open |
-| idle standard-cell power | at most 15% of full load at SS | 6.51% (1.594 against 24.472 mW) | r10 | met |
-| power at SS | reported | 185.9 mW, 160.2 mW of it the macros as the limits count them | r10 | |
-| static IR drop | at most 3% per rail | 2.40% on VDD, 1.79% on VSS | r10 | met |
-| routing and DRC | no marker | 3 spacing markers beside the trunk; DRC deck clean | r10, r12 | open |
-| bench mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | r10 | met |
-| bench coverage | 90% of lines and branches | 100% and 100% | r10 | met |
+| throughput | 2 samples per cycle | 2.0 | r15 (bench `workload`) | met |
+| setup, both modes, SS/TT/FF | no violation | SS −7.3 ps (7 of 12,721 endpoints); TT +131.0 ps, FF +206.9 ps; shift +4,735.7 ps at SS | r15 | open |
+| hold, both modes, SS/TT/FF | no violation | SS +12.9 ps, TT +8.2 ps, FF +0.7 ps | r15 | met |
+| size | about 50,000 placed cells | 52,330 synthesized cells, 16 macros; 55,869 cells placed and routed, taps included | r15 | met |
+| outline | at most 20,950 um², 1.55 to 1.65 | 182.423 × 114.824 um, 20,947 um², 1.589 | r15 | met |
+| starting utilization | 52% | 52.7% at floorplan | r15 | met |
+| SLVT share | at most 28% of cells | 10.4% | r15 | met |
+| hold buffers | under 10% of cell area | 1.92% | r15 | met |
+| scan | 16 chains within one flop | 16 chains of 357 and 358 flops, 2 lockup latches; shift simulation on the routed netlist: passes | r15 | met |
+| clk_dfe insertion through the root gate | at most 350 ps | 337.5 ps at SS, 222.4 ps at FF | r15 | met |
+| skew among unscheduled registers | at most 80 ps | 60.2 ps at SS | r15 | met |
+| port register skew | within 5% of the period of the mean | 30.3 ps at SS (limit 40.7) | r15 | met |
+| scheduled offsets | within 15 ps of intent at SS | 30 of 32 macro pins and all 6 register groups within 15 ps; the boxcar read clocks of pass 1, path 0 and pass 2, path 1 are 18.8 ps off | r15 | open |
+| idle standard-cell power | at most 15% of full load at SS | 6.52% (1.60 mW against 24.48 mW) | r15 | met |
+| power at SS | reported | 185.9 mW, 160.2 mW of it the macros as the limits count them | r15 | |
+| static IR drop | at most 3% per rail | 1.99% on VDD, 1.78% on VSS | r15 | met |
+| routing and DRC | no marker | 3 spacing markers beside the trunk; DRC deck clean | r15 | open |
+| bench mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | r15 | met |
+| bench coverage | 90% of lines and branches | 100.0% and 100.0% | r15 | met |
 
 ## RTL freeze
 
@@ -96,8 +100,8 @@ the GDS, builds and checks the hand-off views, runs
 checks, each with the bad input that it must refuse: the clock report and
 the skew table, the scan shift simulation on the routed netlist, the
 four-state simulation, the SLVT, hold-buffer and utilization check, and the
-idle power check. It runs outside CI and took 100 min on eight threads in
-r10. Other targets:
+idle power check. It runs outside CI and took 109 min on eight threads in
+r15. Other targets:
 
     make cases            regenerate tests/cases from the reference model
     make lint             Verilator lint of the RTL
