@@ -165,15 +165,18 @@ eco-judge-rounds-bad:
 		echo "eco: the choice refused the unreadable figure as expected"; \
 	fi
 
-# Open one net of the result in a copy, which the routing check must refuse
+# Open one net of the result in a copy, which the routing check must refuse,
+# and remove the trunk's wire in another, which the held-wire check must refuse
 .PHONY: flow-eco-bad
 
 flow-eco-bad:
 	@test -f $(ECO_DIR)/result.odb || { echo "eco: run flow-eco first"; exit 1; }
-	@if $(ECO_ENV) ECO_STEP=damage ECO_INPUT=$(ECO_DIR)/result.odb \
-		$(ECO_OPENROAD) -threads 4 $(PBS_ROOT)/flow/eco.tcl > $(ECO_DIR)/damage.log 2>&1; then \
-		echo "eco: the routing check passed an open net"; exit 1; \
-	else \
-		grep -E '^eco |^Error' $(ECO_DIR)/damage.log; \
-		echo "eco: the routing check refused the open net as expected"; \
-	fi
+	@for damage in net trunk; do \
+		if $(ECO_ENV) ECO_STEP=damage ECO_DAMAGE=$$damage ECO_INPUT=$(ECO_DIR)/result.odb \
+			$(ECO_OPENROAD) -threads 4 $(PBS_ROOT)/flow/eco.tcl > $(ECO_DIR)/damage_$$damage.log 2>&1; then \
+			echo "eco: the check passed the damaged $$damage"; exit 1; \
+		else \
+			grep -E '^eco |^Error' $(ECO_DIR)/damage_$$damage.log; \
+			echo "eco: the check refused the damaged $$damage as expected"; \
+		fi; \
+	done

@@ -95,6 +95,54 @@ proc eco_check_routing {drc_report} {
   eco_note "routing complete, no router violations"
 }
 
+# The drawn shapes of a net's wire: {via VIA x y} or {rect LAYER xl yl xh yh}
+# The path iterator gives each segment at its real width, the trunk rule's
+# included, and each patch, which the wire decoder's rectangles can't give
+# to Tcl.
+proc wire_shapes {net} {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set point [$path_shape cget -point]
+        lappend shapes [list via $via [$point getX] [$point getY]]
+      } else {
+        lappend shapes [list rect [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# A wire's shapes by name, to compare before and after a route
+proc wire_signature {net} {
+  if {[$net getWire] eq "NULL"} {
+    return {}
+  }
+  return [lsort [lmap shape [wire_shapes $net] {
+    lreplace $shape 1 1 [[lindex $shape 1] getName]
+  }]]
+}
+
+# Refuse a held net whose wire differs from its signature before the route
+proc eco_check_held {nets signatures} {
+  foreach net $nets signature $signatures {
+    if {[wire_signature $net] ne $signature} {
+      error "the route changed the held wire of [$net getName]"
+    }
+  }
+  eco_note "[llength $nets] held trunk nets unchanged"
+}
+
 proc eco_cell_count {} {
   return [llength [[ord::get_db_block] getInsts]]
 }

@@ -3,21 +3,60 @@
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 
-# Space the trunk from its real edge
+# Space a rerouted trunk from its real edge
 # The router reads a kept wire at its layer's width, so around the kept trunk
 # it measures the rule's spacing from an outline 0.032 um inside each edge. At
 # the rule's 0.072 um it put rerouted neighbours 0.064 um from the real edge,
-# which sign-off marks (r12 to r15). The rule therefore gets half the extra
-# width on top for this route, 0.104 um on M6 and M7. The flow's own route
-# keeps the LEF's value, because the trunk is routed there with its width,
-# and at 0.104 um the global router took the trunk down to M3 to M5, 73 ps
-# slower to its far tap (r17).
-set trunk_rule [$block findNonDefaultRule clock_trunk_rule]
-foreach layer [[ord::get_db_tech] getLayers] {
-  set rule [expr {[$layer getType] eq "ROUTING" ? [$trunk_rule getLayerRule $layer] : "NULL"}]
-  if {$rule ne "NULL" && [$rule getWidth] > [$layer getWidth]} {
-    $rule setSpacing [expr {[$layer getSpacing [$rule getWidth] 0] + ([$rule getWidth] - [$layer getWidth]) / 2}]
-    eco_note "trunk rule on [$layer getName]: spacing [$rule getSpacing] for width [$rule getWidth] (dbu)"
+# which sign-off marks (r12 to r15). Where the trunk itself must be routed
+# again, the rule therefore gets half the extra width on top for this route,
+# 0.104 um on M6 and M7. The flow's own route keeps the LEF's value, because
+# the trunk is routed there with its width, and at 0.104 um the global router
+# took the trunk down to M3 to M5, 73 ps slower to its far tap (r17).
+proc widen_trunk_spacing {block} {
+  set trunk_rule [$block findNonDefaultRule clock_trunk_rule]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    set rule [expr {[$layer getType] eq "ROUTING" ? [$trunk_rule getLayerRule $layer] : "NULL"}]
+    if {$rule ne "NULL" && [$rule getWidth] > [$layer getWidth]} {
+      $rule setSpacing [expr {[$layer getSpacing [$rule getWidth] 0] + ([$rule getWidth] - [$layer getWidth]) / 2}]
+      eco_note "trunk rule on [$layer getName]: spacing [$rule getSpacing] for width [$rule getWidth] (dbu)"
+    }
+  }
+}
+
+# Hold the kept trunk
+# The detailed router rips up and reroutes kept wires in its search and
+# repair, the trunk's too, whatever their wire type. In r19 it took 18 um of
+# the trunk's M6 out beside a new cell and left the north-east tap open. A
+# special net is read from its special wires alone, at their real size, and
+# is never routed again. Each kept trunk net is therefore made special for
+# the route, with its drawn shapes copied as special wires; its own wire stays
+# in the database untouched, and the special wires go again after the route.
+# The real size also gives the neighbours the LEF's spacing from the real edge.
+proc hold_nets {nets} {
+  foreach net $nets {
+    set swire [odb::dbSWire_create $net ROUTED]
+    set count 0
+    foreach shape [wire_shapes $net] {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape kind via x y
+        odb::dbSBox_create $swire $via $x $y STRIPE
+      } else {
+        lassign $shape kind layer xl yl xh yh
+        odb::dbSBox_create $swire $layer $xl $yl $xh $yh STRIPE
+      }
+      incr count
+    }
+    $net setSpecial
+    eco_note "holding [$net getName]: $count shapes as special wires"
+  }
+}
+
+proc release_nets {nets} {
+  foreach net $nets {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
   }
 }
 
@@ -119,8 +158,24 @@ proc destroy_wires {nets} {
   return $count
 }
 
-set rerouted [destroy_wires [touched_nets $block]]
+set touched [touched_nets $block]
+set rerouted [destroy_wires $touched]
 eco_note "[array size moved] cells moved or new, wires of $rerouted nets destroyed"
+
+# Hold the trunk nets that keep their wires, and widen the rule for any other
+set held {}
+foreach net [$block getNets] {
+  set ndr [$net getNonDefaultRule]
+  if {$ndr eq "NULL" || [$ndr getName] ne "clock_trunk_rule"} {
+    continue
+  }
+  if {$net in $touched} {
+    widen_trunk_spacing $block
+  } else {
+    lappend held $net
+  }
+}
+set held_signature [lmap net $held {wire_signature $net}]
 
 # Route from new guides
 # Nets made by the repair sessions have no guides, which an incremental global
@@ -131,6 +186,11 @@ eco_note "[array size moved] cells moved or new, wires of $rerouted nets destroy
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $::eco_dir/congestion.rpt
 eco_note "global route done"
+
+# The nets are held only now: pin access (pin_access) crashes on a special
+# net's pins when it writes their access points (r19's database, from the
+# .odb), and the global router must still see the kept trunk as a routed net.
+hold_nets $held
 
 proc route_block {block label} {
   for {set attempt 1} {1} {incr attempt} {
@@ -207,6 +267,13 @@ if {!$routed} {
   }
 }
 eco_note "detailed route done"
+
+# Give the held trunk back its own wire, and refuse any change to it
+release_nets $held
+if {[catch {eco_check_held $held $held_signature} message]} {
+  write_db [file rootname $::env(ECO_OUTPUT)]-failed.odb
+  error $message
+}
 
 global_connect
 write_db $::env(ECO_OUTPUT)
