@@ -1,16 +1,16 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and had only the requirements and the plan. They worked concrete cases
-through it and recomputed its budgets. Each row below gives the failing case
+The plan was reviewed before any design work, in review sessions that had no
+part in writing it and had only the requirements and the plan. They worked
+concrete cases through it and recomputed its budgets. Each row below gives the failing case
 that they showed, its severity, the fix that the specification now carries,
 and the test or run that covers it. Rows 13 onward were found while the
 specification was written, and are held to the same standard. Rows 18 onward
 came from a second reading of the plan. Rows 23 onward came from a review of
 the clock tree change of release 1.1 (SLVT pass gates, the trunk rule's
-spacing, and the skew schedule's windows and trim), by a reviewer who had the
-requirements, the specification and the schedule table.
+spacing, and the skew schedule's windows and trim), in a review session that
+had the requirements, the specification and the schedule table.
 
 Bench tests are named as in ``tb/runs.json`` (``+test=NAME``), where one run
 can list several tests, each starting from its own reset.

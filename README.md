@@ -139,7 +139,11 @@ session, extracts it as sign-off does, fits the macro clock pins into the
 windows of the skew schedule by buffer size and threshold voltage, repairs
 hold with SS, TT and FF loaded together, repairs setup at SS, and routes only
 the nets that it changed, with a free site beside each new or changed cell.
-It then extracts its own result, repairs and routes once more, times both
+The detailed router rips up and reroutes kept wires in its search and repair,
+and in r19 it left the trunk open that way. The trunk-rule nets are therefore
+held as special wires at their real width while the ECO routes (a special net
+is never routed again), and the ECO refuses a result in which any of them
+differs from its wire before the route. It then extracts its own result, repairs and routes once more, times both
 routed rounds at SS on their own extractions and keeps the better. On the
 kept round it trims the macro clock pins again by threshold-voltage swaps
 alone, then swaps the cells of the last failing paths one threshold voltage
@@ -170,7 +174,7 @@ offsets.
 The project's own checks stand in for what `signoff` does not measure, and
 each has been seen to fail on a bad input: the clock figures of the skew
 schedule (`scripts/clock_report.tcl`) and its table (`scripts/views/skew_table.py`),
-the hand-off views (`scripts/views/check_views.py`), the ECO's routing (`make flow-eco-bad`) and its choice between rounds (`make eco-judge-rounds-bad`), the scan chains (`scripts/scan_shift_sim.py`),
+the hand-off views (`scripts/views/check_views.py`), the ECO's routing and its held trunk (`make flow-eco-bad`) and its choice between rounds (`make eco-judge-rounds-bad`), the scan chains (`scripts/scan_shift_sim.py`),
 unknown control outputs after reset (`scripts/four_state_sim.sh`), the SLVT
 share, hold-buffer area and utilization (`scripts/check_targets.tcl`), and
 standard-cell power with the datapath clock stopped (`scripts/idle_power.sh`).
