@@ -31,9 +31,17 @@ proc widen_trunk_spacing {block} {
 # is never routed again. Each kept trunk net is therefore made special for
 # the route, with its drawn shapes copied as special wires; its own wire stays
 # in the database untouched, and the special wires go again after the route.
-# The real size also gives the neighbours the LEF's spacing from the real edge.
+#
+# The router did not keep the LEF's spacing for the wire's width from the
+# held copy: in r20 it put a via pad of clknet_0_clock_tap_se_net 0.064 um
+# from the trunk's M6, where the LEF asks 0.072 um beside a wire wider than
+# 0.033 um, and sign-off marked it. It did keep more than the base spacing of
+# 0.032 um, so each wide shape of the held copy is drawn larger by the
+# difference, 0.040 um on M6 and M7, and the base spacing from its outline is
+# the LEF's spacing from the real edge.
 proc hold_nets {nets} {
   foreach net $nets {
+    set ndr [$net getNonDefaultRule]
     set swire [odb::dbSWire_create $net ROUTED]
     set count 0
     foreach shape [wire_shapes $net] {
@@ -42,7 +50,14 @@ proc hold_nets {nets} {
         odb::dbSBox_create $swire $via $x $y STRIPE
       } else {
         lassign $shape kind layer xl yl xh yh
-        odb::dbSBox_create $swire $layer $xl $yl $xh $yh STRIPE
+        set rule [expr {$ndr eq "NULL" ? "NULL" : [$ndr getLayerRule $layer]}]
+        set grow 0
+        if {$rule ne "NULL" && [$rule getWidth] > [$layer getWidth] &&
+            min($xh - $xl, $yh - $yl) >= [$rule getWidth]} {
+          set grow [expr {[$layer getSpacing [$rule getWidth] 0] - [$layer getSpacing]}]
+        }
+        odb::dbSBox_create $swire $layer [expr {$xl - $grow}] [expr {$yl - $grow}] \
+          [expr {$xh + $grow}] [expr {$yh + $grow}] STRIPE
       }
       incr count
     }
