@@ -39,6 +39,7 @@ proc widen_trunk_spacing {block} {
 # 0.032 um, so each wide shape of the held copy is drawn larger by the
 # difference, 0.040 um on M6 and M7, and the base spacing from its outline is
 # the LEF's spacing from the real edge.
+set ::held_blockages {}
 proc hold_nets {nets} {
   foreach net $nets {
     set ndr [$net getNonDefaultRule]
@@ -58,6 +59,10 @@ proc hold_nets {nets} {
         }
         odb::dbSBox_create $swire $layer [expr {$xl - $grow}] [expr {$yl - $grow}] \
           [expr {$xh + $grow}] [expr {$yh + $grow}] STRIPE
+        if {$grow} {
+          lappend ::held_blockages [odb::dbObstruction_create [ord::get_db_block] $layer \
+            [expr {$xl - $grow}] [expr {$yl - $grow}] [expr {$xh + $grow}] [expr {$yh + $grow}]]
+        }
       }
       incr count
     }
@@ -67,6 +72,10 @@ proc hold_nets {nets} {
 }
 
 proc release_nets {nets} {
+  foreach blockage $::held_blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+  set ::held_blockages {}
   foreach net $nets {
     foreach swire [$net getSWires] {
       odb::dbSWire_destroy $swire
