@@ -232,7 +232,7 @@ can list several tests, each starting from its own reset.
      - The fit and the trim place each write clock first and move its read
        clock's goal early by the write clock's early error, inside the read
        clock's window. The specification now states the pair.
-     - sign-off setup at SS on each window macro's ``wdata_in`` (r19); the
+     - sign-off setup at SS on each window macro's ``wdata_in`` (r20); the
        ECO's clock and trim logs print each read clock's moved goal
    * - 24
      - A pin fed by one ``BUFx2`` moves about 14 ps between threshold
@@ -245,7 +245,7 @@ can list several tests, each starting from its own reset.
        The clock stage fits size and threshold voltage together before
        routing, so the trim only takes up what the repairs and the reroute
        move. The trim's log counts the pins left outside.
-     - the clock report at SS (r19) and the trim's count in its log
+     - the clock report at SS (r20) and the trim's count in its log
    * - 25
      - The tree stage balances in whole delay cells of about 20 ps. With each
        pass gate 8 to 10 ps faster, the pass branches can end up to 11 ps
@@ -255,7 +255,7 @@ can list several tests, each starting from its own reset.
      - None before a run measures it. The ECO's clock stage stops with an
        error when insertion exceeds 350 ps, and the clock report judges it
        at SS.
-     - insertion in the clock report at SS (r19)
+     - insertion in the clock report at SS (r20)
    * - 26
      - The trim times SS alone, while a write clock's hold cost shows at FF,
        where r15's write-data hold was +0.7 ps.
@@ -263,7 +263,7 @@ can list several tests, each starting from its own reset.
      - None in the trim. Its swaps keep each write clock inside a window that
        may err only early, which helps hold. Sign-off judges hold at FF in
        both modes.
-     - sign-off hold at FF in ``func`` and ``shift`` (r19)
+     - sign-off hold at FF in ``func`` and ``shift`` (r20)
    * - 27
      - The SLVT swap took every clock gate on the trunk, the response
        queue's too, which feeds no scheduled pin and gains nothing.
@@ -272,4 +272,4 @@ can list several tests, each starting from its own reset.
        the trunk down to M3 to M5 (r17, r18) and insertion rose to 364.9 ps,
        so that gate keeps the SLVT cell, as in r16.
      - the tree stage's log, which names each swapped gate, and insertion in
-       the clock report at SS (r19)
+       the clock report at SS (r20)

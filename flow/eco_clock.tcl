@@ -243,26 +243,6 @@ proc fit_pin {iterm goal early late} {
       add_delay $input
     }
   }
-
-  # Leave the trim a fine step where the pin may not land late
-  # A lone buffer at a macro clock pin drives its 25 fF, where one threshold-
-  # voltage step of a BUFx4 is 19 ps at SS, more than a window of 10.6 ps (the
-  # window read clock of pass 0, path 0 in r20, which the trim then left
-  # 0.4 ps late and the loop 4.7 ps short). With a delay cell in
-  # front, which drives only the buffer's input, and a larger buffer, each
-  # cell's swap moves the pin by a few ps, so the trim after routing can still
-  # land it. Where no such pair lands inside the window, the lone buffer stays.
-  if {$late == 0 && ![llength [delay_chain $input]]} {
-    set lone [[$buffer getMaster] getName]
-    add_delay $input
-    set delay [lindex [delay_chain $input] 0]
-    set error [fit_masters $iterm $goal $early $late [list $buffer $delay] \
-      [list $::early_masters [vt_versions [[$delay getMaster] getName]]]]
-    if {$error < -$early || $error > $late} {
-      remove_delay $input
-      $buffer swapMaster [[ord::get_db] findMaster $lone]
-    }
-  }
   return [expr {[arrival $iterm] - $goal}]
 }
 

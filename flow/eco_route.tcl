@@ -25,24 +25,25 @@ proc widen_trunk_spacing {block} {
 
 # Hold the kept trunk
 # The detailed router rips up and reroutes kept wires in its search and
-# repair, the trunk's too, whatever their wire type. In r19 it took 18 um of
-# the trunk's M6 out beside a new cell and left the north-east tap open. A
-# special net is read from its special wires alone, at their real size, and
-# is never routed again. Each kept trunk net is therefore made special for
-# the route, with its drawn shapes copied as special wires; its own wire stays
-# in the database untouched, and the special wires go again after the route.
+# repair, the trunk's too, whatever their wire type. In r19, with the rule's
+# spacing widened for the route, it took 18 um of the trunk's M6 out and left
+# the north-east tap open. Each kept trunk net is made special for the route,
+# with its drawn shapes copied as special wires, and its own wire is compared
+# after the route (eco_check_held), which is what refuses a changed trunk.
 #
-# The router did not keep the LEF's spacing for the wire's width from the
-# held copy: in r20 it put a via pad of clknet_0_clock_tap_se_net 0.064 um
-# from the trunk's M6, where the LEF asks 0.072 um beside a wire wider than
-# 0.033 um, and sign-off marked it. It did keep more than the base spacing of
-# 0.032 um, so each wide shape of the held copy is drawn larger by the
-# difference, 0.040 um on M6 and M7, and the base spacing from its outline is
-# the LEF's spacing from the real edge.
-set ::held_blockages {}
+# What the hold does for the router is not shown. It is made after pin
+# access, when the router has already read the design, and later tries on
+# r20's 3_hold.odb found no effect from anything added at that point: a copy
+# grown by 0.040 um, and routing obstructions grown by 0.040 and 0.072 um
+# around the trunk's wide shapes, all left the route as it was, with a via pad
+# inside the larger obstruction and no violation reported. Made special before
+# pin access, the nets stopped it (a crash in dbITerm::setAccessPoint), and
+# before the router's own pin access they stopped its write-back (DRT-0300).
+# The trunk came through r20 unchanged most likely because its rule is no
+# longer widened for the route, so that no violation involves it (see
+# runs/r20_make_signoff.rst).
 proc hold_nets {nets} {
   foreach net $nets {
-    set ndr [$net getNonDefaultRule]
     set swire [odb::dbSWire_create $net ROUTED]
     set count 0
     foreach shape [wire_shapes $net] {
@@ -51,18 +52,7 @@ proc hold_nets {nets} {
         odb::dbSBox_create $swire $via $x $y STRIPE
       } else {
         lassign $shape kind layer xl yl xh yh
-        set rule [expr {$ndr eq "NULL" ? "NULL" : [$ndr getLayerRule $layer]}]
-        set grow 0
-        if {$rule ne "NULL" && [$rule getWidth] > [$layer getWidth] &&
-            min($xh - $xl, $yh - $yl) >= [$rule getWidth]} {
-          set grow [expr {[$layer getSpacing [$rule getWidth] 0] - [$layer getSpacing]}]
-        }
-        odb::dbSBox_create $swire $layer [expr {$xl - $grow}] [expr {$yl - $grow}] \
-          [expr {$xh + $grow}] [expr {$yh + $grow}] STRIPE
-        if {$grow} {
-          lappend ::held_blockages [odb::dbObstruction_create [ord::get_db_block] $layer \
-            [expr {$xl - $grow}] [expr {$yl - $grow}] [expr {$xh + $grow}] [expr {$yh + $grow}]]
-        }
+        odb::dbSBox_create $swire $layer $xl $yl $xh $yh STRIPE
       }
       incr count
     }
@@ -72,10 +62,6 @@ proc hold_nets {nets} {
 }
 
 proc release_nets {nets} {
-  foreach blockage $::held_blockages {
-    odb::dbObstruction_destroy $blockage
-  }
-  set ::held_blockages {}
   foreach net $nets {
     foreach swire [$net getSWires] {
       odb::dbSWire_destroy $swire

@@ -225,6 +225,50 @@ standard-cell area without macros or taps, unless the row says otherwise.
      - trunk open, 1 Min_Area marker
      - not read
 
+   * - r20
+     - ``make signoff`` at a731f88; the trunk held as special wires through the ECO's route
+     - GDS, views, sign-off, own checks
+     - −4.7
+     - −7.5
+     - +212.9
+     - +4.8 FF
+     - 0
+     - 1 M6 spacing marker beside the trunk
+     - 7,368.6
+
+   * - r21
+     - ``make signoff`` at 8828c2b; a delay cell before each early buffer that may not land late
+     - stopped in the ECO's first route, superseded by r22 and r23
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+
+   * - r22
+     - ``make signoff`` at 1061e9f; r21's change and a larger special copy of the trunk
+     - stopped in the flow's detailed route, superseded by r23
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+
+   * - r23
+     - ``make signoff`` at 7f0d1a6; r21's change and obstructions beside the trunk
+     - the ECO's first route did not finish (23 violations after every data net was rerouted); stopped
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - 23 router violations in the ECO
+     - not read
+
 Figures from r07 on are the sign-off command's, on its own extraction. The
 command writes runs/signoff.csv with ``--record``.
 
@@ -233,4 +277,5 @@ Records: :doc:`r01_trial_synthesis`, :doc:`r02_placement`, :doc:`r03_mutants`,
 :doc:`r07_first_signoff`, :doc:`r08_signoff`, :doc:`r09_closure`,
 :doc:`r10_make_signoff`, :doc:`r11_make_signoff`, :doc:`r12_eco_first_round`,
 :doc:`r13_eco_trial`, :doc:`r14_make_signoff`, :doc:`r15_make_signoff`,
-:doc:`release_1.0`, :doc:`r16_clock_trim`, :doc:`r17_r18_trunk_layers`, :doc:`r19_make_signoff`.
+:doc:`release_1.0`, :doc:`r16_clock_trim`, :doc:`r17_r18_trunk_layers`, :doc:`r19_make_signoff`,
+:doc:`r20_make_signoff`.

@@ -17,44 +17,44 @@ supply straps over everything.
 The block is **not signed off**. Release 1.0 (runs/release_1.0.rst) is built
 by `make signoff` at commit 08a8658 (run r15), and its views are the ones in
 views/. Since then the ECO fits each macro clock pin into a window of the skew
-schedule and trims it by threshold-voltage swaps on the routed database, the
-trunk's spacing rule holds the LEF's spacing from the trunk's real edge, and
-the ECO ends with threshold-voltage swaps on the last failing paths
-(runs/r16_clock_trim.rst). The latest complete level run, r16, had no
-routing marker and every scheduled offset within 10.8 ps of intent, but setup
-missed by 6.9 ps at SS on 4 endpoints and one clock leaf reached 61.1 ps of
-slew at TT against 60 ps. r17 and r18 (runs/r17_r18_trunk_layers.rst) found
-the trunk's layers sensitive to the tree stage and stopped. r19, with the
-ECO's split of that leaf, left the trunk open after the ECO's reroute and
-failed (runs/r19_make_signoff.rst), so r16 stays the best level run. Every
-open item stands in `signoff/pending` with its figure.
+schedule and trims it by threshold-voltage swaps on the routed database, ends
+with threshold-voltage swaps on the last failing paths (runs/r16_clock_trim.rst),
+splits the long clock leaf that broke the slew limit at TT, and keeps the
+trunk's wire through the ECO's route (runs/r20_make_signoff.rst). The latest
+complete level run, r20 at a731f88, has no open net and passes the clock
+slew, the clock report and all but three sign-off checks: setup missed by
+4.7 ps at SS on 3 endpoints of one read-merge-write loop, one M6 spacing
+marker beside the trunk, and the view comparison, since views/ holds release
+1.0's views. The flow is r20's again: the fixes tried for the two misses
+after it failed (runs/r20_make_signoff.rst) and are reverted. Every open item
+stands in `signoff/pending` with its figure.
 
 ## Targets and measured figures
 
-Each figure is from r16, the level run of commit f54ff13 from r15's placed
-database, unless the row names another run. `python3 scripts/integration_figures.py
+Each figure is from r20, the level run of commit a731f88 from a clean clone,
+unless the row names another run. `python3 scripts/integration_figures.py
 --level-log LOG` prints them from the run's outputs.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | throughput | 2 samples per cycle | 2.0 | r15 (bench `workload`) | met |
-| setup, both modes, SS/TT/FF | no violation | SS −6.9 ps (4 of 12,721 endpoints); TT +137.1 ps, FF +212.9 ps; shift +4,708.9 ps at SS | r16 | open |
-| hold, both modes, SS/TT/FF | no violation | SS +23.6 ps, TT +15.5 ps, FF +4.3 ps | r16 | met |
+| setup, both modes, SS/TT/FF | no violation | SS −4.7 ps (3 of 12,721 endpoints); TT +137.0 ps, FF +212.9 ps; shift +4,708.8 ps at SS | r20 | open |
+| hold, both modes, SS/TT/FF | no violation | SS +23.1 ps, TT +14.7 ps, FF +4.8 ps | r20 | met |
 | size | about 50,000 placed cells | 52,330 synthesized cells, 16 macros; 55,869 cells placed and routed, taps included | r15 | met |
 | outline | at most 20,950 um², 1.55 to 1.65 | 182.423 × 114.824 um, 20,947 um², 1.589 | r15 | met |
 | starting utilization | 52% | 52.7% at floorplan | r15 | met |
-| SLVT share | at most 28% of cells | 10.5% | r16 | met |
-| hold buffers | under 10% of cell area | 1.98% | r16 | met |
+| SLVT share | at most 28% of cells | 10.6% | r20 | met |
+| hold buffers | under 10% of cell area | 2.00% | r20 | met |
 | scan | 16 chains within one flop | 16 chains of 357 and 358 flops, 2 lockup latches; shift simulation on the routed netlist: passes | r15 | met |
-| clk_dfe insertion through the root gate | at most 350 ps | 334.9 ps at SS, 221.4 ps at FF | r16 | met |
-| clock pin slew | at most 60 ps at TT | 61.1 ps on the 24 registers of one leaf | r16 | open |
-| skew among unscheduled registers | at most 80 ps | 52.6 ps at SS | r16 | met |
-| port register skew | within 5% of the period of the mean | 30.8 ps at SS (limit 40.7) | r16 | met |
-| scheduled offsets | within 15 ps of intent at SS | all 32 macro pins and all 6 register groups within 15 ps, the worst 10.8 ps | r16 | met |
-| idle standard-cell power | at most 15% of full load at SS | 6.56% (1.61 mW against 24.50 mW) | r16 | met |
-| power at SS | reported | 186.0 mW, 160.2 mW of it the macros as the limits count them | r16 | |
-| static IR drop | at most 3% per rail | 2.07% on VDD, 1.66% on VSS | r16 | met |
-| routing and DRC | no marker | no routing marker; DRC deck clean | r16 | met |
+| clk_dfe insertion through the root gate | at most 350 ps | 335.1 ps at SS, 220.4 ps at FF | r20 | met |
+| clock pin slew | at most 60 ps at TT | 44.1 ps | r20 | met |
+| skew among unscheduled registers | at most 80 ps | 52.4 ps at SS | r20 | met |
+| port register skew | within 5% of the period of the mean | 30.9 ps at SS (limit 40.7) | r20 | met |
+| scheduled offsets | within 15 ps of intent at SS | all 32 macro pins within 12.2 ps; the clock report passes | r20 | met |
+| idle standard-cell power | at most 15% of full load at SS | 6.57% (1.61 mW against 24.51 mW) | r20 | met |
+| power at SS | reported | 186.0 mW, 160.2 mW of it the macros as the limits count them | r20 | |
+| static IR drop | at most 3% per rail | 2.09% on VDD, 1.65% on VSS | r20 | met |
+| routing and DRC | no marker | 1 M6 spacing marker beside the trunk; no open; DRC deck clean | r20 | open |
 | bench mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | r15 | met |
 | bench coverage | 90% of lines and branches | 100.0% and 100.0% | r15 | met |
 
@@ -105,8 +105,8 @@ the GDS, builds and checks the hand-off views, runs
 checks, each with the bad input that it must refuse: the clock report and
 the skew table, the scan shift simulation on the routed netlist, the
 four-state simulation, the SLVT, hold-buffer and utilization check, and the
-idle power check. It runs outside CI and took 109 min on eight threads in
-r15. Other targets:
+idle power check. It runs outside CI and took 117 min on eight threads in
+r20. Other targets:
 
     make cases            regenerate tests/cases from the reference model
     make lint             Verilator lint of the RTL
@@ -140,10 +140,12 @@ windows of the skew schedule by buffer size and threshold voltage, repairs
 hold with SS, TT and FF loaded together, repairs setup at SS, and routes only
 the nets that it changed, with a free site beside each new or changed cell.
 The detailed router rips up and reroutes kept wires in its search and repair,
-and in r19 it left the trunk open that way. The trunk-rule nets are therefore
-held as special wires at their real width while the ECO routes (a special net
-is never routed again), and the ECO refuses a result in which any of them
-differs from its wire before the route. It then extracts its own result, repairs and routes once more, times both
+and in r19, with the trunk rule's spacing widened for the route, it left the
+trunk open that way. The rule is now widened only where the trunk itself is
+routed again, and the ECO refuses a result in which any trunk-rule net's wire
+differs from its wire before the route. (It also copies those nets as
+special wires for the route, which the router most likely does not see; see
+runs/r20_make_signoff.rst.) It then extracts its own result, repairs and routes once more, times both
 routed rounds at SS on their own extractions and keeps the better. On the
 kept round it trims the macro clock pins again by threshold-voltage swaps
 alone, then swaps the cells of the last failing paths one threshold voltage
