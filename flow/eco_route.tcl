@@ -187,6 +187,41 @@ foreach net [$block getNets] {
 }
 set held_signature [lmap net $held {wire_signature $net}]
 
+# Keep rerouted wires clear of the kept trunk
+# The router reads the kept trunk at the layer's width, 0.032 um inside its
+# real edge on M6 and M7, and in r20 it put a via pad 0.064 um from that edge,
+# where the LEF asks 0.072 um. Every rerouted net without a rule of its own
+# therefore gets one for the route that spaces it by the LEF's spacing beside
+# the trunk's width on those layers. Measured from the thin outline, that
+# keeps it 0.104 um from the trunk's real edge, and the trunk itself, which
+# keeps the flow's rule, is in no violation. The rule goes after the route.
+set clearance_rule [$block findNonDefaultRule eco_trunk_clearance]
+if {$clearance_rule eq "NULL"} {
+  set clearance_rule [odb::dbTechNonDefaultRule_create $block eco_trunk_clearance]
+  set trunk_rule [$block findNonDefaultRule clock_trunk_rule]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    set rule [odb::dbTechLayerRule_create $clearance_rule $layer]
+    $rule setWidth [$layer getWidth]
+    set spacing [$layer getSpacing]
+    set wide [$trunk_rule getLayerRule $layer]
+    if {$wide ne "NULL" && [$wide getWidth] > [$layer getWidth]} {
+      set spacing [$layer getSpacing [$wide getWidth] 0]
+    }
+    $rule setSpacing $spacing
+  }
+}
+set cleared {}
+foreach net $touched {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    $net setNonDefaultRule $clearance_rule
+    lappend cleared $net
+  }
+}
+eco_note "[llength $cleared] rerouted nets spaced from the trunk for the route"
+
 # Route from new guides
 # Nets made by the repair sessions have no guides, which an incremental global
 # route in a new session does not give them, so global routing runs in full.
@@ -277,6 +312,9 @@ if {!$routed} {
   }
 }
 eco_note "detailed route done"
+foreach net $cleared {
+  $net setNonDefaultRule NULL
+}
 
 # Give the held trunk back its own wire, and refuse any change to it
 release_nets $held
