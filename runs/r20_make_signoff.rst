@@ -115,6 +115,13 @@ shapes (it finds r20's marker on r20's result, and nothing else).
    * - trunk left regular, a frame of obstructions 0.040 to 0.072 um outside
        its wide shapes, made before ``pin_access``
      - stopped after 20 minutes at 18 violations, not converging
+   * - every rerouted net without a rule of its own given one for the route
+       (``eco_trunk_clearance``: the LEF's 0.072 um spacing beside the
+       trunk's width on M6 and M7, the layer's spacing elsewhere), made before
+       ``pin_access`` (76ffa47)
+     - 273 nets spaced; no router violation after 937 s on six threads; all
+       13 trunk-rule nets unchanged; no shape of another net within 0.072 um
+       of the trunk's wide shapes
 
 Level runs after r20, each ``make signoff`` from a clean clone:
 
@@ -132,6 +139,7 @@ Level runs after r20, each ``make signoff`` from a clean clone:
   The ECO stopped, and the run was stopped in the final stage.
 
 Which of the two changes made r23's route fail was not separated. Both are
-reverted, and the flow is again r20's (a731f88); only comments and records
-changed since. The loop's setup miss and the trunk's spacing marker stay
-open in signoff/pending.
+reverted (b6030e3), and the flow is r20's (a731f88) with one change since,
+the clearance rule of the last try above (76ffa47), which has been through
+the ECO's route step on r20's database and no level run. The loop's setup
+miss and the trunk's spacing marker stay open in signoff/pending.

@@ -25,9 +25,12 @@ complete level run, r20 at a731f88, has no open net and passes the clock
 slew, the clock report and all but three sign-off checks: setup missed by
 4.7 ps at SS on 3 endpoints of one read-merge-write loop, one M6 spacing
 marker beside the trunk, and the view comparison, since views/ holds release
-1.0's views. The flow is r20's again: the fixes tried for the two misses
-after it failed (runs/r20_make_signoff.rst) and are reverted. Every open item
-stands in `signoff/pending` with its figure.
+1.0's views. The fixes tried for the two misses after r20 failed and are
+reverted (runs/r20_make_signoff.rst). The flow is r20's with one change: the
+ECO's route spaces every rerouted net from the kept trunk by the LEF's wide
+spacing, which cleared the marker when the ECO's route step alone ran on
+r20's database, and has not been through a level run. Every open item stands
+in `signoff/pending` with its figure.
 
 ## Targets and measured figures
 
@@ -142,8 +145,10 @@ the nets that it changed, with a free site beside each new or changed cell.
 The detailed router rips up and reroutes kept wires in its search and repair,
 and in r19, with the trunk rule's spacing widened for the route, it left the
 trunk open that way. The rule is now widened only where the trunk itself is
-routed again, and the ECO refuses a result in which any trunk-rule net's wire
-differs from its wire before the route. (It also copies those nets as
+routed again, every other rerouted net gets a rule for the route that spaces
+it by the LEF's spacing beside the trunk's width on M6 and M7, and the ECO
+refuses a result in which any trunk-rule net's wire differs from its wire
+before the route. (It also copies those nets as
 special wires for the route, which the router most likely does not see; see
 runs/r20_make_signoff.rst.) It then extracts its own result, repairs and routes once more, times both
 routed rounds at SS on their own extractions and keeps the better. On the
