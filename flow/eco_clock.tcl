@@ -243,6 +243,30 @@ proc fit_pin {iterm goal early late} {
       add_delay $input
     }
   }
+
+  # Leave the trim a fine step on a window read clock
+  # A lone buffer at a macro clock pin drives its 25 fF, where one threshold-
+  # voltage step of a BUFx4 is 19 ps at SS, more than the window read clock's
+  # window of about 10 ps: in r20 the trim left the read clock of pass 0,
+  # path 0 0.4 ps late and its read-merge-write loop 4.7 ps short. A window
+  # read clock (the rows that are early of the mean and may not land late)
+  # therefore keeps a delay cell in front of a larger buffer where such a pair
+  # lands inside the window, so each swap moves it a few ps. Where none does,
+  # the lone buffer stays. The rule covered every pin that may not land late
+  # in r21 and r23, whose 20 delay cells came with an ECO route that did not
+  # finish in r23; with the four window read clocks alone, the whole ECO on
+  # r20's database routed clean and ended at -0.6 ps (runs/r20_make_signoff.rst).
+  if {$late == 0 && $::fit_offset < 0 && ![llength [delay_chain $input]]} {
+    set lone [[$buffer getMaster] getName]
+    add_delay $input
+    set delay [lindex [delay_chain $input] 0]
+    set error [fit_masters $iterm $goal $early $late [list $buffer $delay] \
+      [list $::early_masters [vt_versions [[$delay getMaster] getName]]]]
+    if {$error < -$early || $error > $late} {
+      remove_delay $input
+      $buffer swapMaster [[ord::get_db] findMaster $lone]
+    }
+  }
   return [expr {[arrival $iterm] - $goal}]
 }
 
@@ -253,6 +277,7 @@ foreach iterm [macro_clock_pins] {
   set label [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   lassign [pin_window $iterm $mean] offset goal early late
   set start [expr {[arrival $iterm] - $goal}]
+  set ::fit_offset $offset
   set error [fit_pin $iterm $goal $early $late]
   if {$error < -$early || $error > $late} {
     incr outside

@@ -138,8 +138,26 @@ Level runs after r20, each ``make signoff`` from a clean clone:
   5 cut spacings, one metal spacing, most of them on M2 and on clock nets).
   The ECO stopped, and the run was stopped in the final stage.
 
+The whole ECO (``make flow-eco``) on r20's routed database, with the delay
+cell kept only for the four window read clocks (rows early of the mean that
+may not land late), the clearance rule not yet in:
+
+* clock stage: 4 delay cells added, 0 pins outside their windows, insertion
+  347.2 ps at SS in the ECO's own timing; the read clock of pass 0, path 0
+  on ``BUFx3`` L behind a delay cell, 4.5 ps early of its goal;
+* both rounds routed with no router violation and the trunk unchanged; the
+  first round kept (−6.0 ps against −17.8 ps);
+* the trim moved that read clock from +2.0 to −3.3 ps of its goal by
+  swapping the delay cell to SLVT, which the lone buffer of r20 could not do;
+  setup −5.4 ps on 2 endpoints after the trim, −0.6 ps on 1 after the swaps,
+  against −4.7 ps in r20's ECO; hold at SS +23.5 ps; SLVT 9.46%.
+
+The last miss is the same loop, its read clock at 238.4 ps against 242.4 ps
+in r20: the trim aims at the window's centre, and the window reaches 6 ps
+further early. No sign-off ran on this result.
+
 Which of the two changes made r23's route fail was not separated. Both are
-reverted (b6030e3), and the flow is r20's (a731f88) with one change since,
-the clearance rule of the last try above (76ffa47), which has been through
-the ECO's route step on r20's database and no level run. The loop's setup
+reverted (b6030e3), and the flow is r20's (a731f88) with two changes since,
+neither through a level run: the clearance rule of the last route try above
+(76ffa47), and the delay cell for the four window read clocks alone. The loop's setup
 miss and the trunk's spacing marker stay open in signoff/pending.

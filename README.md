@@ -26,11 +26,13 @@ slew, the clock report and all but three sign-off checks: setup missed by
 4.7 ps at SS on 3 endpoints of one read-merge-write loop, one M6 spacing
 marker beside the trunk, and the view comparison, since views/ holds release
 1.0's views. The fixes tried for the two misses after r20 failed and are
-reverted (runs/r20_make_signoff.rst). The flow is r20's with one change: the
-ECO's route spaces every rerouted net from the kept trunk by the LEF's wide
-spacing, which cleared the marker when the ECO's route step alone ran on
-r20's database, and has not been through a level run. Every open item stands
-in `signoff/pending` with its figure.
+reverted (runs/r20_make_signoff.rst). The flow is r20's with two changes,
+neither through a level run: the ECO's route spaces every rerouted net from
+the kept trunk by the LEF's wide spacing, which cleared the marker when the
+ECO's route step alone ran on r20's database; and each window read clock keeps
+a delay cell before its buffer, so that the trim has a fine step, with which
+the whole ECO on r20's database ended at −0.6 ps on one endpoint in its own
+timing. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and measured figures
 
