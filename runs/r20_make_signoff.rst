@@ -69,6 +69,9 @@ step is the sign-off command. Against r19 and r16:
   52.4 ps, all 32 macro pins within 12.2 ps of intent at SS. IR drop 2.09%
   on VDD, 1.65% on VSS; idle power 6.57%; SLVT 10.60%; hold buffers 2.00%.
 
+.. image:: r20_final.png
+   :alt: r20's final layout, all layers, drawn by scripts/layout_picture.py from its GDS
+
 The loop's miss
 ---------------
 
