@@ -10,7 +10,10 @@ specification was written, and are held to the same standard. Rows 18 onward
 came from a second reading of the plan. Rows 23 onward came from a review of
 the clock tree change of release 1.1 (SLVT pass gates, the trunk rule's
 spacing, and the skew schedule's windows and trim), in a review session that
-had the requirements, the specification and the schedule table.
+had the requirements, the specification and the schedule table. Rows 28
+onward came from a review session of the ECO's delay cell before each window
+read clock and its clearance rule beside the kept trunk, which had the
+requirements, the specification, the schedule and the run record of r20.
 
 Bench tests are named as in ``tb/runs.json`` (``+test=NAME``), where one run
 can list several tests, each starting from its own reset.
@@ -273,3 +276,59 @@ can list several tests, each starting from its own reset.
        so that gate keeps the SLVT cell, as in r16.
      - the tree stage's log, which names each swapped gate, and insertion in
        the clock report at SS (r20)
+   * - 28
+     - The clearance rule at 0.072 um, measured by the router from the trunk's
+       thin outline, still allows r20's via pad, which stands 0.096 um from
+       that outline and 0.064 um from the real edge. The clean route of the
+       first try was a different route, not a cure.
+     - serious
+     - The rule spaces by 0.104 um on M6 and M7, the LEF's 0.072 um plus the
+       0.032 um between the thin outline and the real edge.
+     - the ECO's route step on r20's ``3_hold.odb`` with the rule at 0.104 um
+       (runs/r20_make_signoff.rst), then sign-off's routing check in the next
+       level run
+   * - 29
+     - The delay cell and the clearance rule have never run together. r23
+       failed its ECO route on a pair of changes that were not separated.
+     - serious
+     - None in the design. The next level run is the first with both.
+     - the next ``make signoff``
+   * - 30
+     - The loop still misses after the swaps (−0.6 ps on r20's database in the
+       ECO's own timing), because the fit and the trim aim at the centre of
+       the window read clock's window, about 6 ps short of its early edge.
+     - serious
+     - Not made yet. Read-data hold at FF (at least 121 ps in r15) allows the
+       window read clocks to aim toward their early bound.
+     - the pending row for setup at SS, and the loop's slack in the ECO's judge
+       logs
+   * - 31
+     - The trim moves read clocks early and times SS alone, while read-data
+       hold shows at FF.
+     - minor
+     - None. Read-data hold from every pass macro at FF was at least 121 ps
+       in r15, against trim moves of a few ps.
+     - sign-off hold at FF in ``func`` and ``shift``
+   * - 32
+     - The pair is added even where the lone buffer already fits its window:
+       path 1, pass 1 went from a lone ``BUFx2`` SL to a ``BUFx10`` R behind a
+       delay cell, a larger cell at the macro pin edge.
+     - minor
+     - None yet. The ECO's clock log names each pin's buffer.
+     - the ECO's clock log
+   * - 33
+     - The clearance rule costs M6 and M7 tracks for every rerouted net, and
+       nets rerouted at the router's markers or in the data-net fallback get
+       no rule.
+     - minor
+     - None. On r20's database the first iteration's violations rose from
+       982 to 1,290 and the route still finished with none.
+     - the ECO's route log in the next level run
+   * - 34
+     - The rerouted wires keep references to the clearance rule's layer
+       rules after the rule is taken off their nets, and the rule stays in the
+       block.
+     - minor
+     - None. Its widths are the layers' own, so the wires and their
+       parasitics are unchanged.
+     - sign-off's parasitics and routing checks in the next level run

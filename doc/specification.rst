@@ -300,9 +300,12 @@ The root gate drives one ``BUFx24`` beside the ``clk_dfe`` pin, which drives
 a trunk along the centre line to four taps, one at the centroid of each
 quadrant's registers, and to the four pass clock gates. The trunk is routed on
 M6 and M7 at three times the minimum width, with the LEF's 0.072 um spacing
-for that width. The timing ECO widens that spacing to 0.104 um for its own
-route, because its router reads the kept trunk wires at the layer's own width,
-and the LEF's 0.072 um then holds from the real edge. The clock
+for that width. The timing ECO's router reads the kept trunk wires at the
+layer's own width, 0.032 um inside their real edge. Every net that the ECO
+routes again is therefore spaced by 0.104 um on M6 and M7 for that route, so
+that the LEF's 0.072 um holds from the trunk's real edge, and the trunk's own
+spacing is widened the same way only where the trunk itself is routed again.
+The clock
 gates on the trunk, one for each pass and one for the response queue, are the
 SLVT ``ICGx2``. Balance delay after each pass gate holds the
 pass's registers at the common mean, and the read clocks of the pass's macros
@@ -318,7 +321,10 @@ that lands early costs the loop too. The read clock's goal therefore moves
 early with its write clock, inside the read clock's own window. The timing ECO
 fits each pin into its window by buffer size and threshold voltage on the
 extracted routed database, and as its last step trims the pins again by
-threshold-voltage swaps alone, which leave every wire in place.
+threshold-voltage swaps alone, which leave every wire in place. A lone buffer
+at a macro pin's 25 fF moves up to 19 ps in one such swap, so each window
+read clock keeps a delay cell in front of its buffer where the pair fits its
+window, and the trim then moves it a few ps at a time.
 
 Floorplan
 ---------

@@ -191,10 +191,10 @@ set held_signature [lmap net $held {wire_signature $net}]
 # The router reads the kept trunk at the layer's width, 0.032 um inside its
 # real edge on M6 and M7, and in r20 it put a via pad 0.064 um from that edge,
 # where the LEF asks 0.072 um. Every rerouted net without a rule of its own
-# therefore gets one for the route that spaces it by the LEF's spacing beside
-# the trunk's width on those layers. Measured from the thin outline, that
-# keeps it 0.104 um from the trunk's real edge, and the trunk itself, which
-# keeps the flow's rule, is in no violation. The rule goes after the route.
+# therefore gets one for the route that spaces it on those layers by the
+# LEF's spacing beside the trunk's width plus the 0.032 um that the router
+# does not see, 0.104 um from the thin outline. The trunk itself keeps the
+# flow's rule and is in no violation.
 set clearance_rule [$block findNonDefaultRule eco_trunk_clearance]
 if {$clearance_rule eq "NULL"} {
   set clearance_rule [odb::dbTechNonDefaultRule_create $block eco_trunk_clearance]
@@ -208,7 +208,7 @@ if {$clearance_rule eq "NULL"} {
     set spacing [$layer getSpacing]
     set wide [$trunk_rule getLayerRule $layer]
     if {$wide ne "NULL" && [$wide getWidth] > [$layer getWidth]} {
-      set spacing [$layer getSpacing [$wide getWidth] 0]
+      set spacing [expr {[$layer getSpacing [$wide getWidth] 0] + ([$wide getWidth] - [$layer getWidth]) / 2}]
     }
     $rule setSpacing $spacing
   }

@@ -124,6 +124,13 @@ shapes (it finds r20's marker on r20's result, and nothing else).
        ``pin_access`` (76ffa47)
      - 273 nets spaced; no router violation after 937 s on six threads; all
        13 trunk-rule nets unchanged; no shape of another net within 0.072 um
+       of the trunk's wide shapes. The review (design review row 28) found
+       that this rule, measured from the outline that the router reads,
+       still allows r20's pad, so this was a different route, not a cure
+   * - the same rule at 0.104 um on M6 and M7 (the LEF's 0.072 um plus the
+       0.032 um between the real edge and the outline that the router reads)
+     - 273 nets spaced; no router violation after 714 s on eight threads; all
+       13 trunk-rule nets unchanged; no shape of another net within 0.072 um
        of the trunk's wide shapes
 
 Level runs after r20, each ``make signoff`` from a clean clone:
@@ -162,5 +169,5 @@ further early. No sign-off ran on this result.
 Which of the two changes made r23's route fail was not separated. Both are
 reverted (b6030e3), and the flow is r20's (a731f88) with two changes since,
 neither through a level run: the clearance rule of the last route try above
-(76ffa47), and the delay cell for the four window read clocks alone. The loop's setup
+(at 0.104 um), and the delay cell for the four window read clocks alone. The loop's setup
 miss and the trunk's spacing marker stay open in signoff/pending.

@@ -148,7 +148,9 @@ The detailed router rips up and reroutes kept wires in its search and repair,
 and in r19, with the trunk rule's spacing widened for the route, it left the
 trunk open that way. The rule is now widened only where the trunk itself is
 routed again, every other rerouted net gets a rule for the route that spaces
-it by the LEF's spacing beside the trunk's width on M6 and M7, and the ECO
+it by 0.104 um on M6 and M7 (the LEF's 0.072 um beside the trunk's width, plus
+the 0.032 um between the real edge and the outline that the router reads),
+and the ECO
 refuses a result in which any trunk-rule net's wire differs from its wire
 before the route. (It also copies those nets as
 special wires for the route, which the router most likely does not see; see
