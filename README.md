@@ -28,11 +28,11 @@ marker beside the trunk, and the view comparison, since views/ holds release
 1.0's views. The fixes tried for the two misses after r20 failed and are
 reverted (runs/r20_make_signoff.rst). The flow is r20's with two changes,
 neither through a level run: the ECO's route spaces every rerouted net from
-the kept trunk by the LEF's wide spacing, which cleared the marker when the
-ECO's route step alone ran on r20's database; and each window read clock keeps
-a delay cell before its buffer, so that the trim has a fine step, with which
-the whole ECO on r20's database ended at −0.6 ps on one endpoint in its own
-timing. Every open item stands in `signoff/pending` with its figure.
+the kept trunk by 0.104 um on M6 and M7, which left no shape within 0.072 um
+of the trunk when the ECO's route step alone ran on r20's database; and each
+window read clock keeps a delay cell before its buffer, so that the trim has a
+fine step, with which the whole ECO on r20's database ended at −0.6 ps on one
+endpoint in its own timing. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and measured figures
 
