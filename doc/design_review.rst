@@ -298,10 +298,16 @@ can list several tests, each starting from its own reset.
        ECO's own timing), because the fit and the trim aim at the centre of
        the window read clock's window, about 6 ps short of its early edge.
      - serious
-     - Not made yet. Read-data hold at FF (at least 121 ps in r15) allows the
-       window read clocks to aim toward their early bound.
-     - the pending row for setup at SS, and the loop's slack in the ECO's judge
-       logs
+     - The trim aims each window read clock 1 ps inside its window's early
+       bound; the clock stage's fit still aims at the centre. On r20's
+       database after the ECO, the read address had at least 450 ps of setup
+       at SS and the read data at least 114 ps of hold at FF, which an
+       earlier read clock spends. With the new aim, the trim, swap and judge
+       steps alone on the ECO experiment's routed database moved the loop's
+       read clock of
+       pass 0, path 0 from −3.4 to −8.0 ps of its goal, and the judge after
+       the swaps read +2.5 ps on 0 endpoints, against −0.6 ps on 1.
+     - the next ``make signoff``: sign-off setup at SS and the clock report
    * - 31
      - The trim moves read clocks early and times SS alone, while read-data
        hold shows at FF.

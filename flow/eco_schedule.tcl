@@ -119,11 +119,13 @@ proc vt_versions {master} {
 
 # Fit a pin into its window by choosing a master for each cell
 # Every combination of the given choices is timed. A result inside the window
-# scores its distance from the window's centre, and each SLVT cell costs a
-# little, so that LVT and RVT come first. A result outside it scores far worse,
-# by its distance from the window.
-proc fit_masters {iterm goal early late cells choices} {
-  set aim [expr {$goal + ($late - $early) / 2.0}]
+# scores its distance from the aim, by default the window's centre, and each
+# SLVT cell costs a little, so that LVT and RVT come first. A result outside it
+# scores far worse, by its distance from the window.
+proc fit_masters {iterm goal early late cells choices {aim ""}} {
+  if {$aim eq ""} {
+    set aim [expr {$goal + ($late - $early) / 2.0}]
+  }
   set combinations [list {}]
   foreach options $choices {
     set grown {}
