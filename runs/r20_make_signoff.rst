@@ -171,3 +171,34 @@ reverted (b6030e3), and the flow is r20's (a731f88) with two changes since,
 neither through a level run: the clearance rule of the last route try above
 (at 0.104 um), and the delay cell for the four window read clocks alone. The loop's setup
 miss and the trunk's spacing marker stay open in signoff/pending.
+
+The trim's aim for the window read clocks was then moved to 1 ps inside the
+early bound of their windows (99292c7). The trim, swap and judge steps alone
+were run again with it on that experiment's chosen routed database, with no
+other step and no sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the swaps, ECO's own timing at SS
+     - aim at the centre
+     - aim 1 ps inside the early bound
+   * - read clock of pass 0, path 0, error to its goal
+     - −3.4 ps (window −9.8/+0)
+     - −8.0 ps
+   * - read clock of pass 0, path 1
+     - −4.6 ps (window −7.5/+0)
+     - −7.3 ps
+   * - worst setup
+     - −0.6 ps, 1 endpoint
+     - +2.5 ps, 0 endpoints
+   * - hold at SS after the trim
+     - +23.5 ps
+     - +23.5 ps
+
+A session of its own on the final database of that experiment read the window
+macros' read address at 451.0 ps of setup at SS or more and 28.1 ps of hold at
+FF or more, and the paths from their read clocks at 114.8 ps of hold at FF or
+more. A read clock a few ps earlier spends that much of the address's setup
+and the read data's hold, and all three stay met by wide margins. The read
+clocks of path 1 already sat within 0.2 ps of their new aim and did not move.

@@ -269,6 +269,17 @@ standard-cell area without macros or taps, unless the row says otherwise.
      - 23 router violations in the ECO
      - not read
 
+   * - r24
+     - ``make signoff`` at b75b7f9; the delay cell and the clearance rule together
+     - stopped in the flow's placement, superseded by r25 (the trim's new aim)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+
 Figures from r07 on are the sign-off command's, on its own extraction. The
 command writes runs/signoff.csv with ``--record``.
 
