@@ -14,6 +14,9 @@ had the requirements, the specification and the schedule table. Rows 28
 onward came from a review session of the ECO's delay cell before each window
 read clock and its clearance rule beside the kept trunk, which had the
 requirements, the specification, the schedule and the run record of r20.
+Rows 35 onward came from a review session of the trim's aim toward the early
+bound of each window read clock, which had the same documents, the change and
+the logs of the trim steps run with it.
 
 Bench tests are named as in ``tb/runs.json`` (``+test=NAME``), where one run
 can list several tests, each starting from its own reset.
@@ -299,14 +302,14 @@ can list several tests, each starting from its own reset.
        the window read clock's window, about 6 ps short of its early edge.
      - serious
      - The trim aims each window read clock 1 ps inside its window's early
-       bound; the clock stage's fit still aims at the centre. On r20's
-       database after the ECO, the read address had at least 450 ps of setup
-       at SS and the read data at least 114 ps of hold at FF, which an
-       earlier read clock spends. With the new aim, the trim, swap and judge
-       steps alone on the ECO experiment's routed database moved the loop's
-       read clock of
-       pass 0, path 0 from −3.4 to −8.0 ps of its goal, and the judge after
-       the swaps read +2.5 ps on 0 endpoints, against −0.6 ps on 1.
+       bound, and the clock stage's fit still aims at the centre. In the ECO
+       experiment on r20's routed database, the read address had at least
+       450 ps of setup at SS and the read data at least 114 ps of hold at FF,
+       which an earlier read clock spends. With the new aim, the trim, swap
+       and judge steps alone on that experiment's routed database moved the
+       loop's read clock of pass 0, path 0 from −3.4 to −8.0 ps of its goal,
+       and the judge after the swaps read +2.5 ps on 0 endpoints, against
+       −0.6 ps on 1.
      - the next ``make signoff``: sign-off setup at SS and the clock report
    * - 31
      - The trim moves read clocks early and times SS alone, while read-data
@@ -338,3 +341,22 @@ can list several tests, each starting from its own reset.
      - None. Its widths are the layers' own, so the wires and their
        parasitics are unchanged.
      - sign-off's parasitics and routing checks in the next level run
+   * - 35
+     - A window write clock that lands 11 to 12 ps early shrinks its read
+       clock's window below 1 ps, and an aim 1 ps inside the early bound then
+       falls late of the window (at −11.5 ps the window runs from −82.0 to
+       −81.5 ps of the mean and the aim is −81.0 ps), so the fit picks the
+       result nearest the late edge. The window write clocks sat at −2.2 to
+       −8.2 ps in r20 and the experiment, so the case was not reached.
+     - minor
+     - The aim is 1 ps inside the early bound or the window's centre,
+       whichever lies nearer that bound.
+     - the trim log's second pass, which prints each pin's window and error
+   * - 36
+     - The comments said the read data's hold at FF loses as much as the read
+       clock moves at SS. The swap that moved the read clock of pass 0,
+       path 0 by 4.7 ps at SS moved it by 1.2 ps at FF, and the loop's hold at
+       FF fell from 115.2 to 114.1 ps in both modes.
+     - minor
+     - The comments and the specification give the measured figures.
+     - sign-off hold at FF in ``func`` and ``shift``

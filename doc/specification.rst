@@ -327,10 +327,11 @@ read clock keeps a delay cell in front of its buffer where the pair fits its
 window, and the trim then moves it a few ps at a time. The fit aims each pin
 at the centre of its window, since repairs and a reroute follow it. The trim
 aims each window read clock 1 ps inside the early bound of its window instead,
-since the loop gains all that its read clock lands early, and the read
-address's setup at SS and the read data's hold at FF, which lose as much, have
-hundreds and over a hundred ps to spare; that bound stays 3 ps inside the clock
-report's limit of 15 ps at SS.
+or at its centre where less than 2 ps of the window is left. The loop gains
+all that its read clock lands early, and the read address's setup at SS and
+the read data's hold at FF, which that move spends, have hundreds and over a
+hundred ps to spare. The early bound stays 3 ps inside the clock report's
+limit of 15 ps at SS.
 
 Floorplan
 ---------

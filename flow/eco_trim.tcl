@@ -17,20 +17,22 @@ eco_report_slack hold "func SS before trim"
 # A window read clock (a row early of the mean that may not land late)
 # launches the read-merge-write loop, whose setup gains all that the read
 # clock lands early. The same move costs the read address's setup at SS and
-# the read data's hold at FF as much, where the ECO experiment on r20's
-# database (runs/r20_make_signoff.rst) read over 450 ps and at least 114 ps,
-# and gains the read address's hold at FF (at least 28 ps). At the window's
-# centre the loop of pass 0, path 0 still missed by 0.6 ps there, and with
-# this aim the judge after the swaps read +2.5 ps on the same routed
-# database. These pins therefore aim 1 ps inside the window's
-# early bound, which stays 3 ps inside the clock report's limit of 15 ps.
-# Every other pin aims at its window's centre. Only the trim aims early: it
-# swaps cells on routed wires, where the pin moves no further before
-# sign-off, while the clock stage's fit has repairs and a reroute after it.
+# the read data's hold at FF, where the ECO experiment on r20's routed
+# database (runs/r20_make_signoff.rst) read over 450 ps and at least 114 ps;
+# a swap that moved one read clock 4.7 ps at SS moved it 1.2 ps at FF. At the
+# window's centre the loop of pass 0, path 0 still missed by 0.6 ps there,
+# and with this aim the judge after the swaps read +2.5 ps on the same routed
+# database. These pins therefore aim 1 ps inside the window's early bound,
+# which stays 3 ps inside the clock report's limit of 15 ps, or at the
+# window's centre where a write clock that landed early has left less than
+# 2 ps of it. Every other pin aims at its window's centre. Only the trim aims
+# early: it swaps cells on routed wires, where the pin moves no further
+# before sign-off, while the clock stage's fit has repairs and a reroute
+# after it.
 set ::trim_early_margin 1.0
 proc trim_aim {offset goal early late} {
   if {$late == 0 && $offset < 0} {
-    return [expr {$goal - $early + $::trim_early_margin}]
+    return [expr {$goal - $early + min($::trim_early_margin, $early / 2.0)}]
   }
   return ""
 }
