@@ -271,7 +271,18 @@ standard-cell area without macros or taps, unless the row says otherwise.
 
    * - r24
      - ``make signoff`` at b75b7f9; the delay cell and the clearance rule together
-     - stopped in the flow's placement, superseded by r25 (the trim's new aim)
+     - stopped in the flow's placement, superseded by r25 and r26 (the trim's new aim)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+
+   * - r25
+     - ``make signoff`` at 99292c7; r24's flow and the trim's early aim
+     - stopped in the flow's placement, superseded by r26 (review row 35)
      - not read
      - not read
      - not read
