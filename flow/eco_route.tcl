@@ -190,13 +190,19 @@ set held_signature [lmap net $held {wire_signature $net}]
 # Keep rerouted wires clear of the kept trunk
 # The router reads the kept trunk at the layer's width, 0.032 um inside its
 # real edge on M6 and M7, and in r20 it put a via pad 0.064 um from that edge,
-# where the LEF asks 0.072 um. Every rerouted net without a rule of its own
-# therefore gets one for the route that spaces it on those layers by the
-# LEF's spacing beside the trunk's width plus the 0.032 um that the router
-# does not see, 0.104 um from the thin outline. The trunk itself keeps the
-# flow's rule and is in no violation.
-set clearance_rule [$block findNonDefaultRule eco_trunk_clearance]
-if {$clearance_rule eq "NULL"} {
+# where the LEF asks 0.072 um. A net routed again near the trunk therefore
+# gets a rule for the route that spaces it on those layers by the LEF's
+# spacing beside the trunk's width plus the 0.032 um that the router does not
+# see, 0.104 um from the thin outline. Given to all 278 rerouted nets of the
+# first round, the rule cost the ECO's setup at SS 11 ps (-17.2 against -6.0
+# ps on the same repairs of r20's database), so only the nets whose pins come
+# within 2 um of a wide trunk shape get it before the route, and a net that
+# the route still leaves too close is routed again with it.
+proc clearance_rule {block} {
+  set clearance_rule [$block findNonDefaultRule eco_trunk_clearance]
+  if {$clearance_rule ne "NULL"} {
+    return $clearance_rule
+  }
   set clearance_rule [odb::dbTechNonDefaultRule_create $block eco_trunk_clearance]
   set trunk_rule [$block findNonDefaultRule clock_trunk_rule]
   foreach layer [[ord::get_db_tech] getLayers] {
@@ -212,15 +218,103 @@ if {$clearance_rule eq "NULL"} {
     }
     $rule setSpacing $spacing
   }
+  return $clearance_rule
 }
+
+# Wide shapes of the kept trunk: {LAYER xl yl xh yh spacing}
+proc trunk_shapes {nets} {
+  set shapes {}
+  foreach net $nets {
+    foreach shape [wire_shapes $net] {
+      lassign $shape kind layer xl yl xh yh
+      if {$kind ne "rect"} {
+        continue
+      }
+      set width [expr {min($xh - $xl, $yh - $yl)}]
+      if {$width > [$layer getWidth]} {
+        lappend shapes [list $layer $xl $yl $xh $yh [$layer getSpacing $width 0]]
+      }
+    }
+  }
+  return $shapes
+}
+
+proc box_gap {xl yl xh yh txl tyl txh tyh} {
+  set dx [expr {max(0, $txl - $xh, $xl - $txh)}]
+  set dy [expr {max(0, $tyl - $yh, $yl - $tyh)}]
+  return [expr {sqrt(double($dx) * $dx + double($dy) * $dy)}]
+}
+
+# Nets whose pins come within a distance of a trunk shape
+proc nets_near_trunk {nets trunk distance} {
+  set near {}
+  foreach net $nets {
+    set boxes [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
+    if {![llength $boxes]} {
+      continue
+    }
+    set xl [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set yl [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set xh [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set yh [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    foreach shape $trunk {
+      if {[box_gap $xl $yl $xh $yh {*}[lrange $shape 1 4]] <= $distance} {
+        lappend near $net
+        break
+      }
+    }
+  }
+  return $near
+}
+
+# Routed nets with a shape closer to a trunk shape on its layer than the LEF allows
+proc nets_too_close {block trunk} {
+  set close {}
+  foreach net [$block getNets] {
+    set ndr [$net getNonDefaultRule]
+    if {[$net getWire] eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} ||
+        ($ndr ne "NULL" && [$ndr getName] eq "clock_trunk_rule")} {
+      continue
+    }
+    set boxes {}
+    foreach shape [wire_shapes $net] {
+      if {[lindex $shape 0] eq "rect"} {
+        lappend boxes [lrange $shape 1 5]
+        continue
+      }
+      lassign $shape kind via x y
+      foreach box [$via getBoxes] {
+        if {[$box getTechLayer] ne "NULL"} {
+          lappend boxes [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      }
+    }
+    foreach box $boxes {
+      foreach shape $trunk {
+        if {[lindex $box 0] eq [lindex $shape 0] &&
+            [box_gap {*}[lrange $box 1 4] {*}[lrange $shape 1 4]] < [lindex $shape 5]} {
+          lappend close $net
+          break
+        }
+      }
+      if {$net in $close} {
+        break
+      }
+    }
+  }
+  return $close
+}
+
+set trunk [trunk_shapes $held]
 set cleared {}
-foreach net $touched {
+foreach net [nets_near_trunk $touched $trunk [expr {2 * [$block getDbUnitsPerMicron]}]] {
   if {[$net getNonDefaultRule] eq "NULL"} {
-    $net setNonDefaultRule $clearance_rule
+    $net setNonDefaultRule [clearance_rule $block]
     lappend cleared $net
   }
 }
-eco_note "[llength $cleared] rerouted nets spaced from the trunk for the route"
+eco_note "[llength $cleared] of [llength $touched] rerouted nets near the trunk spaced from it for the route"
 
 # Route from new guides
 # Nets made by the repair sessions have no guides, which an incremental global
@@ -312,6 +406,33 @@ if {!$routed} {
   }
 }
 eco_note "detailed route done"
+
+# Route again with the rule any net that the route left too close to the trunk
+for {set round 1} {$round <= 2} {incr round} {
+  set close [nets_too_close $block $trunk]
+  if {![llength $close]} {
+    break
+  }
+  foreach net $close {
+    eco_note "[$net getName] routed within the LEF's spacing of the trunk, routing it again with the rule"
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      $net setNonDefaultRule [clearance_rule $block]
+      lappend cleared $net
+    }
+  }
+  destroy_wires $close
+  global_route -congestion_iterations 30 -congestion_report_file $::eco_dir/congestion_trunk.rpt
+  if {![route_block $block trunk_$round]} {
+    write_db [file rootname $::env(ECO_OUTPUT)]-failed.odb
+    error "detailed routing failed after routing nets beside the trunk again"
+  }
+}
+set close [nets_too_close $block $trunk]
+if {[llength $close]} {
+  eco_note "[llength $close] nets stay within the LEF's spacing of the trunk: [lmap net $close {$net getName}]"
+} else {
+  eco_note "no routed shape within the LEF's spacing of the trunk"
+}
 foreach net $cleared {
   $net setNonDefaultRule NULL
 }

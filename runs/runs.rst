@@ -291,6 +291,17 @@ standard-cell area without macros or taps, unless the row says otherwise.
      - not read
      - not read
 
+   * - r26
+     - ``make signoff`` at fa18a53; the delay cell, the clearance rule on every rerouted net and the trim's early aim
+     - stopped in the flow's detailed route: the same ECO steps on the ECO experiment's database of r20 read −14.0 ps at SS with the rule on every rerouted net (runs/r26_trunk_clearance.rst)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+
 Figures from r07 on are the sign-off command's, on its own extraction. The
 command writes runs/signoff.csv with ``--record``.
 
