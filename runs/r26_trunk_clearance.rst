@@ -39,7 +39,7 @@ repairs after it then timed far worse than without the rule:
 The worst path runs from ``u_path0.u_drive.u_weight_im_q.sum_row[5]`` to
 ``product[31]``, with the same cells, loads and clock arrivals in both. Its
 data arrival is 18.9 ps later with the rule, 2 to 4 ps on each of its first
-15 stages, and six of its nets are longer. Reserving 0.104 um on M6 and M7
+15 stages, and eight of its 18 nets are longer. Reserving 0.104 um on M6 and M7
 for every rerouted net crowds the layers below, and the router's search and
 repair moves kept neighbours too.
 
