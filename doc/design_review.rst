@@ -16,7 +16,8 @@ read clock and its clearance rule beside the kept trunk, which had the
 requirements, the specification, the schedule and the run record of r20.
 Rows 35 onward came from a review session of the trim's aim toward the early
 bound of each window read clock, which had the same documents, the change and
-the logs of the trim steps run with it.
+the logs of the trim steps run with it. Rows 37 onward came from runs of the
+ECO's route step beside the trunk and a review session of its change.
 
 Bench tests are named as in ``tb/runs.json`` (``+test=NAME``), where one run
 can list several tests, each starting from its own reset.
@@ -360,3 +361,27 @@ can list several tests, each starting from its own reset.
      - minor
      - The comments and the specification give the measured figures.
      - sign-off hold at FF in ``func`` and ``shift``
+   * - 37
+     - The clearance rule on every rerouted net (row 33) costs more than
+       tracks. With it on all 278 nets of the first round, the same repairs
+       of r20's database timed −17.2 ps at SS once routed, against −6.0 ps
+       without it, and the whole ECO ended at −14.0 ps.
+     - serious
+     - Only the rerouted nets with a pin within 2 um of a wide trunk shape
+       get the rule (38 of 278), and after the route the ECO looks for any
+       shape within the LEF's spacing of the trunk. On the same database the
+       first round read −9.0 ps and the whole ECO +1.0 ps on no failing
+       endpoint in its own timing, with no shape too close to the trunk.
+     - runs/r26_trunk_clearance.rst, then sign-off's setup and routing
+       checks in the next level run
+   * - 38
+     - A net that the route leaves too close to the trunk is routed again
+       with the rule in the same session, but the router does not take a rule
+       set after pin access there: with the 2 um test switched off, r20's net
+       ``clknet_0_clock_tap_se_net`` came back too close after each of two
+       such routes (1,280 s in all).
+     - minor
+     - None yet. The 2 um test catches that net, and the ECO's log names any
+       net left too close, which sign-off's routing check then marks.
+     - the route step's log (``nets stay within the LEF's spacing``) and
+       sign-off's routing check
