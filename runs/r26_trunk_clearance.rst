@@ -83,3 +83,30 @@ threads:
      - −9.0 ps, 4 endpoints
 
 No sign-off ran on any of these databases.
+
+The rest of the ECO on that route, at the same thread counts as
+``make flow-eco``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO's own timing at SS
+     - rule near the trunk
+   * - first round, routed
+     - −9.0 ps, 4 endpoints (kept)
+   * - second round, routed (6 of 61 nets under the rule)
+     - −15.3 ps, 5 endpoints
+   * - after the trim
+     - −1.2 ps, 1 endpoint
+   * - after the swaps (kept)
+     - +1.0 ps, 0 endpoints
+
+In r20 the ECO's last figure (−4.70 ps on 3 endpoints) equalled sign-off's.
+
+A second try of the route step ran with the 2 um test switched off, so that
+only the check after the route could act. It found
+``clknet_0_clock_tap_se_net`` too close, as in r20, routed it again with the
+rule, and found it too close again after each of the two rounds: the router
+does not take a rule set after pin access in the same session. The step took
+1,280 s and ended with that net noted as left too close. The check therefore
+only reports, and the 2 um test is what keeps the trunk clear.
