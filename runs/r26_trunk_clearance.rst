@@ -108,5 +108,6 @@ only the check after the route could act. It found
 ``clknet_0_clock_tap_se_net`` too close, as in r20, routed it again with the
 rule, and found it too close again after each of the two rounds: the router
 does not take a rule set after pin access in the same session. The step took
-1,280 s and ended with that net noted as left too close. The check therefore
-only reports, and the 2 um test is what keeps the trunk clear.
+1,280 s and ended with that net noted as left too close. The reroute after
+the check does not help, so the 2 um test is what keeps the trunk clear, and
+the check's note names any net that is left too close.
