@@ -375,13 +375,25 @@ can list several tests, each starting from its own reset.
      - runs/r26_trunk_clearance.rst, then sign-off's setup and routing
        checks in the next level run
    * - 38
-     - A net that the route leaves too close to the trunk is routed again
-       with the rule in the same session, but the router does not take a rule
-       set after pin access there: with the 2 um test switched off, r20's net
-       ``clknet_0_clock_tap_se_net`` came back too close after each of two
-       such routes (1,280 s in all).
+     - A net that the route left too close to the trunk was routed again
+       with the rule in the same session, but the router does not take a
+       rule set after pin access there: with the 2 um test switched off, r20's
+       net ``clknet_0_clock_tap_se_net`` came back 0.064 um from the trunk
+       after each of two such routes (1,280 s in all), and the step still
+       passed with a note. The same held with the rule made before pin access
+       and only that net's assignment late.
+     - serious
+     - The reroute is removed. A route that leaves any shape within the LEF's
+       spacing of the trunk stops the step, so that the second round falls
+       back to the first and the first stops the ECO. ``make flow-eco-bad``
+       draws a wire 0.064 um beside the trunk in a copy of the result, which
+       the check must refuse.
+     - ``make flow-eco-bad`` (the ``clearance`` case) and the route step's log
+   * - 39
+     - The 2 um test measures from the bounding box of a net's pins, not from
+       each pin: 2 of the 38 nets under the rule on r20's database have their
+       nearest pin 3.94 and 8.30 um from the trunk.
      - minor
-     - None yet. The 2 um test catches that net, and the ECO's log names any
-       net left too close, which sign-off's routing check then marks.
-     - the route step's log (``nets stay within the LEF's spacing``) and
-       sign-off's routing check
+     - The comments and the specification say bounding box. The wider test
+       stays, since it is the only guard before the route.
+     - the route step's log, which counts the nets under the rule

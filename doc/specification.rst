@@ -302,10 +302,10 @@ quadrant's registers, and to the four pass clock gates. The trunk is routed on
 M6 and M7 at three times the minimum width, with the LEF's 0.072 um spacing
 for that width. The timing ECO's router reads the kept trunk wires at the
 layer's own width, 0.032 um inside their real edge. A net that the ECO routes
-again with a pin within 2 um of the trunk is therefore spaced by 0.104 um on
-M6 and M7 for that route, so that the LEF's 0.072 um holds from the trunk's
-real edge. After the route, any other net with a shape within the LEF's
-spacing of the trunk is routed again with the same rule. The trunk's own
+again, with its pins' bounding box within 2 um of the trunk, is therefore
+spaced by 0.104 um on M6 and M7 for that route, so that the LEF's 0.072 um
+holds from the trunk's real edge. A route that still leaves any shape within
+the LEF's spacing of the trunk is refused. The trunk's own
 spacing is widened the same way only where the trunk itself is routed again.
 The clock
 gates on the trunk, one for each pass and one for the response queue, are the

@@ -166,12 +166,14 @@ eco-judge-rounds-bad:
 	fi
 
 # Open one net of the result in a copy, which the routing check must refuse,
-# and remove the trunk's wire in another, which the held-wire check must refuse
+# remove the trunk's wire in another, which the held-wire check must refuse,
+# and draw a wire beside the trunk in a third, which the clearance check must
+# refuse
 .PHONY: flow-eco-bad
 
 flow-eco-bad:
 	@test -f $(ECO_DIR)/result.odb || { echo "eco: run flow-eco first"; exit 1; }
-	@for damage in net trunk; do \
+	@for damage in net trunk clearance; do \
 		if $(ECO_ENV) ECO_STEP=damage ECO_DAMAGE=$$damage ECO_INPUT=$(ECO_DIR)/result.odb \
 			$(ECO_OPENROAD) -threads 4 $(PBS_ROOT)/flow/eco.tcl > $(ECO_DIR)/damage_$$damage.log 2>&1; then \
 			echo "eco: the check passed the damaged $$damage"; exit 1; \

@@ -123,6 +123,69 @@ proc wire_shapes {net} {
   return $shapes
 }
 
+# Wide shapes of the kept trunk: {LAYER xl yl xh yh spacing}
+proc trunk_shapes {nets} {
+  set shapes {}
+  foreach net $nets {
+    foreach shape [wire_shapes $net] {
+      lassign $shape kind layer xl yl xh yh
+      if {$kind ne "rect"} {
+        continue
+      }
+      set width [expr {min($xh - $xl, $yh - $yl)}]
+      if {$width > [$layer getWidth]} {
+        lappend shapes [list $layer $xl $yl $xh $yh [$layer getSpacing $width 0]]
+      }
+    }
+  }
+  return $shapes
+}
+
+proc box_gap {xl yl xh yh txl tyl txh tyh} {
+  set dx [expr {max(0, $txl - $xh, $xl - $txh)}]
+  set dy [expr {max(0, $tyl - $yh, $yl - $tyh)}]
+  return [expr {sqrt(double($dx) * $dx + double($dy) * $dy)}]
+}
+
+# Routed nets with a shape closer to a trunk shape on its layer than the LEF allows
+proc nets_too_close {block trunk} {
+  set close {}
+  foreach net [$block getNets] {
+    set ndr [$net getNonDefaultRule]
+    if {[$net getWire] eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} ||
+        ($ndr ne "NULL" && [$ndr getName] eq "clock_trunk_rule")} {
+      continue
+    }
+    set boxes {}
+    foreach shape [wire_shapes $net] {
+      if {[lindex $shape 0] eq "rect"} {
+        lappend boxes [lrange $shape 1 5]
+        continue
+      }
+      lassign $shape kind via x y
+      foreach box [$via getBoxes] {
+        if {[$box getTechLayer] ne "NULL"} {
+          lappend boxes [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      }
+    }
+    foreach box $boxes {
+      foreach shape $trunk {
+        if {[lindex $box 0] eq [lindex $shape 0] &&
+            [box_gap {*}[lrange $box 1 4] {*}[lrange $shape 1 4]] < [lindex $shape 5]} {
+          lappend close $net
+          break
+        }
+      }
+      if {$net in $close} {
+        break
+      }
+    }
+  }
+  return $close
+}
+
 # A wire's shapes by name, to compare before and after a route
 proc wire_signature {net} {
   if {[$net getWire] eq "NULL"} {

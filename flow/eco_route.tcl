@@ -195,9 +195,9 @@ set held_signature [lmap net $held {wire_signature $net}]
 # spacing beside the trunk's width plus the 0.032 um that the router does not
 # see, 0.104 um from the thin outline. Given to all 278 rerouted nets of the
 # first round, the rule cost the ECO's setup at SS 11 ps (-17.2 against -6.0
-# ps on the same repairs of r20's database), so only the nets whose pins come
-# within 2 um of a wide trunk shape get it before the route, and a net that
-# the route still leaves too close is routed again with it.
+# ps on the same repairs of r20's database), so only the nets whose pins'
+# bounding box comes within 2 um of a wide trunk shape get it before the
+# route, and a net that the route still leaves too close stops the step.
 proc clearance_rule {block} {
   set clearance_rule [$block findNonDefaultRule eco_trunk_clearance]
   if {$clearance_rule ne "NULL"} {
@@ -221,31 +221,7 @@ proc clearance_rule {block} {
   return $clearance_rule
 }
 
-# Wide shapes of the kept trunk: {LAYER xl yl xh yh spacing}
-proc trunk_shapes {nets} {
-  set shapes {}
-  foreach net $nets {
-    foreach shape [wire_shapes $net] {
-      lassign $shape kind layer xl yl xh yh
-      if {$kind ne "rect"} {
-        continue
-      }
-      set width [expr {min($xh - $xl, $yh - $yl)}]
-      if {$width > [$layer getWidth]} {
-        lappend shapes [list $layer $xl $yl $xh $yh [$layer getSpacing $width 0]]
-      }
-    }
-  }
-  return $shapes
-}
-
-proc box_gap {xl yl xh yh txl tyl txh tyh} {
-  set dx [expr {max(0, $txl - $xh, $xl - $txh)}]
-  set dy [expr {max(0, $tyl - $yh, $yl - $tyh)}]
-  return [expr {sqrt(double($dx) * $dx + double($dy) * $dy)}]
-}
-
-# Nets whose pins come within a distance of a trunk shape
+# Nets whose pins' bounding box comes within a distance of a trunk shape
 proc nets_near_trunk {nets trunk distance} {
   set near {}
   foreach net $nets {
@@ -265,45 +241,6 @@ proc nets_near_trunk {nets trunk distance} {
     }
   }
   return $near
-}
-
-# Routed nets with a shape closer to a trunk shape on its layer than the LEF allows
-proc nets_too_close {block trunk} {
-  set close {}
-  foreach net [$block getNets] {
-    set ndr [$net getNonDefaultRule]
-    if {[$net getWire] eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} ||
-        ($ndr ne "NULL" && [$ndr getName] eq "clock_trunk_rule")} {
-      continue
-    }
-    set boxes {}
-    foreach shape [wire_shapes $net] {
-      if {[lindex $shape 0] eq "rect"} {
-        lappend boxes [lrange $shape 1 5]
-        continue
-      }
-      lassign $shape kind via x y
-      foreach box [$via getBoxes] {
-        if {[$box getTechLayer] ne "NULL"} {
-          lappend boxes [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-        }
-      }
-    }
-    foreach box $boxes {
-      foreach shape $trunk {
-        if {[lindex $box 0] eq [lindex $shape 0] &&
-            [box_gap {*}[lrange $box 1 4] {*}[lrange $shape 1 4]] < [lindex $shape 5]} {
-          lappend close $net
-          break
-        }
-      }
-      if {$net in $close} {
-        break
-      }
-    }
-  }
-  return $close
 }
 
 set trunk [trunk_shapes $held]
@@ -407,32 +344,17 @@ if {!$routed} {
 }
 eco_note "detailed route done"
 
-# Route again with the rule any net that the route left too close to the trunk
-for {set round 1} {$round <= 2} {incr round} {
-  set close [nets_too_close $block $trunk]
-  if {![llength $close]} {
-    break
-  }
-  foreach net $close {
-    eco_note "[$net getName] routed within the LEF's spacing of the trunk, routing it again with the rule"
-    if {[$net getNonDefaultRule] eq "NULL"} {
-      $net setNonDefaultRule [clearance_rule $block]
-      lappend cleared $net
-    }
-  }
-  destroy_wires $close
-  global_route -congestion_iterations 30 -congestion_report_file $::eco_dir/congestion_trunk.rpt
-  if {![route_block $block trunk_$round]} {
-    write_db [file rootname $::env(ECO_OUTPUT)]-failed.odb
-    error "detailed routing failed after routing nets beside the trunk again"
-  }
-}
+# Refuse a net that the route left too close to the trunk
+# The router does not take a rule set after pin access in the same session:
+# routed again with the rule there, r20's clknet_0_clock_tap_se_net came back
+# 0.064 um from the trunk twice. Such a net stops the step, so that the
+# second round falls back to the first and the first stops the ECO.
 set close [nets_too_close $block $trunk]
 if {[llength $close]} {
-  eco_note "[llength $close] nets stay within the LEF's spacing of the trunk: [lmap net $close {$net getName}]"
-} else {
-  eco_note "no routed shape within the LEF's spacing of the trunk"
+  write_db [file rootname $::env(ECO_OUTPUT)]-failed.odb
+  error "[llength $close] nets routed within the LEF's spacing of the trunk: [lmap net $close {$net getName}]"
 }
+eco_note "no routed shape within the LEF's spacing of the trunk"
 foreach net $cleared {
   $net setNonDefaultRule NULL
 }

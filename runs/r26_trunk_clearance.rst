@@ -47,11 +47,11 @@ The rule for nets near the trunk
 --------------------------------
 
 The violation that the rule prevents can only come from a net routed beside
-the trunk. The ECO now gives the rule only to rerouted nets with a pin within
-2 um of a wide trunk shape, and after the route it checks every routed net's
-wire and via shapes against the trunk's wide shapes on the same layer,
-routing again with the rule any net closer than the LEF's spacing for the
-trunk's width (b89cc2a). The route step on the same ``3_hold.odb`` at eight
+the trunk. The ECO now gives the rule only to rerouted nets whose pins' bounding box
+comes within 2 um of a wide trunk shape, and after the route it checks every
+routed net's wire and via shapes against the trunk's wide shapes on the same
+layer, against the LEF's spacing for the trunk's width (b89cc2a, with the
+check's outcome changed as below). The route step on the same ``3_hold.odb`` at eight
 threads:
 
 .. list-table::
@@ -109,5 +109,8 @@ only the check after the route could act. It found
 rule, and found it too close again after each of the two rounds: the router
 does not take a rule set after pin access in the same session. The step took
 1,280 s and ended with that net noted as left too close. The reroute after
-the check does not help, so the 2 um test is what keeps the trunk clear, and
-the check's note names any net that is left too close.
+the check did not help, so it is removed: a net left too close now stops the
+route step, and the 2 um test is what keeps the trunk clear. ``make
+flow-eco-bad`` draws a wire 0.064 um beside the trunk in a copy of the ECO's
+result, which the check must refuse; on this route's database it refused it,
+and passed the database itself.
