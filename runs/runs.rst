@@ -302,6 +302,17 @@ standard-cell area without macros or taps, unless the row says otherwise.
      - not read
      - not read
 
+   * - r27
+     - ``make signoff`` at b89cc2a; the rule for the nets near the trunk, with a reroute after the route check
+     - stopped in the flow's detailed route, superseded by r28 (review row 38)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+
 Figures from r07 on are the sign-off command's, on its own extraction. The
 command writes runs/signoff.csv with ``--record``.
 
@@ -311,4 +322,4 @@ Records: :doc:`r01_trial_synthesis`, :doc:`r02_placement`, :doc:`r03_mutants`,
 :doc:`r10_make_signoff`, :doc:`r11_make_signoff`, :doc:`r12_eco_first_round`,
 :doc:`r13_eco_trial`, :doc:`r14_make_signoff`, :doc:`r15_make_signoff`,
 :doc:`release_1.0`, :doc:`r16_clock_trim`, :doc:`r17_r18_trunk_layers`, :doc:`r19_make_signoff`,
-:doc:`r20_make_signoff`.
+:doc:`r20_make_signoff`, :doc:`r26_trunk_clearance`.
