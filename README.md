@@ -144,20 +144,26 @@ session, extracts it as sign-off does, fits the macro clock pins into the
 windows of the skew schedule by buffer size and threshold voltage, repairs
 hold with SS, TT and FF loaded together, repairs setup at SS, and routes only
 the nets that it changed, with a free site beside each new or changed cell.
-The detailed router rips up and reroutes kept wires in its search and repair,
-and in r19, with the trunk rule's spacing widened for the route, it left the
-trunk open that way. The rule is now widened only where the trunk itself is
-routed again, every other rerouted net gets a rule for the route that spaces
-it by 0.104 um on M6 and M7 (the LEF's 0.072 um beside the trunk's width, plus
-the 0.032 um between the real edge and the outline that the router reads),
-and the ECO
-refuses a result in which any trunk-rule net's wire differs from its wire
-before the route. (It also copies those nets as
-special wires for the route, which the router most likely does not see; see
-runs/r20_make_signoff.rst.) It then extracts its own result, repairs and routes once more, times both
+The detailed router rips up and reroutes kept wires in its search and
+repair, and in r19, with the trunk rule's spacing widened for the route, it
+left the trunk open that way. The rule is now widened only where the trunk
+itself is routed again. The router reads the kept trunk at the layer's width,
+so each rerouted net whose pins' bounding box comes within 2 um of the trunk
+gets a rule for the route that spaces it by 0.104 um on M6 and M7 (the LEF's
+0.072 um beside the trunk's width, plus the 0.032 um between the real edge
+and the outline that the router reads). Given to every rerouted net, that
+rule cost 11 ps of setup (runs/r26_trunk_clearance.rst). The ECO refuses a
+route that leaves any shape within the LEF's spacing of the trunk, and a
+result in which any trunk-rule net's wire differs from its wire before the
+route. (It also copies those nets as special wires for the route, which the
+router most likely does not see; see runs/r20_make_signoff.rst.)
+
+It then extracts its own result, repairs and routes once more, times both
 routed rounds at SS on their own extractions and keeps the better. On the
 kept round it trims the macro clock pins again by threshold-voltage swaps
-alone, then swaps the cells of the last failing paths one threshold voltage
+alone, with each window read clock aimed 1 ps inside the early bound of its
+window, since the read-merge-write loop that it launches gains all that it
+lands early. It then swaps the cells of the last failing paths one threshold voltage
 faster, and keeps those swaps only where a session of their own times them
 better. Swaps keep every wire, so nothing is routed after it is judged. Fill,
 the final report and the GDS are rebuilt from its output.
@@ -185,7 +191,7 @@ offsets.
 The project's own checks stand in for what `signoff` does not measure, and
 each has been seen to fail on a bad input: the clock figures of the skew
 schedule (`scripts/clock_report.tcl`) and its table (`scripts/views/skew_table.py`),
-the hand-off views (`scripts/views/check_views.py`), the ECO's routing and its held trunk (`make flow-eco-bad`) and its choice between rounds (`make eco-judge-rounds-bad`), the scan chains (`scripts/scan_shift_sim.py`),
+the hand-off views (`scripts/views/check_views.py`), the ECO's routing, its held trunk and the trunk's clearance (`make flow-eco-bad`) and its choice between rounds (`make eco-judge-rounds-bad`), the scan chains (`scripts/scan_shift_sim.py`),
 unknown control outputs after reset (`scripts/four_state_sim.sh`), the SLVT
 share, hold-buffer area and utilization (`scripts/check_targets.tcl`), and
 standard-cell power with the datapath clock stopped (`scripts/idle_power.sh`).
