@@ -5,17 +5,17 @@ pbs,bench_cycles,5600
 pbs,bench_idle_end_ns,3256
 pbs,bench_idle_start_ns,2442
 pbs,bench_samples_per_cycle,2
-pbs,cell_area_um2,7360.13
+pbs,cell_area_um2,7368.98
 pbs,core_area_um2,20294.6
 pbs,die_area_um2,20946.5
 pbs,die_aspect,1.58872
 pbs,excepted_endpoints,16
 pbs,exceptions,8
-pbs,hold_slack_ns,0.00074
+pbs,hold_slack_ns,0.004768
 pbs,max_delays_ns,10.8138
 pbs,period_ns,0.8138
-pbs,power_mw,185.947
-pbs,setup_slack_ns,-0.007349
+pbs,power_mw,186.05
+pbs,setup_slack_ns,0.000968
 pbs,synth_cells,52330
 pbs,timed_endpoints,25762
-pbs,wire_length_um,331850
+pbs,wire_length_um,334858
