@@ -296,7 +296,8 @@ can list several tests, each starting from its own reset.
        failed its ECO route on a pair of changes that were not separated.
      - serious
      - None in the design. The next level run is the first with both.
-     - the next ``make signoff``
+     - r28 (``make signoff`` at 0fac31f): both rounds of the ECO routed
+       clean and the sign-off routing check found no marker
    * - 30
      - The loop still misses after the swaps (−0.6 ps on r20's database in the
        ECO's own timing), because the fit and the trim aim at the centre of
@@ -311,7 +312,8 @@ can list several tests, each starting from its own reset.
        loop's read clock of pass 0, path 0 from −3.4 to −8.0 ps of its goal,
        and the judge after the swaps read +2.5 ps on 0 endpoints, against
        −0.6 ps on 1.
-     - the next ``make signoff``: sign-off setup at SS and the clock report
+     - r28: sign-off setup at SS +1.0 ps, and the clock report passed with
+       the window read clocks 9.2 to 11.5 ps early of their intent
    * - 31
      - The trim moves read clocks early and times SS alone, while read-data
        hold shows at FF.

@@ -5,7 +5,7 @@ Integration notes
 instances, each serving two transmit paths. The ports, packets and registers
 are specified in :doc:`interface`, and the skew schedule inside the block in
 :doc:`skew_schedule`. The figures on this page come from the ``make signoff``
-run r15 of release 1.0 unless another run is named, as
+run r28 of release 1.1 unless another run is named, as
 ``scripts/integration_figures.py`` prints them from that run's outputs.
 
 Hand-off views
@@ -46,13 +46,14 @@ The timing views carry only part of the block's on-chip variation.
 keeps part of the late derate in the clock-to-output figures.
 ``make views-check`` compares each view with the flat block timed with and
 without the derates, and prints the margin that the views leave out. At the
-block's ports you must allow 30.6 ps more for setup and
-67.2 ps more for hold than the views give. For
+block's ports you must allow 30.3 ps more for setup and
+60.4 ps more for hold than the views give at SS, and 17.8 ps and 33.4 ps at
+FF. For
 sign-off, time the chip flat with ``pbs.v`` and the SPEF of each corner.
 
 A view has one clock-to-output figure per corner, which serves setup and hold
 alike. The block's earliest clock-to-output at FF, with derates, is
-223.9 ps. Use it for hold on the paths that the
+221.8 ps. Use it for hold on the paths that the
 drive outputs start. The fakeregfile macros have a typical view only, which
 serves both corners, so figures through a macro are estimates.
 
@@ -68,12 +69,12 @@ Clocks
      - latency inside the block at FF
    * - ``clk_dfe``
      - 813.8 ps
-     - 217.3 to 325.4 ps
-     - 124.8 to 210.2 ps
+     - 205.0 to 326.7 ps
+     - 123.6 to 208.0 ps
    * - ``clk_frm``
      - 8138 ps
-     - 294.0 to 308.0 ps
-     - 166.6 to 173.2 ps
+     - 294.1 to 308.0 ps
+     - 166.6 to 173.3 ps
    * - ``scan_clk``
      - 10 ns
      - shift only
@@ -88,7 +89,7 @@ Connect ``clk_dfe`` and ``clk_frm`` to the DFE PLL outputs. ``clk_frm`` must
 reach the block's pin edge-aligned with every tenth rising edge of
 ``clk_dfe``, at zero phase, because the two are timed together and the paths
 between them have no synchronizer. Inside the block the ``clk_frm`` registers
-are clocked +18.9 ps (SS) and −9.9 ps (FF) from the mean ``clk_dfe`` register
+are clocked +17.8 ps (SS) and −11.3 ps (FF) from the mean ``clk_dfe`` register
 arrival.
 
 Port timing
@@ -130,20 +131,20 @@ before and after the clock edge at the pin, clock-to-output is at a load of
      - FF
    * - ``in0_tdata[0]``
      - setup / hold
-     - 30.2 / 147.6 ps
-     - -21.7 / 114.5 ps
+     - 35.8 / 156.0 ps
+     - -20.4 / 118.5 ps
    * - ``frm_slot_tx``
      - setup / hold
-     - -8.1 / 193.7 ps
-     - -18.0 / 116.5 ps
+     - -7.4 / 193.2 ps
+     - -17.5 / 116.5 ps
    * - ``main0_tdata[0]``
      - clock-to-output
-     - 435.3 ps
-     - 266.0 ps
+     - 423.6 ps
+     - 256.7 ps
    * - ``peak1_tdata[31]``
      - clock-to-output
-     - 426.5 ps
-     - 257.8 ps
+     - 423.4 ps
+     - 256.0 ps
 
 Every input is taken to be driven by a ``BUFx4_ASAP7_75t_R`` and every output
 to drive about 5 fF. The CFR must abut the west edge. The transport receives
@@ -248,7 +249,7 @@ The supply pins are the block's M9 straps, 17 for ``VDD`` and 17 for
 ``VSS``, 1.6 um wide at a pitch of 10.8 um. Land the chip grid on every
 strap. The static IR-drop limit of 3% per rail is shared between the chip grid
 and the block, since their drops add. The block's own static drop is
-1.99% on ``VDD`` and 1.78% on
+2.09% on ``VDD`` and 1.65% on
 ``VSS`` with a source at every strap, assuming 4.0 mW for each 128x64 macro
 and 2.5 mW for each 64x64 macro.
 
@@ -258,11 +259,11 @@ and 2.5 mW for each 64x64 macro.
    * - testbench run
      - standard-cell power at SS
    * - ``workload`` (full load)
-     - 24.48 mW
+     - 24.52 mW
    * - ``idle`` (``clk_dfe`` stopped)
-     - 1.60 mW, 6.52% of full load
+     - 1.61 mW, 6.57% of full load
 
-The macros add 160.2 mW at SS at the figures assumed above, for 185.9 mW in
+The macros add 160.2 mW at SS at the figures assumed above, for 186.1 mW in
 all as the sign-off run counts it.
 These figures rest on the fakeregfile models, which exist at the typical
 corner only, so they are estimates.

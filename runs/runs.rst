@@ -313,6 +313,17 @@ standard-cell area without macros or taps, unless the row says otherwise.
      - not read
      - not read
 
+   * - r28
+     - ``make signoff`` at 0fac31f; the clearance rule near the trunk, with a route left too close refused
+     - GDS, views, sign-off, own checks; release 1.1
+     - +1.0
+     - 0
+     - +211.0
+     - +4.8 FF
+     - 0
+     - none
+     - 7,369.0
+
 Figures from r07 on are the sign-off command's, on its own extraction. The
 command writes runs/signoff.csv with ``--record``.
 
@@ -322,4 +333,4 @@ Records: :doc:`r01_trial_synthesis`, :doc:`r02_placement`, :doc:`r03_mutants`,
 :doc:`r10_make_signoff`, :doc:`r11_make_signoff`, :doc:`r12_eco_first_round`,
 :doc:`r13_eco_trial`, :doc:`r14_make_signoff`, :doc:`r15_make_signoff`,
 :doc:`release_1.0`, :doc:`r16_clock_trim`, :doc:`r17_r18_trunk_layers`, :doc:`r19_make_signoff`,
-:doc:`r20_make_signoff`, :doc:`r26_trunk_clearance`.
+:doc:`r20_make_signoff`, :doc:`r26_trunk_clearance`, :doc:`r28_make_signoff`, :doc:`release_1.1`.

@@ -7,61 +7,63 @@ amplifier with a gained copy and the peaking amplifier with a rotated, gated
 copy, both on the same cycle at a fixed latency. It is one flat ASAP7 block,
 `pbs`, at 1228.8 MHz, taking two complex samples per cycle.
 
-![pbs: the two macro rows, the logic band between them and the M8/M9 grid](runs/r15_final.png)
+![pbs: the two macro rows, the logic band between them and the M8/M9 grid](runs/r28_final.png)
 
-The picture shows the final layout of r15, the release run: path 0's eight
-macros along the north edge and path 1's along the south edge (light), the
-standard cells of the logic band between them (dark red), and the M8 and M9
-supply straps over everything.
+The picture shows the final layout of r28, the release run of release 1.1:
+path 0's eight macros along the north edge and path 1's along the south edge
+(light), the standard cells of the logic band between them, and the M8 and
+M9 supply straps over everything.
 
-The block is **not signed off**. Release 1.0 (runs/release_1.0.rst) is built
-by `make signoff` at commit 08a8658 (run r15), and its views are the ones in
-views/. Since then the ECO fits each macro clock pin into a window of the skew
-schedule and trims it by threshold-voltage swaps on the routed database, ends
-with threshold-voltage swaps on the last failing paths (runs/r16_clock_trim.rst),
-splits the long clock leaf that broke the slew limit at TT, and keeps the
-trunk's wire through the ECO's route (runs/r20_make_signoff.rst). The latest
-complete level run, r20 at a731f88, has no open net and passes the clock
-slew, the clock report and all but three sign-off checks: setup missed by
-4.7 ps at SS on 3 endpoints of one read-merge-write loop, one M6 spacing
-marker beside the trunk, and the view comparison, since views/ holds release
-1.0's views. The fixes tried for the two misses after r20 failed and are
-reverted (runs/r20_make_signoff.rst). The flow is r20's with two changes,
-neither through a level run: the ECO's route spaces every rerouted net from
-the kept trunk by 0.104 um on M6 and M7, which left no shape within 0.072 um
-of the trunk when the ECO's route step alone ran on r20's database; and each
-window read clock keeps a delay cell before its buffer, so that the trim has a
-fine step, with which the whole ECO on r20's database ended at −0.6 ps on one
-endpoint in its own timing. Every open item stands in `signoff/pending` with its figure.
+Release 1.1 (runs/release_1.1.rst) is built by `make signoff` at commit
+0fac31f (run r28), and its views are the ones in views/. In r28 every check
+of the sign-off command passed except the comparison of views/, which then
+held release 1.0's views, and two open items that no longer failed; the
+release commit takes in r28's views and empties `signoff/pending`, and the
+release run of the command at that commit gives its verdict in the release
+record. All 21 of the project's own steps in r28 passed. Since release 1.0 the
+ECO fits each macro clock pin into a window of the skew schedule, keeps a
+delay cell before each window read clock's buffer, trims the pins by
+threshold-voltage swaps with the window read clocks aimed at the early bound
+of their windows, splits the long clock leaf that broke the slew limit at
+TT, keeps the trunk's wire through its route, and spaces the rerouted nets
+near the trunk from it (runs/r16_clock_trim.rst, runs/r20_make_signoff.rst,
+runs/r26_trunk_clearance.rst).
 
 ## Targets and measured figures
 
-Each figure is from r20, the level run of commit a731f88 from a clean clone,
+Each figure is from r28, the level run of commit 0fac31f from a clean clone,
 unless the row names another run. `python3 scripts/integration_figures.py
 --level-log LOG` prints them from the run's outputs.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| throughput | 2 samples per cycle | 2.0 | r15 (bench `workload`) | met |
-| setup, both modes, SS/TT/FF | no violation | SS −4.7 ps (3 of 12,721 endpoints); TT +137.0 ps, FF +212.9 ps; shift +4,708.8 ps at SS | r20 | open |
-| hold, both modes, SS/TT/FF | no violation | SS +23.1 ps, TT +14.7 ps, FF +4.8 ps | r20 | met |
-| size | about 50,000 placed cells | 52,330 synthesized cells, 16 macros; 55,869 cells placed and routed, taps included | r15 | met |
-| outline | at most 20,950 um², 1.55 to 1.65 | 182.423 × 114.824 um, 20,947 um², 1.589 | r15 | met |
-| starting utilization | 52% | 52.7% at floorplan | r15 | met |
-| SLVT share | at most 28% of cells | 10.6% | r20 | met |
-| hold buffers | under 10% of cell area | 2.00% | r20 | met |
-| scan | 16 chains within one flop | 16 chains of 357 and 358 flops, 2 lockup latches; shift simulation on the routed netlist: passes | r15 | met |
-| clk_dfe insertion through the root gate | at most 350 ps | 335.1 ps at SS, 220.4 ps at FF | r20 | met |
-| clock pin slew | at most 60 ps at TT | 44.1 ps | r20 | met |
-| skew among unscheduled registers | at most 80 ps | 52.4 ps at SS | r20 | met |
-| port register skew | within 5% of the period of the mean | 30.9 ps at SS (limit 40.7) | r20 | met |
-| scheduled offsets | within 15 ps of intent at SS | all 32 macro pins within 12.2 ps; the clock report passes | r20 | met |
-| idle standard-cell power | at most 15% of full load at SS | 6.57% (1.61 mW against 24.51 mW) | r20 | met |
-| power at SS | reported | 186.0 mW, 160.2 mW of it the macros as the limits count them | r20 | |
-| static IR drop | at most 3% per rail | 2.09% on VDD, 1.65% on VSS | r20 | met |
-| routing and DRC | no marker | 1 M6 spacing marker beside the trunk; no open; DRC deck clean | r20 | open |
-| bench mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | r15 | met |
-| bench coverage | 90% of lines and branches | 100.0% and 100.0% | r15 | met |
+| throughput | 2 samples per cycle | 2.0 | r28 (bench `workload`) | met |
+| setup, both modes, SS/TT/FF | no violation | SS +1.0 ps, no failing endpoint; TT +137.6 ps, FF +211.0 ps; shift +4,708.8 ps at SS | r28 | met |
+| hold, both modes, SS/TT/FF | no violation | SS +24.0 ps, TT +13.7 ps, FF +4.8 ps | r28 | met |
+| size | about 50,000 placed cells | 52,330 synthesized cells, 16 macros; 55,973 cells placed and routed, taps included | r28 | met |
+| outline | at most 20,950 um², 1.55 to 1.65 | 182.423 × 114.824 um, 20,947 um², 1.589 | r28 | met |
+| starting utilization | 52% | 52.7% at floorplan | r28 | met |
+| SLVT share | at most 28% of cells | 10.6% | r28 | met |
+| hold buffers | under 10% of cell area | 2.00% | r28 | met |
+| scan | 16 chains within one flop | 16 chains of 357 and 358 flops, 2 lockup latches; shift simulation on the routed netlist: passes | r28 | met |
+| clk_dfe insertion through the root gate | at most 350 ps | 335.1 ps at SS, 220.1 ps at FF | r28 | met |
+| clock pin slew | at most 60 ps at TT | 44.1 ps | r28 | met |
+| skew among unscheduled registers | at most 80 ps | 50.4 ps at SS | r28 | met |
+| port register skew | within 5% of the period of the mean | 30.4 ps at SS (limit 40.7) | r28 | met |
+| scheduled offsets | within 15 ps of intent at SS | all 32 macro pins within 11.5 ps; the clock report passes | r28 | met |
+| idle standard-cell power | at most 15% of full load at SS | 6.57% (1.61 mW against 24.52 mW) | r28 | met |
+| power at SS | reported | 186.1 mW, 160.2 mW of it the macros as the limits count them | r28 | |
+| static IR drop | at most 3% per rail | 2.09% on VDD, 1.65% on VSS | r28 | met |
+| routing and DRC | no marker | no marker and no open; DRC deck clean | r28 | met |
+| bench mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | r28 | met |
+| bench coverage | 90% of lines and branches | 100.0% and 100.0% | r28 | met |
+
+The setup margin at SS is 1.0 ps, on the path from
+`u_path0.u_drive.u_weight_im_q.sum_row[5]` to `product[31]`, whose capture
+register is clocked 70 ps before its launch register. The window read clocks
+land 9.2 to 11.5 ps early of their intent at SS, close to the 12 ps of their
+windows, and at FF four schedule rows are more than 15 ps off their intent
+(20.5 ps at most), where the limit applies at SS only.
 
 ## RTL freeze
 
@@ -110,8 +112,8 @@ the GDS, builds and checks the hand-off views, runs
 checks, each with the bad input that it must refuse: the clock report and
 the skew table, the scan shift simulation on the routed netlist, the
 four-state simulation, the SLVT, hold-buffer and utilization check, and the
-idle power check. It runs outside CI and took 117 min on eight threads in
-r20. Other targets:
+idle power check. It runs outside CI and took 107 min on eight threads in
+r28. Other targets:
 
     make cases            regenerate tests/cases from the reference model
     make lint             Verilator lint of the RTL
