@@ -9,18 +9,20 @@ copy, both on the same cycle at a fixed latency. It is one flat ASAP7 block,
 
 ![pbs: the two macro rows, the logic band between them and the M8/M9 grid](runs/r28_final.png)
 
-The picture shows the final layout of r28, the release run of release 1.1:
+The picture shows the final layout of r28, the level run of release 1.1:
 path 0's eight macros along the north edge and path 1's along the south edge
 (light), the standard cells of the logic band between them, and the M8 and
 M9 supply straps over everything.
 
-Release 1.1 (runs/release_1.1.rst) is built by `make signoff` at commit
-0fac31f (run r28), and its views are the ones in views/. In r28 every check
-of the sign-off command passed except the comparison of views/, which then
-held release 1.0's views, and two open items that no longer failed; the
-release commit takes in r28's views and empties `signoff/pending`, and the
-release run of the command at that commit gives its verdict in the release
-record. All 21 of the project's own steps in r28 passed. Since release 1.0 the
+The block is **signed off** in release 1.1 (runs/release_1.1.rst), built by
+`make signoff` at commit 0fac31f (run r28), whose views are the ones in
+views/. In r28 every check of the sign-off command passed except the
+comparison of views/, which then held release 1.0's views, and two open
+items that no longer failed. The release commit takes in r28's views and
+empties `signoff/pending`, and at that commit
+`signoff run signoff/pbs.toml --release` on r28's build gives
+`SIGNOFF PASS pbs: 29 passed`. All 21 of the project's own steps in r28
+passed. Since release 1.0 the
 ECO fits each macro clock pin into a window of the skew schedule, keeps a
 delay cell before each window read clock's buffer, trims the pins by
 threshold-voltage swaps with the window read clocks aimed at the early bound
