@@ -28,7 +28,9 @@ views in views/ were still release 1.0's. Every other check passed. All 21
 of the project's own steps passed (the clock report, the skew table, the scan
 shift simulation on the routed netlist, the four-state simulation, the
 targets check and the idle power check, each with its bad input), and the
-level failed only on the sign-off step.
+level failed only on the sign-off step. ``make flow-eco-bad`` refused all
+three damaged copies of the ECO's result, the new one with a wire drawn
+0.064 um beside the trunk among them.
 
 Against r20
 -----------
