@@ -1,6 +1,6 @@
 diff -ru a/rtl/pbs.sv b/rtl/pbs.sv
---- a/rtl/pbs.sv	2026-12-25 12:52:48.239270133 +0000
-+++ b/rtl/pbs.sv	2026-12-25 12:52:51.508430449 +0000
+--- a/rtl/pbs.sv	2026-12-25 18:34:17.575920421 +0000
++++ b/rtl/pbs.sv	2026-12-25 18:34:17.585873652 +0000
 @@ -62,6 +62,7 @@
    logic [1:0] gate_hold;
    logic force_on;
@@ -38,8 +38,8 @@ diff -ru a/rtl/pbs.sv b/rtl/pbs.sv
    /* verilator lint_on PINCONNECTEMPTY */
  
 diff -ru a/rtl/pbs_config.sv b/rtl/pbs_config.sv
---- a/rtl/pbs_config.sv	2026-12-25 12:52:48.239764350 +0000
-+++ b/rtl/pbs_config.sv	2026-12-25 12:52:48.431864704 +0000
+--- a/rtl/pbs_config.sv	2026-12-25 18:34:17.576369013 +0000
++++ b/rtl/pbs_config.sv	2026-12-25 18:34:17.586226855 +0000
 @@ -13,6 +13,7 @@
    input  logic in_tvalid,
    input  logic out_valid_next,
@@ -66,8 +66,8 @@ diff -ru a/rtl/pbs_config.sv b/rtl/pbs_config.sv
          for (int pass = 0; pass < PASSES; pass++) begin
            if (offset == OFFSET_PASS + 4'(pass)) begin
 diff -ru a/rtl/pbs_drive.sv b/rtl/pbs_drive.sv
---- a/rtl/pbs_drive.sv	2026-12-25 12:52:48.240265099 +0000
-+++ b/rtl/pbs_drive.sv	2026-12-25 12:52:48.430365822 +0000
+--- a/rtl/pbs_drive.sv	2026-12-25 18:34:17.576760036 +0000
++++ b/rtl/pbs_drive.sv	2026-12-25 18:34:20.941831248 +0000
 @@ -17,10 +17,15 @@
    output logic        main_tvalid,
    output logic [7:0]  main_tuser,
@@ -85,7 +85,7 @@ diff -ru a/rtl/pbs_drive.sv b/rtl/pbs_drive.sv
    function automatic logic [15:0] saturate(input logic signed [18:0] value);
      if (value > 19'sd32767)
        saturate = 16'h7FFF;
-@@ -143,13 +148,28 @@
+@@ -143,13 +148,34 @@
    logic [31:0] main_round;
    logic [31:0] main_delay [2];
  
@@ -104,19 +104,25 @@ diff -ru a/rtl/pbs_drive.sv b/rtl/pbs_drive.sv
    end
  
 +  // Flag a limited main value beside the rounded value
-+  logic [2:0] main_clipped;
++  // I and Q are flagged apart beside main_round, whose compares leave no
++  // room for their OR on the same edge, and joined on the first delay edge.
++  logic [1:0] main_clipped_iq;
++  logic [1:0] main_clipped;
 +
 +  always_ff @(posedge clk) begin
-+    if (reset)
++    if (reset) begin
++      main_clipped_iq <= '0;
 +      main_clipped <= '0;
-+    else
-+      main_clipped <= {main_clipped[1:0], clipped(main_sum_i) || clipped(main_sum_q)};
++    end else begin
++      main_clipped_iq <= {clipped(main_sum_q), clipped(main_sum_i)};
++      main_clipped <= {main_clipped[0], |main_clipped_iq};
++    end
 +  end
 +
    // Hold the gate for the rounded product
    logic [14:0] gate_delay [3];
  
-@@ -184,11 +204,16 @@
+@@ -184,11 +210,16 @@
    );
  
    // Output port registers
@@ -135,7 +141,7 @@ diff -ru a/rtl/pbs_drive.sv b/rtl/pbs_drive.sv
      end else begin
        main_tdata <= '0;
        peak_tdata <= '0;
-@@ -209,4 +234,23 @@
+@@ -209,4 +240,23 @@
      main_tuser <= main_tuser_next;
    end
  
@@ -148,7 +154,7 @@ diff -ru a/rtl/pbs_drive.sv b/rtl/pbs_drive.sv
 +    if (reset)
 +      slot_clipped <= 1'b0;
 +    else
-+      slot_clipped <= out_valid_next && (main_clipped[2] || clipped(peak_sum_i) || clipped(peak_sum_q));
++      slot_clipped <= out_valid_next && (main_clipped[1] || clipped(peak_sum_i) || clipped(peak_sum_q));
 +  end
 +
 +  always_ff @(posedge clk) begin
@@ -160,8 +166,8 @@ diff -ru a/rtl/pbs_drive.sv b/rtl/pbs_drive.sv
 +
  endmodule
 diff -ru a/rtl/pbs_path.sv b/rtl/pbs_path.sv
---- a/rtl/pbs_path.sv	2026-12-25 12:52:48.240545245 +0000
-+++ b/rtl/pbs_path.sv	2026-12-25 12:52:48.430808532 +0000
+--- a/rtl/pbs_path.sv	2026-12-25 18:34:17.577063205 +0000
++++ b/rtl/pbs_path.sv	2026-12-25 18:34:17.586721052 +0000
 @@ -27,7 +27,8 @@
    output logic                  main_tvalid,
    output logic [7:0]            main_tuser,
@@ -183,8 +189,8 @@ diff -ru a/rtl/pbs_path.sv b/rtl/pbs_path.sv
  
  endmodule
 diff -ru a/rtl/pbs_pkg.sv b/rtl/pbs_pkg.sv
---- a/rtl/pbs_pkg.sv	2026-12-25 12:52:48.240590450 +0000
-+++ b/rtl/pbs_pkg.sv	2026-12-25 12:52:48.428181595 +0000
+--- a/rtl/pbs_pkg.sv	2026-12-25 18:34:17.577114461 +0000
++++ b/rtl/pbs_pkg.sv	2026-12-25 18:34:17.586915727 +0000
 @@ -37,6 +37,10 @@
    localparam logic [3:0] OFFSET_G_MAIN = 4'h6;
    localparam logic [3:0] OFFSET_GATE_LAT = 4'h7;

@@ -101,7 +101,7 @@ clip-route-again:
 define clip_repairs
 	$(call eco_step,$(1)_hold_func,4,ECO_STEP=hold ECO_CORNER=$(ECO_HOLD_CORNERS) ECO_MODE=func ECO_INPUT=$(2) ECO_OUTPUT=$(ECO_DIR)/$(1)_hold_a.odb $(3))
 	$(call eco_step,$(1)_hold_shift,4,ECO_STEP=hold ECO_CORNER=$(ECO_HOLD_CORNERS) ECO_MODE=shift ECO_INPUT=$(ECO_DIR)/$(1)_hold_a.odb ECO_OUTPUT=$(ECO_DIR)/$(1)_hold_b.odb $(3))
-	$(call clip_step,$(1)_setup,setup,ECO_INPUT=$(ECO_DIR)/$(1)_hold_b.odb ECO_OUTPUT=$(ECO_DIR)/$(1)_setup.odb $(3))
+	$(call clip_step,$(1)_setup,setup,$(CLIP_ENV) ECO_INPUT=$(ECO_DIR)/$(1)_hold_b.odb ECO_OUTPUT=$(ECO_DIR)/$(1)_setup.odb $(3))
 	$(call eco_step,$(1)_hold_func_again,4,ECO_STEP=hold ECO_CORNER=$(ECO_HOLD_CORNERS) ECO_MODE=func ECO_INPUT=$(ECO_DIR)/$(1)_setup.odb ECO_OUTPUT=$(ECO_DIR)/$(1)_hold_c.odb $(3))
 	$(call eco_step,$(1)_hold_shift_again,4,ECO_STEP=hold ECO_CORNER=$(ECO_HOLD_CORNERS) ECO_MODE=shift ECO_INPUT=$(ECO_DIR)/$(1)_hold_c.odb ECO_OUTPUT=$(ECO_DIR)/$(1)_hold.odb $(3))
 endef
@@ -138,7 +138,7 @@ eco-clip-count-patch:
 		--expect $(CLIP_EXPECTED) --tcl $(ECO_DIR)/patch.tcl --report $(ECO_DIR)/cones.json
 
 	$(call clip_step,3_patch,patch,$(CLIP_ENV) ECO_INPUT=$(ECO_DIR)/1_unfilled.odb ECO_PATCH=$(ECO_DIR)/patch.tcl \
-		ECO_FIGURES=$(ECO_DIR)/patch_figures.txt ECO_OUTPUT=$(ECO_DIR)/3_patch.odb)
+		ECO_FIGURES=$(ECO_DIR)/patch_figures.txt ECO_SWEPT=$(ECO_DIR)/swept_cells.txt ECO_OUTPUT=$(ECO_DIR)/3_patch.odb)
 	$(call clip_step,4_place,place,$(CLIP_ENV) ECO_INPUT=$(ECO_DIR)/3_patch.odb ECO_OUTPUT=$(ECO_DIR)/4_place.odb)
 	$(call clip_step,5_clock,clock,$(CLIP_ENV) ECO_INPUT=$(ECO_DIR)/4_place.odb ECO_OUTPUT=$(ECO_DIR)/5_clock.odb)
 	$(call clip_step,6_scan,scan,$(CLIP_ENV) ECO_INPUT=$(ECO_DIR)/5_clock.odb ECO_OUTPUT=$(ECO_DIR)/6_scan.odb)
@@ -156,7 +156,7 @@ eco-clip-count-route-retry:
 # Repair on the routed patch, and route the repairs
 eco-clip-count-repair:
 	$(call eco_step,8_extract,4,ECO_STEP=extract ECO_INPUT=$(ECO_DIR)/7_route.odb $(ECO_ROUND_2))
-	$(call clip_step,9_drv,drv,ECO_INPUT=$(ECO_DIR)/7_route.odb ECO_OUTPUT=$(ECO_DIR)/9_drv.odb $(ECO_ROUND_2))
+	$(call clip_step,9_drv,drv,$(CLIP_ENV) ECO_INPUT=$(ECO_DIR)/7_route.odb ECO_OUTPUT=$(ECO_DIR)/9_drv.odb $(ECO_ROUND_2))
 	$(call clip_repairs,10,$(ECO_DIR)/9_drv.odb,$(ECO_ROUND_2))
 
 # Route the repairs

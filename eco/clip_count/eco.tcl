@@ -80,6 +80,28 @@ proc is_clock_cell {master_name} {
   return [regexp {^(BUF|HB|CKINV|INV)} $master_name]
 }
 
+# Refuse a start cell whose master changed width, and count those that
+# changed threshold voltage only
+proc check_start_widths {start} {
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start $name]} {
+      continue
+    }
+    set was [dict get $start $name]
+    set master [$inst getMaster]
+    if {[$master getName] eq $was} {
+      continue
+    }
+    if {[$master getWidth] != [[find_master $was] getWidth]} {
+      error "start cell $name changed width: $was to [$master getName]"
+    }
+    incr swapped
+  }
+  return $swapped
+}
+
 if {[catch {source $::env(PBS_ROOT)/eco/clip_count/eco_$::eco_step.tcl} message]} {
   puts "Error: eco step $::eco_step failed: $message"
   puts $::errorInfo

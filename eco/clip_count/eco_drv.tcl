@@ -1,6 +1,7 @@
 # Slew, capacitance and fanout repair
 
 eco_load $::env(ECO_INPUT) SS func $::env(ECO_SPEF)
+set start [read_start_cells $::env(ECO_CELLS)]
 set cells [eco_cell_count]
 
 # Count the slew and capacitance violations
@@ -14,8 +15,10 @@ eco_note "before repair: $slew slew and $capacitance capacitance violations"
 
 # Repair with the flow's margins
 # Sizing is asked to keep each cell's footprint, which ASAP7's Liberty does
-# not give, so start cells can still change width here (r32).
+# not give. r32's repair resized no cell here, and a start cell that changes
+# width stops the step.
 repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
+eco_note "[check_start_widths $start] start cells swapped threshold voltage, none resized"
 
 lassign [drv_counts] slew capacitance
 eco_note "after repair: $slew slew and $capacitance capacitance violations"

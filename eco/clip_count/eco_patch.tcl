@@ -110,6 +110,7 @@ proc net_is_dead {net} {
 }
 
 set swept 0
+set swept_names {}
 set work [lmap net $::old_nets {$net getName}]
 while {[llength $work]} {
   set net [$block findNet [lindex $work 0]]
@@ -145,6 +146,7 @@ while {[llength $work]} {
       lappend work [$input getName]
     }
   }
+  lappend swept_names [string map {\\[ [ \\] ]} [$inst getName]]
   odb::dbInst_destroy $inst
   incr swept
   foreach name $outputs {
@@ -155,6 +157,13 @@ while {[llength $work]} {
   }
 }
 eco_note "swept $swept cells that drove nothing"
+
+# The swept cells by name, for the sign-off configuration's frozen.except
+set channel [open $::env(ECO_SWEPT) w]
+foreach name [lsort $swept_names] {
+  puts $channel $name
+}
+close $channel
 
 # Refuse a copied cell with an open input
 foreach inst [$block getInsts] {

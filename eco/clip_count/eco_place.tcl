@@ -4,6 +4,10 @@ read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 set start [read_start_cells $::env(ECO_CELLS)]
 
+proc is_register {master} {
+  return [regexp {^(DFF|SDF|DLL|DHL)} [$master getName]]
+}
+
 set new_cells {}
 foreach inst [$block getInsts] {
   if {![dict exists $start [$inst getName]]} {
@@ -13,11 +17,20 @@ foreach inst [$block getInsts] {
 eco_note "[llength $new_cells] new cells to place"
 
 # Pins of placed cells and ports on each new cell's nets
+# A register takes only its input nets, so that it sits beside its fan-in:
+# its input path is the one that ends in the cycle of the base logic that it
+# taps, while its output has a whole cycle to the next new cell (r32 placed
+# the main clip flag between its compare and the counter, and missed setup
+# on the wire between them).
 proc fixed_points {inst placed} {
   set points {}
+  set register [is_register [$inst getMaster]]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {$register && ![$iterm isInputSignal]} {
       continue
     }
     foreach other [$net getITerms] {

@@ -65,11 +65,19 @@ foreach inst $locked {
 }
 
 # Destroy the wires of the nets whose pins or cells changed
+# A cell that only changed threshold voltage keeps its width, its pin shapes
+# and its wires.
 array set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![info exists routed_cell($name)] || $routed_cell($name) ne [cell_state $inst]} {
+  if {![info exists routed_cell($name)]} {
     set moved($name) 1
+  } elseif {$routed_cell($name) ne [cell_state $inst]} {
+    set was [[ord::get_db] findMaster [lindex $routed_cell($name) 0]]
+    if {[lrange $routed_cell($name) 1 end] ne [lrange [cell_state $inst] 1 end] ||
+        [$was getWidth] != [[$inst getMaster] getWidth]} {
+      set moved($name) 1
+    }
   }
 }
 set touched {}

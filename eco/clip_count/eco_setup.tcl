@@ -1,19 +1,41 @@
 # Setup repair at the slow corner
 
 # The timing ECO's own setup step may resize, remove and clone any cell. Here
-# no buffer of the start database is removed. Sizing is asked to keep each
-# cell's footprint, but ASAP7's Liberty gives no cell a footprint, so this
-# does not yet stop a start cell from changing width (r32).
+# a start cell may only change its threshold voltage, which keeps its width
+# and place. ASAP7's Liberty gives no cell a footprint, so
+# -match_cell_footprint does not hold a start cell's width (r32 resized 109).
+# The repair therefore runs twice: first with every start cell held as
+# dont_touch, so that only new cells are sized and buffers are added, then
+# with threshold-voltage swaps as its only move.
 eco_load $::env(ECO_INPUT) SS func $::env(ECO_SPEF)
+set block [ord::get_db_block]
+set start [read_start_cells $::env(ECO_CELLS)]
 set cells [eco_cell_count]
 eco_report_slack setup "func SS before repair"
 eco_report_slack hold "func SS before repair"
 
-# Repair setup
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -match_cell_footprint \
-  -skip_buffer_removal -verbose
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start [$inst getName]] && ![is_fill $inst]} {
+    lappend held [sta::find_instance [string map {\\[ [ \\] ]} [$inst getName]]]
+  }
+}
+eco_note "[llength $held] start cells held"
 
+# New cells sized, buffers added
+set_dont_touch $held
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -sequence "sizeup,buffer" -skip_pin_swap -skip_gate_cloning \
+  -skip_buffer_removal -verbose
+unset_dont_touch $held
+eco_report_slack setup "func SS after sizing new cells and buffering"
+
+# Threshold-voltage swaps on any cell
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -sequence "vt_swap" -skip_pin_swap -skip_gate_cloning -verbose
 eco_report_slack setup "func SS after repair"
 eco_report_slack hold "func SS after repair"
+
+# Refuse a start cell of another width, and count the swaps
+set swapped [check_start_widths $start]
+eco_note "$swapped start cells swapped threshold voltage, none resized"
 eco_note "cells added [expr {[eco_cell_count] - $cells}]"
 write_db $::env(ECO_OUTPUT)
