@@ -257,8 +257,9 @@ A slot is *clipped* when it leaves the drive stage with a sample and at least
 one of its four rounded values, main I, main Q, peak I or peak Q, lies outside
 ±32767 before sat(). Each path adds three stages for this:
 
-* a main flag, set beside ``main_round`` when either main value is out of
-  range, and delayed twice beside ``main_delay``;
+* two main flags, one for I and one for Q, each set beside ``main_round``
+  when its value is out of range, joined by an OR on the next edge beside
+  ``main_delay[0]``, and delayed once more beside ``main_delay[1]``;
 * a slot flag, loaded on the edge that loads the output registers, high when
   the slot has a sample and the delayed main flag or either peak value is
   out of range (the same compares that sat() makes);
@@ -267,7 +268,10 @@ one of its four rounded values, main I, main Q, peak I or peak Q, lies outside
 
 The slot flag is registered before the add, because the peak compares end
 on the output registers' own path, which has the least setup margin of the
-drive stage. All three sit on the datapath clock behind the root gate and
+drive stage. The main flags are kept apart for the same reason: the main
+compares end in ``main_round``'s cycle, and the block has little slack to
+spare at SS (+1.0 ps at worst in r29); r32, which joined them in that cycle,
+missed setup by 78 ps on the main flag. All three sit on the datapath clock behind the root gate and
 clear with the ``clk_dfe`` domain's synchronized reset. A restart does not
 touch them. The count leaves the path as a 16-bit bus, and the register bank
 reads it into a response like any other path register. The read multiplexer
@@ -507,7 +511,7 @@ stage.
    register outputs, ports and macro outputs, which keep their names in both
    netlists (two rounds of 4,096 patterns). Structure is no guide here,
    because synthesis maps the whole flat block at once and restructures logic
-   far from the change. The expected set is the 40 new registers of the drive
+   far from the change. The expected set is the 42 new registers of the drive
    stages and bits 15:0 of the four response queue entries. Any other changed
    register stops the stage. A difference that the random values miss would
    show in sign-off's equivalence check of the ECO netlist against the new
@@ -529,7 +533,9 @@ stage.
    the changed registers' old inputs.
 5. Remove the fill and place the new cells. Cells with a pin on a start cell
    go to the centre of those pins first, and the rest follow, round by round,
-   to the centre of their placed neighbours. Legalization then runs with every
+   to the centre of their placed neighbours. A new register counts only the
+   cells that drive its inputs, so that it sits beside its fan-in, where its
+   input path ends in the cycle of the base logic that it taps. Legalization then runs with every
    start cell locked, and each new cell keeps one free site on either side,
    as the timing ECO's cells do. Each new input that joins a start net is
    then moved to the nearest non-inverting buffered copy of that net, so that
@@ -556,9 +562,13 @@ stage.
    resize, move nor remove a start cell. (Held as ``dont_touch``, start cells
    stopped design-rule repair, which then can't buffer in front of them,
    RSZ-3006. Sizing with ``-match_cell_footprint`` does not hold them either,
-   because ASAP7's Liberty gives no cell a footprint; r32 resized 109.) The
-   route step legalizes the new buffers with every other cell locked, and
-   routes the repaired nets.
+   because ASAP7's Liberty gives no cell a footprint; r32 resized 109.)
+   Setup is therefore repaired twice: with every start cell held as
+   ``dont_touch``, sizing new cells and adding buffers, and then with
+   threshold-voltage swaps as the only move, on any cell. A swap keeps the
+   cell's width and pin shapes, so its wires stay. A step after which a start
+   cell has another width stops the stage. The route step legalizes the new
+   buffers with every other cell locked, and routes the repaired nets.
 10. Fill, write the final report and the GDS, and write the views.
 
 The project's own checks then run on the ECO build as on the base: the clock
@@ -582,18 +592,23 @@ the figures of the frozen check, derived from the new synthesis:
      - derivation
    * - ``cells_added``
      - at most 600
-     - the synthesized cone of the change, 421 gates and 40 registers (461
-       cells), and up to 139 repair buffers, 30% of the copy
+     - the synthesized cone of the change, 442 gates and 42 registers (484
+       cells, r33), and up to 116 repair buffers, 24% of the copy (the goal
+       was set at 461 cells, 421 gates and 40 registers, before the main
+       flags were split, and stays)
    * - ``cells_removed``
      - at most 250
-     - the 229 gates that the new cones replace, with 10% to spare
+     - the 232 gates that the new cones replace (r33), with 8% to spare
+       (229 and 10% when the goal was set)
    * - ``cells_moved``
      - 0
      - no start cell moves
    * - ``nets_rerouted``
      - at most 1,500
-     - the 923 nets of the copied cells, their joins, clocks and scan links,
-       the nets of the repairs, and 10% to spare
+     - the nets of the copied cells, their joins, clocks and scan links (923
+       when the goal was set; 959 in r33), the nets of the repairs, and 10%
+       to spare
 
 The cone's figures come from the cone step on r29's database
-(``cones.json``), which r32 repeated.
+(``cones.json``): r32's for the goals as set, r33's for the patch with the
+main flags split.

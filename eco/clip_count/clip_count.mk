@@ -190,3 +190,8 @@ CLIP_EXPECTED = 'u_config.u_queue.g_entry*'
 # Views of the ECO build
 eco-views:
 	$(MAKE) --no-print-directory views views-check VIEWS_ODB=$(CLIP_RESULTS)/6_final.odb VIEWS_OUT=build/clip_count/views
+
+# Write the patch step's swept cells into the configuration's frozen.except
+.PHONY: eco-except
+eco-except:
+	$(PYTHON) $(CLIP_DIR)/frozen_except.py $(CLIP_ECO)/swept_cells.txt signoff/pbs_clip_count.toml

@@ -16,13 +16,24 @@ foreach inst [$block getInsts] {
 }
 eco_note "[llength $new_cells] new cells to place"
 
-# Pins of placed cells and ports on each new cell's nets
-# A register takes only its input nets, so that it sits beside its fan-in:
-# its input path is the one that ends in the cycle of the base logic that it
+# Pins that pull a new cell: the driver of each input net, and the loads of
+# each output net. A register takes only its inputs, so that it sits beside
+# its fan-in: its input path ends in the cycle of the base logic that it
 # taps, while its output has a whole cycle to the next new cell (r32 placed
 # the main clip flag between its compare and the counter, and missed setup
-# on the wire between them).
-proc fixed_points {inst placed} {
+# on the wire between them). A net of more than eight loads, such as a reset
+# or a valid, pulls only when a cell has nothing else (wide): the centre of
+# its pins is the middle of the block, and the new input is taken from the
+# nearest buffered copy of the net after legalization (r33 placed the main
+# clip flags' reset gates halfway to that centre).
+proc pin_point {iterm placed} {
+  set name [[$iterm getInst] getName]
+  if {[dict exists $placed $name]} {
+    return [list [dict get $placed $name]]
+  }
+  return {}
+}
+proc fixed_points {inst placed {wide 0}} {
   set points {}
   set register [is_register [$inst getMaster]]
   foreach iterm [$inst getITerms] {
@@ -30,18 +41,27 @@ proc fixed_points {inst placed} {
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
       continue
     }
-    if {$register && ![$iterm isInputSignal]} {
+    set input [$iterm isInputSignal]
+    if {$register && !$input} {
+      continue
+    }
+    set loads [lmap other [$net getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]
+    if {!$wide && [llength $loads] > 8} {
       continue
     }
     foreach other [$net getITerms] {
-      set other_inst [$other getInst]
-      if {$other_inst ne $inst && [dict exists $placed [$other_inst getName]]} {
-        lappend points [dict get $placed [$other_inst getName]]
+      if {[$other getInst] eq $inst} {
+        continue
+      }
+      if {$input ? [$other isOutputSignal] : [$other isInputSignal]} {
+        lappend points {*}[pin_point $other $placed]
       }
     }
     foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {$input ? [$bterm getIoType] eq "INPUT" : [$bterm getIoType] eq "OUTPUT"} {
+        set box [$bterm getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
     }
   }
   return $points
@@ -81,6 +101,15 @@ while {[llength $waiting]} {
     }
   }
   if {![dict size $found]} {
+    foreach inst $next {
+      set points [fixed_points $inst $known 1]
+      if {[llength $points]} {
+        dict set found [$inst getName] [centre_of $points]
+      }
+    }
+    set next [lmap inst $next {expr {[dict exists $found [$inst getName]] ? [continue] : $inst}}]
+  }
+  if {![dict size $found]} {
     error "[llength $next] new cells connect to no placed cell, e.g. [[lindex $next 0] getName]"
   }
   set spot [dict merge $spot $found]
@@ -89,7 +118,11 @@ while {[llength $waiting]} {
 for {set round 0} {$round < 5} {incr round} {
   set known [dict merge $placed $spot]
   foreach inst $new_cells {
-    dict set spot [$inst getName] [centre_of [fixed_points $inst $known]]
+    set points [fixed_points $inst $known]
+    if {![llength $points]} {
+      set points [fixed_points $inst $known 1]
+    }
+    dict set spot [$inst getName] [centre_of $points]
   }
 }
 set core [$block getCoreArea]
