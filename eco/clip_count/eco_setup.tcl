@@ -30,7 +30,40 @@ unset_dont_touch $held
 eco_report_slack setup "func SS after sizing new cells and buffering"
 
 # Threshold-voltage swaps on any cell
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -sequence "vt_swap" -skip_pin_swap -skip_gate_cloning -verbose
+# The swap move may still size a start cell (r34 sized 23 cells in this
+# pass), so a start cell of another width then takes its own size back in
+# the threshold voltage that the repair chose, and the new cells are sized
+# once more with the start cells held.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -sequence "vt_swap" -skip_pin_swap \
+  -skip_gate_cloning -skip_last_gasp -verbose
+eco_report_slack setup "func SS after threshold-voltage swaps"
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start $name]} {
+    continue
+  }
+  set was [find_master [dict get $start $name]]
+  set master [$inst getMaster]
+  if {[$master getWidth] == [$was getWidth]} {
+    continue
+  }
+  regexp {_ASAP7_75t_[A-Z]+$} [$master getName] flavour
+  regsub {_ASAP7_75t_[A-Z]+$} [$was getName] $flavour back
+  set back [find_master $back]
+  if {[$back getWidth] != [$was getWidth]} {
+    set back $was
+  }
+  $inst swapMaster $back
+  incr restored
+}
+eco_note "$restored start cells sized by the swap pass took their own size back"
+if {$restored} {
+  set_dont_touch $held
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -sequence "sizeup,buffer" -skip_pin_swap \
+    -skip_gate_cloning -skip_buffer_removal -verbose
+  unset_dont_touch $held
+}
 eco_report_slack setup "func SS after repair"
 eco_report_slack hold "func SS after repair"
 
