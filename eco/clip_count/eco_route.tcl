@@ -35,14 +35,20 @@ if {[info exists ::env(ECO_CLEARANCE_NETS)] && [file exists $::env(ECO_CLEARANCE
 set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE)}]
 
 # Legalize the new cells with every other cell locked
-# A cell that a repair swapped within its footprint stays where it is: given
-# a free site on either side like the new cells, 298 of them moved in r32,
-# which the frozen placement check refuses.
+# A cell that a repair swapped to a master of the same width stays where it
+# is: given a free site on either side like the new cells, 298 of them moved
+# in r32, which the frozen placement check refuses. A cell that a repair
+# sized (only new cells may be) is legalized: locked, a new cell sized up in
+# r34 overlapped its neighbour (DPL-0033).
+proc same_width {was inst} {
+  return [expr {[[[ord::get_db] findMaster $was] getWidth] == [[$inst getMaster] getWidth]}]
+}
 set locked {}
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists routed_cell($name)] && [lrange $routed_cell($name) 1 end] eq [lrange [cell_state $inst] 1 end]} {
+  if {[info exists routed_cell($name)] && [lrange $routed_cell($name) 1 end] eq [lrange [cell_state $inst] 1 end] &&
+      [same_width [lindex $routed_cell($name) 0] $inst]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
