@@ -410,14 +410,15 @@ can list several tests, each starting from its own reset.
        and reroute about 600 register output nets, among them the active
        settings that cross to the datapath.
      - serious
-     - The specification names the queue bits and the 40 new registers as the
-       expected set, and the cone step stops on any other changed register.
+     - The specification names the queue bits and the new registers (40 in
+       r32, 42 since the main flags were split) as the expected set, and the cone step stops on any other changed register.
        Changed registers are found by their next state on random values,
        because the flat synthesis restructures logic far from the change
        (2,523 register inputs differ in structure, 104 in value). A copied
        gate joins a base gate of equal structure or equal random values
-       instead, so the patch copies 421 gates and sweeps 229, and sign-off's
-       equivalence check proves the joins.
+       instead, so the patch copied 421 gates and swept 229 in r32 (442 and
+       232 in r33, with the main flags split), and sign-off's equivalence
+       check proves the joins.
      - the cone step's report (``cones.json``), sign-off's ``equiv`` and the
        frozen figures of the ECO's sign-off run
    * - 41

@@ -224,12 +224,16 @@ alignment weight. ``rst_dfe_n`` clears both counts; ``rst_frm_n`` and a
 restart leave them.
 
 The ECO build keeps the block's outline, pins, pin order, placement and clock
-tree, so its views will differ from release 1.1's only in timing arcs and
-internal contents. They are built by ``make eco-views`` into
-``build/clip_count/views`` with the same file names, and will be committed in
-``views/clip_count/`` once the ECO is signed off. At this release they are
-not: the ECO's route after its repairs still leaves router markers (see the
-README), so use release 1.1's views.
+tree, so its views differ from release 1.1's only in timing arcs and
+internal contents: its LEF equals release 1.1's, and its Liberty views differ
+in arc values and cell area (11,444.1 against 11,403.7 um² in r34). They are
+built by ``make eco-views`` into ``build/clip_count/views`` with the same file
+names, checked against the ECO build's own timing as the base views are, and
+the LEF and both Liberty views are committed in ``views/clip_count/``, which
+the ECO's sign-off run compares with the rebuilt ones. GDS, netlist, SPEF and
+SDC are built, never committed. Use ``views/clip_count/`` for a chip that
+takes release 1.2 and ``views/`` for release 1.1; doc/skew_schedule_1_2.rst
+gives the ECO build's skew schedule.
 
 Scan
 ----

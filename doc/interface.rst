@@ -435,7 +435,7 @@ Revisions
 ~~~~~~~~~
 
 The block has two builds, and ``ID`` bits 7:4 tell them apart. Release 1.2
-is not yet signed off (see the README).
+is the functional ECO build; the README gives its sign-off state.
 
 .. list-table::
    :header-rows: 1

@@ -354,6 +354,26 @@ standard-cell area without macros or taps, unless the row says otherwise.
      - none
      - 96 markers
      - see record
+   * - r33
+     - ``make eco-clip-count`` on r29's final database, main flags split
+     - stopped at the design-rule step: four start inverters sized
+     - not read
+     - not read
+     - not read
+     - not read
+     - none
+     - none
+     - not read
+   * - r34
+     - ``make eco-clip-count`` on r29's final database, resumed by phase
+     - ECO build, views, sign-off (SIGNOFF PASS pbs_clip_count), own checks
+     - +1.0
+     - 0
+     - +211.1
+     - +5.0 FF
+     - 0
+     - none
+     - 7,409.3
 
 Figures from r07 on are the sign-off command's, on its own extraction. The
 command writes runs/signoff.csv with ``--record``.
@@ -365,4 +385,5 @@ Records: :doc:`r01_trial_synthesis`, :doc:`r02_placement`, :doc:`r03_mutants`,
 :doc:`r13_eco_trial`, :doc:`r14_make_signoff`, :doc:`r15_make_signoff`,
 :doc:`release_1.0`, :doc:`r16_clock_trim`, :doc:`r17_r18_trunk_layers`, :doc:`r19_make_signoff`,
 :doc:`r20_make_signoff`, :doc:`r26_trunk_clearance`, :doc:`r28_make_signoff`, :doc:`release_1.1`,
-:doc:`r29_make_signoff`, :doc:`r30_r31_clip_count_trials`, :doc:`r32_clip_count`.
+:doc:`r29_make_signoff`, :doc:`r30_r31_clip_count_trials`, :doc:`r32_clip_count`,
+:doc:`r33_r34_clip_count`.

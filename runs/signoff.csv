@@ -19,3 +19,23 @@ pbs,setup_slack_ns,0.000968
 pbs,synth_cells,52330
 pbs,timed_endpoints,25762
 pbs,wire_length_um,334858
+pbs_clip_count,bench_busy_end_ns,5046.8
+pbs_clip_count,bench_busy_start_ns,4232.8
+pbs_clip_count,bench_cycles,5600
+pbs_clip_count,bench_idle_end_ns,3256
+pbs_clip_count,bench_idle_start_ns,2442
+pbs_clip_count,bench_samples_per_cycle,2
+pbs_clip_count,cell_area_um2,7409.32
+pbs_clip_count,core_area_um2,20294.6
+pbs_clip_count,die_area_um2,20946.5
+pbs_clip_count,die_aspect,1.58872
+pbs_clip_count,excepted_endpoints,16
+pbs_clip_count,exceptions,8
+pbs_clip_count,hold_slack_ns,0.005012
+pbs_clip_count,max_delays_ns,10.8138
+pbs_clip_count,period_ns,0.8138
+pbs_clip_count,power_mw,186.152
+pbs_clip_count,setup_slack_ns,0.001012
+pbs_clip_count,synth_cells,52789
+pbs_clip_count,timed_endpoints,25930
+pbs_clip_count,wire_length_um,344077

@@ -80,24 +80,37 @@ proc is_clock_cell {master_name} {
   return [regexp {^(BUF|HB|CKINV|INV)} $master_name]
 }
 
-# Refuse a start cell whose master changed width, and count those that
-# changed threshold voltage only
-proc check_start_widths {start} {
-  set swapped 0
+# Start cells whose master now has another width than at the start, as
+# {cell start-master} pairs
+proc sized_start_cells {start} {
+  set sized {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {![dict exists $start $name]} {
       continue
     }
-    set was [dict get $start $name]
-    set master [$inst getMaster]
-    if {[$master getName] eq $was} {
-      continue
+    set was [find_master [dict get $start $name]]
+    if {[[$inst getMaster] getWidth] != [$was getWidth]} {
+      lappend sized [list $inst $was]
     }
-    if {[$master getWidth] != [[find_master $was] getWidth]} {
-      error "start cell $name changed width: $was to [$master getName]"
+  }
+  return $sized
+}
+
+# Refuse a start cell whose master changed width, and count those that
+# changed threshold voltage only
+proc check_start_widths {start} {
+  set sized [sized_start_cells $start]
+  if {[llength $sized]} {
+    lassign [lindex $sized 0] inst was
+    error "start cell [$inst getName] changed width: [$was getName] to [[$inst getMaster] getName]"
+  }
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start $name] && [[$inst getMaster] getName] ne [dict get $start $name]} {
+      incr swapped
     }
-    incr swapped
   }
   return $swapped
 }

@@ -24,16 +24,10 @@ lassign [drv_counts] slew capacitance
 eco_note "after the first repair: $slew slew and $capacitance capacitance violations"
 set block [ord::get_db_block]
 set restored {}
-foreach inst [$block getInsts] {
+foreach pair [sized_start_cells $start] {
+  lassign $pair inst was
   set name [$inst getName]
-  if {![dict exists $start $name]} {
-    continue
-  }
-  set was [find_master [dict get $start $name]]
   set master [$inst getMaster]
-  if {$master eq $was || [$master getWidth] == [$was getWidth]} {
-    continue
-  }
   $inst swapMaster $was
   set output NULL
   foreach iterm [$inst getITerms] {

@@ -38,16 +38,9 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -seq
   -skip_gate_cloning -skip_last_gasp -verbose
 eco_report_slack setup "func SS after threshold-voltage swaps"
 set restored 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start $name]} {
-    continue
-  }
-  set was [find_master [dict get $start $name]]
+foreach pair [sized_start_cells $start] {
+  lassign $pair inst was
   set master [$inst getMaster]
-  if {[$master getWidth] == [$was getWidth]} {
-    continue
-  }
   regexp {_ASAP7_75t_[A-Z]+$} [$master getName] flavour
   regsub {_ASAP7_75t_[A-Z]+$} [$was getName] $flavour back
   set back [find_master $back]

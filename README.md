@@ -37,32 +37,32 @@ runs/r26_trunk_clearance.rst).
 ## Targets and measured figures
 
 Release 1.1's figures are from r28, the level run of commit 0fac31f from a
-clean clone, which r29 repeated figure for figure. Release 1.2's are from the
-trial sign-off run of r32 on an ECO result that still has router markers
-(runs/r32_clip_count.rst); "not run" marks an own check that was not run on
-it. `python3 scripts/integration_figures.py
+clean clone, which r29 repeated figure for figure. Release 1.2's are from
+r34, the clip-count ECO on r29's final database, its sign-off run
+(`SIGNOFF PASS pbs_clip_count`) and the project's own checks on its build
+(runs/r33_r34_clip_count.rst). `python3 scripts/integration_figures.py
 --level-log LOG` prints them from the run's outputs.
 
-| target | limit | release 1.1 (r28, r29) | release 1.2 (r32 trial) | state, 1.1 / 1.2 |
+| target | limit | release 1.1 (r28, r29) | release 1.2 (r34) | state, 1.1 / 1.2 |
 |---|---|---|---|---|
 | throughput | 2 samples per cycle | 2.0 | 2.0 (bench `workload` on the patched copy) | met / met |
-| setup, both modes, SS/TT/FF | no violation | SS +1.0 ps, no failing endpoint; TT +137.6 ps, FF +211.0 ps; shift +4,708.8 ps at SS | SS −78.0 ps, 27 endpoints (the new main clip flag); TT +141.5 ps, FF +214.6 ps | met / open |
-| hold, both modes, SS/TT/FF | no violation | SS +24.0 ps, TT +13.7 ps, FF +4.8 ps | SS +15.6 ps, TT +12.6 ps, FF +5.0 ps | met / met |
-| size | about 50,000 placed cells | 52,330 synthesized cells, 16 macros; 55,973 cells placed and routed, taps included | 53,129 synthesized cells; 56,280 placed; the ECO adds 536 cells and removes 229 | met / met |
+| setup, both modes, SS/TT/FF | no violation | SS +1.0 ps, no failing endpoint; TT +137.6 ps, FF +211.0 ps; shift +4,708.8 ps at SS | SS +1.0 ps (the base's macro path), no failing endpoint; TT +137.6 ps, FF +211.1 ps; shift +4,710.7 ps at SS | met / met |
+| hold, both modes, SS/TT/FF | no violation | SS +24.0 ps, TT +13.7 ps, FF +4.8 ps | SS +14.1 ps, TT +14.4 ps, FF +5.0 ps | met / met |
+| size | about 50,000 placed cells | 52,330 synthesized cells, 16 macros; 55,973 cells placed and routed, taps included | 52,789 synthesized cells; 56,292 placed; the ECO adds 551 cells, removes 232 and moves none | met / met |
 | outline | at most 20,950 um², 1.55 to 1.65 | 182.423 × 114.824 um, 20,947 um², 1.589 | unchanged (frozen outline passes) | met / met |
 | starting utilization | 52% | 52.7% at floorplan | not applicable (the ECO keeps the floorplan) | met / n/a |
-| SLVT share | at most 28% of cells | 10.6% | not run | met / not run |
-| hold buffers | under 10% of cell area | 2.00% | 35 hold buffers added; share not run | met / not run |
-| scan | 16 chains within one flop | 16 chains of 357 and 358 flops, 2 lockup latches; shift simulation on the routed netlist: passes | 16 chains of 359 and 360 flops; shift simulation on the routed netlist passes | met / met |
-| clk_dfe insertion through the root gate | at most 350 ps | 335.1 ps at SS, 220.1 ps at FF | not run (clock report) | met / not run |
+| SLVT share | at most 28% of cells | 10.6% | 10.7% | met / met |
+| hold buffers | under 10% of cell area | 2.00% | 2.02% | met / met |
+| scan | 16 chains within one flop | 16 chains of 357 and 358 flops, 2 lockup latches; shift simulation on the routed netlist: passes | 16 chains of 359 and 360 flops, 2 lockup latches; shift simulation on the routed netlist passes | met / met |
+| clk_dfe insertion through the root gate | at most 350 ps | 335.1 ps at SS, 220.1 ps at FF | 337.4 ps at SS | met / met |
 | clock pin slew | at most 60 ps at TT | 44.1 ps | the sign-off run's clock check passes; figure not read | met / met |
-| skew among unscheduled registers | at most 80 ps | 50.4 ps at SS | not run (clock report) | met / not run |
-| port register skew | within 5% of the period of the mean | 30.4 ps at SS (limit 40.7) | 34.7 ps at SS (limit 40.7) | met / met |
-| scheduled offsets | within 15 ps of intent at SS | all 32 macro pins within 11.5 ps; the clock report passes | not run (clock report) | met / not run |
-| idle standard-cell power | at most 15% of full load at SS | 6.57% (1.61 mW against 24.52 mW) | not run | met / not run |
+| skew among unscheduled registers | at most 80 ps | 50.4 ps at SS | 52.1 ps at SS | met / met |
+| port register skew | within 5% of the period of the mean | 30.4 ps at SS (limit 40.7) | 30.8 ps at SS (limit 40.7) | met / met |
+| scheduled offsets | within 15 ps of intent at SS | all 32 macro pins within 11.5 ps; the clock report passes | all 32 macro pins within 12.2 ps; the clock report passes | met / met |
+| idle standard-cell power | at most 15% of full load at SS | 6.57% (1.61 mW against 24.52 mW) | not read on r34 when this table was written; the release run's figure is in runs/release_1.2.rst | met / open |
 | power at SS | reported | 186.1 mW, 160.2 mW of it the macros as the limits count them | 186.2 mW |  |
 | static IR drop | at most 3% per rail | 2.09% on VDD, 1.65% on VSS | 2.09% (sign-off run) | met / met |
-| routing and DRC | no marker | no marker and no open; DRC deck clean | 7 M6 spacing markers; DRC deck clean | met / open |
+| routing and DRC | no marker | no marker and no open; DRC deck clean | no marker and no open; DRC deck clean | met / met |
 | bench mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | met / met |
 | bench coverage | 90% of lines and branches | 100.0% and 100.0% | passes in the sign-off run | met / met |
 
@@ -151,6 +151,7 @@ threads in r28 and 123 min in r29. Other targets:
     make eco-clip-count   the functional ECO on build/flow's 6_final.odb, in phases
                           (eco-clip-count-patch, -route, -repair, -route-repairs, -finish)
     make eco-views        the views of the ECO build in build/clip_count/views, checked
+    make eco-except       the patch step's swept gates into signoff/pbs_clip_count.toml's frozen.except
 
 Make `build/` a link to a folder outside the checkout if you want build
 results to survive a fresh checkout.
@@ -172,34 +173,34 @@ the flow's settings, finds the changed registers by value, copies their cones
 stitches the new registers, routes, repairs, fills and writes the final
 database and GDS. Its sign-off configuration is signoff/pbs_clip_count.toml.
 
-**Release 1.2 is not built yet.** Its state at the end of this work:
+**Release 1.2 is signed off on the ECO build of r34;** the release commit's
+own `make signoff` and the tag follow in runs/release_1.2.rst. r34, `make eco-clip-count` on r29's
+final database, gives `SIGNOFF PASS pbs_clip_count: 29 passed` with every
+pending row removed (runs/r33_r34_clip_count.rst). The figures in the table
+above are r34's. What changed since r32:
 
-- The patched copy passes lock, design and bench (17 of 17 items) in CI, with
-  eight new tests of the counters. Mutants of the patched copy, run by hand:
-  29 of 30 and 19 of 20 in control logic; no mutant of the default draw fell
-  in the new logic, and seeds 1 to 3 put four there, all caught.
-- The patch is 461 cells (421 gates, 40 registers) and sweeps 229 gates. On
-  r29's clock-tree database the patched netlist passes sign-off's `equiv`
-  against the new synthesis. The first route of the patch is clean, with no
-  shape too close to the trunk (r32).
-- The route after the repairs (75 cells: 27 design-rule, 35 hold, 13 setup)
-  stalls at 96 router markers beside new cells in the register bank (r32),
-  and routing the marked nets again leaves the same 96. This is the open
-  item; see runs/r32_clip_count.rst.
-- A trial sign-off run on that result (r32) passes 24 checks, equiv, rtl,
-  gatesim, mutants, DRC, LVS and IR among them, and fails five: setup at SS
-  (−78.0 ps on the new main clip flag, whose two compares and their OR share
-  the cycle of `main_round`), frozen placement (298 start cells moved: the repairs
-  resized start cells, because ASAP7's Liberty gives no cell a footprint to
-  hold, and the route step then legalized them), routing (7 M6
-  spacing markers), the goals on moved cells (69) and rerouted nets (1,605
-  against 1,500), and the view and record comparisons. The ECO added 536
-  cells and removed 229 (goals: at most 600 and 250). signoff/pending lists
-  each item with its figure.
-- No `make signoff` has run the ECO, so no SIGNOFF PASS exists for
-  pbs_clip_count, no release 1.2 views are committed and v1.2 is not tagged.
-  The clock report, skew table, targets check and idle power check have not
-  run on an ECO build.
+- The RTL patch registers the main I and Q clip flags apart beside
+  `main_round` and ORs them on the next edge, so the new logic in that
+  cycle is one compare, as sat() already makes. The patch is 484 cells (442
+  gates, 42 registers) and sweeps 232 gates. The bench passes 17 of 17
+  items and the mutants 29 of 30 and 19 of 20 on the patched copy.
+- New registers sit beside their fan-in, and a new cell is pulled by its
+  inputs' drivers and its outputs' loads only, not by every pin of a reset.
+- Repairs hold every start cell's width: setup is repaired first with the
+  start cells held (new cells sized, buffers added) and then by
+  threshold-voltage swaps alone, and a start cell that a repair sizes takes
+  its size back. r34 swapped 38 start cells and resized none.
+- The swept gates are listed under `frozen.except` (`make eco-except`
+  writes them), because the frozen check counts a removed cell as a
+  placement change.
+- The route of the repairs is clean on the first try, with no shape within
+  the LEF's spacing of the trunk.
+
+r34 against the ECO's own targets: 551 cells added (at most 600), 232
+removed (at most 250), 0 moved (0), 1,442 nets rerouted (at most 1,500).
+Setup at SS +1.0 ps (the base's macro path; TT +137.6, FF +211.1 ps), hold
+SS +14.1, TT +14.4, FF +5.0 ps. The ECO's views are committed in
+views/clip_count/, and its skew table in doc/skew_schedule_1_2.rst.
 
 ## Timing ECO
 
