@@ -124,8 +124,10 @@ simulation through every chain of the routed netlist (passes), four-state
 simulation of the patched copy (passes), SLVT share 10.7%, hold buffers
 2.02% of cell area, utilization 57.6%.
 
-The idle power check on r34's build was still running when this record was
-written.
+The idle power check then passed too: standard-cell power with the datapath
+clock stopped is 6.59% of full load at SS (1.62 mW against 24.60 mW), with
+98.9% of the pins annotated; its damaged case was refused. The tally of the
+twelve clip steps: ``clip checks: 12 passed, 0 failed``.
 
 Checks of this change seen to fail
 ----------------------------------
@@ -139,3 +141,7 @@ Checks of this change seen to fail
   back), the design-rule and setup steps were run again on r34's databases
   with the shared procedure and gave the same figures (31 cells added; -0.5
   ps, 38 start cells swapped, none resized).
+
+runs/r34_final.png shows r34's final layout (``scripts/layout_picture.py``
+on its GDS). At this scale it is not told apart from release 1.1's: the
+ECO keeps every start cell in place.

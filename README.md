@@ -59,7 +59,7 @@ r34, the clip-count ECO on r29's final database, its sign-off run
 | skew among unscheduled registers | at most 80 ps | 50.4 ps at SS | 52.1 ps at SS | met / met |
 | port register skew | within 5% of the period of the mean | 30.4 ps at SS (limit 40.7) | 30.8 ps at SS (limit 40.7) | met / met |
 | scheduled offsets | within 15 ps of intent at SS | all 32 macro pins within 11.5 ps; the clock report passes | all 32 macro pins within 12.2 ps; the clock report passes | met / met |
-| idle standard-cell power | at most 15% of full load at SS | 6.57% (1.61 mW against 24.52 mW) | not read on r34 when this table was written; the release run's figure is in runs/release_1.2.rst | met / open |
+| idle standard-cell power | at most 15% of full load at SS | 6.57% (1.61 mW against 24.52 mW) | 6.59% (1.62 mW against 24.60 mW) | met / met |
 | power at SS | reported | 186.1 mW, 160.2 mW of it the macros as the limits count them | 186.2 mW |  |
 | static IR drop | at most 3% per rail | 2.09% on VDD, 1.65% on VSS | 2.09% (sign-off run) | met / met |
 | routing and DRC | no marker | no marker and no open; DRC deck clean | no marker and no open; DRC deck clean | met / met |
