@@ -530,7 +530,7 @@ stage.
    registers become scan flops (``SDFHx1``), as the flow makes every
    register.
 4. Remove the gates that no longer drive anything, repeatedly, starting from
-   the changed registers' old inputs.
+   the changed registers' old inputs, and write their names.
 5. Remove the fill and place the new cells. Cells with a pin on a start cell
    go to the centre of those pins first, and the rest follow, round by round,
    to the centre of their placed neighbours. A new register counts only the
@@ -579,9 +579,13 @@ and utilization check, and the idle power check.
 The ECO's own sign-off configuration (``signoff/pbs_clip_count.toml``) takes
 the same locked limits, gives the new synthesis and the patched copy as the
 design, and holds ports, pins, pin order, outline, placement and clock tree
-frozen against the start database. Its exceptions are the new cells (which
-are not in the start database), the new clock sinks, and the fill, which is
-removed and placed again. Its own targets bound the ECO's size, as goals on
+frozen against the start database. Its exceptions are the 42 new registers,
+which are new sinks of the clock tree, and the swept gates, whose removal
+the frozen check counts as a placement change; ``make eco-except`` writes
+the swept gates' names from the patch step's list into the configuration.
+New cells and fill need no exception: the check does not count a cell that
+the start database lacks, nor fill (r32's configuration listed them, and
+the check reported those names as matching no change). Its own targets bound the ECO's size, as goals on
 the figures of the frozen check, derived from the new synthesis:
 
 .. list-table::
