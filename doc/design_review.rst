@@ -481,9 +481,11 @@ can list several tests, each starting from its own reset.
      - Hold buffers added in the repairs could move start cells at
        legalization, since the base database holds its cells as PLACED.
      - minor
-     - Repairs change cells only within their footprint and remove no start
-       buffer, and the route step legalizes the new buffers with every other
-       cell locked.
+     - Repairs add buffers, size new cells and swap start cells' threshold
+       voltage only, and remove no start buffer; a start cell that a repair
+       command sizes (ASAP7's Liberty has no footprints to hold it: r32 resized
+       109, r33 four) takes its size back, and the route step legalizes the
+       new and sized cells with every other cell locked. r34 moved none.
      - the frozen placement check of the ECO's sign-off run
    * - 48
      - The scan shift and four-state simulations were not named for the ECO
