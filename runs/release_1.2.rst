@@ -35,9 +35,14 @@ What was run
 
   The lock, rebuilt and record checks passed in both. The status lines are
   in runs/release_1.2_signoff.txt.
-* r35: ``make signoff`` from a clean clone of c308676 with build/ empty, on
-  eight threads, started 20:55 UTC on 2026-12-25. It runs the base and then
-  the ECO. Its outcome is given below once it has ended.
+* r35 (:doc:`r35_make_signoff`): ``make signoff`` from a clean clone of
+  c308676 with build/ empty, on eight threads, started 20:55 UTC on
+  2026-12-25. It gives ``SIGNOFF PASS pbs: 28 passed`` and
+  ``SIGNOFF PASS pbs_clip_count: 29 passed`` by itself. Its base databases
+  are byte for byte r29's and its ECO's final database is byte for byte
+  r34's, so the release runs above judged what the release commit builds.
+  Both configurations' views equal the committed ones, and ``--record``
+  left runs/signoff.csv unchanged.
 
 Figures
 -------
@@ -125,12 +130,13 @@ Weaknesses
 What was not run
 ----------------
 
-* The release run used r29's and r34's builds, which the release commit's
-  inputs rebuild if the flow and the ECO repeat at their fixed thread
-  counts; r35 is that rebuild.
+* ``--release`` on r35's own build: the release runs used r29's and r34's
+  builds, which r35 rebuilt byte for byte.
 * LVS with the flow's ``make lvs``, which fails as installed; the sign-off
   command's lvs check ran.
 * Metal density fill: the flow's ASAP7 platform has no fill rules.
 * The macros' layouts: the fakeregfiles are empty cells in the GDS, and their
   timing and power views are typical only.
 * Timing at the chip level with the views of either build.
+
+The tag v1.2 names the release commit c308676.

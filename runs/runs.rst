@@ -374,6 +374,16 @@ standard-cell area without macros or taps, unless the row says otherwise.
      - 0
      - none
      - 7,409.3
+   * - r35
+     - ``make signoff`` at c308676 from a clean clone; release 1.2's level run
+     - base and ECO, views, both sign-off runs (SIGNOFF PASS), own checks
+     - +1.0 (both)
+     - 0
+     - +211.0 base, +211.1 ECO
+     - +4.8 FF base, +5.0 FF ECO
+     - 0
+     - none
+     - 7,369.0 base, 7,409.3 ECO
 
 Figures from r07 on are the sign-off command's, on its own extraction. The
 command writes runs/signoff.csv with ``--record``.
@@ -386,4 +396,4 @@ Records: :doc:`r01_trial_synthesis`, :doc:`r02_placement`, :doc:`r03_mutants`,
 :doc:`release_1.0`, :doc:`r16_clock_trim`, :doc:`r17_r18_trunk_layers`, :doc:`r19_make_signoff`,
 :doc:`r20_make_signoff`, :doc:`r26_trunk_clearance`, :doc:`r28_make_signoff`, :doc:`release_1.1`,
 :doc:`r29_make_signoff`, :doc:`r30_r31_clip_count_trials`, :doc:`r32_clip_count`,
-:doc:`r33_r34_clip_count`, :doc:`release_1.2`.
+:doc:`r33_r34_clip_count`, :doc:`release_1.2`, :doc:`r35_make_signoff`.

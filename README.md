@@ -34,6 +34,11 @@ TT, keeps the trunk's wire through its route, and spaces the rerouted nets
 near the trunk from it (runs/r16_clock_trim.rst, runs/r20_make_signoff.rst,
 runs/r26_trunk_clearance.rst).
 
+Release 1.2 (tag v1.2, commit c308676) adds a clip counter to each path by a
+functional ECO on release 1.1's routed block, signed off with its own
+configuration, and hands off its views in views/clip_count/ (see "Release
+1.2" below).
+
 ## Targets and measured figures
 
 Release 1.1's figures are from r28, the level run of commit 0fac31f from a
@@ -173,8 +178,11 @@ the flow's settings, finds the changed registers by value, copies their cones
 stitches the new registers, routes, repairs, fills and writes the final
 database and GDS. Its sign-off configuration is signoff/pbs_clip_count.toml.
 
-**Release 1.2 is signed off on the ECO build of r34;** the release commit's
-own `make signoff` and the tag follow in runs/release_1.2.rst. r34, `make eco-clip-count` on r29's
+**Release 1.2 is signed off** (tag v1.2, commit c308676;
+runs/release_1.2.rst). r35, `make signoff` of c308676 from a clean clone,
+gives `SIGNOFF PASS pbs: 28 passed` and `SIGNOFF PASS pbs_clip_count: 29
+passed` by itself, and at c308676 `signoff run --release` passes for both
+configurations. r35 rebuilt r29's base and r34's ECO byte for byte. r34, `make eco-clip-count` on r29's
 final database, gives `SIGNOFF PASS pbs_clip_count: 29 passed` with every
 pending row removed (runs/r33_r34_clip_count.rst). The figures in the table
 above are r34's. What changed since r32:
