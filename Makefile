@@ -34,6 +34,7 @@ include scripts/checks.mk
 include scripts/power.mk
 include scripts/views.mk
 include eco/clip_count/clip_count.mk
+include derivative/3pass/pbs_3pass.mk
 
 # Constraints and taps on the placed database
 early: place
