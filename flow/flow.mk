@@ -179,7 +179,9 @@ clock-report-bad:
 		$(CLOCK_OPENROAD) $(PBS_ROOT)/scripts/clock_report.tcl > $(CLOCK_WORK)/clock_bad.log 2>&1; then \
 		echo "clock_report passed a schedule shifted by 40 ps"; exit 1; \
 	fi
-	@grep -m 3 '^FAIL' $(CLOCK_WORK)/clock_bad.log
+	@grep -m 3 '^FAIL: .* from its intent$$' $(CLOCK_WORK)/clock_bad.log
+	@! grep '^FAIL' $(CLOCK_WORK)/clock_bad.log | grep -v ' from its intent$$' || \
+		{ echo "clock_report refused the shifted schedule for another reason too"; exit 1; }
 	@echo "clock_report refused the shifted schedule as expected"
 
 # Scan shift simulation on the final netlist

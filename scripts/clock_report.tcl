@@ -86,8 +86,26 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
   }
 }
 set macros [get_pins -of_objects [get_cells -filter "ref_name=~fakeregfile*" *] -filter "name==rclk||name==wclk"]
-if {[llength $flops] < 1000 || [llength $macros] != 32} {
-  fail "found [llength $flops] registers and [llength $macros] macro clock pins"
+
+# Count the macros' clock pins in the database
+# Every macro has a read and a write clock, and the timer must see each of
+# them, whatever the build's pass count.
+set macro_clock_pins 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {rclk wclk}} {
+        incr macro_clock_pins
+      }
+    }
+  }
+}
+puts "macro clock pins: [llength $macros] timed of $macro_clock_pins in the database"
+if {[llength $flops] < 1000} {
+  fail "found only [llength $flops] registers"
+}
+if {$macro_clock_pins == 0 || [llength $macros] != $macro_clock_pins} {
+  fail "found [llength $macros] macro clock pins in the timer and $macro_clock_pins in the database"
 }
 
 # Registers behind the root gate, found through buffers and clock gates

@@ -11,6 +11,7 @@ include $(PBS_ROOT)/flow/config.mk
 export NUM_CORES = 7
 
 # Floorplan
-# Placeholder until the derivative's own first synthesis sizes it.
-export DIE_AREA = 0 0 196.833 123.831
-export CORE_AREA = 1.08 1.08 195.753 122.751
+# The copy synthesizes to 58,395 cells which, with the 20 macros, take
+# 12,244.9 um2, so a core of 194.105 x 121.315 um (1.6:1) starts at 52%.
+export DIE_AREA = 0 0 196.265 123.475
+export CORE_AREA = 1.08 1.08 195.185 122.395
