@@ -6,13 +6,24 @@ instances, each serving two transmit paths. The ports, packets and registers
 are specified in :doc:`interface`, and the skew schedule inside the block in
 :doc:`skew_schedule`. The figures on this page come from the ``make signoff``
 run r28 of release 1.1 unless another run is named, as
-``scripts/integration_figures.py`` prints them from that run's outputs.
+``scripts/integration_figures.py`` prints them from that run's outputs. r29
+and r35 rebuilt the same layout and read the same figures.
+
+Two builds are handed off. Release 1.1 (commit 119ab89) is the base block,
+and its views are in ``views/``. Release 1.2 (commit c308676) adds the clip
+counters by a functional ECO on the base's routed database, and its views are
+in ``views/clip_count/`` (see "Clip counters (release 1.2)" below). Both are
+signed off.
 
 Hand-off views
 --------------
 
 The views are built from the routed database by ``make views`` into
-``build/views``, and ``make views-check`` checks them. Each timing view is
+``build/views``, and ``make views-check`` checks them. The LEF and the two
+Liberty views are also committed in ``views/``, and the sign-off run checks
+that they equal the rebuilt ones. The committed views are r28's, and r29 and
+r35 rebuilt them equal. GDS, netlist, SPEF and SDC are built, never
+committed. Each timing view is
 written in a session with only its own corner loaded, on the sign-off
 extraction of that corner, with the clock tree propagated and without a
 driving cell on the inputs. Add your own drivers at the chip level.
@@ -33,7 +44,8 @@ driving cell on the inputs. Add your own drivers at the chip level.
    * - ``pbs.v``
      - final netlist without taps and fillers
    * - ``pbs_SS.spef``, ``pbs_FF.spef``
-     - parasitics of the sign-off extraction
+     - parasitics of the sign-off extraction, from one rule set that serves
+       both corners
    * - ``pbs_func.sdc``, ``pbs_shift.sdc``
      - the constraints of each mode as the routed block is timed, with the
        port delays counted from a reference register
@@ -232,8 +244,16 @@ names, checked against the ECO build's own timing as the base views are, and
 the LEF and both Liberty views are committed in ``views/clip_count/``, which
 the ECO's sign-off run compares with the rebuilt ones. GDS, netlist, SPEF and
 SDC are built, never committed. Use ``views/clip_count/`` for a chip that
-takes release 1.2 and ``views/`` for release 1.1; doc/skew_schedule_1_2.rst
-gives the ECO build's skew schedule.
+takes release 1.2 and ``views/`` for release 1.1. The ECO build's skew
+schedule is given in :doc:`skew_schedule_1_2`.
+
+The ECO build keeps the base's worst setup path. In r35's sign-off reports
+the worst setup path at SS (func) of both builds runs from
+``rdata_out[16]`` to ``wdata_in[20]`` of
+``u_path0.gen_pass[0].u_pass.u_window_ram.u_macro``, the read-merge-write
+loop inside the block, at +1.0 ps. The ECO build's worst hold path at SS and
+TT is new and also internal, from a ``CLIPS`` bit into the scan input of a
+response queue entry (+14.1 ps at SS in r35).
 
 Scan
 ----

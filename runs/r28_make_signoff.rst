@@ -7,7 +7,7 @@ first level run with the delay cell before each window read clock's buffer,
 the trim's early aim for those read clocks, and the clearance rule for the
 rerouted nets near the trunk, with a route that leaves a net too close
 refused. The flow's stages before the ECO are those of r20, and the ECO's
-steps repeated the hand-run steps of runs/r26_trunk_clearance.rst figure for
+steps repeated the hand-run steps of :doc:`r26_trunk_clearance` figure for
 figure (first round −9.0 ps, second round −15.3 ps, +1.0 ps after the swaps,
 38 and 6 nets under the rule, no shape too close to the trunk in either
 round, the 13 trunk nets unchanged).
@@ -83,10 +83,14 @@ Against r20
 
 The window read clocks landed 9.2, 10.4, 10.9 and 11.5 ps early of their
 intent at SS, where r20's were 1.1 to 10.4 ps early, and the read-merge-write
-loop no longer fails. The worst setup path at SS now runs from
-``u_path0.u_drive.u_weight_im_q.sum_row[5]`` to ``product[31]``, with its
-capture register clocked 70.4 ps before its launch register (329.7 against
-259.3 ps). At FF four schedule rows are more than 15 ps off their intent,
+loop no longer fails. The worst setup path between two registers at SS
+runs from ``u_path0.u_drive.u_weight_im_q.sum_row[5]`` to ``product[31]``,
+with its capture register clocked 70.4 ps before its launch register (329.7
+against 259.3 ps). It is not the worst setup path overall. In the sign-off
+reports of r29 and r35, which rebuilt this layout from the same inputs and
+gave the same +0.968 ps as r28, the worst runs from ``rdata_out[16]`` to ``wdata_in[20]`` of
+``u_path0.gen_pass[0].u_pass.u_window_ram.u_macro``, the read-merge-write
+loop of path 0, pass 0, and this path is third at +4.8 ps. At FF four schedule rows are more than 15 ps off their intent,
 the window read clock of ``u_path0.gen_pass[1]`` at +20.5 ps the most, where the clock
 report applies its limit at SS only.
 

@@ -108,9 +108,13 @@ more. With those rows removed, ``signoff run signoff/pbs_clip_count.toml
      - 2.09%
      - at most 3%
 
-The worst setup path at SS is release 1.1's own (a window RAM's read data
-to its write data, +1.0 ps). The worst hold path at SS and TT now runs from
-a ``CLIPS`` bit into the scan input of a response queue entry.
+The worst setup path at SS (func) is the base's own, from ``rdata_out[16]``
+to ``wdata_in[20]`` of ``u_path0.gen_pass[0].u_pass.u_window_ram.u_macro``
+(the read-merge-write loop of path 0, pass 0), at +1.0 ps. That path was read
+from the sign-off reports of the release run on r34's build and of r35,
+which rebuilt it byte for byte (+1.012 ps in both). The worst hold path at
+SS and TT now runs from a ``CLIPS`` bit into the scan input of a response
+queue entry.
 
 Own checks on r34's build
 -------------------------
