@@ -151,6 +151,6 @@ Release run
 With ``--release`` nothing may be open, so the pending slack and routing
 items fail there. Record (22 of 22 items) and rebuilt (3 of 3) pass. The
 lock check is not applicable in a clone outside the project's workspace;
-``signoff lock`` in the workspace gave LOCK PASS. The tag v1.0 names the
-release commit c36e780.
+``signoff lock`` in the workspace gave LOCK PASS. Release 1.0 is commit
+c36e780.
 The status lines of the release run are in runs/release_1.0_signoff.txt.
