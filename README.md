@@ -7,91 +7,94 @@ amplifier with a gained copy and the peaking amplifier with a rotated, gated
 copy, both on the same cycle at a fixed latency. It is one flat ASAP7 block,
 `pbs`, at 1228.8 MHz, taking two complex samples per cycle.
 
-![pbs: the two macro rows, the logic band between them and the M8/M9 grid](runs/r28_final.png)
+Two builds are handed off. Release 1.1 (commit 119ab89) is the base block.
+Release 1.2 (commit c308676) adds a saturating clip counter to each path
+(`CLIPS`) by a functional ECO on the base's routed database, so that the base
+design stays frozen. A derivative with three reshaping passes per path,
+`pbs_3pass`, is a new layout of release 1.2's function and is being built.
 
-The picture shows the final layout of r28, the level run of release 1.1:
-path 0's eight macros along the north edge and path 1's along the south edge
-(light), the standard cells of the logic band between them, and the M8 and
-M9 supply straps over everything.
+![pbs_clip_count: the two macro rows, the logic band between them and the M8/M9 grid](runs/r34_final.png)
 
-The block is **signed off** in release 1.1 (runs/release_1.1.rst), built by
-`make signoff` at commit 0fac31f (run r28), whose views are the ones in
-views/. In r28 every check of the sign-off command passed except the
-comparison of views/, which then held release 1.0's views, and two open
-items that no longer failed. The release commit takes in r28's views and
-empties `signoff/pending`, and at that commit
-`signoff run signoff/pbs.toml --release` on r28's build gives
-`SIGNOFF PASS pbs: 29 passed`. All 21 of the project's own steps in r28
-passed. r29, `make signoff` of the release record's commit from a clean
-clone, gives `SIGNOFF PASS pbs: 28 passed` by itself, with every own step
-passing, views equal to the committed ones and every figure equal to r28's
-(runs/r29_make_signoff.rst). Since release 1.0 the
-ECO fits each macro clock pin into a window of the skew schedule, keeps a
-delay cell before each window read clock's buffer, trims the pins by
-threshold-voltage swaps with the window read clocks aimed at the early bound
-of their windows, splits the long clock leaf that broke the slew limit at
-TT, keeps the trunk's wire through its route, and spaces the rerouted nets
-near the trunk from it (runs/r16_clock_trim.rst, runs/r20_make_signoff.rst,
-runs/r26_trunk_clearance.rst).
-
-Release 1.2 (tag v1.2, commit c308676) adds a clip counter to each path by a
-functional ECO on release 1.1's routed block, signed off with its own
-configuration, and hands off its views in views/clip_count/ (see "Release
-1.2" below).
+The picture shows the final layout of release 1.2 from r34, which r35 rebuilt
+byte for byte. Path 0's eight macros are placed along the north edge and path
+1's along the south edge, with the standard cells of the logic band between
+them and the M8 and M9 supply straps over everything. At this scale the ECO
+build is not told apart from the base.
 
 ## Targets and measured figures
 
-Release 1.1's figures are from r28, the level run of commit 0fac31f from a
-clean clone, which r29 repeated figure for figure. Release 1.2's are from
-r34, the clip-count ECO on r29's final database, its sign-off run
-(`SIGNOFF PASS pbs_clip_count`) and the project's own checks on its build
-(runs/r33_r34_clip_count.rst). `python3 scripts/integration_figures.py
---level-log LOG` prints them from the run's outputs.
+The figures of both releases come from r35, `make signoff` of commit c308676
+from a clean clone. It rebuilt the base of release 1.1 and then the clip-count
+ECO, and ran the sign-off command and the project's own checks on each build.
+`python3 scripts/integration_figures.py --level-log LOG` prints the base's
+figures from a run's outputs.
 
-| target | limit | release 1.1 (r28, r29) | release 1.2 (r34) | state, 1.1 / 1.2 |
+| target | limit | release 1.1, base of c308676 (r35) | release 1.2, clip counters (r35) | `pbs_3pass` |
 |---|---|---|---|---|
-| throughput | 2 samples per cycle | 2.0 | 2.0 (bench `workload` on the patched copy) | met / met |
-| setup, both modes, SS/TT/FF | no violation | SS +1.0 ps, no failing endpoint; TT +137.6 ps, FF +211.0 ps; shift +4,708.8 ps at SS | SS +1.0 ps (the base's macro path), no failing endpoint; TT +137.6 ps, FF +211.1 ps; shift +4,710.7 ps at SS | met / met |
-| hold, both modes, SS/TT/FF | no violation | SS +24.0 ps, TT +13.7 ps, FF +4.8 ps | SS +14.1 ps, TT +14.4 ps, FF +5.0 ps | met / met |
-| size | about 50,000 placed cells | 52,330 synthesized cells, 16 macros; 55,973 cells placed and routed, taps included | 52,789 synthesized cells; 56,292 placed; the ECO adds 551 cells, removes 232 and moves none | met / met |
-| outline | at most 20,950 um², 1.55 to 1.65 | 182.423 × 114.824 um, 20,947 um², 1.589 | unchanged (frozen outline passes) | met / met |
-| starting utilization | 52% | 52.7% at floorplan | not applicable (the ECO keeps the floorplan) | met / n/a |
-| SLVT share | at most 28% of cells | 10.6% | 10.7% | met / met |
-| hold buffers | under 10% of cell area | 2.00% | 2.02% | met / met |
-| scan | 16 chains within one flop | 16 chains of 357 and 358 flops, 2 lockup latches; shift simulation on the routed netlist: passes | 16 chains of 359 and 360 flops, 2 lockup latches; shift simulation on the routed netlist passes | met / met |
-| clk_dfe insertion through the root gate | at most 350 ps | 335.1 ps at SS, 220.1 ps at FF | 337.4 ps at SS | met / met |
-| clock pin slew | at most 60 ps at TT | 44.1 ps | the sign-off run's clock check passes; figure not read | met / met |
-| skew among unscheduled registers | at most 80 ps | 50.4 ps at SS | 52.1 ps at SS | met / met |
-| port register skew | within 5% of the period of the mean | 30.4 ps at SS (limit 40.7) | 30.8 ps at SS (limit 40.7) | met / met |
-| scheduled offsets | within 15 ps of intent at SS | all 32 macro pins within 11.5 ps; the clock report passes | all 32 macro pins within 12.2 ps; the clock report passes | met / met |
-| idle standard-cell power | at most 15% of full load at SS | 6.57% (1.61 mW against 24.52 mW) | 6.59% (1.62 mW against 24.60 mW) | met / met |
-| power at SS | reported | 186.1 mW, 160.2 mW of it the macros as the limits count them | 186.2 mW |  |
-| static IR drop | at most 3% per rail | 2.09% on VDD, 1.65% on VSS | 2.09% (sign-off run) | met / met |
-| routing and DRC | no marker | no marker and no open; DRC deck clean | no marker and no open; DRC deck clean | met / met |
-| bench mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | met / met |
-| bench coverage | 90% of lines and branches | 100.0% and 100.0% | passes in the sign-off run | met / met |
+| throughput | 2 samples per cycle | 2.0 | 2.0 | not yet built |
+| setup, func, SS / TT / FF | no violation | +1.0 / +137.6 / +211.0 ps | +1.0 / +137.6 / +211.1 ps | not yet built |
+| worst setup path at SS, func | reported | window RAM loop of path 0, pass 0 | the same path | not yet built |
+| hold, func, SS / TT / FF | no violation | +24.0 / +13.7 / +4.8 ps | +14.1 / +14.4 / +5.0 ps | not yet built |
+| setup and hold, shift, SS | no violation | +4,708.8 ps and +17.7 ps | +4,710.7 ps and +14.1 ps | not yet built |
+| size | about 50,000 placed cells | 52,330 synthesized cells, 55,973 placed, 16 macros | 52,789 synthesized cells, 56,292 placed | not yet built |
+| ECO changes | at most 600 cells added, 250 removed, 0 moved, 1,500 nets rerouted | not applicable | 551 added, 232 removed, 0 moved, 1,442 nets rerouted | not yet built |
+| outline | at most 20,950 um², aspect 1.55 to 1.65 | 182.423 × 114.824 um, 20,947 um², 1.589 | the same, frozen | not yet built |
+| starting utilization | 52% | 52.7% at floorplan | the base's floorplan | not yet built |
+| SLVT share | at most 28% of cells | 10.6% | 10.7% | not yet built |
+| hold buffers | under 10% of cell area | 2.00% | 2.02% | not yet built |
+| scan | 16 chains within one flop | 16 chains of 357 and 358 flops, 2 lockup latches, shift simulation passes | 16 chains of 359 and 360 flops, 2 lockup latches, shift simulation passes | not yet built |
+| clk_dfe insertion through the root gate | at most 350 ps | 335.1 ps at SS, 220.1 ps at FF | 337.4 ps at SS, 220.9 ps at FF | not yet built |
+| clock pin slew | at most 60 ps at TT | 44.1 ps | 44.1 ps | not yet built |
+| skew among unscheduled registers | at most 80 ps | 50.4 ps at SS | 52.1 ps at SS | not yet built |
+| port register skew | at most 40.7 ps (5% of the period) | 30.4 ps at SS | 30.8 ps at SS | not yet built |
+| scheduled offsets | within 15 ps of intent at SS | 32 of 32 macro pins, worst 11.5 ps | 32 of 32 macro pins, worst 12.2 ps | not yet built |
+| idle standard-cell power | at most 15% of full load at SS | 6.57% (1.61 against 24.52 mW) | 6.59% (1.62 against 24.60 mW) | not yet built |
+| power at SS | reported | 186.1 mW, 160.2 mW of it the macros | 186.2 mW, 160.2 mW of it the macros | not yet built |
+| static IR drop | at most 3% per rail | 2.09% on VDD, 1.65% on VSS | 2.09% on VDD, 1.65% on VSS | not yet built |
+| routing and DRC | no marker | no router violation, DRC deck clean | no router violation, DRC deck clean | not yet built |
+| bench mutants | at least 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | not yet built |
+| bench coverage | 90% of lines and branches | 100.0% and 100.0% | 100.0% and 100.0% | not yet built |
 
-The setup margin at SS is 1.0 ps, on the path from
-`u_path0.u_drive.u_weight_im_q.sum_row[5]` to `product[31]`, whose capture
-register is clocked 70 ps before its launch register. The window read clocks
-land 9.2 to 11.5 ps early of their intent at SS, close to the 12 ps of their
-windows, and at FF four schedule rows are more than 15 ps off their intent
-(20.5 ps at most), where the limit applies at SS only.
+In both builds the worst setup path at SS runs from `rdata_out[16]` to
+`wdata_in[20]` of `u_path0.gen_pass[0].u_pass.u_window_ram.u_macro`, the
+read-merge-write loop of the window RAM of path 0, pass 0. Its slack in r35 is
++0.97 ps in the base and +1.01 ps in the ECO build. Figures through the
+macros are estimates, because the fakeregfile models have a typical view only.
 
-## RTL freeze
+## What is closed and what is open
 
-The RTL is frozen at commit 96bbffe. From here on an RTL change needs a reason
-from a report, a review or a failing test, and the run record that gives it.
-The frozen RTL synthesizes to 52,346 cells which, with the 16 macros, take
-10,560.8 um² (r06). At 52% utilization and 1.6:1 that gives a core of
-180.263 × 112.664 um (20,309 um²) and, with a 1.08 um margin, a die of
-182.423 × 114.824 um (20,947 um²). The limits now hold this outline, and the layout uses it from r09 on.
+Closed:
+
+- Release 1.1 and release 1.2 are signed off. In r35 the sign-off command
+  gives `SIGNOFF PASS pbs: 28 passed` and `SIGNOFF PASS pbs_clip_count: 29
+  passed`, all 37 of the level's steps pass, and both builds' views equal the
+  committed ones. At c308676, `signoff run --release` passes for both
+  configurations, and signoff/pending is empty.
+
+Open:
+
+- `pbs_3pass` is not yet built or signed off.
+- Setup at SS has 1.0 ps to spare in both builds, on the loop named above.
+- At SS the window read clocks land 9.2 to 11.5 ps early of their intent in
+  the base and 9.7 to 12.2 ps in the ECO build (r35), against the limit of
+  15 ps. At FF four schedule rows are more than 15 ps off their intent
+  (20.5 ps at most in the base, 20.2 ps in the ECO build), where the limit
+  does not apply.
+- The timing views leave out part of the 5% on-chip variation at the ports,
+  as the integration notes say ("Hand-off views").
+- The macros are empty cells in the GDS. The flow's `make lvs` fails as
+  installed (the sign-off command's lvs check ran), the platform has no metal
+  fill rules, and the views have not been timed at the chip level.
+
+The release records ("Release 1.1", "Release 1.2") give how each release
+was closed and what was run for it, and the run table ("Runs") lists every
+run that decided something.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, design review, integration notes (reStructuredText) |
+| `doc/` | specification, interface, design review, integration notes, skew schedules (reStructuredText) |
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/macro_models/` holds the macros' simulation models |
 | `model/` | the reference model, the vector generator and the gate shape check |
 | `tests/cases/` | vectors generated by `model/gen_vectors.py` |
@@ -100,8 +103,10 @@ The frozen RTL synthesizes to 52,346 cells which, with the 16 macros, take
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | OpenROAD-flow-scripts configuration, the project's Tcl hooks and the skew schedule |
 | `eco/clip_count/` | release 1.2: the RTL, model and testbench patches and the functional ECO's scripts |
+| `derivative/3pass/` | `pbs_3pass`: its patches, flow settings and skew schedule |
 | `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | sign-off configuration, the locked limits and the open items |
+| `signoff/` | sign-off configurations, the locked limits and the open items |
+| `views/` | the committed LEF and Liberty views of release 1.1, and of release 1.2 in `views/clip_count/` |
 | `runs/` | run table and records |
 
 ## Building and testing
@@ -121,17 +126,16 @@ The full sign-off of the level is:
     make signoff
 
 It rebuilds the layout from nothing in build/flow up to detailed routing,
-runs the timing ECO on the routed database (`make flow-eco`, below), finishes
-the GDS, builds and checks the hand-off views, runs
-`signoff run signoff/pbs.toml --record` in full, and then the project's own
-checks, each with the bad input that it must refuse: the clock report and
-the skew table, the scan shift simulation on the routed netlist, the
-four-state simulation, the SLVT, hold-buffer and utilization check, and the
-idle power check. It then runs the clip-count ECO of release 1.2 on the
-routed database (below), builds and checks its views, runs
+runs the timing ECO on the routed database, finishes the GDS, builds and
+checks the hand-off views, runs `signoff run signoff/pbs.toml --record` in
+full, and then the project's own checks, each with the bad input that it must
+refuse: the clock report and the skew table, the scan shift simulation on the
+routed netlist, the four-state simulation, the SLVT, hold-buffer and
+utilization check, and the idle power check. It then runs the clip-count ECO
+on the routed database, builds and checks its views, runs
 `signoff run signoff/pbs_clip_count.toml --record`, and the same own checks
-on the ECO build. It runs outside CI. The base part took 107 min on eight
-threads in r28 and 123 min in r29. Other targets:
+on the ECO build. It runs outside CI. In r35 it took 193 min on eight
+threads. Other targets:
 
     make cases            regenerate tests/cases from the reference model
     make lint             Verilator lint of the RTL
@@ -159,107 +163,9 @@ threads in r28 and 123 min in r29. Other targets:
     make eco-except       the patch step's swept gates into signoff/pbs_clip_count.toml's frozen.except
 
 Make `build/` a link to a folder outside the checkout if you want build
-results to survive a fresh checkout.
-
-## Release 1.2: clip counters by functional ECO
-
-Release 1.2 adds `CLIPS` to each path (path offset 0xC), a saturating count
-of the slots that left the drive outputs with a limited value, and a
-revision in `ID` bits 7:4 (0 in release 1.1, 1 with the counters). The
-specification ("Clip counters", "Functional ECO of release 1.2") and
-doc/interface.rst ("Revisions", "Clip counters") give the behaviour and which
-build has the register. The base design stays frozen: rtl/, constraints/,
-flow/ and tb/ are unchanged, and make still rebuilds release 1.1. The RTL,
-model and testbench changes are patches in eco/clip_count/, applied to a copy
-in build/clip_count/src, and `make eco-clip-count` builds the change on the
-routed block of release 1.1 as an ECO: it synthesizes the patched copy with
-the flow's settings, finds the changed registers by value, copies their cones
-(joined to matching base gates), sweeps the dead gates, places, clocks and
-stitches the new registers, routes, repairs, fills and writes the final
-database and GDS. Its sign-off configuration is signoff/pbs_clip_count.toml.
-
-**Release 1.2 is signed off** (tag v1.2, commit c308676;
-runs/release_1.2.rst). r35, `make signoff` of c308676 from a clean clone,
-gives `SIGNOFF PASS pbs: 28 passed` and `SIGNOFF PASS pbs_clip_count: 29
-passed` by itself, and at c308676 `signoff run --release` passes for both
-configurations. r35 rebuilt r29's base and r34's ECO byte for byte. r34, `make eco-clip-count` on r29's
-final database, gives `SIGNOFF PASS pbs_clip_count: 29 passed` with every
-pending row removed (runs/r33_r34_clip_count.rst). The figures in the table
-above are r34's. What changed since r32:
-
-- The RTL patch registers the main I and Q clip flags apart beside
-  `main_round` and ORs them on the next edge, so the new logic in that
-  cycle is one compare, as sat() already makes. The patch is 484 cells (442
-  gates, 42 registers) and sweeps 232 gates. The bench passes 17 of 17
-  items and the mutants 29 of 30 and 19 of 20 on the patched copy.
-- New registers sit beside their fan-in, and a new cell is pulled by its
-  inputs' drivers and its outputs' loads only, not by every pin of a reset.
-- Repairs hold every start cell's width: setup is repaired first with the
-  start cells held (new cells sized, buffers added) and then by
-  threshold-voltage swaps alone, and a start cell that a repair sizes takes
-  its size back. r34 swapped 38 start cells and resized none.
-- The swept gates are listed under `frozen.except` (`make eco-except`
-  writes them), because the frozen check counts a removed cell as a
-  placement change.
-- The route of the repairs is clean on the first try, with no shape within
-  the LEF's spacing of the trunk.
-
-r34 against the ECO's own targets: 551 cells added (at most 600), 232
-removed (at most 250), 0 moved (0), 1,442 nets rerouted (at most 1,500).
-Setup at SS +1.0 ps (the base's macro path; TT +137.6, FF +211.1 ps), hold
-SS +14.1, TT +14.4, FF +5.0 ps. The ECO's views are committed in
-views/clip_count/, and its skew table in doc/skew_schedule_1_2.rst.
-
-## Timing ECO
-
-The flow repairs timing on estimated parasitics with both corners in one
-session, which left hold and setup misses at sign-off. `make flow-eco` keeps
-the router's database as `5_2_route_noeco.odb` and, each step in its own
-session, extracts it as sign-off does, fits the macro clock pins into the
-windows of the skew schedule by buffer size and threshold voltage, repairs
-hold with SS, TT and FF loaded together, repairs setup at SS, and routes only
-the nets that it changed, with a free site beside each new or changed cell.
-The detailed router rips up and reroutes kept wires in its search and
-repair, and in r19, with the trunk rule's spacing widened for the route, it
-left the trunk open that way. The rule is now widened only where the trunk
-itself is routed again. The router reads the kept trunk at the layer's width,
-so each rerouted net whose pins' bounding box comes within 2 um of the trunk
-gets a rule for the route that spaces it by 0.104 um on M6 and M7 (the LEF's
-0.072 um beside the trunk's width, plus the 0.032 um between the real edge
-and the outline that the router reads). Given to every rerouted net, that
-rule cost 11 ps of setup (runs/r26_trunk_clearance.rst). The ECO refuses a
-route that leaves any shape within the LEF's spacing of the trunk, and a
-result in which any trunk-rule net's wire differs from its wire before the
-route. (It also copies those nets as special wires for the route, which the
-router most likely does not see; see runs/r20_make_signoff.rst.)
-
-It then extracts its own result, repairs and routes once more, times both
-routed rounds at SS on their own extractions and keeps the better. On the
-kept round it trims the macro clock pins again by threshold-voltage swaps
-alone, with each window read clock aimed 1 ps inside the early bound of its
-window, since the read-merge-write loop that it launches gains all that it
-lands early. It then swaps the cells of the last failing paths one threshold voltage
-faster, and keeps those swaps only where a session of their own times them
-better. Swaps keep every wire, so nothing is routed after it is judged. Fill,
-the final report and the GDS are rebuilt from its output.
-
-## Hand-off views
-
-`make views` writes these into build/views from the routed database. The LEF
-and the two Liberty files are also committed in views/, and the sign-off run
-checks that they equal the rebuilt ones. GDS, netlist and SPEF are built,
-never committed. The integration notes (doc/integration.rst) describe how to
-use them, and doc/skew_schedule.rst gives the skew schedule with its achieved
-offsets.
-
-| file | contents |
-|---|---|
-| `pbs.gds` | routed layout; the fakeregfile macros are empty cells |
-| `pbs.lef` | abstract: size, pins on M4, obstructions, M9 supply pins |
-| `pbs_SS.lib`, `pbs_FF.lib` | timing views, each written with one corner loaded |
-| `pbs.v` | final netlist without physical-only cells |
-| `pbs_SS.spef`, `pbs_FF.spef` | parasitics of the sign-off extraction (one rule set serves both) |
-| `pbs_func.sdc`, `pbs_shift.sdc` | each mode's constraints as the routed block is timed |
+results to survive a fresh checkout. The integration notes describe the
+hand-off views, and the specification ("Functional ECO of release 1.2")
+gives the ECO's steps.
 
 ## What the sign-off command does not judge
 
