@@ -88,9 +88,10 @@ runs from ``u_path0.u_drive.u_weight_im_q.sum_row[5]`` to ``product[31]``,
 with its capture register clocked 70.4 ps before its launch register (329.7
 against 259.3 ps). It is not the worst setup path overall. In the sign-off
 reports of r29 and r35, which rebuilt this layout from the same inputs and
-gave the same +0.968 ps as r28, the worst runs from ``rdata_out[16]`` to ``wdata_in[20]`` of
-``u_path0.gen_pass[0].u_pass.u_window_ram.u_macro``, the read-merge-write
-loop of path 0, pass 0, and this path is third at +4.8 ps. At FF four schedule rows are more than 15 ps off their intent,
+gave the same +0.968 ps as r28, the worst runs from ``rdata_out[16]`` to
+``wdata_in[20]`` of ``u_path0.gen_pass[0].u_pass.u_window_ram.u_macro``, the
+read-merge-write loop of path 0, pass 0, and this path is third at +4.8 ps.
+At FF four schedule rows are more than 15 ps off their intent,
 the window read clock of ``u_path0.gen_pass[1]`` at +20.5 ps the most, where the clock
 report applies its limit at SS only.
 
