@@ -12,6 +12,10 @@ final=$results/6_final.odb
 echo "signoff level at commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown), started $(date -u '+%Y-%m-%d %H:%M UTC')"
 start=$SECONDS
 
+# The three-pass derivative builds beside the base, on seven of the cores
+bash scripts/signoff_3pass.sh > build/level/3pass.log 2>&1 &
+derivative=$!
+
 # Rebuild the layout from nothing, with the timing ECO on the routed database
 step clean make flow-clean
 step route make flow-route-stage
@@ -67,6 +71,13 @@ step clip_targets make check-targets CHECK_ODB="$clip" CHECKS_WORK=build/checks/
 step clip_targets_bad make check-targets-bad CHECK_ODB="$clip" CHECKS_WORK=build/checks/clip_targets
 step clip_idle_power env POWER_SOURCE=build/clip_count/src make idle-power IDLE_POWER_ODB="$clip" POWER_WORK=build/power_clip_count
 step clip_idle_power_bad env POWER_SOURCE=build/clip_count/src make idle-power-bad IDLE_POWER_ODB="$clip" POWER_WORK=build/power_clip_count
+
+# The derivative's own steps, counted as one
+echo "waiting for the three-pass derivative (build/level/3pass.log)"
+wait $derivative
+derivative_status=$?
+grep -E '^==== |^failed steps|^signoff 3pass' build/level/3pass.log
+step d3_level test "$derivative_status" -eq 0
 
 echo "signoff level took $(( (SECONDS - start) / 60 )) min"
 summary "signoff level"

@@ -163,9 +163,10 @@ SKEW_TABLE_RUN ?= the make signoff run of commit $(shell git rev-parse --short H
 SKEW_TABLE_CLOCK ?= build/checks/clock
 SKEW_TABLE_OUT ?= doc/skew_schedule.rst
 SKEW_TABLE_TITLE ?= Skew schedule
+SKEW_TABLE_SCHEDULE ?= flow/skew_schedule.csv
 skew-table:
 	$(VIEWS_PYTHON) $(VIEWS_SCRIPTS)/skew_table.py --slow $(SKEW_TABLE_CLOCK)/clock_slow.log \
-		--fast $(SKEW_TABLE_CLOCK)/clock_fast.log --schedule flow/skew_schedule.csv \
+		--fast $(SKEW_TABLE_CLOCK)/clock_fast.log --schedule $(SKEW_TABLE_SCHEDULE) \
 		--run '$(SKEW_TABLE_RUN)' --title '$(SKEW_TABLE_TITLE)' --out $(SKEW_TABLE_OUT)
 
 # Feed a report with a line the table does not know, which it must refuse
@@ -174,7 +175,7 @@ skew-table-bad:
 	cp $(SKEW_TABLE_CLOCK)/clock_slow.log $(VIEWS_CHECK)/clock_slow_extra.log
 	echo "schedule row from a newer report format" >> $(VIEWS_CHECK)/clock_slow_extra.log
 	@if $(VIEWS_PYTHON) $(VIEWS_SCRIPTS)/skew_table.py --slow $(VIEWS_CHECK)/clock_slow_extra.log \
-		--fast $(SKEW_TABLE_CLOCK)/clock_fast.log --schedule flow/skew_schedule.csv \
+		--fast $(SKEW_TABLE_CLOCK)/clock_fast.log --schedule $(SKEW_TABLE_SCHEDULE) \
 		--run '$(SKEW_TABLE_RUN)' --out $(VIEWS_CHECK)/skew_schedule_bad.rst > $(VIEWS_CHECK)/skew_table_bad.log 2>&1; then \
 		echo "skew_table passed a report with an unknown line"; exit 1; \
 	fi

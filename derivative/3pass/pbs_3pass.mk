@@ -63,3 +63,128 @@ d3-grt:
 
 d3-route-stage:
 	$(D3_MAKE) $(D3_RESULTS)/5_2_route.odb
+
+# Later stages
+# The do- targets run one stage again from the database on disk.
+.PHONY: d3-cts-only d3-grt-only d3-detail-only d3-route-only d3-final d3-final-only d3-clean
+
+d3-cts-only:
+	$(D3_MAKE) do-cts
+
+d3-grt-only:
+	$(D3_MAKE) do-grt
+
+d3-detail-only:
+	$(D3_MAKE) do-5_2_route
+
+d3-final:
+	$(D3_MAKE) finish
+
+d3-final-only:
+	$(D3_MAKE) do-finish
+	$(D3_MAKE) do-gds
+
+d3-clean:
+	rm -rf $(D3_ROOT)
+
+# Timing ECO on the routed database, with the base's steps on the copy
+D3_ECO = $(MAKE) --no-print-directory ECO_RESULTS=$(D3_RESULTS) PBS_ROOT=$(D3_SRC) ECO_ROUTE_THREADS=$(D3_THREADS)
+
+.PHONY: d3-eco d3-eco-bad
+
+d3-eco:
+	$(D3_ECO) flow-eco
+
+d3-eco-bad:
+	$(D3_ECO) flow-eco-bad
+
+# Continuous integration through global placement
+D3_PLACED_ODB = $(D3_RESULTS)/3_3_place_gp.odb
+
+.PHONY: d3-ci-place d3-check-floorplan d3-check-floorplan-bad
+
+d3-ci-place:
+	$(D3_MAKE) $(D3_PLACED_ODB)
+	CHECK_ODB=$(D3_PLACED_ODB) CHECK_SDC=$(D3_SRC)/constraints/func.sdc CHECK_GRID=1 \
+		$(D3_MAKE) run RUN_SCRIPT=$(PBS_ROOT)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_func
+	CHECK_ODB=$(D3_PLACED_ODB) CHECK_SDC=$(D3_SRC)/constraints/shift.sdc CHECK_FREE_PORTS=scan_en \
+		$(D3_MAKE) run RUN_SCRIPT=$(PBS_ROOT)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_shift
+
+d3-check-floorplan:
+	CHECK_ODB=$(D3_PLACED_ODB) $(D3_MAKE) run RUN_SCRIPT=$(PBS_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+# Rotate one macro and move one pin in a copy, which the check must refuse
+d3-check-floorplan-bad:
+	CHECK_ODB=$(D3_PLACED_ODB) DAMAGED_ODB=$(D3_RESULTS)/damaged.odb \
+		$(D3_MAKE) run RUN_SCRIPT=$(PBS_ROOT)/flow/damage_floorplan.tcl RUN_LOG_NAME_STEM=damage_floorplan
+	if CHECK_ODB=$(D3_RESULTS)/damaged.odb $(D3_MAKE) run RUN_SCRIPT=$(PBS_ROOT)/scripts/check_floorplan.tcl \
+		RUN_LOG_NAME_STEM=check_floorplan_bad; then \
+		echo "check_floorplan passed a damaged floorplan"; exit 1; \
+	else \
+		echo "check_floorplan refused the damaged floorplan as expected"; \
+	fi
+
+# Views of the derivative
+.PHONY: d3-views d3-views-bad
+
+d3-views:
+	$(MAKE) --no-print-directory views views-check VIEWS_ODB=$(D3_RESULTS)/6_final.odb VIEWS_OUT=build/3pass/views
+
+d3-views-bad:
+	$(MAKE) --no-print-directory views-check-bad VIEWS_ODB=$(D3_RESULTS)/6_final.odb VIEWS_OUT=build/3pass/views
+
+# Own checks on the derivative's routed block
+D3_FINAL = $(D3_RESULTS)/6_final.odb
+D3_SPEF = $(PBS_ROOT)/build/signoff/pbs_3pass/parasitics
+D3_CLOCK = $(MAKE) --no-print-directory CLOCK_ODB=$(D3_FINAL) CLOCK_SPEF_DIR=$(D3_SPEF) \
+	CLOCK_WORK=$(PBS_ROOT)/build/checks/3pass_clock CLOCK_SCHEDULE=$(D3_DIR)/skew_schedule.csv
+D3_SKEW = $(MAKE) --no-print-directory SKEW_TABLE_CLOCK=build/checks/3pass_clock \
+	SKEW_TABLE_SCHEDULE=derivative/3pass/skew_schedule.csv
+
+.PHONY: d3-clock-report d3-clock-report-bad d3-skew-table d3-skew-table-bad d3-scan-sim d3-scan-sim-bad \
+	d3-four-state d3-targets d3-targets-bad d3-idle-power d3-idle-power-bad
+
+d3-clock-report:
+	$(D3_CLOCK) clock-report
+
+d3-clock-report-bad:
+	$(D3_CLOCK) clock-report-bad
+
+d3-skew-table:
+	$(D3_SKEW) skew-table SKEW_TABLE_OUT=doc/skew_schedule_3pass.rst SKEW_TABLE_TITLE="Skew schedule of the three-pass derivative"
+
+d3-skew-table-bad:
+	$(D3_SKEW) skew-table-bad VIEWS_CHECK=build/3pass/views/check
+
+d3-scan-sim:
+	$(MAKE) --no-print-directory scan-sim-final FLOW_RESULTS=$(D3_RESULTS) FINAL_SIM_WORK=$(PBS_ROOT)/build/checks/3pass_scan_final
+
+d3-scan-sim-bad:
+	$(MAKE) --no-print-directory scan-sim-final-bad FLOW_RESULTS=$(D3_RESULTS) FINAL_SIM_WORK=$(PBS_ROOT)/build/checks/3pass_scan_final
+
+d3-four-state:
+	FOUR_STATE_SOURCE=build/3pass/src bash scripts/four_state_sim.sh 3pass
+
+d3-targets:
+	$(MAKE) --no-print-directory check-targets CHECK_ODB=$(D3_FINAL) CHECKS_RESULTS=$(D3_RESULTS) CHECKS_WORK=build/checks/3pass_targets
+
+d3-targets-bad:
+	$(MAKE) --no-print-directory check-targets-bad CHECK_ODB=$(D3_FINAL) CHECKS_RESULTS=$(D3_RESULTS) CHECKS_WORK=build/checks/3pass_targets
+
+d3-idle-power:
+	POWER_SOURCE=build/3pass/src $(MAKE) --no-print-directory idle-power IDLE_POWER_ODB=$(D3_FINAL) POWER_WORK=build/power_3pass
+
+d3-idle-power-bad:
+	POWER_SOURCE=build/3pass/src $(MAKE) --no-print-directory idle-power-bad IDLE_POWER_ODB=$(D3_FINAL) POWER_WORK=build/power_3pass
+
+# Hold rst_dfe_n high throughout, which the simulation must refuse
+.PHONY: d3-four-state-bad
+d3-four-state-bad:
+	@mkdir -p build/checks
+	@if FOUR_STATE_SOURCE=build/3pass/src bash scripts/four_state_sim.sh 3pass_skip_dfe_reset +skip_dfe_reset \
+		> build/checks/3pass_four_state_bad.log 2>&1; then \
+		echo "four-state passed the derivative without a clk_dfe reset"; exit 1; \
+	fi
+	@grep -m 3 '^output X at edge' build/checks/four_state/3pass_skip_dfe_reset/sim.log || \
+		{ echo "four-state failed without reporting an unknown output"; exit 1; }
+	@echo "four-state refused the derivative's run without a clk_dfe reset as expected"

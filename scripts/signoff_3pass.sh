@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# Sign-off of the three-pass derivative
+
+set -u
+cd "$(dirname "$0")/.."
+
+source scripts/steps.sh
+
+mkdir -p build/level
+results=build/3pass/flow/results/asap7/pbs/base
+final=$results/6_final.odb
+echo "signoff 3pass at commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown), started $(date -u '+%Y-%m-%d %H:%M UTC')"
+start=$SECONDS
+
+# Rebuild the derivative from nothing, with the timing ECO on the routed database
+step d3_clean make d3-clean
+step d3_copy make d3-copy
+step d3_synth make d3-synth
+step d3_route make d3-route-stage
+step d3_floorplan make d3-check-floorplan
+step d3_floorplan_bad make d3-check-floorplan-bad
+step d3_eco make d3-eco
+step d3_eco_bad make d3-eco-bad
+step d3_final make d3-final
+if [ ! -s "$final" ]; then
+    echo "no final database of the derivative, so the checks below judge nothing"
+fi
+
+# Hand-off views, which the sign-off command compares with the committed ones
+step d3_views make d3-views
+step d3_views_bad make d3-views-bad
+
+# The sign-off command in full
+step d3_signoff bash -c "signoff run signoff/pbs_3pass.toml --record --out build/signoff/pbs_3pass -j 7 | tee build/level/3pass_signoff.log; exit \${PIPESTATUS[0]}"
+
+# Own checks of what the command does not measure, each with its bad case
+step d3_clock make d3-clock-report
+step d3_clock_bad make d3-clock-report-bad
+step d3_skew_table make d3-skew-table
+step d3_skew_table_bad make d3-skew-table-bad
+step d3_scan make d3-scan-sim
+step d3_scan_bad make d3-scan-sim-bad
+step d3_four_state make d3-four-state
+step d3_four_state_bad make d3-four-state-bad
+step d3_targets make d3-targets
+step d3_targets_bad make d3-targets-bad
+step d3_idle_power make d3-idle-power
+step d3_idle_power_bad make d3-idle-power-bad
+
+echo "signoff 3pass took $(( (SECONDS - start) / 60 )) min"
+summary "signoff 3pass"
