@@ -31,7 +31,9 @@ step d3_views make d3-views
 step d3_views_bad make d3-views-bad
 
 # The sign-off command in full
-step d3_signoff bash -c "signoff run signoff/pbs_3pass.toml --record --out build/signoff/pbs_3pass -j 7 | tee build/level/3pass_signoff.log; exit \${PIPESTATUS[0]}"
+# Sign-off runs of the builds take turns, because each records its verdict in
+# runs/signoff.csv.
+step d3_signoff bash -c "flock build/level/record.lock signoff run signoff/pbs_3pass.toml --record --out build/signoff/pbs_3pass -j 7 | tee build/level/3pass_signoff.log; exit \${PIPESTATUS[0]}"
 
 # Own checks of what the command does not measure, each with its bad case
 step d3_clock make d3-clock-report

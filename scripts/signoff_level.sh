@@ -33,7 +33,9 @@ step views_check make views-check
 step views_bad make views-check-bad
 
 # The sign-off command in full
-step signoff bash -c "signoff run signoff/pbs.toml --record --out build/signoff/pbs -j 8 | tee build/level/signoff.log; exit \${PIPESTATUS[0]}"
+# Sign-off runs of the builds take turns, because each records its verdict in
+# runs/signoff.csv.
+step signoff bash -c "flock build/level/record.lock signoff run signoff/pbs.toml --record --out build/signoff/pbs -j 8 | tee build/level/signoff.log; exit \${PIPESTATUS[0]}"
 
 # Own checks of what the command does not measure, each with its bad case
 spef=$PWD/build/signoff/pbs/parasitics
@@ -56,7 +58,7 @@ clip_spef=$PWD/build/signoff/pbs_clip_count/parasitics
 step clip_count make eco-clip-count
 step clip_views make eco-views
 step clip_views_bad make views-check-bad VIEWS_ODB="$clip" VIEWS_OUT=build/clip_count/views
-step clip_signoff bash -c "signoff run signoff/pbs_clip_count.toml --record --out build/signoff/pbs_clip_count -j 8 | tee build/level/clip_signoff.log; exit \${PIPESTATUS[0]}"
+step clip_signoff bash -c "flock build/level/record.lock signoff run signoff/pbs_clip_count.toml --record --out build/signoff/pbs_clip_count -j 8 | tee build/level/clip_signoff.log; exit \${PIPESTATUS[0]}"
 step clip_clock make clock-report CLOCK_ODB="$PWD/$clip" CLOCK_SPEF_DIR="$clip_spef" CLOCK_WORK="$PWD/build/checks/clip_clock"
 step clip_clock_bad make clock-report-bad CLOCK_ODB="$PWD/$clip" CLOCK_SPEF_DIR="$clip_spef" CLOCK_WORK="$PWD/build/checks/clip_clock"
 step clip_skew_table make skew-table SKEW_TABLE_CLOCK=build/checks/clip_clock SKEW_TABLE_OUT=doc/skew_schedule_1_2.rst \
