@@ -145,6 +145,16 @@ if {[catch {measure $floorplan_odb} floorplan]} {
   }
 }
 
+# Check that both databases are of one build
+# A floorplan of another build would give its own utilization and pass.
+if {[dict exists $placed macros] && [dict exists $floorplan macros]} {
+  foreach figure {macros core_area} {
+    if {abs([dict get $placed $figure] - [dict get $floorplan $figure]) > 0.01} {
+      fail "the databases differ in $figure: [dict get $placed $figure] placed, [dict get $floorplan $figure] at floorplan"
+    }
+  }
+}
+
 if {$failures} {
   puts "TARGET CHECK FAILED: $failures problems"
   exit 1

@@ -43,4 +43,17 @@ step targets_bad make check-targets-bad CHECK_ODB="$placed"
 step floorplan make check-floorplan
 step floorplan_bad make check-floorplan-bad
 
+# Three-pass derivative: function on its copy, flow through global placement,
+# constraints and taps, and the floorplan check with its damaged copy
+step d3_copy make d3-copy
+step d3_function bash -c "signoff run signoff/pbs_3pass.toml --only lock,design,bench --out build/signoff/ci_3pass -j 8 | tee build/ci/3pass.log; exit \${PIPESTATUS[0]}"
+step d3_function_verdict verdict build/ci/3pass.log
+step d3_synth make d3-synth
+step d3_place make d3-ci-place
+step d3_early bash -c "signoff run signoff/pbs_3pass.toml --early build/3pass/flow/results/asap7/pbs/base/3_3_place_gp.odb --out build/signoff/ci_3pass_early -j 8 | tee build/ci/3pass_early.log; exit \${PIPESTATUS[0]}"
+step d3_early_verdict verdict build/ci/3pass_early.log
+step d3_floorplan make d3-check-floorplan
+step d3_floorplan_bad make d3-check-floorplan-bad
+
+echo "ci took $(( SECONDS / 60 )) min"
 summary "ci"

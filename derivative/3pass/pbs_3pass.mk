@@ -168,8 +168,16 @@ d3-four-state:
 d3-targets:
 	$(MAKE) --no-print-directory check-targets CHECK_ODB=$(D3_FINAL) CHECKS_RESULTS=$(D3_RESULTS) CHECKS_WORK=build/checks/3pass_targets
 
+# The base's floorplan beside the derivative's block must be refused too
 d3-targets-bad:
 	$(MAKE) --no-print-directory check-targets-bad CHECK_ODB=$(D3_FINAL) CHECKS_RESULTS=$(D3_RESULTS) CHECKS_WORK=build/checks/3pass_targets
+	@test -s $(FLOW_RESULTS)/2_1_floorplan.odb || { echo "check_targets: no base floorplan to mix in"; exit 1; }
+	@if CHECK_ODB=$(D3_FINAL) FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb $(CHECKS_OPENROAD) scripts/check_targets.tcl \
+		> build/checks/3pass_targets/check_targets_other_build.log 2>&1; then \
+		echo "check_targets passed the base's floorplan beside the derivative"; exit 1; \
+	fi
+	@grep -E '^FAIL: the databases differ in macros' build/checks/3pass_targets/check_targets_other_build.log
+	@echo "check_targets refused the base's floorplan beside the derivative as expected"
 
 d3-idle-power:
 	POWER_SOURCE=build/3pass/src $(MAKE) --no-print-directory idle-power IDLE_POWER_ODB=$(D3_FINAL) POWER_WORK=build/power_3pass
