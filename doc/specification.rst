@@ -616,3 +616,129 @@ the figures of the frozen check, derived from the new synthesis:
 The cone's figures come from the cone step on r29's database
 (``cones.json``): r32's for the goals as set, r33's for the patch with the
 main flags split.
+
+Three-pass derivative
+---------------------
+
+``pbs_3pass`` is release 1.2's function (the clip counters, ``ID`` revision
+1) built with three reshaping passes per path, the count that the requirements
+plan. It is a layout of its own, not an ECO. Because ``rtl/``, ``model/`` and
+``flow/`` stay as release 1.1 froze them, the derivative is built from a
+patched copy. ``make d3-copy`` copies the design, applies the clip-count
+patches of ``eco/clip_count/`` and then the derivative's own patches in
+``derivative/3pass/``, and generates the test vectors again in the copy. The
+first of the derivative's patches sets ``PASSES`` to 3 in ``rtl/pbs.sv`` and
+``model/constants.py``, and the second gives the bench the derivative's
+``ID``.
+
+The flow settings are ``derivative/3pass/config.mk``, which takes the base's
+settings and sets only the outline and the thread count, and
+``derivative/3pass/skew_schedule.csv``, which replaces the base's schedule in
+the copy. The sign-off configuration is ``signoff/pbs_3pass.toml``, with the
+locked limits ``signoff/pbs_3pass.limits.toml``. The derivative builds in
+``build/3pass/`` and has make targets of its own, named ``d3-`` and the stage,
+view or check (``make d3-synth``, ``make d3-views``), so the base and the
+release 1.2 ECO still rebuild as before. ``make signoff`` builds and signs off
+the derivative beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2
+     - ``pbs_3pass``
+   * - ``PASSES``
+     - 2
+     - 3
+   * - macros
+     - 16 (8 ``fakeregfile_128x64``, 8 ``fakeregfile_64x64``)
+     - 20 (8 ``fakeregfile_128x64``, 12 ``fakeregfile_64x64``)
+   * - ``ID``
+     - 0x5042_5312
+     - 0x5042_5313
+   * - ``GATE_LAT`` after reset
+     - 173
+     - 248
+   * - largest legal gate latency
+     - 804
+     - 1016 (``G_MAX``)
+   * - ``LIMIT0`` and ``LIMIT1``
+     - never set
+     - set by legal fields at ``NPASS`` 3
+   * - die
+     - 182.423 × 114.824 um
+     - 196.265 × 123.475 um
+   * - cell ceiling of the limits
+     - 100,000
+     - 120,000
+   * - window macros' read clocks
+     - −70 ps
+     - −80 ps
+
+Everything else is as in release 1.2. The ports, clocks, modes, port
+prefixes, constraints and scan ports are unchanged, and so are the pass
+arithmetic, ``LATENCY``, ``G_MAX``, the throughput and every limit other than
+the cell ceiling and the outline. ``LATENCY`` does not depend on the pass count,
+because a longer gate only moves the envelope tap of the lookahead buffer.
+
+Gate latency at three passes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reset settings (``LEAD`` 16, ``LOG_L`` 5 and ``SPREAD`` 8 on every pass)
+give each pass 4 · (8 + 2) + 32 − 1 + 4 = 75 edges. The gate latency after
+reset is therefore 16 + 5 + 2 + 3 · 75 = 248, against 173 at two passes. The
+register bank derives this value from the same constants and the pass count,
+and the refill that follows a reset takes 75 edges longer than in the base.
+
+With ``LEAD`` 31, ``NPASS`` 3 and every pass set alike, the largest legal
+``SPREAD`` and its gate latency are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LOG_L``
+     - largest ``SPREAD``
+     - G
+   * - 3
+     - 61
+     - 827
+   * - 4
+     - 61
+     - 851
+   * - 5
+     - 61
+     - 899
+   * - 6
+     - 61
+     - 995
+   * - 7
+     - 46
+     - 1007
+
+At ``LOG_L`` 7 the next ``SPREAD``, 47, gives 1019. The limit sums only the
+active passes, so the largest legal gate latency depends on ``NPASS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NPASS``
+     - largest legal G
+     - settings
+   * - 1
+     - 421
+     - ``LEAD`` 31, ``LOG_L`` 7, ``SPREAD`` 61
+   * - 2
+     - 804
+     - ``LEAD`` 31, ``LOG_L`` 7 and ``SPREAD`` 61 on both passes
+   * - 3
+     - 1016
+     - ``LEAD`` 28, ``LOG_L`` 7 and ``SPREAD`` 47 on every pass
+
+At ``NPASS`` 1 and 2 no field in range reaches ``G_MAX``. At ``NPASS`` 3 with
+``LOG_L`` 7 on every pass, G = ``LEAD`` + 424 + 4 · (sum of the three
+``SPREAD`` values), which can land on ``G_MAX`` exactly. The boundary case is
+``SPREAD`` 47 on every pass: ``LEAD`` 28 gives 1016 and is accepted, and
+``LEAD`` 29 gives 1017 and is refused with ``LIMIT0`` or ``LIMIT1``. With
+``LEAD`` 31 the largest legal setting is ``SPREAD`` 47, 47 and 46 (1015).
+:doc:`interface` gives the register outcome, and the bench's ``APPLY`` test
+steps across this boundary on each path.
