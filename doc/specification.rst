@@ -742,3 +742,44 @@ At ``NPASS`` 1 and 2 no field in range reaches ``G_MAX``. At ``NPASS`` 3 with
 ``LEAD`` 31 the largest legal setting is ``SPREAD`` 47, 47 and 46 (1015).
 :doc:`interface` gives the register outcome, and the bench's ``APPLY`` test
 steps across this boundary on each path.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan comes from the base's scripts, which find the macros by query
+and take the pass count from the build. Each path's row holds ten macros in
+data-flow order from west to east: the boxcar and window macros of pass 1,
+those of pass 2 and those of pass 3, then the four lookahead banks. They stand
+as five mirrored pairs on 13.5 um channels, 10 · 8.36 + 5 · 13.5 = 151.1 um of
+the 194.105 um core. Each pair is centred in a fifth of the core width, so
+neighbouring pairs are about 8.6 um apart (14.9 um in the base). The rows are
+still at most 33.6 um deep, which leaves a logic band of at least 54.1 um
+between them.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The derivative is planned at about 59,000 synthesized cells and 20 macros,
+from the trial synthesis at three passes, which gave 58,960 cells (run r01).
+The patched copy synthesizes to 58,395 cells which, with the macros, take
+12,244.9 um² (run r36, ``make d3-synth``). At 52% starting utilization and
+1.6:1, the core is 194.105 × 121.315 um (23,548 um²). With a 1.08 um margin
+the die is 196.265 × 123.475 um (24,234 um², aspect 1.589). This lies inside
+the limits' bound of 24,400 um² at an aspect of 1.55 to 1.65, which was set
+from r01's 12,316.7 um² (a die of 196.833 × 123.831 um, 24,374 um²). The
+project's target check measures 52.8% starting utilization at floorplan
+(run r36).
+
+The limits' cell count of 120,000 is a ceiling on the synthesized netlist, not
+the planned size. As for the base, it stands at about twice the estimate.
+
+Skew schedule of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's schedule covers 40 macro clock pins, the read and write
+clocks of its 20 macros. It is the base's schedule except for the window
+macros' read clocks, which aim at −80 ps instead of −70 ps, with the same fit
+window of 12 ps early and none late. The derivative's read-merge-write loops
+are slower at placement. Before the schedule is applied, the worst loop at the
+placed database is −44.5 ps (run r36), against −35 ps in the base, so its read
+clocks are moved 10 ps earlier.
