@@ -429,13 +429,14 @@ Path *N* has base 0x10 + 0x20 · *N* (0x10 for path 0, 0x30 for path 1).
 
 Offsets 0x8 + ``PASSES`` to 0xB and 0xD to 0xF are unmapped, and so is 0xC
 at revision 0. After reset ``GATE_LAT`` holds the gate latency of the reset
-settings.
+settings, 173 at two passes.
 
 Revisions
 ~~~~~~~~~
 
-The block has two builds, and ``ID`` bits 7:4 tell them apart. Release 1.2
-is the functional ECO build; the README gives its sign-off state.
+Releases 1.1 and 1.2 are told apart by ``ID`` bits 7:4. Release 1.2 is the
+functional ECO build, and the README gives its sign-off state. The three-pass
+derivative is revision 1 too (see "Three-pass derivative").
 
 .. list-table::
    :header-rows: 1
@@ -522,7 +523,8 @@ The gate latency is
 with the constants below. The specification lists the largest legal
 ``SPREAD`` for each ``LOG_L``. With ``PASSES`` at 2 as built, the largest
 settings give G = 804, so no setting reaches ``G_MAX`` and ``LIMIT0`` and
-``LIMIT1`` stay clear; they act at 3 and 4 passes.
+``LIMIT1`` stay clear. They act at 3 and 4 passes (see "Three-pass
+derivative").
 
 .. list-table::
    :header-rows: 1
@@ -715,3 +717,81 @@ Where requests meet
      - the release edge acts as a strobe with ``frm_slot_tx`` low: a new drain
        of ``DRAIN`` starts with the enable high, and the gate closes only once
        it has expired and no sample is in flight
+
+Three-pass derivative
+---------------------
+
+``pbs_3pass`` is release 1.2 (revision 1, with the clip counters) built with
+three reshaping passes per path. Its ports, clocks, modes and scan ports are
+those of ``pbs``, and so are the packets, the timing of every register access
+and the outcome wherever requests meet. Everything on this page holds for it
+with ``PASSES`` = 3. The values that you will see change are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register or figure
+     - release 1.2
+     - ``pbs_3pass``
+   * - ``ID``
+     - 0x5042_5312
+     - 0x5042_5313
+   * - ``NPASS`` after reset
+     - 2
+     - 3
+   * - ``PASS``\ *p* registers
+     - offsets 0x8 and 0x9
+     - offsets 0x8 to 0xA
+   * - ``GATE_LAT`` after reset
+     - 173
+     - 248
+   * - ``RESTART0`` and ``RESTART1`` after a ``clk_dfe`` reset, cleared at edge
+     - *q* + 176
+     - *q* + 251
+   * - largest legal G
+     - 804
+     - 1016
+
+``LATENCY`` stays 1033, so the drive outputs keep their timing against the
+inputs. Path offsets 0xB and 0xD to 0xF are unmapped.
+
+At three passes some legal fields give a gate latency over ``G_MAX``, so an
+``APPLY`` can be refused with ``LIMIT0`` or ``LIMIT1``. Only ``NPASS`` 3 gets
+there, because the largest fields give 421 at ``NPASS`` 1 and 804 at
+``NPASS`` 2. With ``NPASS`` 3 and ``LOG_L`` 7 on every pass of a path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LEAD``
+     - ``SPREAD`` of ``PASS0`` to ``PASS2``
+     - G
+     - ``APPLY``
+   * - 28
+     - 47, 47, 47
+     - 1016
+     - accepted
+   * - 29
+     - 47, 47, 47
+     - 1017
+     - refused, ``LIMIT``\ *N* set
+   * - 31
+     - 47, 47, 46
+     - 1015
+     - accepted
+   * - 31
+     - 47, 47, 47
+     - 1019
+     - refused, ``LIMIT``\ *N* set
+
+A refused ``APPLY`` changes no active register, so ``GATE_LAT`` keeps the last
+accepted value. ``STATUS`` then reads ``REFUSED`` and the path's ``LIMIT`` bit,
+with ``RANGE`` clear unless a field was also out of range. Both paths are
+checked at every ``APPLY``, so both ``LIMIT`` bits can be set together.
+
+The derivative's hand-off views will be in ``views/3pass/``: the LEF
+(``pbs.lef``) and the Liberty views at SS and FF (``pbs_SS.lib`` and
+``pbs_FF.lib``), with the cell named ``pbs``. ``make d3-views`` builds them
+from the derivative's routed block, and they are not yet built. The outline is
+larger than the base's (specification, "Three-pass derivative"), so take the
+pin positions from the derivative's own LEF.
