@@ -756,8 +756,8 @@ neighbouring pairs are about 8.6 um apart (14.9 um in the base). The rows are
 still at most 33.6 um deep, which leaves a logic band of at least 54.1 um
 between them.
 
-Size and outline
-~~~~~~~~~~~~~~~~
+Size and outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The derivative is planned at about 59,000 synthesized cells and 20 macros,
 from the trial synthesis at three passes, which gave 58,960 cells (run r01).
