@@ -21,6 +21,10 @@ ECO's route step beside the trunk and a review session of its change.
 Rows 40 onward came from a review session of the clip counters of release
 1.2 and their functional ECO, which had the requirements, the specification
 and the interface description, before the patch was written.
+Rows 50 to 53 came from a review session of the three-pass derivative's plan,
+and rows 54 onward from a second one, which had the requirements, the
+specification, the derivative's plan and locked limits and the released
+project, before any layout of the derivative.
 
 Bench tests are named as in ``tb/runs.json`` (``+test=NAME``), where one run
 can list several tests, each starting from its own reset.
@@ -502,3 +506,109 @@ can list several tests, each starting from its own reset.
      - The text names the response serializer's gate there and puts the
        entries' gates ahead of the root gate, as the RTL has them.
      - none needed: a correction of the text to the RTL
+   * - 50
+     - The pass count cannot reach the derivative through the flow alone. A
+       20-macro netlist against a 16-macro RTL fails the proof and the gate
+       simulation, editing the frozen RTL changes the base, and a pass-count
+       patch kept with the clip-count patches would break release 1.2's
+       rebuild.
+     - serious
+     - The derivative is a copy. The clip-count patches apply first, then the
+       derivative's own patches from a folder of their own, and the vectors
+       and the copy's design description are generated again. The frozen
+       RTL, model, flow and clip-count patches stay unchanged.
+     - the derivative's design and bench checks in CI, and ``make signoff``
+       rebuilding the base and the ECO byte for byte
+   * - 51
+     - The clock report failed whenever it found other than 32 macro clock
+       pins, so at 40 it failed on any layout, and its shifted-schedule case
+       then failed for the wrong reason.
+     - serious
+     - The report counts the macros' clock pins in the database, and the
+       shifted-schedule case must fail on the schedule alone.
+     - the clock report and its shifted-schedule case on the derivative's
+       routed block (32 of 32 pins on r35's base)
+   * - 52
+     - The locked cell count, read as the planned size, admits three times
+       the derivative's estimate.
+     - minor
+     - Kept as a ceiling at twice the estimate, as for the base. The
+       specification states the planned size of about 59,000 synthesized
+       cells, and the README reports the derivative's own figures.
+     - the README's size row against "Size and outline of the derivative"
+   * - 53
+     - The insertion headroom is 12.6 ps, not 14.9 ps: a build with the clip
+       counters measured 337.4 ps at SS.
+     - minor
+     - 337.4 ps is the baseline (see row 54).
+     - insertion at the derivative's first clock tree, in its run record
+   * - 54
+     - The timing ECO's clock step stops above 350 ps of the latest arrival
+       over every register, which read 347.2 ps on the base where the clock
+       report read 335.1 ps. The wider die adds trunk delay, so the
+       derivative could stop there. Its first clock tree (r36) put the east
+       taps 25 ps later than the base's and balanced the registers to a mean
+       of 359 ps.
+     - serious
+     - The east taps take a trunk of their own from a second drive beside
+       the root gate, which brought them 31 ps earlier at the clock tree.
+     - insertion at the derivative's clock tree stages and the clock report
+       at SS
+   * - 55
+     - The worst setup path of the base is the window read-merge-write loop
+       (+1.0 ps at SS), not the drive multiplier (+4.8 ps), and the derivative
+       has six such loops. At placement its worst loop missed by 44.5 ps
+       against the base's 35 ps, with only the 15 ps window of the read clock
+       left to move.
+     - serious
+     - The derivative's schedule aims the window read clocks at -80 ps
+       instead of -70 ps.
+     - setup at SS on every window macro's write data, the clock report's
+       schedule rows and hold at FF
+   * - 56
+     - Nothing was built after routing, though the base closes only through
+       the timing ECO.
+     - serious
+     - The derivative runs the base's timing ECO, final stage, views and
+       every own check in its own folders, with make targets of its own.
+     - the derivative's steps in ``make signoff``
+   * - 57
+     - Built beside the base, the derivative shared the signed-off record,
+       the skew table, check folders and cores with it.
+     - serious
+     - Every derivative step writes under its own folders and its own skew
+       table, runs on seven threads, and the sign-off runs of the three
+       builds take turns.
+     - the base and the ECO rebuilt byte for byte, and their rows in the
+       run record unchanged, in ``make signoff``
+   * - 58
+     - Some own checks read the base's build by default, so a check of the
+       derivative given one path would judge the base's floorplan.
+     - serious
+     - Every derivative check names its paths, and the target check refuses
+       two databases that differ in macros or core area.
+     - the derivative's target check and its case with the base's floorplan
+   * - 59
+     - The plan gave ``GATE_LAT`` after reset as 161 and 236; the model and
+       the RTL give 173 at two passes and 248 at three. At three passes only
+       ``NPASS`` 3 can reach the latency limit.
+     - minor
+     - The specification and the interface give the derivative's figures
+       and the boundary case (``LEAD`` 28 with ``SPREAD`` 47 on every pass
+       gives 1016 and is taken, ``LEAD`` 29 gives 1017 and sets ``LIMIT0``).
+     - the derivative's bench runs on the latency limit and its mutants
+   * - 60
+     - CI had no step for the derivative.
+     - minor
+     - CI runs the derivative's copy, bench, placement, early sign-off and
+       floorplan check with its damaged copy.
+     - the CI log and its time
+   * - 61
+     - The outline had to be fixed from the derivative's own synthesis
+       rather than left as the plan's.
+     - minor
+     - The flow settings give the outline derived from the derivative's
+       first synthesis (r36), 196.265 x 123.475 um at 52.8% starting
+       utilization.
+     - the target check's starting utilization and the sign-off run's die
+       checks

@@ -63,6 +63,30 @@ proc mean_arrival {sinks} {
   return [expr {$sum / $count}]
 }
 
+# Registers and branch roots below the trunk drives
+# A wide die has a second drive for the east taps (clock_trunk_east).
+proc trunk_sinks {} {
+  set sinks {}
+  foreach name {clock_trunk_drive clock_trunk_east_drive} {
+    set drive [[ord::get_db_block] findInst $name]
+    if {$drive ne "NULL"} {
+      lappend sinks {*}[group_sinks [$drive findITerm A]]
+    }
+  }
+  return $sinks
+}
+
+proc trunk_loads {} {
+  set loads {}
+  foreach name {clock_trunk clock_trunk_east} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL"} {
+      lappend loads {*}[$net getITerms]
+    }
+  }
+  return $loads
+}
+
 # Delay one pin by a chain of buffers in front of it
 proc delay_pin {iterm count} {
   set block [ord::get_db_block]
@@ -240,7 +264,7 @@ estimate_parasitics -placement
 # because the wire to a macro's pin edge would leave them late on a register's
 # leaf. The balance moves the mean, so the pins are raised and trimmed to their
 # intent only after it.
-set mean [mean_arrival [group_sinks [[$block findInst clock_trunk_drive] findITerm A]]]
+set mean [mean_arrival [trunk_sinks]]
 set ::clock_branch_delay 40.0
 set early_buffers {}
 puts [format "clock mean arrival of the gated registers %.1f ps" $mean]
@@ -290,7 +314,7 @@ foreach entry $scheduled {
 # Every branch root is moved to the latest mean of the datapath branches. The
 # bank's gates and free registers share one root, which moves first.
 set branches {}
-foreach load [[$block findNet clock_trunk] getITerms] {
+foreach load [trunk_loads] {
   if {[$load isInputSignal] && ![string match clock_early_* [[$load getInst] getName]]} {
     lappend branches [[$load getInst] getName] $load [group_sinks $load]
   }
@@ -345,7 +369,7 @@ foreach load [$frm_net getITerms] {
 # Balancing moves the mean, and the schedule's buffers load the branch roots,
 # so every macro pin is brought back to its intent with delay cells.
 estimate_parasitics -placement
-set mean [mean_arrival [group_sinks [[$block findInst clock_trunk_drive] findITerm A]]]
+set mean [mean_arrival [trunk_sinks]]
 puts [format "clock mean arrival of the gated registers after balancing %.1f ps" $mean]
 foreach entry $scheduled buffer $early_buffers {
   lassign $entry iterm offset

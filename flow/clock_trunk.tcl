@@ -144,6 +144,23 @@ foreach name {nw ne sw se} {
   puts [format "clock tap %s at (%.1f, %.1f) drives %d registers" $name $x $y $count]
 }
 
+# Drive the east taps from a trunk of their own
+# On a wide die the east taps sit at the far end of the one trunk, behind its
+# wire and every other load on it. A second strong buffer beside the root gate
+# gives them a net of their own (PBS_TRUNK_EAST, the three-pass derivative).
+if {[info exists ::env(PBS_TRUNK_EAST)] && $::env(PBS_TRUNK_EAST)} {
+  set east_net [clock_net clock_trunk_east]
+  set east_drive [clock_buffer clock_trunk_east_drive BUFx24_ASAP7_75t_L $gated_net $east_net]
+  clock_place $east_drive [expr {$west + 5.0}] [expr {$dfe_pin_y - 1.5}]
+  foreach name {ne se} {
+    set input [[$block findInst clock_tap_$name] findITerm A]
+    $input disconnect
+    $input connect $east_net
+  }
+  lappend trunk_nets clock_trunk_east
+  puts "clock trunk: the east taps hang on clock_trunk_east"
+}
+
 # Feed the clock gates from the trunk
 # A gate's own tree is shallower than a quadrant's, and the pass gates also
 # feed the early read clocks of the skew schedule, so their delay is added

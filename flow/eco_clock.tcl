@@ -113,7 +113,14 @@ set ::trim_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_A
 # for a pass gate the load after its own delay cells, which keeps the gate's
 # output early for the scheduled read clocks.
 set branches {}
-foreach load [[$block findNet clock_trunk] getITerms] {
+set trunk_loads {}
+foreach name {clock_trunk clock_trunk_east} {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    lappend trunk_loads {*}[$net getITerms]
+  }
+}
+foreach load $trunk_loads {
   if {![$load isInputSignal]} {
     continue
   }
@@ -175,7 +182,7 @@ proc feed_levels {buffer} {
   set net [[$buffer findITerm A] getNet]
   while {1} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [$net getName] eq "clock_trunk" ||
+    if {$driver eq "NULL" || [$net getName] in {clock_trunk clock_trunk_east} ||
         [string match clock_tap_* [[$driver getInst] getName]]} {
       break
     }

@@ -309,7 +309,7 @@ proc marked_nets {block report} {
   set channel [open $report]
   foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
     set net [$block findNet $name]
-    if {$net ne "NULL" && $name ne "clock_trunk" && ![$net isSpecial] &&
+    if {$net ne "NULL" && $name ni {clock_trunk clock_trunk_east} && ![$net isSpecial] &&
         [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
       lappend nets $net
     }

@@ -62,7 +62,7 @@ foreach inst [$block getInsts] {
       }
       set stages [linsert $stages 0 [format "%s (%s) %.1f to %.1f" [$cell getName] $master \
         [arrival $cell $input] [arrival $cell [[$driver getMTerm] getName]]]]
-      if {[$cell getName] eq "clock_trunk_drive"} {
+      if {[$cell getName] in {clock_trunk_drive clock_trunk_east_drive}} {
         break
       }
       set iterm [$cell findITerm $input]

@@ -15,3 +15,10 @@ export NUM_CORES = 7
 # 12,244.9 um2, so a core of 194.105 x 121.315 um (1.6:1) starts at 52%.
 export DIE_AREA = 0 0 196.265 123.475
 export CORE_AREA = 1.08 1.08 195.185 122.395
+
+# Clock tree
+# The east taps hang 150 um from the root on a die 14 um wider than the base's,
+# and reached their inputs 25 ps later than the base's at the first clock tree
+# (r36), which put the balanced mean at 359 ps. A trunk of their own from a
+# second drive beside the root gate brought them 31 ps earlier.
+export PBS_TRUNK_EAST = 1
