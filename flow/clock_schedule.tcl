@@ -104,7 +104,11 @@ proc delay_pin {iterm count} {
 }
 
 # Bring a pin up to a goal arrival with delay cells, without overshoot
-proc trim_pin {iterm goal} {
+# The cells go in front of a given pin, by default the one that is measured.
+proc trim_pin {iterm goal {at {}}} {
+  if {$at eq ""} {
+    set at $iterm
+  }
   set step 25.0
   for {set round 0} {$round < 4} {incr round} {
     set now [arrival $iterm]
@@ -112,7 +116,7 @@ proc trim_pin {iterm goal} {
     if {$count <= 0} {
       break
     }
-    delay_pin $iterm $count
+    delay_pin $at $count
     set step [expr {max(8.0, ([arrival $iterm] - $now) / $count)}]
   }
 }
@@ -290,10 +294,22 @@ foreach entry $scheduled {
     incr index
   }
   set index [expr {min($index, [llength $levels] - 1)}]
+
+  # Hang the named pins at the top of their branch through a stronger buffer
+  # (PBS_EARLY_AT_GATE, PBS_EARLY_BUFFER). A deeper level would fall behind
+  # the balance delay that later goes after the pass gate.
+  set early_master BUFx4_ASAP7_75t_L
+  if {[info exists ::env(PBS_EARLY_AT_GATE)] && [string match $::env(PBS_EARLY_AT_GATE) [string map {\\ ""} $label]]} {
+    set index [expr {[llength $levels] - 1}]
+    set early_master $::env(PBS_EARLY_BUFFER)
+  }
   set name clock_early_[incr ::clock_inserted]
+  if {$early_master ne "BUFx4_ASAP7_75t_L"} {
+    set at_gate($name) 1
+  }
   set early_net [odb::dbNet_create $block ${name}_net]
   $early_net setSigType CLOCK
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $early_master] $name]
   $buffer setLocation [[$iterm getBBox] xMin] [[$iterm getBBox] yMin]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm Y] connect $early_net
@@ -375,7 +391,14 @@ foreach entry $scheduled buffer $early_buffers {
   lassign $entry iterm offset
   set goal [expr {$mean + $offset}]
   raise_pin $iterm $buffer $goal
-  trim_pin $iterm $goal
+  # A delay cell in front of a macro's clock pin drives the pin's large load
+  # and moved a read clock by 60 ps in one step, so a pin hung at its gate is
+  # trimmed at its buffer's input.
+  if {[info exists at_gate([$buffer getName])]} {
+    trim_pin $iterm $goal [$buffer findITerm A]
+  } else {
+    trim_pin $iterm $goal
+  }
   puts [format "clock trim %-60s aim %+5.1f ps, now %+6.1f ps" \
     [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $offset [expr {[arrival $iterm] - $mean}]]
 }

@@ -178,9 +178,14 @@ foreach iterm $pass_gates {
 # The response queue's gate gains nothing from it, but with that gate at LVT
 # the global router took the trunk down to M3 to M5 (r17, r18), so it is
 # swapped with the others, as in r16, whose trunk stayed on M6 and M7.
+# A build may give the passes' gates a stronger master (PBS_PASS_GATE), where
+# their branches are too long for the read clocks to land early enough.
 foreach iterm $pass_gates {
   set gate [$iterm getInst]
   regsub {_(R|L)$} [[$gate getMaster] getName] {_SL} fast
+  if {[info exists ::env(PBS_PASS_GATE)] && [string match u_path* [$gate getName]]} {
+    set fast $::env(PBS_PASS_GATE)
+  }
   $gate swapMaster [[ord::get_db] findMaster $fast]
   puts "clock trunk: gate [$gate getName] is $fast"
 }

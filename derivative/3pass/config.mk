@@ -22,3 +22,12 @@ export CORE_AREA = 1.08 1.08 195.185 122.395
 # (r36), which put the balanced mean at 359 ps. A trunk of their own from a
 # second drive beside the root gate brought them 31 ps earlier.
 export PBS_TRUNK_EAST = 1
+
+# A window read clock hung below a pass's tree root fell behind the balance
+# delay after the gate, and the third pass's gate sits 115 um down the trunk:
+# its read clock landed 40 ps short of the window's early bound behind an
+# ICGx2 and a BUFx4 (r37). Each window read clock hangs on its gate's output
+# through a BUFx12f, and the pass gates are ICGx5.
+export PBS_PASS_GATE = ICGx5_ASAP7_75t_SL
+export PBS_EARLY_AT_GATE = *.u_window_ram.u_macro/rclk
+export PBS_EARLY_BUFFER = BUFx12f_ASAP7_75t_L
