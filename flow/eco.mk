@@ -13,6 +13,7 @@ ECO_BALANCE_BRANCHES ?= 0
 ECO_SWAP_MARGIN ?= 3
 ECO_SWAP_HOLD_GUARD ?= 40
 ECO_LEAF_SLEW ?= 60
+ECO_SWAP_REGISTERS ?= 0
 
 ECO_OPENROAD = nice -n 10 openroad -no_init -no_splash -exit
 ECO_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PBS_ROOT=$(PBS_ROOT) \
@@ -20,6 +21,7 @@ ECO_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PBS_ROOT=$(PBS_ROOT) \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	ECO_BALANCE_BRANCHES=$(ECO_BALANCE_BRANCHES) \
 	ECO_SWAP_MARGIN=$(ECO_SWAP_MARGIN) ECO_SWAP_HOLD_GUARD=$(ECO_SWAP_HOLD_GUARD) ECO_LEAF_SLEW=$(ECO_LEAF_SLEW) \
+	ECO_SWAP_REGISTERS=$(ECO_SWAP_REGISTERS) \
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4
 
 # Run one step in its own session
@@ -111,6 +113,13 @@ flow-eco:
 		cp $(ECO_DIR)/5_route.odb $(ECO_DIR)/chosen.odb; cp $(ECO_DIR)/route_2.spef $(ECO_DIR)/chosen.spef; \
 	fi
 
+	@$(MAKE) --no-print-directory eco-swaps
+
+# Trim, swap and hand over the chosen round
+# This tail of the ECO can run again on its own from the chosen round.
+.PHONY: eco-swaps
+
+eco-swaps:
 	@# Trim the macro clock pins by threshold-voltage swaps, which keep every wire
 	$(call eco_step,10_trim,4,ECO_STEP=trim ECO_INPUT=$(ECO_DIR)/chosen.odb ECO_SPEF=$(ECO_DIR)/chosen.spef ECO_OUTPUT=$(ECO_DIR)/trimmed.odb)
 

@@ -24,6 +24,10 @@ proc faster {master} {
 # smaller than at SS by up to about 25 ps.
 set margin $::env(ECO_SWAP_MARGIN)
 set hold_guard $::env(ECO_SWAP_HOLD_GUARD)
+
+# A build may let the launching registers be swapped too (ECO_SWAP_REGISTERS),
+# where a configuration register starts a path on a late leaf.
+set swap_registers [expr {[info exists ::env(ECO_SWAP_REGISTERS)] && $::env(ECO_SWAP_REGISTERS)}]
 set kept 0
 for {set round 1} {$round <= 4} {incr round} {
   set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin]
@@ -51,7 +55,11 @@ for {set round 1} {$round <= 4} {incr round} {
       set inst [sta::sta_to_db_inst [get_cells $cell_name]]
       set master [[$inst getMaster] getName]
       set next [faster $master]
-      if {$next eq "" || [[$inst getMaster] isSequential] || [string match clock_* [$inst getName]]} {
+      set sequential [[$inst getMaster] isSequential]
+      if {$sequential && $swap_registers && ![string match ICG* $master] && ![string match DLL* $master]} {
+        set sequential 0
+      }
+      if {$next eq "" || $sequential || [string match clock_* [$inst getName]]} {
         continue
       }
       set hold [get_property [get_pins $pin_name] slack_min]

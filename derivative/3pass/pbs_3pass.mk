@@ -88,12 +88,19 @@ d3-clean:
 	rm -rf $(D3_ROOT)
 
 # Timing ECO on the routed database, with the base's steps on the copy
-D3_ECO = $(MAKE) --no-print-directory ECO_RESULTS=$(D3_RESULTS) PBS_ROOT=$(D3_SRC) ECO_ROUTE_THREADS=$(D3_THREADS)
+# The last swaps may take the launching registers too: on r41 the worst paths
+# ran from the pass 2 LOG_L registers of the bank, clocked 79 ps after their
+# capture registers.
+D3_ECO = $(MAKE) --no-print-directory ECO_RESULTS=$(D3_RESULTS) PBS_ROOT=$(D3_SRC) ECO_ROUTE_THREADS=$(D3_THREADS) \
+	ECO_SWAP_REGISTERS=1
 
-.PHONY: d3-eco d3-eco-bad
+.PHONY: d3-eco d3-eco-bad d3-eco-swaps
 
 d3-eco:
 	$(D3_ECO) flow-eco
+
+d3-eco-swaps:
+	$(D3_ECO) eco-swaps
 
 d3-eco-bad:
 	$(D3_ECO) flow-eco-bad
