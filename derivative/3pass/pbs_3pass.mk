@@ -19,8 +19,7 @@ D3_MAKE = nice -n 10 $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 .PHONY: d3-copy d3-synth d3-floorplan d3-place d3-cts d3-grt d3-route-stage
 
 # Copy the design and apply the clip-count patches, then this folder's
-# The copy is replaced only when its content changes. The derivative's skew
-# schedule takes the place of the base's in the copy.
+# The derivative's skew schedule takes the place of the base's in the copy.
 d3-copy:
 	@rm -rf $(D3_SRC).new && mkdir -p $(D3_SRC).new
 	@cp -r $(CLIP_COPIED) $(D3_SRC).new/
@@ -30,11 +29,14 @@ d3-copy:
 	done
 	@cp $(D3_DIR)/skew_schedule.csv $(D3_SRC).new/flow/skew_schedule.csv
 	@cd $(D3_SRC).new && $(PYTHON) model/gen_vectors.py > /dev/null
+	@# Rewrite only the files whose content changed, so that a new test
+	@# leaves the flow's inputs with their dates and the flow does not rerun
 	@if diff -r -q $(D3_SRC) $(D3_SRC).new > /dev/null 2>&1; then \
-		rm -rf $(D3_SRC).new; echo "d3-copy: $(D3_SRC) is up to date"; \
+		echo "d3-copy: $(D3_SRC) is up to date"; \
 	else \
-		rm -rf $(D3_SRC) && mv $(D3_SRC).new $(D3_SRC) && echo "d3-copy: wrote $(D3_SRC)"; \
+		mkdir -p $(D3_SRC) && rsync -rc --delete $(D3_SRC).new/ $(D3_SRC)/ && echo "d3-copy: wrote $(D3_SRC)"; \
 	fi
+	@rm -rf $(D3_SRC).new
 	@$(PYTHON) $(CLIP_DIR)/design_json.py $(D3_SRC)/design.json build/3pass/src \
 		--flow-config derivative/3pass/config.mk > $(D3_ROOT)/design.json.new
 	@cmp -s $(D3_ROOT)/design.json.new $(D3_ROOT)/design.json && rm $(D3_ROOT)/design.json.new || \
