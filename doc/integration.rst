@@ -13,7 +13,10 @@ Two builds are handed off. Release 1.1 (commit 119ab89) is the base block,
 and its views are in ``views/``. Release 1.2 (commit c308676) adds the clip
 counters by a functional ECO on the base's routed database, and its views are
 in ``views/clip_count/`` (see "Clip counters (release 1.2)" below). Both are
-signed off.
+signed off. A third build, the three-pass derivative ``pbs_3pass``, is a block
+of its own with release 1.2's function; it passes the sign-off command on
+its development build r41 but is not yet released (see "Three-pass
+derivative" below).
 
 Hand-off views
 --------------
@@ -254,6 +257,29 @@ the worst setup path at SS (func) of both builds runs from
 loop inside the block, at +1.0 ps. The ECO build's worst hold path at SS and
 TT is new and also internal, from a ``CLIPS`` bit into the scan input of a
 response queue entry (+14.1 ps at SS in r35).
+
+Three-pass derivative
+---------------------
+
+``pbs_3pass`` is release 1.2's function at three reshaping passes: 20 macros,
+``ID`` 0x5042_5313, ``GATE_LAT`` 248 after reset, and ``LIMIT0`` and
+``LIMIT1`` reachable at ``NPASS`` 3 (see :doc:`interface`, "Three-pass
+derivative"). Its ports, port order on each edge, clocks, modes, port budgets
+and scan ports are those of ``pbs``, but it is a new layout of
+196.265 × 123.475 um, so it takes its own views: the LEF and both Liberty
+views are committed in ``views/3pass/`` and rebuilt by ``make d3-views`` into
+``build/3pass/views``, checked against the block's own timing as the base's
+are. Its skew schedule is in :doc:`skew_schedule_3pass`.
+
+At the block's pins the figures of r41 are close to release 1.2's: insertion
+through the root gate 321.7 ps at SS and 208.9 ps at FF, port register skew
+34.7 ps, and 226.7 mW at SS on the workload, 197.3 mW of it the 20 macros.
+Inside the block, hold at FF has 3.7 ps to spare into a lookahead macro, and
+the worst setup path at SS (+5.4 ps) runs from a pass 2 ``LOG_L`` register
+to that pass's ``floored`` registers. Until it is released, two of the
+project's own targets are open on it (the README's list): one lookahead
+write clock lands 18.9 ps early of its intent, and its idle power is not
+measured.
 
 Scan
 ----

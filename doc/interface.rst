@@ -789,9 +789,10 @@ accepted value. ``STATUS`` then reads ``REFUSED`` and the path's ``LIMIT`` bit,
 with ``RANGE`` clear unless a field was also out of range. Both paths are
 checked at every ``APPLY``, so both ``LIMIT`` bits can be set together.
 
-The derivative's hand-off views will be in ``views/3pass/``: the LEF
+The derivative's hand-off views are in ``views/3pass/``: the LEF
 (``pbs.lef``) and the Liberty views at SS and FF (``pbs_SS.lib`` and
 ``pbs_FF.lib``), with the cell named ``pbs``. ``make d3-views`` builds them
-from the derivative's routed block, and they are not yet built. The outline is
+from the derivative's routed block; the committed ones come from run r41,
+which is not yet a release. The outline is
 larger than the base's (specification, "Three-pass derivative"), so take the
 pin positions from the derivative's own LEF.

@@ -384,6 +384,36 @@ standard-cell area without macros or taps, unless the row says otherwise.
      - 0
      - none
      - 7,369.0 base, 7,409.3 ECO
+   * - r36
+     - ``pbs_3pass``: first synthesis, outline, placement, first clock tree
+     - clock tree
+     - -44.5 at placement
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 7,847.6 at placement
+   * - r37 to r40
+     - ``pbs_3pass``: east trunk, pass gates, read clock buffers and their trim
+     - global route (r37, r40)
+     - -38.7 at global route (r40)
+     - -1,346.6 (r40)
+     - not timed
+     - met (r40)
+     - 0
+     - none
+     - not read
+   * - r41
+     - ``pbs_3pass``: routing, timing ECO with register swaps, views, sign-off (SIGNOFF PASS)
+     - GDS and sign-off
+     - +5.4
+     - 0
+     - +210.3
+     - +3.7 FF
+     - 0
+     - none
+     - 8,253.6
 
 Figures from r07 on are the sign-off command's, on its own extraction. The
 command writes runs/signoff.csv with ``--record``.
@@ -396,4 +426,5 @@ Records: :doc:`r01_trial_synthesis`, :doc:`r02_placement`, :doc:`r03_mutants`,
 :doc:`release_1.0`, :doc:`r16_clock_trim`, :doc:`r17_r18_trunk_layers`, :doc:`r19_make_signoff`,
 :doc:`r20_make_signoff`, :doc:`r26_trunk_clearance`, :doc:`r28_make_signoff`, :doc:`release_1.1`,
 :doc:`r29_make_signoff`, :doc:`r30_r31_clip_count_trials`, :doc:`r32_clip_count`,
-:doc:`r33_r34_clip_count`, :doc:`release_1.2`, :doc:`r35_make_signoff`.
+:doc:`r33_r34_clip_count`, :doc:`release_1.2`, :doc:`r35_make_signoff`,
+:doc:`r36_r40_3pass_clock_tree`, :doc:`r41_3pass`.

@@ -11,7 +11,8 @@ Two builds are handed off. Release 1.1 (commit 119ab89) is the base block.
 Release 1.2 (commit c308676) adds a saturating clip counter to each path
 (`CLIPS`) by a functional ECO on the base's routed database, so that the base
 design stays frozen. A derivative with three reshaping passes per path,
-`pbs_3pass`, is a new layout of release 1.2's function and is being built.
+`pbs_3pass`, is a new layout of release 1.2's function with 20 macros. It is
+built and passes the sign-off command (r41), and is not yet released.
 
 ![pbs_clip_count: the two macro rows, the logic band between them and the M8/M9 grid](runs/r34_final.png)
 
@@ -27,39 +28,46 @@ The figures of both releases come from r35, `make signoff` of commit c308676
 from a clean clone. It rebuilt the base of release 1.1 and then the clip-count
 ECO, and ran the sign-off command and the project's own checks on each build.
 `python3 scripts/integration_figures.py --level-log LOG` prints the base's
-figures from a run's outputs.
+figures from a run's outputs. The figures of `pbs_3pass` come from r41, its
+build stage by stage up to commit 5eabde3 with the sign-off run there and the
+project's own checks on that build; it has not yet been rebuilt by
+`make signoff`.
 
-| target | limit | release 1.1, base of c308676 (r35) | release 1.2, clip counters (r35) | `pbs_3pass` |
+| target | limit | release 1.1, base of c308676 (r35) | release 1.2, clip counters (r35) | `pbs_3pass` (r41) |
 |---|---|---|---|---|
-| throughput | 2 samples per cycle | 2.0 | 2.0 | not yet built |
-| setup, func, SS / TT / FF | no violation | +1.0 / +137.6 / +211.0 ps | +1.0 / +137.6 / +211.1 ps | not yet built |
-| worst setup path at SS, func | reported | window RAM loop of path 0, pass 0 | the same path | not yet built |
-| hold, func, SS / TT / FF | no violation | +24.0 / +13.7 / +4.8 ps | +14.1 / +14.4 / +5.0 ps | not yet built |
-| setup and hold, shift, SS | no violation | +4,708.8 ps and +17.7 ps | +4,710.7 ps and +14.1 ps | not yet built |
-| size | about 50,000 placed cells | 52,330 synthesized cells, 55,973 placed, 16 macros | 52,789 synthesized cells, 56,292 placed | not yet built |
-| ECO changes | at most 600 cells added, 250 removed, 0 moved, 1,500 nets rerouted | not applicable | 551 added, 232 removed, 0 moved, 1,442 nets rerouted | not yet built |
-| outline | at most 20,950 um², aspect 1.55 to 1.65 | 182.423 × 114.824 um, 20,947 um², 1.589 | the same, frozen | not yet built |
-| starting utilization | 52% | 52.7% at floorplan | the base's floorplan | not yet built |
-| SLVT share | at most 28% of cells | 10.6% | 10.7% | not yet built |
-| hold buffers | under 10% of cell area | 2.00% | 2.02% | not yet built |
-| scan | 16 chains within one flop | 16 chains of 357 and 358 flops, 2 lockup latches, shift simulation passes | 16 chains of 359 and 360 flops, 2 lockup latches, shift simulation passes | not yet built |
-| clk_dfe insertion through the root gate | at most 350 ps | 335.1 ps at SS, 220.1 ps at FF | 337.4 ps at SS, 220.9 ps at FF | not yet built |
-| clock pin slew | at most 60 ps at TT | 44.1 ps | 44.1 ps | not yet built |
-| skew among unscheduled registers | at most 80 ps | 50.4 ps at SS | 52.1 ps at SS | not yet built |
-| port register skew | at most 40.7 ps (5% of the period) | 30.4 ps at SS | 30.8 ps at SS | not yet built |
-| scheduled offsets | within 15 ps of intent at SS | 32 of 32 macro pins, worst 11.5 ps | 32 of 32 macro pins, worst 12.2 ps | not yet built |
-| idle standard-cell power | at most 15% of full load at SS | 6.57% (1.61 against 24.52 mW) | 6.59% (1.62 against 24.60 mW) | not yet built |
-| power at SS | reported | 186.1 mW, 160.2 mW of it the macros | 186.2 mW, 160.2 mW of it the macros | not yet built |
-| static IR drop | at most 3% per rail | 2.09% on VDD, 1.65% on VSS | 2.09% on VDD, 1.65% on VSS | not yet built |
-| routing and DRC | no marker | no router violation, DRC deck clean | no router violation, DRC deck clean | not yet built |
-| bench mutants | at least 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | not yet built |
-| bench coverage | 90% of lines and branches | 100.0% and 100.0% | 100.0% and 100.0% | not yet built |
+| throughput | 2 samples per cycle | 2.0 | 2.0 | 2.0 |
+| setup, func, SS / TT / FF | no violation | +1.0 / +137.6 / +211.0 ps | +1.0 / +137.6 / +211.1 ps | +5.4 / +141.6 / +210.3 ps |
+| worst setup path at SS, func | reported | window RAM loop of path 0, pass 0 | the same path | `u_config.log_l[7]` to `u_path0.gen_pass[2].u_pass.floored[11]`, +5.4 ps |
+| hold, func, SS / TT / FF | no violation | +24.0 / +13.7 / +4.8 ps | +14.1 / +14.4 / +5.0 ps | +20.8 / +12.7 / +3.7 ps |
+| setup and hold, shift, SS | no violation | +4,708.8 ps and +17.7 ps | +4,710.7 ps and +14.1 ps | +4,710.6 ps and +16.0 ps; +3.7 ps at FF |
+| size | about 50,000 placed cells | 52,330 synthesized cells, 55,973 placed, 16 macros | 52,789 synthesized cells, 56,292 placed | 58,375 synthesized cells (planned about 59,000), 62,405 placed, 20 macros |
+| ECO changes | at most 600 cells added, 250 removed, 0 moved, 1,500 nets rerouted | not applicable | 551 added, 232 removed, 0 moved, 1,442 nets rerouted | not applicable |
+| outline | at most 20,950 um², aspect 1.55 to 1.65 | 182.423 × 114.824 um, 20,947 um², 1.589 | the same, frozen | 196.265 × 123.475 um, 24,234 um² (its limit 24,400 um²), 1.590 |
+| starting utilization | 52% | 52.7% at floorplan | the base's floorplan | 52.8% at floorplan |
+| SLVT share | at most 28% of cells | 10.6% | 10.7% | 11.4% |
+| hold buffers | under 10% of cell area | 2.00% | 2.02% | 2.17% |
+| scan | 16 chains within one flop | 16 chains of 357 and 358 flops, 2 lockup latches, shift simulation passes | 16 chains of 359 and 360 flops, 2 lockup latches, shift simulation passes | 16 chains of 416 and 417 flops, 2 lockup latches, shift simulation passes |
+| clk_dfe insertion through the root gate | at most 350 ps | 335.1 ps at SS, 220.1 ps at FF | 337.4 ps at SS, 220.9 ps at FF | 321.7 ps at SS, 208.9 ps at FF |
+| clock pin slew | at most 60 ps at TT | 44.1 ps | 44.1 ps | 38.9 ps |
+| skew among unscheduled registers | at most 80 ps | 50.4 ps at SS | 52.1 ps at SS | 57.3 ps at SS |
+| port register skew | at most 40.7 ps (5% of the period) | 30.4 ps at SS | 30.8 ps at SS | 34.7 ps at SS |
+| scheduled offsets | within 15 ps of intent at SS | 32 of 32 macro pins, worst 11.5 ps | 32 of 32 macro pins, worst 12.2 ps | 40 of 40 macro pins; one at 18.9 ps, **missed**, the rest within 11.9 ps |
+| idle standard-cell power | at most 15% of full load at SS | 6.57% (1.61 against 24.52 mW) | 6.59% (1.62 against 24.60 mW) | **not measured**: the check stops on a cycle-0 flag in its netlist run |
+| power at SS | reported | 186.1 mW, 160.2 mW of it the macros | 186.2 mW, 160.2 mW of it the macros | 226.7 mW, 197.3 mW of it the macros |
+| static IR drop | at most 3% per rail | 2.09% on VDD, 1.65% on VSS | 2.09% on VDD, 1.65% on VSS | 1.74% on VDD, 1.57% on VSS |
+| routing and DRC | no marker | no router violation, DRC deck clean | no router violation, DRC deck clean | no router violation, DRC deck clean |
+| bench mutants | at least 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 30 of 30, 19 of 20 |
+| bench coverage | 90% of lines and branches | 100.0% and 100.0% | 100.0% and 100.0% | 100.0% and 100.0% |
 
 In both builds the worst setup path at SS runs from `rdata_out[16]` to
 `wdata_in[20]` of `u_path0.gen_pass[0].u_pass.u_window_ram.u_macro`, the
 read-merge-write loop of the window RAM of path 0, pass 0. Its slack in r35 is
 +0.97 ps in the base and +1.01 ps in the ECO build. Figures through the
 macros are estimates, because the fakeregfile models have a typical view only.
+In `pbs_3pass` the worst setup path at SS runs from a pass 2 `LOG_L` register
+of the register bank to pass 2's `floored` registers, whose clock arrives
+about 79 ps before the bank's; threshold-voltage swaps of its cells and of
+the launching registers close it (r41).
 
 ## What is closed and what is open
 
@@ -73,7 +81,15 @@ Closed:
 
 Open:
 
-- `pbs_3pass` is not yet built or signed off.
+- `pbs_3pass` gives `SIGNOFF PASS pbs_3pass: 29 passed` on r41's build,
+  but two of the project's own targets are missed there, and both stand in
+  signoff/pending: the write clock of path 0's lookahead bank 2 lands 18.9 ps
+  early of its intent at SS (limit 15 ps), and the idle power check stops
+  before it measures, on a valid output that its netlist run flags at
+  cycle 0. Its release (`make signoff` of the three builds from a clean
+  checkout and `signoff run --release`) is not yet run.
+- In `pbs_3pass` hold at FF has 3.7 ps to spare, into a lookahead macro, in
+  both modes.
 - Setup at SS has 1.0 ps to spare in both builds, on the loop named above.
 - At SS the window read clocks land 9.2 to 11.5 ps early of their intent in
   the base and 9.7 to 12.2 ps in the ECO build (r35), against the limit of
@@ -106,7 +122,7 @@ run that decided something.
 | `derivative/3pass/` | `pbs_3pass`: its patches, flow settings and skew schedule |
 | `scripts/` | the project's own checks and the layout picture |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
-| `views/` | the committed LEF and Liberty views of release 1.1, and of release 1.2 in `views/clip_count/` |
+| `views/` | the committed LEF and Liberty views of release 1.1, of release 1.2 in `views/clip_count/`, and of `pbs_3pass` in `views/3pass/` |
 | `runs/` | run table and records |
 
 ## Building and testing
@@ -119,7 +135,10 @@ It runs the RTL bench, the mutants and coverage through `signoff`, the lock,
 design and bench checks of the clip-count ECO's configuration on the patched
 copy, the flow from synthesis through global placement with its checks, the
 early sign-off run on the placed database, and the floorplan check (also on a
-damaged copy, which it must refuse).
+damaged copy, which it must refuse). It then does the same for `pbs_3pass`:
+its copy, the lock, design and bench checks, the flow through global
+placement, the early sign-off run and the floorplan check with its damaged
+copy.
 
 The full sign-off of the level is:
 
@@ -134,8 +153,11 @@ routed netlist, the four-state simulation, the SLVT, hold-buffer and
 utilization check, and the idle power check. It then runs the clip-count ECO
 on the routed database, builds and checks its views, runs
 `signoff run signoff/pbs_clip_count.toml --record`, and the same own checks
-on the ECO build. It runs outside CI. In r35 it took 193 min on eight
-threads. Other targets:
+on the ECO build. Beside the base, on seven threads, it builds `pbs_3pass`
+from its copy to GDS with the same timing ECO, its views, its sign-off run and
+the same own checks (scripts/signoff_3pass.sh). It runs outside CI. In r35,
+before the derivative was added, it took 193 min on eight threads. Other
+targets:
 
     make cases            regenerate tests/cases from the reference model
     make lint             Verilator lint of the RTL
@@ -161,6 +183,13 @@ threads. Other targets:
                           (eco-clip-count-patch, -route, -repair, -route-repairs, -finish)
     make eco-views        the views of the ECO build in build/clip_count/views, checked
     make eco-except       the patch step's swept gates into signoff/pbs_clip_count.toml's frozen.except
+    make d3-copy          the patched copy of pbs_3pass in build/3pass/src and its design.json
+    make d3-synth         synthesis of that copy; d3-floorplan, d3-place, d3-cts, d3-route-stage follow
+    make d3-eco           the timing ECO on the derivative's routed database (d3-eco-swaps: its tail alone)
+    make d3-final         the derivative's final stage and GDS
+    make d3-views         its views in build/3pass/views, checked (d3-views-bad must fail)
+    make d3-clock-report  and d3-skew-table, d3-scan-sim, d3-four-state, d3-targets, d3-idle-power:
+                          the own checks on the derivative, each with its -bad case
 
 Make `build/` a link to a folder outside the checkout if you want build
 results to survive a fresh checkout. The integration notes describe the
