@@ -45,6 +45,9 @@ carried every pass gate:
    * - register mean after balance
      - 322.7 ps
      - 359.1 ps
+   * - latest register clock pin (insertion)
+     - 353.3 ps
+     - 390.6 ps
 
 r37: the east taps on a trunk of their own
 ------------------------------------------
@@ -80,7 +83,7 @@ r40 trims those pins at their buffer's input. At the clock tree:
 
     clock mean arrival of the gated registers after balancing 312.5 ps
     window read clocks: -81.6, -83.1 and -95.6 ps on path 1, -88.6, -100.6 and -84.0 ps on path 0
-    register clock pins: mean 312.5 ps, latest 340.4 ps (placement estimates)
+    register clock pins: mean 312.5 ps, latest 340.4 ps (placement estimates; r35's base: 353.3 ps)
 
 Global routing had no overflow (21.2% of the resources used) and left setup
 at -38.7 ps with 91 endpoints below zero, on ``u_path0.gen_pass[2]`` pass
