@@ -138,7 +138,9 @@ early sign-off run on the placed database, and the floorplan check (also on a
 damaged copy, which it must refuse). It then does the same for `pbs_3pass`:
 its copy, the lock, design and bench checks, the flow through global
 placement, the early sign-off run and the floorplan check with its damaged
-copy.
+copy. In a clean clone of commit 50f1113 on this machine, with other runs
+beside it, `make ci` passed its 23 steps in 28 min (the packages step of
+.ci/run was not part of that time).
 
 The full sign-off of the level is:
 
