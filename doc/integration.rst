@@ -276,10 +276,10 @@ through the root gate 321.7 ps at SS and 208.9 ps at FF, port register skew
 34.7 ps, and 226.7 mW at SS on the workload, 197.3 mW of it the 20 macros.
 Inside the block, hold at FF has 3.7 ps to spare into a lookahead macro, and
 the worst setup path at SS (+5.4 ps) runs from a pass 2 ``LOG_L`` register
-to that pass's ``floored`` registers. Until it is released, two of the
-project's own targets are open on it (the README's list): one lookahead
-write clock lands 18.9 ps early of its intent, and its idle power is not
-measured.
+to that pass's ``floored`` registers. Until it is released, one of the
+project's own targets is open on it (the README's list): one lookahead
+write clock lands 18.9 ps early of its intent. Its idle standard-cell power
+is 6.40% of full load at SS (r41).
 
 Scan
 ----

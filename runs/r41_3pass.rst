@@ -111,10 +111,21 @@ Own checks on r41's build:
   floorplan, since this build folder holds no base);
 * ECO checks: the opened net, the removed trunk wire and the wire beside the
   trunk are refused;
-* idle power: fails before it measures. The routed netlist's workload run
-  flags a valid output at cycle 0 only. With the register start values of
-  seed 11, or all zero, the same run has no mismatch; seed 3 fails like the
-  default. The cause is not settled, and the idle ratio is not measured.
+* idle power: the first try failed before it measured. The routed
+  netlist's workload run flagged ``main1_tvalid`` high at cycle 0 only: it
+  rose at the first clock edge, at 407 ps, while ``rst_dfe_n`` was low. The
+  bench holds ``rst_dfe_n`` low from time 0, so the reset synchronizer's
+  asynchronous set never sees an edge and keeps its random start value until
+  the first clock edge, when the output register has already taken its
+  input. With other start values (seed 11, or all zero) the run had no
+  mismatch. In silicon the set is level-sensitive. The derivative's bench now
+  starts both resets released, so that the first line's assertion is an edge
+  (``derivative/3pass/4_powerup_reset.patch``); its bench, mutants (30 of 30,
+  19 of 20) and coverage (100%) pass again. The check then passed: 6.40%
+  (1.79 mW idle against 27.88 mW on the workload, standard cells at SS), root
+  gate closed in the idle window, and its case with the clock running in the
+  idle window refused. The base's bench holds the same start and passed with
+  its own start values; it is frozen and unchanged.
 
 Not run on r41: ``make signoff`` of the three builds together, the
 ``--release`` bars, the flow's ``make lvs`` (fails as installed), metal

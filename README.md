@@ -52,7 +52,7 @@ project's own checks on that build; it has not yet been rebuilt by
 | skew among unscheduled registers | at most 80 ps | 50.4 ps at SS | 52.1 ps at SS | 57.3 ps at SS |
 | port register skew | at most 40.7 ps (5% of the period) | 30.4 ps at SS | 30.8 ps at SS | 34.7 ps at SS |
 | scheduled offsets | within 15 ps of intent at SS | 32 of 32 macro pins, worst 11.5 ps | 32 of 32 macro pins, worst 12.2 ps | 40 of 40 macro pins; one at 18.9 ps, **missed**, the rest within 11.9 ps |
-| idle standard-cell power | at most 15% of full load at SS | 6.57% (1.61 against 24.52 mW) | 6.59% (1.62 against 24.60 mW) | **not measured**: the check stops on a cycle-0 flag in its netlist run |
+| idle standard-cell power | at most 15% of full load at SS | 6.57% (1.61 against 24.52 mW) | 6.59% (1.62 against 24.60 mW) | 6.40% (1.79 against 27.88 mW) |
 | power at SS | reported | 186.1 mW, 160.2 mW of it the macros | 186.2 mW, 160.2 mW of it the macros | 226.7 mW, 197.3 mW of it the macros |
 | static IR drop | at most 3% per rail | 2.09% on VDD, 1.65% on VSS | 2.09% on VDD, 1.65% on VSS | 1.74% on VDD, 1.57% on VSS |
 | routing and DRC | no marker | no router violation, DRC deck clean | no router violation, DRC deck clean | no router violation, DRC deck clean |
@@ -82,14 +82,16 @@ Closed:
 Open:
 
 - `pbs_3pass` gives `SIGNOFF PASS pbs_3pass: 29 passed` on r41's build,
-  but two of the project's own targets are missed there, and both stand in
+  but one of the project's own targets is missed there and stands in
   signoff/pending: the write clock of path 0's lookahead bank 2 lands 18.9 ps
-  early of its intent at SS (limit 15 ps), and the idle power check stops
-  before it measures, on a valid output that its netlist run flags at
-  cycle 0. Its release (`make signoff` of the three builds from a clean
+  early of its intent at SS (limit 15 ps). Its release (`make signoff` of the three builds from a clean
   checkout and `signoff run --release`) is not yet run.
 - In `pbs_3pass` hold at FF has 3.7 ps to spare, into a lookahead macro, in
   both modes.
+- The frozen bench of releases 1.1 and 1.2 holds both resets low from time 0,
+  so the reset synchronizers' asynchronous set sees no edge and the first
+  clock edge can meet a random start value. It passed with its start values;
+  the derivative's bench starts the resets released instead (r41).
 - Setup at SS has 1.0 ps to spare in both builds, on the loop named above.
 - At SS the window read clocks land 9.2 to 11.5 ps early of their intent in
   the base and 9.7 to 12.2 ps in the ECO build (r35), against the limit of
