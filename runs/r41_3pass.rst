@@ -127,6 +127,15 @@ Own checks on r41's build:
   idle window refused. The base's bench holds the same start and passed with
   its own start values; it is frozen and unchanged.
 
+The shared scripts changed for the derivative (the trunk, the schedule, the
+ECO's clock, route and swap steps and the ECO's make targets) keep the base's
+behaviour by default. Two stages of the base were run again with them from
+r35's databases: the clock tree stage from r35's placed database gave a
+4_1_cts.odb byte-identical to r35's, and the timing ECO
+(``make flow-eco``, eight routing threads) from r35's routed database gave a
+5_2_route.odb byte-identical to r35's. The base's other stages, the
+clip-count ECO and ``make signoff`` as a whole were not run again.
+
 Not run on r41: ``make signoff`` of the three builds together, the
 ``--release`` bars, the flow's ``make lvs`` (fails as installed), metal
 fill, and chip-level timing with the views. During r41's final stage a copy
