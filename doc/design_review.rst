@@ -24,7 +24,8 @@ and the interface description, before the patch was written.
 Rows 50 to 53 came from a review session of the three-pass derivative's plan,
 and rows 54 onward from a second one, which had the requirements, the
 specification, the derivative's plan and locked limits and the released
-project, before any layout of the derivative.
+project, before any layout of the derivative. Row 62 came from the clock
+report of the derivative's run r41.
 
 Bench tests are named as in ``tb/runs.json`` (``+test=NAME``), where one run
 can list several tests, each starting from its own reset.
@@ -612,3 +613,14 @@ can list several tests, each starting from its own reset.
        utilization.
      - the target check's starting utilization and the sign-off run's die
        checks
+   * - 62
+     - The clock step fits each macro clock pin on the routes before the
+       ECO, and the ECO's own routes move the wires that it timed. In r41
+       the write clock of path 0's lookahead bank 2 landed 18.9 ps early,
+       where the trim had no slower threshold voltage, and the clock report
+       failed on it.
+     - serious
+     - The derivative's ECO refits, after its chosen round, each pin that
+       no threshold-voltage choice brings into its window, and routes the
+       changed cells' nets again before the trim (flow/eco_refit.tcl).
+     - the refit's log and the clock report on the derivative (r42)

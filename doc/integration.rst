@@ -271,15 +271,14 @@ views are committed in ``views/3pass/`` and rebuilt by ``make d3-views`` into
 ``build/3pass/views``, checked against the block's own timing as the base's
 are. Its skew schedule is in :doc:`skew_schedule_3pass`.
 
-At the block's pins the figures of r41 are close to release 1.2's: insertion
-through the root gate 321.7 ps at SS and 208.9 ps at FF, port register skew
-34.7 ps, and 226.7 mW at SS on the workload, 197.3 mW of it the 20 macros.
+At the block's pins the figures of r42 are close to release 1.2's: insertion
+through the root gate 321.7 ps at SS and 208.6 ps at FF, port register skew
+34.3 ps, and 226.7 mW at SS on the workload, 197.3 mW of it the 20 macros.
 Inside the block, hold at FF has 3.7 ps to spare into a lookahead macro, and
-the worst setup path at SS (+5.4 ps) runs from a pass 2 ``LOG_L`` register
-to that pass's ``floored`` registers. Until it is released, one of the
-project's own targets is open on it (the README's list): one lookahead
-write clock lands 18.9 ps early of its intent. Its idle standard-cell power
-is 6.40% of full load at SS (r41).
+the worst setup path at SS (+4.8 ps) runs from a pass 2 ``LOG_L`` register
+to that pass's ``floored`` registers. Every macro clock pin lands within
+11.3 ps of its intent at SS. Its idle standard-cell power is 6.40% of full
+load at SS (r42).
 
 Scan
 ----

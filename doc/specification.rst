@@ -783,3 +783,15 @@ window of 12 ps early and none late. The derivative's read-merge-write loops
 are slower at placement. Before the schedule is applied, the worst loop at the
 placed database is −44.5 ps (run r36), against −35 ps in the base, so its read
 clocks are moved 10 ps earlier.
+
+The derivative's timing ECO adds one step to the base's. The clock step fits
+each pin before the ECO's routes, and those routes can move a pin further than
+the trim's threshold-voltage swaps reach: in run r41 the write clock of path
+0's lookahead bank 2, fitted 4.5 ps early with a lone ``BUFx8`` at RVT, landed
+18.9 ps early after the first round's route shortened the tap net's wire to its
+buffer. After the ECO has chosen its round, each pin that no threshold-voltage
+choice of its own cells brings inside its window is fitted again as the clock
+step fits it (buffer size, delay cells in front of the buffer, or a level up
+the tree), the nets of the changed cells alone are routed again, and the trim
+then works on that routed result (run r42). The base's ECO leaves the step
+out, so that it rebuilds as before.

@@ -14,6 +14,7 @@ ECO_SWAP_MARGIN ?= 3
 ECO_SWAP_HOLD_GUARD ?= 40
 ECO_LEAF_SLEW ?= 60
 ECO_SWAP_REGISTERS ?= 0
+ECO_REFIT ?= 0
 
 ECO_OPENROAD = nice -n 10 openroad -no_init -no_splash -exit
 ECO_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PBS_ROOT=$(PBS_ROOT) \
@@ -79,7 +80,8 @@ flow-eco:
 		if [ -f $(ECO_RESULTS)/5_2_route.sdc ]; then cp $(ECO_RESULTS)/5_2_route.sdc $(ECO_RESULTS)/5_2_route_noeco.sdc; fi; \
 	fi
 	@ln -sf $(ECO_RESULTS)/5_2_route_noeco.odb $(ECO_DIR)/input.odb
-	@rm -f $(ECO_DIR)/*.rc $(ECO_DIR)/[2-8]_*.odb $(ECO_DIR)/chosen.* $(ECO_DIR)/trimmed.odb $(ECO_DIR)/swapped.odb $(ECO_DIR)/result.odb $(ECO_DIR)/output.sum
+	@rm -f $(ECO_DIR)/*.rc $(ECO_DIR)/[2-8]_*.odb $(ECO_DIR)/chosen.* $(ECO_DIR)/trimmed.odb $(ECO_DIR)/swapped.odb $(ECO_DIR)/result.odb $(ECO_DIR)/output.sum \
+		$(ECO_DIR)/refit*
 
 	@for lib in $(ECO_SEQ_LIBS); do \
 		awk '/timing_type : combinational/ {arc = 1} \
@@ -120,6 +122,9 @@ flow-eco:
 .PHONY: eco-swaps
 
 eco-swaps:
+ifeq ($(ECO_REFIT),1)
+	@$(MAKE) --no-print-directory eco-refit
+endif
 	@# Trim the macro clock pins by threshold-voltage swaps, which keep every wire
 	$(call eco_step,10_trim,4,ECO_STEP=trim ECO_INPUT=$(ECO_DIR)/chosen.odb ECO_SPEF=$(ECO_DIR)/chosen.spef ECO_OUTPUT=$(ECO_DIR)/trimmed.odb)
 
@@ -145,6 +150,35 @@ eco-swaps:
 	fi
 	@cksum < $(ECO_RESULTS)/5_2_route.odb > $(ECO_DIR)/output.sum
 	@echo "eco: wrote $(ECO_RESULTS)/5_2_route.odb"
+
+# Refit the macro clock pins that the routes moved out of reach
+# Where the chosen round leaves a macro clock pin outside its window for every
+# threshold-voltage choice of its own cells, flow/eco_refit.tcl fits it again
+# with delay cells, the routing step routes their nets, and the routed result
+# becomes the chosen round for the trim. Where no pin needs it, the chosen
+# round stays as it is. Off unless ECO_REFIT is 1 (the base's ECO leaves it
+# off, so that it rebuilds as before).
+.PHONY: eco-refit
+eco-refit:
+	@rm -f $(ECO_DIR)/refit*
+	$(call eco_step,10_refit_list,4,ECO_STEP=extract ECO_INPUT=$(ECO_DIR)/chosen.odb ECO_SPEF=$(ECO_DIR)/refit_input.spef ECO_INVENTORY=$(ECO_DIR)/refit_inventory.txt)
+	$(call eco_step,10_refit,4,ECO_STEP=refit ECO_INPUT=$(ECO_DIR)/chosen.odb ECO_SPEF=$(ECO_DIR)/chosen.spef ECO_OUTPUT=$(ECO_DIR)/refit.odb ECO_REFIT_COUNT=$(ECO_DIR)/refit_count.txt)
+	@count="$$(cat $(ECO_DIR)/refit_count.txt)"; \
+	if [ "$$count" = 0 ]; then \
+		echo "eco: every macro clock pin can be trimmed into its window, so the chosen round stays"; \
+	elif [ "$$count" -gt 0 ] 2>/dev/null; then \
+		$(MAKE) --no-print-directory eco-refit-route; \
+	else \
+		echo "eco: unreadable refit count '$$count'"; exit 1; \
+	fi
+
+.PHONY: eco-refit-route
+eco-refit-route:
+	$(call eco_step,10_refit_route,$(ECO_ROUTE_THREADS),ECO_STEP=route ECO_INPUT=$(ECO_DIR)/refit.odb ECO_OUTPUT=$(ECO_DIR)/refit_route.odb ECO_INVENTORY=$(ECO_DIR)/refit_inventory.txt)
+	$(call eco_step,10_refit_extract,4,ECO_STEP=extract ECO_INPUT=$(ECO_DIR)/refit_route.odb ECO_SPEF=$(ECO_DIR)/refit_route.spef ECO_INVENTORY=$(ECO_DIR)/refit_route_inventory.txt)
+	cp $(ECO_DIR)/refit_route.odb $(ECO_DIR)/chosen.odb
+	cp $(ECO_DIR)/refit_route.spef $(ECO_DIR)/chosen.spef
+	@echo "eco: the refit's routed result is now the chosen round"
 
 # Time both rounds' routed results at SS and keep the better
 # Each is timed on its own extraction in a session of its own. A tie keeps

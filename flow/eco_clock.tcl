@@ -4,6 +4,7 @@ eco_load $::eco_dir/input.odb SS func $::env(ECO_SPEF)
 source $::env(PBS_ROOT)/flow/eco_schedule.tcl
 set block [ord::get_db_block]
 set ::delay_cell BUFx2_ASAP7_75t_L
+set ::delay_prefix clock_delay_eco_
 set ::eco_added 0
 set ::eco_removed 0
 
@@ -39,31 +40,6 @@ proc mean_arrival {sinks} {
     set sum [expr {$sum + [arrival $iterm]}]
   }
   return [expr {$sum / max(1, [llength $sinks])}]
-}
-
-proc add_delay {iterm} {
-  set inst [$iterm getInst]
-  set box [$iterm getBBox]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set name clock_delay_eco_[incr ::eco_added]
-  insert_buffer -net [[$iterm getNet] getName] \
-    -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
-    -buffer_cell $::delay_cell \
-    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-    -buffer_name $name -net_name ${name}_net
-}
-
-# Take out the delay cell right in front of a pin
-proc remove_delay {iterm} {
-  set inst [[[$iterm getNet] getFirstOutput] getInst]
-  set upstream [[$inst findITerm A] getNet]
-  set old_net [$iterm getNet]
-  $iterm disconnect
-  [$inst findITerm A] disconnect
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $old_net
-  $iterm connect $upstream
-  incr ::eco_removed
 }
 
 # Move a branch to a target mean, one delay cell at a time
@@ -172,109 +148,6 @@ if {$::env(ECO_BALANCE_BRANCHES)} {
   foreach {label pin sinks} $branches {
     shift_branch $label $pin $sinks $target
   }
-}
-
-# Levels above a macro's early buffer, up to its clock gate or below its tap
-# A pin moved onto a tap or the trunk would send that net back to the router,
-# and every arrival below it would move.
-proc feed_levels {buffer} {
-  set levels {}
-  set net [[$buffer findITerm A] getNet]
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [$net getName] in {clock_trunk clock_trunk_east} ||
-        [string match clock_tap_* [[$driver getInst] getName]]} {
-      break
-    }
-    lappend levels $net
-    if {![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return $levels
-}
-
-# Fit one macro clock pin into its window
-# The pin is fed straight from its early buffer, whose size and threshold
-# voltage set the last part of the delay, with the threshold voltage of the
-# nearest delay cell in front of it. A pin that stays late moves up a level or
-# loses a delay cell, and one that stays early gets a delay cell in front of
-# the buffer, where each cell drives only the buffer's input and adds about
-# 20 ps. The fit stops where it would return to a structure already tried.
-set ::early_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
-  BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set ::early_masters [concat {*}[lmap size $::early_sizes {vt_versions $size}]]
-
-proc fit_pin {iterm goal early late} {
-  while {[llength [delay_chain $iterm]]} {
-    remove_delay $iterm
-  }
-  set buffer [[[$iterm getNet] getFirstOutput] getInst]
-  if {![string match clock_early_* [$buffer getName]]} {
-    error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not fed by an early buffer"
-  }
-  set input [$buffer findITerm A]
-  set tried {}
-  for {set round 0} {$round < 8} {incr round} {
-    set chain [delay_chain $input]
-    lappend tried [list [[$input getNet] getName] [llength $chain]]
-    set cells [list $buffer]
-    set choices [list $::early_masters]
-    if {[llength $chain]} {
-      lappend cells [lindex $chain 0]
-      lappend choices [vt_versions [[[lindex $chain 0] getMaster] getName]]
-    }
-    set error [fit_masters $iterm $goal $early $late $cells $choices]
-    if {$error >= -$early && $error <= $late} {
-      break
-    }
-    if {$error > $late && [llength $chain]} {
-      set next [list [[$input getNet] getName] [expr {[llength $chain] - 1}]]
-      if {$next in $tried} {
-        break
-      }
-      remove_delay $input
-    } elseif {$error > $late} {
-      set levels [feed_levels $buffer]
-      if {[llength $levels] < 2} {
-        break
-      }
-      $input disconnect
-      $input connect [lindex $levels 1]
-    } else {
-      set next [list [[$input getNet] getName] [expr {[llength $chain] + 1}]]
-      if {$next in $tried} {
-        break
-      }
-      add_delay $input
-    }
-  }
-
-  # Leave the trim a fine step on a window read clock
-  # A lone buffer at a macro clock pin drives its 25 fF, where one threshold-
-  # voltage step of a BUFx4 is 19 ps at SS, more than the window read clock's
-  # window of about 10 ps: in r20 the trim left the read clock of pass 0,
-  # path 0 0.4 ps late and its read-merge-write loop 4.7 ps short. A window
-  # read clock (the rows that are early of the mean and may not land late)
-  # therefore keeps a delay cell in front of a larger buffer where such a pair
-  # lands inside the window, so each swap moves it a few ps. Where none does,
-  # the lone buffer stays. The rule covered every pin that may not land late
-  # in r21 and r23, whose 20 delay cells came with an ECO route that did not
-  # finish in r23; with the four window read clocks alone, the whole ECO on
-  # r20's database routed clean and ended at -0.6 ps (runs/r20_make_signoff.rst).
-  if {$late == 0 && $::fit_offset < 0 && ![llength [delay_chain $input]]} {
-    set lone [[$buffer getMaster] getName]
-    add_delay $input
-    set delay [lindex [delay_chain $input] 0]
-    set error [fit_masters $iterm $goal $early $late [list $buffer $delay] \
-      [list $::early_masters [vt_versions [[$delay getMaster] getName]]]]
-    if {$error < -$early || $error > $late} {
-      remove_delay $input
-      $buffer swapMaster [[ord::get_db] findMaster $lone]
-    }
-  }
-  return [expr {[arrival $iterm] - $goal}]
 }
 
 set mean [register_mean]

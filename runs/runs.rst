@@ -414,6 +414,16 @@ standard-cell area without macros or taps, unless the row says otherwise.
      - 0
      - none
      - 8,253.6
+   * - r42
+     - ``pbs_3pass``: the ECO's macro clock pins refitted after its routes, sign-off (SIGNOFF PASS)
+     - GDS and sign-off
+     - +4.8
+     - 0
+     - +210.1
+     - +3.7 FF
+     - 0
+     - none
+     - 8,253.6
 
 Figures from r07 on are the sign-off command's, on its own extraction. The
 command writes runs/signoff.csv with ``--record``.
@@ -427,4 +437,4 @@ Records: :doc:`r01_trial_synthesis`, :doc:`r02_placement`, :doc:`r03_mutants`,
 :doc:`r20_make_signoff`, :doc:`r26_trunk_clearance`, :doc:`r28_make_signoff`, :doc:`release_1.1`,
 :doc:`r29_make_signoff`, :doc:`r30_r31_clip_count_trials`, :doc:`r32_clip_count`,
 :doc:`r33_r34_clip_count`, :doc:`release_1.2`, :doc:`r35_make_signoff`,
-:doc:`r36_r40_3pass_clock_tree`, :doc:`r41_3pass`.
+:doc:`r36_r40_3pass_clock_tree`, :doc:`r41_3pass`, :doc:`r42_3pass_refit`.

@@ -25,20 +25,20 @@ pbs_3pass,bench_cycles,5600
 pbs_3pass,bench_idle_end_ns,3256
 pbs_3pass,bench_idle_start_ns,2442
 pbs_3pass,bench_samples_per_cycle,2
-pbs_3pass,cell_area_um2,8253.58
+pbs_3pass,cell_area_um2,8253.59
 pbs_3pass,core_area_um2,23527.8
 pbs_3pass,die_area_um2,24233.8
 pbs_3pass,die_aspect,1.58951
 pbs_3pass,excepted_endpoints,16
 pbs_3pass,exceptions,8
-pbs_3pass,hold_slack_ns,0.003732
+pbs_3pass,hold_slack_ns,0.003735
 pbs_3pass,max_delays_ns,10.8138
 pbs_3pass,period_ns,0.8138
 pbs_3pass,power_mw,226.69
-pbs_3pass,setup_slack_ns,0.005414
+pbs_3pass,setup_slack_ns,0.004793
 pbs_3pass,synth_cells,58375
 pbs_3pass,timed_endpoints,30202
-pbs_3pass,wire_length_um,366497
+pbs_3pass,wire_length_um,366502
 pbs_clip_count,bench_busy_end_ns,5046.8
 pbs_clip_count,bench_busy_start_ns,4232.8
 pbs_clip_count,bench_cycles,5600

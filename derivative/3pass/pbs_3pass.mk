@@ -94,7 +94,7 @@ d3-clean:
 # ran from the pass 2 LOG_L registers of the bank, clocked 79 ps after their
 # capture registers.
 D3_ECO = $(MAKE) --no-print-directory ECO_RESULTS=$(D3_RESULTS) PBS_ROOT=$(D3_SRC) ECO_ROUTE_THREADS=$(D3_THREADS) \
-	ECO_SWAP_REGISTERS=1
+	ECO_SWAP_REGISTERS=1 ECO_REFIT=1
 
 .PHONY: d3-eco d3-eco-bad d3-eco-swaps
 

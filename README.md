@@ -12,7 +12,7 @@ Release 1.2 (commit c308676) adds a saturating clip counter to each path
 (`CLIPS`) by a functional ECO on the base's routed database, so that the base
 design stays frozen. A derivative with three reshaping passes per path,
 `pbs_3pass`, is a new layout of release 1.2's function with 20 macros. It is
-built and passes the sign-off command (r41), and is not yet released.
+built and passes the sign-off command (r42), and is not yet released.
 
 ![pbs_clip_count: the two macro rows, the logic band between them and the M8/M9 grid](runs/r34_final.png)
 
@@ -28,33 +28,33 @@ The figures of both releases come from r35, `make signoff` of commit c308676
 from a clean clone. It rebuilt the base of release 1.1 and then the clip-count
 ECO, and ran the sign-off command and the project's own checks on each build.
 `python3 scripts/integration_figures.py --level-log LOG` prints the base's
-figures from a run's outputs. The figures of `pbs_3pass` come from r41, its
-build stage by stage up to commit 5eabde3 with the sign-off run there and the
-project's own checks on that build; it has not yet been rebuilt by
-`make signoff`.
+figures from a run's outputs. The figures of `pbs_3pass` come from r42, its
+build stage by stage (r41, then the ECO's tail again with the refit of its
+macro clock pins) with the sign-off run and the project's own checks on that
+build; it has not yet been rebuilt by `make signoff`.
 
-| target | limit | release 1.1, base of c308676 (r35) | release 1.2, clip counters (r35) | `pbs_3pass` (r41) |
+| target | limit | release 1.1, base of c308676 (r35) | release 1.2, clip counters (r35) | `pbs_3pass` (r42) |
 |---|---|---|---|---|
 | throughput | 2 samples per cycle | 2.0 | 2.0 | 2.0 |
-| setup, func, SS / TT / FF | no violation | +1.0 / +137.6 / +211.0 ps | +1.0 / +137.6 / +211.1 ps | +5.4 / +141.6 / +210.3 ps |
-| worst setup path at SS, func | reported | window RAM loop of path 0, pass 0 | the same path | `u_config.log_l[7]` to `u_path0.gen_pass[2].u_pass.floored[11]`, +5.4 ps |
+| setup, func, SS / TT / FF | no violation | +1.0 / +137.6 / +211.0 ps | +1.0 / +137.6 / +211.1 ps | +4.8 / +141.3 / +210.1 ps |
+| worst setup path at SS, func | reported | window RAM loop of path 0, pass 0 | the same path | `u_config.log_l[7]` to `u_path0.gen_pass[2].u_pass.floored[11]`, +4.8 ps |
 | hold, func, SS / TT / FF | no violation | +24.0 / +13.7 / +4.8 ps | +14.1 / +14.4 / +5.0 ps | +20.8 / +12.7 / +3.7 ps |
-| setup and hold, shift, SS | no violation | +4,708.8 ps and +17.7 ps | +4,710.7 ps and +14.1 ps | +4,710.6 ps and +16.0 ps; +3.7 ps at FF |
-| size | about 50,000 placed cells | 52,330 synthesized cells, 55,973 placed, 16 macros | 52,789 synthesized cells, 56,292 placed | 58,375 synthesized cells (planned about 59,000), 62,405 placed, 20 macros |
+| setup and hold, shift, SS | no violation | +4,708.8 ps and +17.7 ps | +4,710.7 ps and +14.1 ps | +4,710.6 ps and +15.4 ps; +3.7 ps at FF |
+| size | about 50,000 placed cells | 52,330 synthesized cells, 55,973 placed, 16 macros | 52,789 synthesized cells, 56,292 placed | 58,375 synthesized cells (planned about 59,000), 62,406 placed, 20 macros |
 | ECO changes | at most 600 cells added, 250 removed, 0 moved, 1,500 nets rerouted | not applicable | 551 added, 232 removed, 0 moved, 1,442 nets rerouted | not applicable |
 | outline | at most 20,950 um², aspect 1.55 to 1.65 | 182.423 × 114.824 um, 20,947 um², 1.589 | the same, frozen | 196.265 × 123.475 um, 24,234 um² (its limit 24,400 um²), 1.590 |
 | starting utilization | 52% | 52.7% at floorplan | the base's floorplan | 52.8% at floorplan |
 | SLVT share | at most 28% of cells | 10.6% | 10.7% | 11.4% |
 | hold buffers | under 10% of cell area | 2.00% | 2.02% | 2.17% |
 | scan | 16 chains within one flop | 16 chains of 357 and 358 flops, 2 lockup latches, shift simulation passes | 16 chains of 359 and 360 flops, 2 lockup latches, shift simulation passes | 16 chains of 416 and 417 flops, 2 lockup latches, shift simulation passes |
-| clk_dfe insertion through the root gate | at most 350 ps | 335.1 ps at SS, 220.1 ps at FF | 337.4 ps at SS, 220.9 ps at FF | 321.7 ps at SS, 208.9 ps at FF |
+| clk_dfe insertion through the root gate | at most 350 ps | 335.1 ps at SS, 220.1 ps at FF | 337.4 ps at SS, 220.9 ps at FF | 321.7 ps at SS, 208.6 ps at FF |
 | clock pin slew | at most 60 ps at TT | 44.1 ps | 44.1 ps | 38.9 ps |
-| skew among unscheduled registers | at most 80 ps | 50.4 ps at SS | 52.1 ps at SS | 57.3 ps at SS |
-| port register skew | at most 40.7 ps (5% of the period) | 30.4 ps at SS | 30.8 ps at SS | 34.7 ps at SS |
-| scheduled offsets | within 15 ps of intent at SS | 32 of 32 macro pins, worst 11.5 ps | 32 of 32 macro pins, worst 12.2 ps | 40 of 40 macro pins; one at 18.9 ps, **missed**, the rest within 11.9 ps |
+| skew among unscheduled registers | at most 80 ps | 50.4 ps at SS | 52.1 ps at SS | 58.2 ps at SS |
+| port register skew | at most 40.7 ps (5% of the period) | 30.4 ps at SS | 30.8 ps at SS | 34.3 ps at SS |
+| scheduled offsets | within 15 ps of intent at SS | 32 of 32 macro pins, worst 11.5 ps | 32 of 32 macro pins, worst 12.2 ps | 40 of 40 macro pins, worst 11.3 ps (18.9 ps in r41, refitted in r42) |
 | idle standard-cell power | at most 15% of full load at SS | 6.57% (1.61 against 24.52 mW) | 6.59% (1.62 against 24.60 mW) | 6.40% (1.79 against 27.88 mW) |
 | power at SS | reported | 186.1 mW, 160.2 mW of it the macros | 186.2 mW, 160.2 mW of it the macros | 226.7 mW, 197.3 mW of it the macros |
-| static IR drop | at most 3% per rail | 2.09% on VDD, 1.65% on VSS | 2.09% on VDD, 1.65% on VSS | 1.74% on VDD, 1.57% on VSS |
+| static IR drop | at most 3% per rail | 2.09% on VDD, 1.65% on VSS | 2.09% on VDD, 1.65% on VSS | 1.74% on VDD, 1.63% on VSS |
 | routing and DRC | no marker | no router violation, DRC deck clean | no router violation, DRC deck clean | no router violation, DRC deck clean |
 | bench mutants | at least 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 30 of 30, 19 of 20 |
 | bench coverage | 90% of lines and branches | 100.0% and 100.0% | 100.0% and 100.0% | 100.0% and 100.0% |
@@ -67,7 +67,7 @@ macros are estimates, because the fakeregfile models have a typical view only.
 In `pbs_3pass` the worst setup path at SS runs from a pass 2 `LOG_L` register
 of the register bank to pass 2's `floored` registers, whose clock arrives
 about 79 ps before the bank's; threshold-voltage swaps of its cells and of
-the launching registers close it (r41).
+the launching registers close it (r41, r42).
 
 ## What is closed and what is open
 
@@ -81,11 +81,12 @@ Closed:
 
 Open:
 
-- `pbs_3pass` gives `SIGNOFF PASS pbs_3pass: 29 passed` on r41's build,
-  but one of the project's own targets is missed there and stands in
-  signoff/pending: the write clock of path 0's lookahead bank 2 lands 18.9 ps
-  early of its intent at SS (limit 15 ps). Its release (`make signoff` of the three builds from a clean
-  checkout and `signoff run --release`) is not yet run.
+- `pbs_3pass` gives `SIGNOFF PASS pbs_3pass: 29 passed` on r42's build,
+  and its own checks pass there. In r41 the write clock of path 0's
+  lookahead bank 2 landed 18.9 ps early of its intent at SS (limit 15 ps);
+  the derivative's ECO now refits such pins after its routes (r42). Its
+  release (`make signoff` of the three builds from a clean checkout and
+  `signoff run --release`) is not yet run.
 - In `pbs_3pass` hold at FF has 3.7 ps to spare, into a lookahead macro, in
   both modes.
 - The frozen bench of releases 1.1 and 1.2 holds both resets low from time 0,
