@@ -6,17 +6,17 @@ instances, each serving two transmit paths. The ports, packets and registers
 are specified in :doc:`interface`, and the skew schedule inside the block in
 :doc:`skew_schedule`. The figures on this page come from the ``make signoff``
 run r28 of release 1.1 unless another run is named, as
-``scripts/integration_figures.py`` prints them from that run's outputs. r29
-and r35 rebuilt the same layout and read the same figures.
+``scripts/integration_figures.py`` prints them from that run's outputs. r29,
+r35 and r43 rebuilt the same layout and read the same figures.
 
-Two builds are handed off. Release 1.1 (commit 119ab89) is the base block,
-and its views are in ``views/``. Release 1.2 (commit c308676) adds the clip
-counters by a functional ECO on the base's routed database, and its views are
-in ``views/clip_count/`` (see "Clip counters (release 1.2)" below). Both are
-signed off. A third build, the three-pass derivative ``pbs_3pass``, is a block
-of its own with release 1.2's function; it passes the sign-off command on
-its development build r41 but is not yet released (see "Three-pass
-derivative" below).
+Three builds are handed off, all signed off at release 1.3 (commit 2179e44).
+The base block is release 1.1's (commit 119ab89), and its views are in
+``views/``. Release 1.2's build (commit c308676) adds the clip counters by a
+functional ECO on the base's routed database, and its views are in
+``views/clip_count/`` (see "Clip counters (release 1.2)" below). Release 1.3
+adds the three-pass derivative ``pbs_3pass``, a block of its own with
+release 1.2's function and 20 macros, whose views are in ``views/3pass/``
+(see "Three-pass derivative" below).
 
 Hand-off views
 --------------
@@ -271,7 +271,8 @@ views are committed in ``views/3pass/`` and rebuilt by ``make d3-views`` into
 ``build/3pass/views``, checked against the block's own timing as the base's
 are. Its skew schedule is in :doc:`skew_schedule_3pass`.
 
-At the block's pins the figures of r42 are close to release 1.2's: insertion
+At the block's pins the figures of r42, which r43 rebuilt byte for byte, are
+close to release 1.2's: insertion
 through the root gate 321.7 ps at SS and 208.6 ps at FF, port register skew
 34.3 ps, and 226.7 mW at SS on the workload, 197.3 mW of it the 20 macros.
 Inside the block, hold at FF has 3.7 ps to spare into a lookahead macro, and

@@ -424,6 +424,16 @@ standard-cell area without macros or taps, unless the row says otherwise.
      - 0
      - none
      - 8,253.6
+   * - r43
+     - ``make signoff`` of release 1.3 from a clean clone: base, clip-count ECO and ``pbs_3pass`` (SIGNOFF PASS, 3 of 3)
+     - GDS and sign-off
+     - +1.0 base, +1.0 ECO, +4.8 ``pbs_3pass``
+     - 0
+     - +211.0, +211.1, +210.1
+     - +4.8, +5.0, +3.7 FF
+     - 0
+     - none
+     - 7,369.0, 7,409.3, 8,253.6
 
 Figures from r07 on are the sign-off command's, on its own extraction. The
 command writes runs/signoff.csv with ``--record``.
@@ -437,4 +447,5 @@ Records: :doc:`r01_trial_synthesis`, :doc:`r02_placement`, :doc:`r03_mutants`,
 :doc:`r20_make_signoff`, :doc:`r26_trunk_clearance`, :doc:`r28_make_signoff`, :doc:`release_1.1`,
 :doc:`r29_make_signoff`, :doc:`r30_r31_clip_count_trials`, :doc:`r32_clip_count`,
 :doc:`r33_r34_clip_count`, :doc:`release_1.2`, :doc:`r35_make_signoff`,
-:doc:`r36_r40_3pass_clock_tree`, :doc:`r41_3pass`, :doc:`r42_3pass_refit`.
+:doc:`r36_r40_3pass_clock_tree`, :doc:`r41_3pass`, :doc:`r42_3pass_refit`, :doc:`release_1.3`,
+:doc:`r43_make_signoff`.

@@ -7,12 +7,13 @@ amplifier with a gained copy and the peaking amplifier with a rotated, gated
 copy, both on the same cycle at a fixed latency. It is one flat ASAP7 block,
 `pbs`, at 1228.8 MHz, taking two complex samples per cycle.
 
-Two builds are handed off. Release 1.1 (commit 119ab89) is the base block.
-Release 1.2 (commit c308676) adds a saturating clip counter to each path
-(`CLIPS`) by a functional ECO on the base's routed database, so that the base
-design stays frozen. A derivative with three reshaping passes per path,
-`pbs_3pass`, is a new layout of release 1.2's function with 20 macros. It is
-built and passes the sign-off command (r42), and is not yet released.
+Three builds are handed off, all signed off at release 1.3 (commit
+2179e44). The base block is release 1.1's (first released at commit 119ab89).
+Release 1.2's build (first released at commit c308676) adds a saturating clip
+counter to each path (`CLIPS`) by a functional ECO on the base's routed
+database, so that the base design stays frozen. Release 1.3 adds `pbs_3pass`,
+a new layout of release 1.2's function with three reshaping passes per path
+and 20 macros, in an outline of its own.
 
 ![pbs_clip_count: the two macro rows, the logic band between them and the M8/M9 grid](runs/r34_final.png)
 
@@ -24,16 +25,16 @@ build is not told apart from the base.
 
 ## Targets and measured figures
 
-The figures of both releases come from r35, `make signoff` of commit c308676
-from a clean clone. It rebuilt the base of release 1.1 and then the clip-count
-ECO, and ran the sign-off command and the project's own checks on each build.
+The figures come from r43, `make signoff` of commit 2179e44 from a clean
+clone. It rebuilt the base of release 1.1, the clip-count ECO and the
+three-pass derivative, and ran the sign-off command and the project's own
+checks on each build. The base and the ECO build are byte for byte r35's
+(release 1.2's own run) and the derivative byte for byte r42's (its
+development build), so their figures are those runs' figures.
 `python3 scripts/integration_figures.py --level-log LOG` prints the base's
-figures from a run's outputs. The figures of `pbs_3pass` come from r42, its
-build stage by stage (r41, then the ECO's tail again with the refit of its
-macro clock pins) with the sign-off run and the project's own checks on that
-build; it has not yet been rebuilt by `make signoff`.
+figures from a run's outputs.
 
-| target | limit | release 1.1, base of c308676 (r35) | release 1.2, clip counters (r35) | `pbs_3pass` (r42) |
+| target | limit | `pbs`, release 1.1's base (r43) | `pbs_clip_count`, release 1.2 (r43) | `pbs_3pass`, release 1.3 (r43) |
 |---|---|---|---|---|
 | throughput | 2 samples per cycle | 2.0 | 2.0 | 2.0 |
 | setup, func, SS / TT / FF | no violation | +1.0 / +137.6 / +211.0 ps | +1.0 / +137.6 / +211.1 ps | +4.8 / +141.3 / +210.1 ps |
@@ -51,7 +52,7 @@ build; it has not yet been rebuilt by `make signoff`.
 | clock pin slew | at most 60 ps at TT | 44.1 ps | 44.1 ps | 38.9 ps |
 | skew among unscheduled registers | at most 80 ps | 50.4 ps at SS | 52.1 ps at SS | 58.2 ps at SS |
 | port register skew | at most 40.7 ps (5% of the period) | 30.4 ps at SS | 30.8 ps at SS | 34.3 ps at SS |
-| scheduled offsets | within 15 ps of intent at SS | 32 of 32 macro pins, worst 11.5 ps | 32 of 32 macro pins, worst 12.2 ps | 40 of 40 macro pins, worst 11.3 ps (18.9 ps in r41, refitted in r42) |
+| scheduled offsets | within 15 ps of intent at SS | 32 of 32 macro pins, worst 11.5 ps | 32 of 32 macro pins, worst 12.2 ps | 40 of 40 macro pins, worst 11.3 ps |
 | idle standard-cell power | at most 15% of full load at SS | 6.57% (1.61 against 24.52 mW) | 6.59% (1.62 against 24.60 mW) | 6.40% (1.79 against 27.88 mW) |
 | power at SS | reported | 186.1 mW, 160.2 mW of it the macros | 186.2 mW, 160.2 mW of it the macros | 226.7 mW, 197.3 mW of it the macros |
 | static IR drop | at most 3% per rail | 2.09% on VDD, 1.65% on VSS | 2.09% on VDD, 1.65% on VSS | 1.74% on VDD, 1.63% on VSS |
@@ -59,7 +60,7 @@ build; it has not yet been rebuilt by `make signoff`.
 | bench mutants | at least 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 30 of 30, 19 of 20 |
 | bench coverage | 90% of lines and branches | 100.0% and 100.0% | 100.0% and 100.0% | 100.0% and 100.0% |
 
-In both builds the worst setup path at SS runs from `rdata_out[16]` to
+In the base and the ECO build the worst setup path at SS runs from `rdata_out[16]` to
 `wdata_in[20]` of `u_path0.gen_pass[0].u_pass.u_window_ram.u_macro`, the
 read-merge-write loop of the window RAM of path 0, pass 0. Its slack in r35 is
 +0.97 ps in the base and +1.01 ps in the ECO build. Figures through the
@@ -67,33 +68,31 @@ macros are estimates, because the fakeregfile models have a typical view only.
 In `pbs_3pass` the worst setup path at SS runs from a pass 2 `LOG_L` register
 of the register bank to pass 2's `floored` registers, whose clock arrives
 about 79 ps before the bank's; threshold-voltage swaps of its cells and of
-the launching registers close it (r41, r42).
+the launching registers close it.
 
 ## What is closed and what is open
 
 Closed:
 
-- Release 1.1 and release 1.2 are signed off. In r35 the sign-off command
-  gives `SIGNOFF PASS pbs: 28 passed` and `SIGNOFF PASS pbs_clip_count: 29
-  passed`, all 37 of the level's steps pass, and both builds' views equal the
-  committed ones. At c308676, `signoff run --release` passes for both
+- Releases 1.1, 1.2 and 1.3 are signed off. In r43 the sign-off command
+  gives `SIGNOFF PASS` for `pbs` (28 passed), `pbs_clip_count` (29
+  passed) and `pbs_3pass` (28 passed), and every one of the level's steps
+  passes. At 2179e44, `signoff run --release` passes for all three
   configurations, and signoff/pending is empty.
+- In r41 the write clock of path 0's lookahead bank 2 landed 18.9 ps early
+  of its intent at SS; the derivative's ECO now refits such pins after its
+  routes (r42), and every macro clock pin lands within 11.3 ps.
 
 Open:
 
-- `pbs_3pass` gives `SIGNOFF PASS pbs_3pass: 29 passed` on r42's build,
-  and its own checks pass there. In r41 the write clock of path 0's
-  lookahead bank 2 landed 18.9 ps early of its intent at SS (limit 15 ps);
-  the derivative's ECO now refits such pins after its routes (r42). Its
-  release (`make signoff` of the three builds from a clean checkout and
-  `signoff run --release`) is not yet run.
 - In `pbs_3pass` hold at FF has 3.7 ps to spare, into a lookahead macro, in
   both modes.
 - The frozen bench of releases 1.1 and 1.2 holds both resets low from time 0,
   so the reset synchronizers' asynchronous set sees no edge and the first
   clock edge can meet a random start value. It passed with its start values;
-  the derivative's bench starts the resets released instead (r41).
-- Setup at SS has 1.0 ps to spare in both builds, on the loop named above.
+  the derivative's bench starts the resets released instead.
+- Setup at SS has 1.0 ps to spare in the base and the ECO build, on the loop
+  named above.
 - At SS the window read clocks land 9.2 to 11.5 ps early of their intent in
   the base and 9.7 to 12.2 ps in the ECO build (r35), against the limit of
   15 ps. At FF four schedule rows are more than 15 ps off their intent
@@ -105,7 +104,7 @@ Open:
   installed (the sign-off command's lvs check ran), the platform has no metal
   fill rules, and the views have not been timed at the chip level.
 
-The release records ("Release 1.1", "Release 1.2") give how each release
+The release records ("Release 1.1", "Release 1.2", "Release 1.3") give how each release
 was closed and what was run for it, and the run table ("Runs") lists every
 run that decided something.
 
@@ -160,8 +159,9 @@ on the routed database, builds and checks its views, runs
 `signoff run signoff/pbs_clip_count.toml --record`, and the same own checks
 on the ECO build. Beside the base, on seven threads, it builds `pbs_3pass`
 from its copy to GDS with the same timing ECO, its views, its sign-off run and
-the same own checks (scripts/signoff_3pass.sh). It runs outside CI. In r35,
-before the derivative was added, it took 193 min on eight threads. Other
+the same own checks (scripts/signoff_3pass.sh). It runs outside CI. In r43
+it took 201 min, the base on eight threads and the derivative beside it on
+seven (the derivative's part alone 162 min). Other
 targets:
 
     make cases            regenerate tests/cases from the reference model
