@@ -110,6 +110,23 @@ proc pin_window {iterm mean} {
 }
 
 # Threshold-voltage versions of one cell, which share its footprint
+# One macro clock pin's feed as the trim and the refit read it
+# Returns the pin's label, its window (offset, goal, early and late bounds),
+# the early buffer and the delay cells in front of it, their masters, and the
+# pin's error from its goal before any change.
+proc pin_feed {iterm mean} {
+  set label [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  lassign [pin_window $iterm $mean] offset goal early late
+  set buffer [[[$iterm getNet] getFirstOutput] getInst]
+  if {![string match clock_early_* [$buffer getName]]} {
+    error "$label is not fed by an early buffer"
+  }
+  set cells [concat [list $buffer] [delay_chain [$buffer findITerm A]]]
+  set before [lmap cell $cells {[$cell getMaster] getName}]
+  set start [expr {[arrival $iterm] - $goal}]
+  return [list $label $offset $goal $early $late $cells $before $start]
+}
+
 proc vt_versions {master} {
   if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base]} {
     return [list $master]

@@ -43,15 +43,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   set outside 0
   set swapped 0
   foreach iterm [macro_clock_pins] {
-    set label [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    lassign [pin_window $iterm $mean] offset goal early late
-    set buffer [[[$iterm getNet] getFirstOutput] getInst]
-    if {![string match clock_early_* [$buffer getName]]} {
-      error "$label is not fed by an early buffer"
-    }
-    set cells [concat [list $buffer] [delay_chain [$buffer findITerm A]]]
-    set before [lmap cell $cells {[$cell getMaster] getName}]
-    set start [expr {[arrival $iterm] - $goal}]
+    lassign [pin_feed $iterm $mean] label offset goal early late cells before start
     set error [fit_masters $iterm $goal $early $late $cells \
       [lmap master $before {vt_versions $master}] [trim_aim $offset $goal $early $late]]
     set after [lmap cell $cells {[$cell getMaster] getName}]
