@@ -332,5 +332,9 @@ foreach iterm [$scan_enable getITerms] {
 puts "scan_en tree: root buffer, [llength $branches] branch buffers, $chain_count chain buffers, $leaves leaf buffers"
 puts "scan_en tree: $gates clock gates and $others other pins on the branches"
 
+# Spare cells of the three-pass derivative, placed after the chains so that
+# they stay outside them; the script does nothing unless PBS_SPARES is 1
+source $::env(PBS_ROOT)/flow/spares.tcl
+
 # Join the new cells to the supplies
 global_connect

@@ -31,3 +31,14 @@ export PBS_TRUNK_EAST = 1
 export PBS_PASS_GATE = ICGx5_ASAP7_75t_SL
 export PBS_EARLY_AT_GATE = *.u_window_ram.u_macro/rclk
 export PBS_EARLY_BUFFER = BUFx12f_ASAP7_75t_L
+
+# Spare cells
+# Clusters of 16 on a 16 um grid over the logic band, and one at the middle of
+# each macro channel, placed after the scan chains are stitched (flow/spares.tcl;
+# the specification's section "Spare cells"). A grid point keeps its cluster if
+# the cluster fits within 2.5 um of it, about a cluster's width, which lets
+# clusters step off the rows' cuts at the macro halos.
+export PBS_SPARES = 1
+export PBS_SPARE_PREFIX = pbs_spare_
+export PBS_SPARE_PITCH = 16
+export PBS_SPARE_REACH = 2.5
