@@ -44,8 +44,12 @@ module pbs_tb;
   logic clk_dfe = 1'b0;
   logic clk_frm = 1'b0;
   logic scan_clk = 1'b0;
-  logic rst_dfe_n = 1'b0;
-  logic rst_frm_n = 1'b0;
+  // Start the resets released, so that the first line's assertion is an edge
+  // that the reset synchronizers see at once, as their asynchronous set does
+  // in silicon. Held low from the start, a synchronizer keeps its random start
+  // value until the first clock edge.
+  logic rst_dfe_n = 1'b1;
+  logic rst_frm_n = 1'b1;
 
   // Inputs
   logic [31:0] in0_tdata = '0;
