@@ -107,16 +107,23 @@ source $::env(PBS_ROOT)/flow/route_layers.tcl
 # Each new or changed cell keeps a free site on either side. Packed against
 # their neighbours with no gap, the second round's hold buffers left pins
 # without access (DRT-1231) and M2 shorts at their pins that the router did not
-# clear even with every data net routed again (r11).
-set padded [lmap inst $changed {sta::find_instance [$inst getName]}]
-if {[llength $padded]} {
-  set_placement_padding -instances $padded -left 1 -right 1
+# clear even with every data net routed again (r11). A metal-only change has
+# no such cell and keeps its fill, so it skips legalization.
+set metal_only [expr {[info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY) == 1}]
+if {$metal_only && [llength $changed]} {
+  error "a metal-only change found [llength $changed] new or changed cells, such as [[lindex $changed 0] getName]"
 }
-detailed_placement
-if {[llength $padded]} {
-  set_placement_padding -instances $padded -left 0 -right 0
+if {!$metal_only} {
+  set padded [lmap inst $changed {sta::find_instance [$inst getName]}]
+  if {[llength $padded]} {
+    set_placement_padding -instances $padded -left 1 -right 1
+  }
+  detailed_placement
+  if {[llength $padded]} {
+    set_placement_padding -instances $padded -left 0 -right 0
+  }
+  check_placement
 }
-check_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

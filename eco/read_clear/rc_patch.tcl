@@ -1,0 +1,464 @@
+# Clear-on-read patch in metal
+
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set prefix $::env(PBS_SPARE_PREFIX)
+set report [open $::env(RC_REPORT) w]
+
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    error "no cell $name in the database"
+  }
+  return $inst
+}
+
+proc pin_net {name pin} {
+  set net [[[find_inst $name] findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "$name/$pin is on no net"
+  }
+  return $net
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no output"
+}
+
+proc centre {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+proc insts_matching {pattern} {
+  set found [lsearch -all -inline -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] [db_name $pattern]]
+  if {![llength $found]} {
+    error "no cell matches $pattern"
+  }
+  return [lmap name $found {[ord::get_db_block] findInst $name}]
+}
+
+proc microns {value} {
+  return [format %.1f [expr {$value / double($::dbu)}]]
+}
+
+# Reset nets and their polarity
+# Every net below the clk_dfe reset synchronizer's output through buffers and
+# inverters, with 1 where the net is high in reset.
+proc reset_tree {} {
+  set tree [dict create]
+  set front {}
+  foreach inst [insts_matching {u_clocks.u_dfe_reset_sync.reset$*}] {
+    if {[string match DFF* [[$inst getMaster] getName]]} {
+      lappend front [list [[$inst findITerm QN] getNet] 0]
+    }
+  }
+  while {[llength $front]} {
+    set front [lassign $front entry]
+    lassign $entry net level
+    if {[dict exists $tree [$net getName]]} {
+      continue
+    }
+    dict set tree [$net getName] $level
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $master]} {
+        set out [[output_iterm [$iterm getInst]] getNet]
+        if {$out ne "NULL"} {
+          lappend front [list $out [expr {[string match INV* $master] ? !$level : $level}]]
+        }
+      }
+    }
+  }
+  return $tree
+}
+
+# The reset net of a polarity whose driver is nearest to a point
+proc reset_net {tree level point} {
+  set best ""
+  set best_distance 0
+  dict for {name net_level} $tree {
+    if {$net_level != $level} {
+      continue
+    }
+    set driver [[[ord::get_db_block] findNet $name] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [centre [list [$driver getInst]]] x y
+    set distance [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [[ord::get_db_block] findNet $name]
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no reset net of level $level"
+  }
+  return $best
+}
+
+# Spare pool
+# A spare is free while its output drives no net.
+set pool [dict create]
+foreach inst [$block getInsts] {
+  if {![string match ${prefix}* [$inst getName]]} {
+    continue
+  }
+  set kind [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] ""]
+  if {$kind eq "TIELOx1"} {
+    continue
+  }
+  if {[[$inst findITerm [expr {[string match DFF* $kind] ? "QN" : "Y"}]] getNet] eq "NULL"} {
+    dict lappend pool $kind $inst
+  }
+}
+dict for {kind insts} $pool {
+  puts $report "pool $kind [llength $insts]"
+}
+
+# Take the free spare of a kind nearest to a point
+set used {}
+proc nearest {kind point} {
+  global pool
+  set best ""
+  set best_distance 0
+  foreach inst [expr {[dict exists $pool $kind] ? [dict get $pool $kind] : {}}] {
+    lassign [centre [list $inst]] x y
+    set distance [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
+proc take {kind point label} {
+  global pool used report
+  lassign [nearest $kind $point] best best_distance
+  if {$best eq ""} {
+    error "no free spare $kind left for $label"
+  }
+  dict set pool $kind [lsearch -all -inline -exact -not [dict get $pool $kind] $best]
+  lappend used $best
+  puts $report [format "spare %-28s %-9s %-24s %6s um from its cone" [$best getName] $kind $label [microns $best_distance]]
+  return $best
+}
+
+# Join a pin to a net, freeing it from its tie
+# A tie net is dont_touch, which stops a disconnect, so it is lifted for it.
+proc join_pin {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    set held [$old isDoNotTouch]
+    $old setDoNotTouch 0
+    $iterm disconnect
+    $old setDoNotTouch $held
+  }
+  $iterm connect $net
+}
+
+# Ways to build each function from the spares
+# A pin that is not named stays on the cluster's tie, which is low, so NOR2
+# and XNOR2 with one input tied invert, and AOI22 and OAI22 with their inputs
+# paired give NAND2 and NOR2. AND2 and OR2 fall back on an inverted NAND2 or
+# NOR2 when no spare of their own is near.
+set ways [dict create \
+  INV {{INVx1 {A 0}} {NOR2x1 {A 0}} {XNOR2x2 {A 0}}} \
+  BUF {{BUFx4 {A 0}}} \
+  NAND2 {{NAND2x1 {A 0 B 1}} {AOI22x1 {A1 0 A2 1 B1 0 B2 1}} {OAI22x1 {A1 0 A2 0 B1 1 B2 1}}} \
+  NOR2 {{NOR2x1 {A 0 B 1}} {OAI22x1 {A1 0 A2 1 B1 0 B2 1}} {AOI22x1 {A1 0 A2 0 B1 1 B2 1}}} \
+  AND2 {{AND2x2 {A 0 B 1}} {INV NAND2}} \
+  OR2 {{OR2x2 {A 0 B 1}} {INV NOR2}} \
+  XOR2 {{XOR2x2 {A 0 B 1}} {INV XNOR2}} \
+  XNOR2 {{XNOR2x2 {A 0 B 1}} {INV XOR2}} \
+  AOI22 {{AOI22x1 {A1 0 A2 1 B1 2 B2 3}}} \
+  OAI22 {{OAI22x1 {A1 0 A2 1 B1 2 B2 3}}}]
+
+# Distance to the nearest spare that can build a function
+# A way of two cells counts its nearer cell's distance and 5 um more.
+proc reach {function point {depth 0}} {
+  global ways
+  set best ""
+  foreach way [dict get $::ways $function] {
+    if {[dict exists $ways [lindex $way 0]]} {
+      if {$depth} {
+        continue
+      }
+      set distance [expr {[reach [lindex $way 1] $point 1] + 5 * $::dbu}]
+    } else {
+      lassign [nearest [lindex $way 0] $point] inst distance
+      if {$inst eq ""} {
+        continue
+      }
+    }
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return [expr {$best eq "" ? 1e12 : $best}]
+}
+
+# One function from the spares at a point; returns its output net
+proc gate {function label point args} {
+  global ways block
+  set best ""
+  set best_distance 0
+  foreach way [dict get $ways $function] {
+    if {[dict exists $ways [lindex $way 0]]} {
+      set distance [expr {[reach [lindex $way 1] $point 1] + 5 * $::dbu}]
+    } else {
+      lassign [nearest [lindex $way 0] $point] inst distance
+      if {$inst eq ""} {
+        continue
+      }
+    }
+    if {$best eq "" || $distance < $best_distance} {
+      set best $way
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no spare left to build $function for $label"
+  }
+  lassign $best kind map
+  if {[dict exists $ways $kind]} {
+    return [gate $kind $label $point [gate $map ${label}_n $point {*}$args]]
+  }
+  set inst [take $kind $point $label]
+  $inst setDoNotTouch 0
+  foreach {pin index} $map {
+    join_pin $inst $pin [lindex $args $index]
+  }
+  set out [odb::dbNet_create $block rc_$label]
+  if {$out eq "NULL"} {
+    error "cannot create net rc_$label"
+  }
+  join_pin $inst [expr {[string match DFF* $kind] ? "QN" : "Y"}] $out
+  $inst setDoNotTouch 1
+  return $out
+}
+
+# Carry a net to a far point through spare buffers
+# Each buffer drives at most span um of straight line, the reach that the
+# spares are rated for.
+proc carry {net from to label span} {
+  set length [expr {hypot([lindex $to 0] - [lindex $from 0], [lindex $to 1] - [lindex $from 1]) / $::dbu}]
+  set stages [expr {int(ceil($length / $span)) - 1}]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set share [expr {double($stage) / ($stages + 1)}]
+    set point [list [expr {[lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0])}] \
+      [expr {[lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1])}]]
+    set net [gate BUF ${label}_$stage $point $net]
+  }
+  return $net
+}
+
+# Move every load of a net to another net
+proc move_loads {from to} {
+  foreach iterm [$from getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $to
+    }
+  }
+}
+
+# Anchors
+set reset [reset_tree]
+set bank [centre [concat [insts_matching {u_config.u_queue.g_entry*.entry*}] [insts_matching {u_config.u_decoder.fields*}]]]
+foreach bit {0 1 2 3 4 5 6} {
+  set address_n($bit) [pin_net "u_config.u_decoder.fields\[[expr {32 + $bit}]\]\$_DFF_P_" QN]
+}
+foreach entry {0 1 2 3} {
+  set entry_enable($entry) [pin_net "u_config.u_queue.g_entry\[$entry\].u_entry_gate.u_icg" ENA]
+}
+puts $report "bank at [microns [lindex $bank 0]] [microns [lindex $bank 1]] um"
+
+# Accepted read of CLIPS
+# A read is accepted when one entry's clock gate opens for it. The address is
+# a path register at offset 0xC: bits 6:0 are 0b0p1_1100.
+set accept [gate NAND2 accept $bank \
+  [gate NOR2 accept_low $bank $entry_enable(0) $entry_enable(1)] \
+  [gate NOR2 accept_high $bank $entry_enable(2) $entry_enable(3)]]
+set upper [gate NOR2 offset_upper $bank $address_n(4) $address_n(3)]
+set lower_n [gate NAND2 offset_lower $bank $address_n(1) $address_n(0)]
+set middle [gate NOR2 offset_middle $bank $address_n(2) $lower_n]
+set clips_low [gate AND2 offset_clips $bank $upper $middle]
+set is_clips_n [gate NAND2 is_clips $bank $clips_low $address_n(6)]
+set request_n [gate OR2 request $bank $is_clips_n [gate INV accept_n $bank $accept]]
+set address(5) [gate INV path_index $bank $address_n(5)]
+
+# Source of a clock net through the tree's buffers
+proc clock_source {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB|CKBUF)} [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# The leaf of a clock nearest to a point, among the clock nets of a group of
+# registers that the tree's buffers alone join to that clock
+proc clock_leaf {pattern clock point} {
+  set source [clock_source $clock]
+  set best ""
+  set best_distance 0
+  foreach inst [insts_matching $pattern] {
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getFirstOutput] eq "NULL"} {
+      continue
+    }
+    if {[clock_source [$iterm getNet]] ne $source} {
+      continue
+    }
+    lassign [centre [list [[[$iterm getNet] getFirstOutput] getInst]]] x y
+    set distance [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [$iterm getNet]
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of [$clock getName] on $pattern"
+  }
+  return $best
+}
+
+# Pending clears
+# A toggle on the bank's clock marks each new clear, and its copy on the gated
+# clock follows it on datapath edges only, as the counters do, so the clear is
+# pending while the two differ. Both load the next toggle value, with the
+# reset as a gate on it, since spare flip-flops have none.
+set bank_reset [reset_net $reset 1 $bank]
+set free_clock [pin_net u_clocks.u_root_gate.u_icg CLK]
+set gated_clock [pin_net u_clocks.u_root_gate.u_icg GCLK]
+foreach path {0 1} {
+  set select [expr {$path ? $address_n(5) : $address(5)}]
+  set path_request_n($path) [gate OR2 request_$path $bank $request_n $select]
+  set toggle_ff($path) [take DFFHQNx1 $bank toggle_$path]
+  set taken_ff($path) [take DFFHQNx1 $bank taken_$path]
+  set toggle_n($path) [odb::dbNet_create $block rc_toggle_${path}_n]
+  set taken_n($path) [odb::dbNet_create $block rc_taken_${path}_n]
+  join_pin $toggle_ff($path) QN $toggle_n($path)
+  join_pin $taken_ff($path) QN $taken_n($path)
+  set pending_n($path) [gate XNOR2 pending_$path $bank $toggle_n($path) $taken_n($path)]
+  set clear($path) [gate NAND2 clear_$path $bank $path_request_n($path) $pending_n($path)]
+  set new_clear [gate NOR2 new_clear_$path $bank $path_request_n($path) [gate INV pending_pos_$path $bank $pending_n($path)]]
+  set next_n [gate XOR2 toggle_next_$path $bank $toggle_n($path) $new_clear]
+  set next [gate NOR2 toggle_reset_$path $bank $next_n $bank_reset]
+  join_pin $toggle_ff($path) D $next
+  join_pin $taken_ff($path) D $next
+  set clock [clock_leaf {u_config.*} $free_clock [centre [list $toggle_ff($path)]]]
+  join_pin $toggle_ff($path) CLK $clock
+  puts $report "clock [$toggle_ff($path) getName] on [$clock getName]"
+  set clock [clock_leaf {u_config.*} $gated_clock [centre [list $taken_ff($path)]]]
+  join_pin $taken_ff($path) CLK $clock
+  puts $report "clock [$taken_ff($path) getName] on [$clock getName]"
+}
+
+# Zero the read value while the path's clear is pending
+# The read value feeds the four queue entries; each bit is gated at its driver.
+set pending_selected [gate AOI22 pending_selected $bank $address(5) $pending_n(1) $address_n(5) $pending_n(0)]
+set keep_value [gate NAND2 keep_value $bank $pending_selected [gate INV is_clips_pos $bank $is_clips_n]]
+
+# ID revision 2: bit 4 clears and bit 5 sets at address 0x00
+set id_high_n [gate NAND2 id_high $bank $address_n(6) $address_n(5)]
+set id_middle_n [gate NAND2 id_middle $bank $address_n(4) $address_n(3)]
+set id_low_n [gate NAND2 id_low $bank $address_n(2) $address_n(1)]
+set id_upper [gate NOR2 id_upper $bank $id_high_n $id_middle_n]
+set id_lower [gate NOR2 id_lower $bank $id_low_n [gate INV address_0 $bank $address_n(0)]]
+set is_id_n [gate NAND2 is_id $bank $id_upper $id_lower]
+set is_id [gate INV is_id_pos $bank $is_id_n]
+
+foreach bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
+  set value [$block findNet [db_name "u_config.read_value\[$bit\]"]]
+  if {$value eq "NULL"} {
+    error "no net u_config.read_value\[$bit\]"
+  }
+  set near [centre [lmap iterm [$value getITerms] {$iterm getInst}]]
+  if {$bit == 4} {
+    set keep [gate AND2 keep_id_4 $near $keep_value $is_id_n]
+    set gated [gate AND2 read_value_4 $near $value $keep]
+  } elseif {$bit == 5} {
+    set gated [gate INV read_value_5 $near [gate OAI22 read_value_5_n $near $value $is_id $keep_value $keep_value]]
+  } else {
+    set gated [gate AND2 read_value_$bit $near $value $keep_value]
+  }
+  foreach iterm [$value getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ni $used} {
+      $iterm disconnect
+      $iterm connect $gated
+    }
+  }
+}
+
+# Clear the counters
+# Each counter bit's last gate takes the reset; its reset pin moves to a net
+# that is also high (or low) on the clear. Bit 0 then loads the slot flag.
+foreach path {0 1} {
+  set counters [insts_matching "u_path$path.u_drive.clips*"]
+  set drive [centre $counters]
+  set source [centre [list [[$clear($path) getFirstOutput] getInst]]]
+  set far [carry $clear($path) $source $drive clear_${path}_wire 25]
+  set drive_reset [reset_net $reset 1 $drive]
+  set kill [gate OR2 kill_$path $drive $drive_reset $far]
+  set keep_n [gate INV keep_$path $drive $kill]
+  foreach bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
+    set register [find_inst "u_path$path.u_drive.clips\[$bit\]\$_SDFFE_PP0P_"]
+    set last [[[[$register findITerm D] getNet] getFirstOutput] getInst]
+    while {[string match BUF* [[$last getMaster] getName]] && [llength [[[output_iterm $last] getNet] getITerms]] == 2} {
+      set last [[[[$last findITerm A] getNet] getFirstOutput] getInst]
+    }
+    set moved 0
+    foreach iterm [$last getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || ![dict exists $reset [$net getName]]} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [expr {[dict get $reset [$net getName]] ? $kill : $keep_n}]
+      incr moved
+    }
+    if {$moved != 1} {
+      error "u_path$path.u_drive.clips\[$bit\]: $moved reset pins on its last gate [$last getName]"
+    }
+    if {[llength [[[output_iterm $last] getNet] getITerms]] != 2} {
+      error "u_path$path.u_drive.clips\[$bit\]: its last gate [$last getName] drives more than the register"
+    }
+  }
+  set slot_n [pin_net "u_path$path.u_drive.slot_clipped\$_SDFF_PP0_" QN]
+  set register [find_inst "u_path$path.u_drive.clips\[0\]\$_SDFFE_PP0P_"]
+  set counted [[$register findITerm D] getNet]
+  set restart [gate AND2 restart_$path $drive [gate NOR2 slot_$path $drive $slot_n $drive_reset] $far]
+  join_pin $register D [gate OR2 load_$path $drive $counted $restart]
+}
+
+# Record the flip-flops joined to a clock, for the configuration's except list
+foreach path {0 1} {
+  puts $report "clocked $path [$toggle_ff($path) getName] [$taken_ff($path) getName]"
+}
+puts $report "spares used [llength $used]"
+close $report
+eco_note "[llength $used] spares joined"
+write_db $::env(ECO_OUTPUT)
