@@ -58,12 +58,27 @@ foreach port [split [expr {[info exists ::env(CHECK_FREE_PORTS)] ? $::env(CHECK_
   }
 }
 estimate_parasitics -placement
+# Spare flip-flops have their clock pins tied, so they read as unclocked; the
+# spare prefix alone is left out of the problems.
+set spare_prefix [expr {[info exists ::env(PBS_SPARES)] && $::env(PBS_SPARES) == 1 ? $::env(PBS_SPARE_PREFIX) : ""}]
 set problems [sta::check_timing_cmd 1 1 1 1 1 1 1]
+set spare_objects 0
+set counted 0
 foreach problem $problems {
-  set objects [lrange $problem 1 end]
-  fail "[lindex $problem 0] ([llength $objects]: [lrange $objects 0 4])"
+  set objects {}
+  foreach object [lrange $problem 1 end] {
+    if {$spare_prefix ne "" && [string match ${spare_prefix}* $object]} {
+      incr spare_objects
+    } else {
+      lappend objects $object
+    }
+  }
+  if {[llength $objects]} {
+    fail "[lindex $problem 0] ([llength $objects]: [lrange $objects 0 4])"
+    incr counted
+  }
 }
-puts "check_setup problems: [llength $problems]"
+puts "check_setup problems: $counted, spare pins left out: $spare_objects"
 set unconstrained [sta::check_timing_cmd 0 0 0 0 1 0 0]
 puts "unconstrained endpoints: [llength [lrange [lindex $unconstrained 0] 1 end]]"
 

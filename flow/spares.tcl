@@ -203,7 +203,6 @@ proc spares::insert {} {
   set channels {}
   set taken {}
   set clusters {}
-  set centres {}
   set dropped 0
   set channel_count 0
   # First pass: grid points whose cluster fits within reach of them, outside
@@ -293,8 +292,6 @@ proc spares::insert {} {
           lassign $place y sx row
           lappend taken [list $sx $y [expr {$sx + $line_width * $site_width}]]
         }
-        lassign [lindex $best 0] y sx
-        lappend centres [list [expr {$sx + $cluster_width / 2}] [expr {$y + $cluster_height / 2}]]
         lappend clusters $best
       }
     }
@@ -323,7 +320,7 @@ proc spares::insert {} {
         $inst setPlacementStatus FIRM
         incr x [$master getWidth]
         foreach mterm [$master getMTerms] {
-          if {[$mterm getSigType] ne "SIGNAL"} {
+          if {[$mterm getSigType] in {POWER GROUND}} {
             continue
           }
           set iterm [$inst findITerm [$mterm getName]]
@@ -333,17 +330,26 @@ proc spares::insert {} {
             $iterm connect $tie_net
           }
         }
-        if {![string match DFF* $kind]} {
-          $inst setDoNotTouch 1
-        }
         if {$kind ne "TIELOx1"} {
           incr cells
         }
       }
     }
-    $tie_net setDoNotTouch 1
     incr index
   }
+  # Join the supplies before dont_touch, which global_connect skips
+  global_connect
+  foreach inst [$block getInsts] {
+    if {[string match ${prefix}* [$inst getName]] && ![string match DFF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match ${prefix}* [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
+
   puts [format "spares: %d clusters of %d cells (%d spare cells) on a %.1f um grid of %d x %d points, %d of them moved into channels, %d points over macros dropped" \
           $index [expr {$cells / max($index, 1)}] $cells $pitch $columns $lines $channel_count $dropped]
 }

@@ -49,6 +49,7 @@ if {$ratio < 1.5 || $ratio > 1.7} {
 # and the scan flops and placement repair may add up to about six points.
 puts "step: utilization"
 set cell_area 0.0
+set cell_count 0
 set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -59,6 +60,7 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   } elseif {[string match CORE* [$master getType]] && [$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
     set cell_area [expr {$cell_area + $area}]
+    incr cell_count
   }
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
@@ -326,6 +328,23 @@ puts "signal layers M2 to $::env(MAX_ROUTING_LAYER), nets above: $high_wires"
 puts "step: scan"
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+# Read the spare settings
+set spares [expr {[info exists ::env(PBS_SPARES)] && $::env(PBS_SPARES) eq "1"}]
+set spare_prefix ""
+if {$spares} {
+  if {![info exists ::env(PBS_SPARE_PREFIX)] || $::env(PBS_SPARE_PREFIX) eq ""} {
+    fail "PBS_SPARES is 1 but PBS_SPARE_PREFIX is not set"
+    set spares 0
+  } else {
+    set spare_prefix $::env(PBS_SPARE_PREFIX)
+  }
+}
+
+proc is_spare {name} {
+  global spares spare_prefix
+  return [expr {$spares && [string first $spare_prefix $name] == 0}]
+}
+
 # Follow a net back through buffers to its source net
 proc buffered_source {net} {
   while {$net ne "NULL"} {
@@ -347,6 +366,7 @@ set scan_flops 0
 set plain {}
 set loose 0
 set lockups 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set master_name [$master getName]
@@ -361,6 +381,8 @@ foreach inst [$block getInsts] {
     }
   } elseif {[string match scan_lockup_* [$inst getName]]} {
     incr lockups
+  } elseif {[string match DFFHQN* $master_name] && [is_spare [$inst getName]]} {
+    incr spare_flops
   } elseif {[$master isSequential] && ![$master isBlock]} {
     lappend plain "[$inst getName] ($master_name)"
   }
@@ -377,6 +399,9 @@ if {!$scan_flops} {
   fail "no scan flops"
 }
 puts "scan flops $scan_flops, lockup latches $lockups, flops with an asynchronous reset left without scan [llength $plain]"
+if {$spares} {
+  puts "spare flops left without scan $spare_flops"
+}
 
 # Trace each chain from scan_in to scan_out
 # A link is the SI pin of a scan flop or the D pin of a lockup latch on the
@@ -425,6 +450,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
   if {!$ended} {
     fail "chain $chain does not reach scan_out\[$chain\] (traced $length flops)"
   }
+  foreach name [dict keys $seen] {
+    if {[is_spare $name]} {
+      fail "spare $name is in scan chain $chain"
+    }
+  }
   lappend lengths $length
 }
 set shortest [tcl::mathfunc::min {*}$lengths]
@@ -436,6 +466,265 @@ if {[tcl::mathop::+ {*}$lengths] != $scan_flops} {
   fail "chains hold [tcl::mathop::+ {*}$lengths] of $scan_flops scan flops"
 }
 puts "scan chains 16, lengths $shortest to $longest"
+
+# Check the spare cells
+# A spare flop is exempt from the scan rule by its name alone, so every cell on
+# a cluster's tie net must carry that cluster's name.
+proc fail_list {items message} {
+  if {[llength $items]} {
+    fail "$message: [llength $items], such as [lindex $items 0]"
+  }
+}
+
+if {$spares} {
+  puts "step: spares"
+
+  # Gather the clusters by number
+  set clusters [dict create]
+  set tie_nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![is_spare $name]} {
+      continue
+    }
+    if {![regexp {^c(\d+)_\w+$} [string range $name [string length $spare_prefix] end] -> number]} {
+      fail "spare $name is not named ${spare_prefix}cNN_<role>"
+      continue
+    }
+    dict lappend clusters $number $inst
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[is_spare $name] && [regexp {^c(\d+)_lo$} [string range $name [string length $spare_prefix] end] -> number]} {
+      dict set tie_nets $number $net
+      dict lappend clusters $number
+    }
+  }
+
+  # Check the count and the numbering
+  set numbers [lsort -integer [lmap key [dict keys $clusters] {scan $key %d}]]
+  if {![llength $numbers]} {
+    fail "no cell carries the spare prefix $spare_prefix"
+  } elseif {[llength $numbers] < 50 || [llength $numbers] > 80} {
+    fail "[llength $numbers] spare clusters, not 50 to 80"
+  }
+  for {set number 0} {[llength $numbers] && $number < [lindex $numbers end]} {incr number} {
+    if {$number ni $numbers} {
+      fail [format "spare cluster %sc%02d is missing" $spare_prefix $number]
+    }
+  }
+
+  # Check each cluster's mix, ties, outputs and attributes
+  set planned [lsort {
+    INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_R
+    NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
+    AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2x2_ASAP7_75t_R
+    AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R
+    TIELOx1_ASAP7_75t_R
+  }]
+  set spare_cells 0
+  set tie_cells 0
+  set centres [dict create]
+  set untied_inputs {}
+  set untied_clocks {}
+  set driving_outputs {}
+  set free_logic {}
+  set touched_flops {}
+  set free_nets {}
+  set unfixed {}
+  foreach number [lsort [dict keys $clusters]] {
+    set tag $spare_prefix\c$number
+    set tie_net ""
+    if {[dict exists $tie_nets $number]} {
+      set tie_net [dict get $tie_nets $number]
+    } else {
+      fail "spare cluster $tag has no tie net ${tag}_lo"
+    }
+    set masters {}
+    set box {}
+    foreach inst [dict get $clusters $number] {
+      set name [$inst getName]
+      set master_name [[$inst getMaster] getName]
+      lappend masters $master_name
+      set flop [string match DFF* $master_name]
+      set tie [string match TIELO* $master_name]
+      if {$tie} {
+        incr tie_cells
+      } else {
+        incr spare_cells
+      }
+      if {$flop && [$inst isDoNotTouch]} {
+        lappend touched_flops $name
+      }
+      if {!$flop && ![$inst isDoNotTouch]} {
+        lappend free_logic $name
+      }
+      if {[$inst getPlacementStatus] ne "FIRM"} {
+        lappend unfixed "$name ([$inst getPlacementStatus])"
+      }
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set pin $name/[$mterm getName]
+        set net [$iterm getNet]
+        if {[$mterm getIoType] eq "INPUT"} {
+          if {$net ne $tie_net} {
+            if {[$mterm getSigType] eq "CLOCK"} {
+              lappend untied_clocks $pin
+            } else {
+              lappend untied_inputs $pin
+            }
+          }
+        } elseif {!$tie && $net ne "NULL"} {
+          lappend driving_outputs "$pin ([$net getName])"
+        }
+      }
+      set cell [$inst getBBox]
+      if {![llength $box]} {
+        set box [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
+      } else {
+        lassign $box x0 y0 x1 y1
+        set box [list [expr {min($x0, [$cell xMin])}] [expr {min($y0, [$cell yMin])}] \
+          [expr {max($x1, [$cell xMax])}] [expr {max($y1, [$cell yMax])}]]
+      }
+    }
+
+    # Compare the mix with the plan
+    set missing $planned
+    set extra {}
+    foreach master_name $masters {
+      set index [lsearch -exact $missing $master_name]
+      if {$index < 0} {
+        lappend extra $master_name
+      } else {
+        set missing [lreplace $missing $index $index]
+      }
+    }
+    set differences {}
+    if {[llength $missing]} {
+      lappend differences "lacks [join $missing {, }]"
+    }
+    if {[llength $extra]} {
+      lappend differences "has an extra [join $extra {, }]"
+    }
+    if {[llength $differences]} {
+      fail "spare cluster $tag [join $differences { and }]"
+    }
+
+    # Check the tie net and its driver
+    if {$tie_net ne ""} {
+      if {![$tie_net isDoNotTouch]} {
+        lappend free_nets [$tie_net getName]
+      }
+      set drivers {}
+      set strangers {}
+      foreach iterm [$tie_net getITerms] {
+        set inst [$iterm getInst]
+        if {[string first ${tag}_ [$inst getName]] != 0 && [$inst getName] ni $strangers} {
+          lappend strangers [$inst getName]
+          fail "cell [$inst getName] on tie net [$tie_net getName] is not named ${tag}_*"
+        }
+        if {[$iterm isOutputSignal]} {
+          lappend drivers [$inst getName] [[$inst getMaster] getName]
+        }
+      }
+      if {[llength $drivers] != 2 || [string first ${tag}_ [lindex $drivers 0]] != 0 || ![string match TIELO* [lindex $drivers 1]]} {
+        fail "tie net [$tie_net getName] is not driven by its cluster's tie cell alone (drivers: [join $drivers { }])"
+      }
+    }
+
+    if {[llength $box]} {
+      lassign $box x0 y0 x1 y1
+      dict set centres $tag [list [microns [expr {($x0 + $x1) / 2.0}]] [microns [expr {($y0 + $y1) / 2.0}]]]
+    }
+  }
+  fail_list $untied_inputs "spare input pins off their cluster's tie net"
+  fail_list $untied_clocks "spare flop clock pins not tied"
+  fail_list $driving_outputs "spare outputs driving a net"
+  fail_list $free_logic "logic spares and tie cells without dont_touch"
+  fail_list $touched_flops "spare flops with dont_touch"
+  fail_list $free_nets "spare tie nets without dont_touch"
+  fail_list $unfixed "spares not placed FIRM"
+  puts [format "spare clusters %d, spare cells %d (%.2f%% of %d placed cells), tie cells %d" \
+    [dict size $clusters] $spare_cells [expr {100.0 * $spare_cells / max($cell_count, 1)}] $cell_count $tie_cells]
+
+  # Measure the largest gap between neighbouring clusters
+  # A spare buffer is rated for 20 um of wire, so that is the gap allowed.
+  if {[dict size $centres] >= 2} {
+    set gap 0.0
+    set gap_cluster ""
+    dict for {tag centre} $centres {
+      lassign $centre x y
+      set nearest ""
+      dict for {other point} $centres {
+        if {$other ne $tag} {
+          set distance [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
+          if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+          }
+        }
+      }
+      if {$nearest > $gap} {
+        set gap $nearest
+        set gap_cluster $tag
+      }
+    }
+    if {$gap > 20.0} {
+      fail [format "spare cluster %s is %.2f um from its nearest neighbour, over 20 um" $gap_cluster $gap]
+    }
+
+    # Measure the farthest row site from a cluster, sampled every 2 um
+    set row_spans [dict create]
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set row_bottom [tcl::mathfunc::min {*}[dict keys $row_spans]]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set sample [expr {2 * $dbu}]
+    set farthest 0.0
+    set farthest_site {}
+    for {set y [expr {[$core yMin] + $sample / 2}]} {$y < [$core yMax]} {incr y $sample} {
+      set key [expr {$row_bottom + ($y - $row_bottom) / $row_height * $row_height}]
+      if {$y < $row_bottom || ![dict exists $row_spans $key]} {
+        continue
+      }
+      for {set x [expr {[$core xMin] + $sample / 2}]} {$x < [$core xMax]} {incr x $sample} {
+        set on_row 0
+        foreach span [dict get $row_spans $key] {
+          if {$x >= [lindex $span 0] && $x < [lindex $span 1]} {
+            set on_row 1
+            break
+          }
+        }
+        if {!$on_row} {
+          continue
+        }
+        set nearest ""
+        dict for {tag point} $centres {
+          set distance [expr {hypot([microns $x] - [lindex $point 0], [microns $y] - [lindex $point 1])}]
+          if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+          }
+        }
+        if {$nearest > $farthest} {
+          set farthest $nearest
+          set farthest_site [list [microns $x] [microns $y]]
+        }
+      }
+    }
+    if {![llength $farthest_site]} {
+      fail "no row site sampled for the distance to the spare clusters"
+    } else {
+      puts [format "largest gap between clusters %.2f um (%s), farthest row site %.2f um from a cluster (at %.1f, %.1f um)" \
+        $gap $gap_cluster $farthest {*}$farthest_site]
+    }
+  } elseif {[dict size $clusters]} {
+    fail "gaps not measured with [dict size $centres] placed spare clusters"
+  }
+}
 
 if {$failures} {
   puts "FLOORPLAN CHECK FAILED: $failures problems"

@@ -122,16 +122,36 @@ d3-ci-place:
 d3-check-floorplan:
 	CHECK_ODB=$(D3_PLACED_ODB) $(D3_MAKE) run RUN_SCRIPT=$(PBS_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
-# Rotate one macro and move one pin in a copy, which the check must refuse
+# Damage three copies, which the check must refuse each for its own damage
+# The copies have a rotated macro and a moved pin, one spare cluster removed,
+# and one spare flop renamed without the prefix. The spare flops' scan
+# exemption goes by name alone, so the renamed flop must fail the scan rule.
+D3_LOGS = $(D3_WORK)/logs/asap7/pbs/base
+D3_DAMAGES = macro_and_pin spare_cluster spare_flop
+
 d3-check-floorplan-bad:
-	CHECK_ODB=$(D3_PLACED_ODB) DAMAGED_ODB=$(D3_RESULTS)/damaged.odb \
-		$(D3_MAKE) run RUN_SCRIPT=$(PBS_ROOT)/flow/damage_floorplan.tcl RUN_LOG_NAME_STEM=damage_floorplan
-	if CHECK_ODB=$(D3_RESULTS)/damaged.odb $(D3_MAKE) run RUN_SCRIPT=$(PBS_ROOT)/scripts/check_floorplan.tcl \
-		RUN_LOG_NAME_STEM=check_floorplan_bad; then \
-		echo "check_floorplan passed a damaged floorplan"; exit 1; \
-	else \
-		echo "check_floorplan refused the damaged floorplan as expected"; \
-	fi
+	@for damage in $(D3_DAMAGES); do \
+		echo "d3-check-floorplan-bad: damaging a copy ($$damage)"; \
+		CHECK_ODB=$(D3_PLACED_ODB) DAMAGED_ODB=$(D3_RESULTS)/damaged_$$damage.odb DAMAGE=$$damage \
+			$(D3_MAKE) run RUN_SCRIPT=$(PBS_ROOT)/flow/damage_floorplan.tcl RUN_LOG_NAME_STEM=damage_$$damage || exit 1; \
+		echo "d3-check-floorplan-bad: checking the copy ($$damage)"; \
+		if CHECK_ODB=$(D3_RESULTS)/damaged_$$damage.odb $(D3_MAKE) run RUN_SCRIPT=$(PBS_ROOT)/scripts/check_floorplan.tcl \
+			RUN_LOG_NAME_STEM=check_floorplan_$$damage; then \
+			echo "check_floorplan passed the copy with damage $$damage"; exit 1; \
+		fi; \
+	done
+	@echo "d3-check-floorplan-bad: reasons for refusal"
+	@log=$(D3_LOGS)/check_floorplan_macro_and_pin.log; \
+	grep -E '^FAIL: macro .* is R180, not (MY|R0)$$' $$log && \
+	grep -Fx 'FAIL: pin in0_tvalid is on the east edge, not west' $$log || \
+		{ echo "check_floorplan refused the rotated macro and moved pin for another reason"; exit 1; }
+	@cluster=$$(sed -n 's/^removed spare cluster \([^ ]*\) .*/\1/p' $(D3_LOGS)/damage_spare_cluster.log); \
+	test -n "$$cluster" && grep -Fx "FAIL: spare cluster $$cluster is missing" $(D3_LOGS)/check_floorplan_spare_cluster.log || \
+		{ echo "check_floorplan refused the copy without a spare cluster for another reason"; exit 1; }
+	@flop=$$(sed -n 's/^renamed spare flop .* to //p' $(D3_LOGS)/damage_spare_flop.log); \
+	test -n "$$flop" && grep -F "FAIL: flop without scan: $$flop (" $(D3_LOGS)/check_floorplan_spare_flop.log || \
+		{ echo "check_floorplan refused the copy with a renamed spare flop for another reason"; exit 1; }
+	@echo "check_floorplan refused the three damaged copies as expected"
 
 # Views of the derivative
 .PHONY: d3-views d3-views-bad
