@@ -25,7 +25,12 @@ Rows 50 to 53 came from a review session of the three-pass derivative's plan,
 and rows 54 onward from a second one, which had the requirements, the
 specification, the derivative's plan and locked limits and the released
 project, before any layout of the derivative. Row 62 came from the clock
-report of the derivative's run r41.
+report of the derivative's run r41. Rows 63 to 69 came from a review
+session of the plan for spare cells and the clear-on-read ECO, which had the
+requirements, the plan, the released project and the sign-off command's notes
+on frozen layouts and spares. Rows 70 onward came from one more review
+session, which had only the requirements and this release's new sections of
+the specification and the interface, before the RTL patch.
 
 Bench tests are named as in ``tb/runs.json`` (``+test=NAME``), where one run
 can list several tests, each starting from its own reset.
@@ -624,3 +629,192 @@ can list several tests, each starting from its own reset.
        no threshold-voltage choice brings into its window, and routes the
        changed cells' nets again before the trim (flow/eco_refit.tcl).
      - the refit's log and the clock report on the derivative (r42)
+   * - 63
+     - A clear that lands late or while the clock is stopped loses or
+       repeats slots: with a register stage, a read that takes the count
+       after edge *c* + 1 and a clear at *c* + 3 lose the slot counted at
+       *c* + 2, and with the root gate closed no register behind the gate
+       sees the clear.
+     - serious
+     - No register stage: the counter restarts at *c* + 2 from its slot
+       flag. A clear that meets no datapath edge stays pending until one,
+       and a read while it is pending returns zero (interface, "Clear on
+       read").
+     - the ECO copy's bench runs with clipped slots at *c* + 1 to *c* + 3
+       and reads across the gate closing and opening; the routed clear
+       path's slack in the ECO's run record
+   * - 64
+     - Without ``clock_tree`` in the frozen table's keep list no check
+       reports a spare flip-flop joined to a clock, and an except name that
+       matches no change fails the run.
+     - serious
+     - keep holds ``clock_tree`` beside the base layers, placement, ports,
+       pins, pin order, outline and the M8 and M9 layers; except names only
+       the spare flip-flops that the ECO clocks.
+     - the ECO's sign-off run with frozen passing
+   * - 65
+     - The floorplan and scan check fails every plain flip-flop, so the
+       spare flip-flops would fail it.
+     - minor
+     - Spares carry the prefix ``pbs_spare_``, which the check exempts, and
+       nothing else.
+     - the check on the derivative's placed database, and on a damaged copy
+       with an unscanned flip-flop outside the prefix
+   * - 66
+     - 640 spares in clusters of 16 stand about 19.4 um apart, leaving a
+       buffer rated for 20 um nothing for the detour into a cluster.
+     - minor
+     - Clusters on a 16 um grid over the logic band and one in each macro
+       channel, about 60.
+     - the spare count and largest gap from the floorplan check in the
+       derivative's run record
+   * - 67
+     - The make signoff estimate of 210 min leaves out the ECO's synthesis,
+       route, final, views, sign-off run and own checks.
+     - minor
+     - About 230 min planned.
+     - the release run's measured time
+   * - 68
+     - Exactly one read fails once the count holds at 0xFFFF.
+     - minor
+     - A saturated count is a lower bound, and the slots beyond it are in
+       no read.
+     - a bench read after saturation and a read after that
+   * - 69
+     - A rule that lets only spare pins change forbids moving the counter
+       bits' reset pins and the queue entries' inputs, which the change
+       needs.
+     - minor
+     - Pins of existing cells may change nets; no cell is added, removed,
+       resized, moved or swapped.
+     - the frozen check's cell figures in the ECO's record, all 0
+   * - 70
+     - A single clear-pending register that samples the root gate's enable
+       at the end of the ungated tree can disagree with the gate about an
+       edge: a ``clk_frm`` reset asserted asynchronously with the gate
+       closed raises the enable between the gate's sample and the
+       register's, so a clear is lost or applied twice.
+     - serious
+     - The pending state is a toggle on the ungated clock and its copy on
+       the gated clock, which takes the same edges as the counters; pending
+       is their difference (specification, "Clear path").
+     - equivalence of the ECO netlist against the patched copy's synthesis;
+       the bench's reads across the gate opening and a ``clk_frm`` reset
+       with a clear pending
+   * - 71
+     - The ECO plan left out the ``ID`` change, so revision 2 would still
+       read 0x5042_5313.
+     - serious
+     - The ECO gates the read value's bits 4 and 5 with a decode of address
+       0x00.
+     - the bench's ``ID`` read on the copy and equivalence of the ECO
+       netlist
+   * - 72
+     - A spare flip-flop joined to a frozen clock leaf loads it, and every
+       sink on that leaf clocks later, where hold at FF had 3.7 ps to spare.
+     - serious
+     - The toggle joins the decoder's leaf and the copy the queue's read
+       pointer leaf, neither with a scheduled macro pin.
+     - the arrival of every sink on both leaves before and after, and hold
+       at FF in both modes, in the ECO's run record
+   * - 73
+     - The one-cycle clear path had no budget, and a metal-only change can
+       only add delay.
+     - serious
+     - The clear starts at the queue's entry enables and ends at the
+       counters, which placement put about 60 um from the bank; its slack
+       is measured on the routed ECO.
+     - the clear path's slack at SS in the ECO's run record
+   * - 74
+     - Gating each counter bit for the clear would take 16 gates a path
+       near the counters, more than the clusters there hold.
+     - serious
+     - Each bit's last gate already takes the reset; its reset pin moves to
+       a net that the clear asserts too, and bit 0 takes one more gate.
+     - the ECO's spare list and equivalence
+   * - 75
+     - One tie cell drives all 32 inputs of its cluster.
+     - minor
+     - ``TIELOx1`` has no capacitance limit in the kit's Liberty, and the
+       limits set no fanout limit, so one tie a cluster stays.
+     - the sign-off run's slew and capacitance checks on the derivative
+   * - 76
+     - A gap rule between neighbouring clusters is ambiguous across a
+       macro or a diagonal.
+     - minor
+     - The floorplan check measures the largest distance between a cluster
+       and its nearest neighbour, and the largest distance from a free row
+       point to its nearest cluster.
+     - both figures from the check on the derivative's placed database
+   * - 77
+     - Two registers were both called pending: the slot flag of release 1.2
+       and the new clear-pending state.
+     - minor
+     - The interface calls the first the slot flag throughout.
+     - the interface text
+   * - 78
+     - The interface's row for a slot counted at edge *c* + 3 paired the
+       wrong count with a clipped slot at *c* + 2.
+     - minor
+     - The row gives 2 if the slot counted at *c* + 2 was clipped,
+       otherwise 1, with the datapath clock running.
+     - the bench's reads with clipped slots at *c* + 2 and *c* + 3
+   * - 79
+     - No rule covered a restart meeting a pending clear.
+     - minor
+     - A restart leaves the counts and the clear as they are.
+     - the bench's ``APPLY`` with a clear pending
+   * - 80
+     - The RTL could write the clear-pending registers with an asynchronous
+       reset, which a spare flip-flop cannot match.
+     - minor
+     - The RTL gives both registers a synchronous reset from the
+       synchronized ``clk_dfe`` reset.
+     - equivalence of the ECO netlist; the four-state simulation of the
+       ECO build
+   * - 81
+     - The spare check runs only after global placement, and the ECO's used
+       spares break its rules; the tied flip-flops could be reported as
+       unclocked.
+     - minor
+     - The spares are placed at the end of global placement, so CI's placed
+       database has them; the check judges the placed database only; the
+       sign-off run on the derivative shows how the tied flip-flops are
+       read.
+     - CI's floorplan check on the derivative and the derivative's sign-off
+       run
+   * - 82
+     - The frozen layers and the antenna repair of a metal-only change were
+       not named.
+     - minor
+     - The configuration keeps ``base_layers`` and the layers M8 and M9.
+       Antennas can be mended only by the router's layer changes.
+     - the ECO's frozen and antenna checks
+   * - 83
+     - "Releases are told apart by ``ID`` bits 7:4" fails once two builds of
+       one release differ only in pass count, and the derivative's
+       revision 1 was missing from the table.
+     - minor
+     - Bits 7:4 give the functional revision and 3:0 the pass count; the
+       table lists the derivative.
+     - the bench's ``ID`` reads on each copy
+   * - 84
+     - Five reads while the gate is closed, and a read meeting a full queue
+       on the edge that frees an entry, had no stated outcome.
+     - minor
+     - Responses leave only on datapath edges, so the fifth read is dropped
+       and clears nothing; a read is accepted by the queue's own rule.
+     - the bench's reads while the gate is closed
+   * - 85
+     - Spares placed after global placement push the logic a few um aside
+       on paths that carry the scheduled skew.
+     - minor
+     - The spares stay after global placement, as planned, and the
+       derivative's relayout is compared with release 1.3's layout.
+     - setup, hold and schedule figures of the derivative's run against r42
+   * - 86
+     - The clear-pending state is outside the scan chains and can be set
+       when shift ends.
+     - minor
+     - Functional use after a scan test starts with a ``clk_dfe`` reset.
+     - the interface text

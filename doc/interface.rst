@@ -425,7 +425,8 @@ Path *N* has base 0x10 + 0x20 · *N* (0x10 for path 0, 0x30 for path 1).
      - 16
      - RO
      - 0
-     - clipped slots, saturating; revision 1 only (see "Clip counters")
+     - clipped slots, saturating; revision 1 and later (see "Clip counters"),
+       cleared by a read from revision 2 (see "Clear on read")
 
 Offsets 0x8 + ``PASSES`` to 0xB and 0xD to 0xF are unmapped, and so is 0xC
 at revision 0. After reset ``GATE_LAT`` holds the gate latency of the reset
@@ -434,16 +435,16 @@ settings, 173 at two passes.
 Revisions
 ~~~~~~~~~
 
-Releases 1.1 and 1.2 are told apart by ``ID`` bits 7:4. Release 1.2 is the
-functional ECO build, and the README gives its sign-off state. The three-pass
-derivative is revision 1 too (see "Three-pass derivative").
+``ID`` bits 7:4 give the functional revision and bits 3:0 the built pass
+count, so together they tell every build apart. Release 1.2 is the functional
+ECO build of the base, and the README gives each build's sign-off state.
 
 .. list-table::
    :header-rows: 1
 
    * - ``REVISION``
      - build
-     - ``ID`` with ``PASSES`` = 2
+     - ``ID``
      - difference
    * - 0
      - release 1.1, built by the flow from the RTL
@@ -453,6 +454,16 @@ derivative is revision 1 too (see "Three-pass derivative").
      - release 1.2, the clip-count ECO on release 1.1's layout
      - 0x5042_5312
      - ``CLIPS`` at path offset 0xC
+   * - 1
+     - ``pbs_3pass``, release 1.2's function at three passes (releases 1.3
+       and 1.4)
+     - 0x5042_5313
+     - three passes
+   * - 2
+     - release 1.4, ``pbs_3pass_read_clear``, the clear-on-read ECO in metal
+       on the three-pass derivative's layout
+     - 0x5042_5323
+     - a read of ``CLIPS`` clears it
 
 Read ``ID`` before you rely on ``CLIPS``: at revision 0 a read of offset 0xC
 returns zero, as for any unmapped address.
@@ -480,7 +491,7 @@ to *c*.
 Resets and restarts act on the count as follows:
 
 * At every edge at which a ``clk_dfe`` reset is in force, both counts load
-  zero, and so does the pending slot flag, so a clipped slot that the outputs
+  zero, and so does the slot flag, so a clipped slot that the outputs
   held just before the reset is not counted. After the reset a read returns
   zero until a clipped slot has left the drive outputs, and the first sample
   needs ``LATENCY`` datapath edges to get there.
@@ -494,6 +505,88 @@ Resets and restarts act on the count as follows:
 * While the root gate is closed no slot leaves and the counts do not change.
   A slot driven just before the clock stops is counted at the first datapath
   edge after it, which may come only when the clock restarts.
+
+Clear on read
+~~~~~~~~~~~~~
+
+At revision 2, a read of ``CLIPS`` that the response queue accepts returns the
+count and clears it, so that every clipped slot below saturation is reported
+by exactly one read. A read at the active-view address (0x80 + A) clears
+like one at A. Reading one path's ``CLIPS`` leaves the other path's count
+alone. A read of any other register, a write to ``CLIPS`` and a packet
+dropped for its CRC clear nothing.
+
+An accepted read is one that the queue takes, that is, not one dropped on a
+full queue (see "Read responses"), even where a response starts on the same
+edge. A read whose CRC byte is sampled at edge *c* takes the count as it
+stands after edge *c* + 1, as at revision 1. The counter then restarts at edge
+*c* + 2: it loads that edge's slot flag (0 or 1) in place of adding it. So a
+slot counted at edge *c* + 1 is in this read, and every slot counted from
+edge *c* + 2 on is in the next one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - a clipped slot counted at (datapath clock running)
+     - is reported by
+   * - edge *c* + 1 or earlier
+     - this read, which returns the count including it
+   * - edge *c* + 2
+     - the next read; the count after edge *c* + 2 is 1
+   * - edge *c* + 3
+     - the next read; the count after edge *c* + 3 is 2 if the slot counted
+       at edge *c* + 2 was clipped, otherwise 1
+
+The counter runs on the datapath clock, behind the root gate, while the
+register bank runs on the ungated clock. If edge *c* + 2 is not a datapath
+edge, the clear is held *pending*, and the first datapath edge after it loads
+that edge's slot flag. No slot is
+counted in between, because none leaves while the gate is closed. A read of
+``CLIPS`` whose value is taken while its path's clear is pending returns zero,
+which is exact for the same reason, and the clear stays pending. A read taken
+after the edge that applied the clear returns the slots counted from that
+edge on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - a read whose CRC byte is sampled at the last edge before the gate
+       closes
+     - returns the count after edge *c* + 1; the clear stays pending until
+       the gate opens, and the opening edge loads its slot flag
+   * - reads while the gate is closed
+     - each returns zero, and the clear stays pending
+   * - a read across the gate opening
+     - a value taken after the opening edge returns the slots counted from
+       that edge on, starting with its slot flag; one taken before it returns
+       zero
+   * - a read dropped on a full queue
+     - clears nothing; the count carries on and the next accepted read
+       returns it
+   * - a count at 0xFFFF
+     - a lower bound: slots counted beyond saturation are in no read. A read
+       returns 0xFFFF and clears the count like any other
+   * - a ``clk_dfe`` reset with a clear pending
+     - the counts and every pending clear load zero at each edge at which
+       the reset is in force, and counting starts from zero after it
+   * - a ``clk_frm`` reset with a clear pending
+     - the counts and the pending clear are kept. The root gate is open
+       throughout the reset, so the next ``clk_dfe`` edge applies the clear
+   * - a restart (an ``APPLY`` that changes the gate settings) with a clear
+       pending or a read in flight
+     - the clear and the read act as without the restart, which leaves the
+       counts alone (see "Clip counters")
+   * - five reads while the gate is closed
+     - responses leave only on datapath edges (see "Read responses"), so the
+       fifth finds four waiting, is dropped and clears nothing
+   * - a scan test
+     - the clear-pending state is outside the scan chains and is left random
+       by shift, so functional use after scan starts with a ``clk_dfe``
+       reset, as for every register
 
 APPLY
 ~~~~~
@@ -692,7 +785,8 @@ Where requests meet
      - unaffected: the decoder runs on the ungated clock
    * - a read of ``CLIPS`` and a count of a clipped slot on edge *c* + 1
      - the read returns the incremented count; a count at edge *c* + 2 or
-       later is left to the next read
+       later is left to the next read. At revision 2 the read also clears
+       the count at edge *c* + 2 (see "Clear on read")
    * - a read when the response queue is full
      - dropped and counted, even if a response starts on that edge
    * - a read when the queue has room, while a response is leaving
@@ -792,7 +886,17 @@ checked at every ``APPLY``, so both ``LIMIT`` bits can be set together.
 The derivative's hand-off views are in ``views/3pass/``: the LEF
 (``pbs.lef``) and the Liberty views at SS and FF (``pbs_SS.lib`` and
 ``pbs_FF.lib``), with the cell named ``pbs``. ``make d3-views`` builds them
-from the derivative's routed block; the committed ones come from run r41,
-which is not yet a release. The outline is
-larger than the base's (specification, "Three-pass derivative"), so take the
-pin positions from the derivative's own LEF.
+from the derivative's routed block. The outline is larger than the base's
+(specification, "Three-pass derivative"), so take the pin positions from the
+derivative's own LEF.
+
+Clear-on-read build
+~~~~~~~~~~~~~~~~~~~
+
+``pbs_3pass_read_clear`` is ``pbs_3pass`` with ``CLIPS`` cleared on read
+(revision 2, ``ID`` 0x5042_5323, see "Clear on read"). It is made in metal
+alone on the derivative's routed layout of release 1.4, so its outline, pins,
+pin order, clocks, modes and scan chains are those of ``pbs_3pass``, and
+every other register on this page behaves as there. It meets the same port
+budgets, with timing views of its own in ``views/3pass_read_clear/``, under
+the same file names.

@@ -795,3 +795,187 @@ step fits it (buffer size, delay cells in front of the buffer, or a level up
 the tree), the nets of the changed cells alone are routed again, and the trim
 then works on that routed result (run r42). The base's ECO leaves the step
 out, so that it rebuilds as before.
+
+Spare cells of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.4 the derivative carries spare cells, so that a change after
+its masks can be made in metal alone. They are placed by
+``flow/spares.tcl``, which the scan stitching step sources after the chains
+are stitched, between global placement and detailed placement. The script is
+shared with the base and does nothing unless ``PBS_SPARES`` is 1, which only
+the derivative's settings set, so the base and release 1.2 build as before.
+
+A cluster holds 16 spare cells and one tie cell, all at RVT, the threshold
+voltage of about two thirds of the derivative's cells (42,157 of 62,406 in
+r42), because a metal-only change can't swap it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+     - use
+   * - ``INVx1``
+     - 2
+     - inversion
+   * - ``BUFx4``
+     - 2
+     - long wires, about 20 um each, and hold delay
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - general logic
+   * - ``AND2x2``, ``OR2x2``, ``XOR2x2``, ``XNOR2x2``
+     - 1 each
+     - general logic
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - two-input selects and and-or terms
+   * - ``DFFHQNx1``
+     - 2
+     - registers, without reset or scan
+   * - ``TIELOx1``
+     - 1
+     - ties every spare input of the cluster
+
+Clusters stand on a grid of 16 um (``PBS_SPARE_PITCH``) over the core, 12 ×
+7 points. A point keeps its cluster where the cluster fits in the rows within
+2.5 um of it (``PBS_SPARE_REACH``, about a cluster's width), which is every
+point of the logic band. A point over a macro gives the nearest macro channel
+within half a pitch one cluster at the channel's middle, so each channel
+between macros holds one cluster, about the share of the grid that its area
+has. The script finds rows, their cuts around the macros, the taps and the
+channels by query. Each cluster takes four rows and about 2.3 um, placed
+legally and FIRM, so that detailed placement moves the logic around it and
+the grid stays as placed.
+
+Each spare input, the flip-flops' D and clock pins included, is tied to its
+cluster's ``TIELOx1``, and no output drives a net. The logic spares, the tie
+cells and the tie nets are dont_touch. The flip-flops are left free, because a
+dont_touch flip-flop stops the clock tree builder, and their tied clock pins
+keep them out of the tree. Spares are named ``pbs_spare_c``\ *NN*\ ``_``
+followed by their role (``pbs_spare_c07_nand1``, ``pbs_spare_c07_lo`` for the
+tie net). They are outside the scan chains, and the floorplan and scan check
+exempts this prefix, and nothing else, from its rule that every flip-flop is
+a scan flop. That check also counts the clusters and their cells, and checks
+each cluster's mix, ties and open outputs, and the largest distance from a
+cluster to its nearest neighbour, which must stay within the 20 um that a
+spare buffer drives. It prints, without a limit, the largest distance from a
+row site to its nearest cluster.
+
+On the derivative's global placement of r44 the script placed 62 clusters,
+992 spare cells (1.66% of the 59,694 cells placed then), 18 of them in the
+macro channels. The largest distance between neighbouring clusters is
+19.44 um, between two channel clusters, and no row site is more than 25.4 um
+from a cluster (at the die's corners beside the macro rows).
+
+A register built from a spare flip-flop has no reset pin, so its D input
+takes the reset of its clock domain through a spare gate (an ``AND2`` or a
+``NOR2`` of the next state and the domain's synchronized reset). Its flip-flop
+is outside the scan chains, so scan does not cover its faults, and the ECO
+that uses it lists it.
+
+Clear-on-read ECO of release 1.4
+--------------------------------
+
+Release 1.4 makes ``CLIPS`` clear on read (revision 2, ``ID`` 0x5042_5323) as
+a metal-only ECO on the derivative's routed layout with spares, the change
+that a block takes once its base layers are on silicon. :doc:`interface`
+("Clear on read") gives the function. The build is ``pbs_3pass_read_clear``.
+Its RTL, reference model and testbench changes are patches in
+``eco/read_clear/``, which ``make rc-copy`` applies to a copy of the
+derivative's patched copy under ``build/read_clear/src``.
+
+Clear path
+~~~~~~~~~~
+
+The register bank forms a clear request for a path in the cycle in which an
+accepted read of that path's ``CLIPS`` takes its value, the cycle that ends
+with edge *c* + 2. The request and the path's clear-pending state are ORed
+into the clear, which the drive stage's counter sees on the same edge. On an
+edge with the clear high the counter loads its slot flag, otherwise it counts
+as in release 1.2. The reset still wins over both.
+
+The clear-pending state of a path is two registers. A toggle on the bank's
+ungated clock inverts on each request that finds no clear pending. Its copy
+runs on the gated datapath clock, like the counters, and loads the toggle's
+next value, so it follows the toggle only on datapath edges. The clear is
+pending while the two differ. Because the copy and the counters take the same
+gated edges, they can't disagree about which edge applied a clear, even when
+the gate's enable changes asynchronously (a ``clk_frm`` reset asserted with
+the gate closed). A single register that sampled the gate's enable at the end
+of the ungated tree could see an edge that the gate had not passed. A
+``clk_dfe`` reset clears both registers, and the gate is open throughout it.
+The read multiplexer returns zero for ``CLIPS`` while the path's clear is
+pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register (RTL)
+     - clock
+     - next state
+   * - ``clear_toggle[p]``
+     - ``clk_dfe``, ungated
+     - 0 in reset, otherwise toggle XOR (request AND NOT pending)
+   * - ``clear_taken[p]``
+     - ``clk_dfe``, behind the root gate
+     - the same next state as ``clear_toggle[p]``
+   * - pending
+     - none, combinational
+     - ``clear_toggle[p]`` XOR ``clear_taken[p]``
+
+The RTL writes both registers with a synchronous reset from the
+synchronized ``clk_dfe`` reset. In the ECO they are spare flip-flops, which
+have no reset pin and no scan, so their shared next state passes through a
+spare ``NOR2`` of its inverse and the reset. They are outside the scan chains,
+so they hold random values after scan shift, and functional use after a scan
+test starts with a ``clk_dfe`` reset, as the interface requires for every
+register. The ECO joins the toggle to the nearest leaf of the ungated clock
+among the bank's registers, and the copy to the nearest leaf of the gated
+clock among them, each a leaf that the tree's buffers alone join to its clock.
+Neither leaf has a macro clock pin of the skew schedule, and the run record
+gives the arrival of every sink on both leaves before and after the ECO.
+
+The clear crosses from the bank at the west end of the logic band to the
+counters, in one cycle. Placement put the counters near the middle of the
+band, about 60 um east of the bank, between the bank that reads them and the
+slot flags at the east end. The clear starts at the response queue's entry
+enables, whose OR is the accepted read, and ends at the counters' D inputs,
+against 788.8 ps at SS less the counter clock's lead over the bank's clock.
+No register stage is used. A stage would make the counter restart one edge
+later from the flags of both edges, and a read taken at the edge that
+applies a pending clear would then see the count before the restart, so
+exactness would need a record of whether a datapath edge came between the
+read and the clear. The routed path's slack at SS and its hold at FF, in both
+modes, are in the ECO's run record.
+
+Each counter bit's last gate takes the synchronized reset. The ECO moves that
+pin to a net that is also asserted by the clear (an ``OR2`` of reset and
+clear, or its inverse, as the pin's polarity asks), so every bit loads zero
+on a clear. Bit 0 then takes the slot flag through one more ``OR2``. The ID
+change needs two gates at the read value's bits 4 and 5 with a decode of
+address 0x00, and the zeroing of a pending read needs one gate at each of the
+read value's bits 15:0, at its driver ahead of the four queue entries.
+
+Metal-only rules
+~~~~~~~~~~~~~~~~
+
+The ECO starts from the derivative's routed ``6_final.odb``. It may connect
+the pins of existing cells and spare cells to other nets, free spare inputs
+from their ties, and route the changed nets again. It adds, removes, resizes,
+moves and swaps no cell, so no timing repair step that adds or sizes cells
+runs. A path that misses is mended with spare buffers only.
+
+The ECO's configuration, ``signoff/pbs_3pass_read_clear.toml``, takes the
+derivative's locked limits and holds the layout frozen against the start
+database: ports, pins, pin order, outline, placement, clock tree, the base
+layers and the M8 and M9 grid wires. Its only exceptions are the spare
+flip-flops that the ECO joins to a clock, which become new sinks of the
+clock tree. Equivalence is proved against the synthesis of the patched copy,
+with its four clear registers named after the spare flip-flops that hold
+them, because the check pairs registers by name.
+The spare flip-flops used are outside the scan chains, and the run record
+lists them. Antennas on the new routes can be mended only by the router's
+layer changes, since a diode is a new cell, and the sign-off command's
+antenna check runs on the ECO's layout.

@@ -122,3 +122,69 @@ rc-eco-finish:
 	rm -f $(RC_RESULTS)/6_*
 	$(RC_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(RC_MAKE) do-gds
+
+# Views of the ECO build
+.PHONY: rc-views rc-views-bad
+
+rc-views:
+	$(MAKE) --no-print-directory views views-check VIEWS_ODB=$(RC_RESULTS)/6_final.odb VIEWS_OUT=build/read_clear/views
+
+rc-views-bad:
+	$(MAKE) --no-print-directory views-check-bad VIEWS_ODB=$(RC_RESULTS)/6_final.odb VIEWS_OUT=build/read_clear/views
+
+# The derivative's own checks on the ECO build
+RC_FINAL = $(RC_RESULTS)/6_final.odb
+RC_CLOCK = $(MAKE) --no-print-directory CLOCK_ODB=$(RC_FINAL) CLOCK_SPEF_DIR=$(PBS_ROOT)/build/signoff/pbs_3pass_read_clear/parasitics \
+	CLOCK_WORK=$(PBS_ROOT)/build/checks/rc_clock CLOCK_SCHEDULE=$(D3_DIR)/skew_schedule.csv
+RC_SKEW = $(MAKE) --no-print-directory SKEW_TABLE_CLOCK=build/checks/rc_clock \
+	SKEW_TABLE_SCHEDULE=derivative/3pass/skew_schedule.csv
+
+.PHONY: rc-clock-report rc-clock-report-bad rc-skew-table rc-skew-table-bad rc-scan-sim rc-scan-sim-bad \
+	rc-four-state rc-four-state-bad rc-targets rc-targets-bad rc-idle-power rc-idle-power-bad
+
+rc-clock-report:
+	$(RC_CLOCK) clock-report
+
+rc-clock-report-bad:
+	$(RC_CLOCK) clock-report-bad
+
+rc-skew-table:
+	$(RC_SKEW) skew-table SKEW_TABLE_OUT=doc/skew_schedule_3pass_read_clear.rst \
+		SKEW_TABLE_TITLE="Skew schedule of the clear-on-read build"
+
+rc-skew-table-bad:
+	$(RC_SKEW) skew-table-bad VIEWS_CHECK=build/read_clear/views/check
+
+rc-scan-sim:
+	$(MAKE) --no-print-directory scan-sim-final FLOW_RESULTS=$(RC_RESULTS) FINAL_SIM_WORK=$(PBS_ROOT)/build/checks/rc_scan_final
+
+rc-scan-sim-bad:
+	$(MAKE) --no-print-directory scan-sim-final-bad FLOW_RESULTS=$(RC_RESULTS) FINAL_SIM_WORK=$(PBS_ROOT)/build/checks/rc_scan_final
+
+rc-four-state:
+	FOUR_STATE_SOURCE=build/read_clear/src bash scripts/four_state_sim.sh read_clear
+
+# Hold rst_dfe_n high throughout, which the simulation must refuse
+rc-four-state-bad:
+	@mkdir -p build/checks
+	@if FOUR_STATE_SOURCE=build/read_clear/src bash scripts/four_state_sim.sh read_clear_skip_dfe_reset +skip_dfe_reset \
+		> build/checks/read_clear_four_state_bad.log 2>&1; then \
+		echo "four-state passed the ECO build without a clk_dfe reset"; exit 1; \
+	fi
+	@grep -m 3 '^output X at edge' build/checks/four_state/read_clear_skip_dfe_reset/sim.log || \
+		{ echo "four-state failed without reporting an unknown output"; exit 1; }
+	@echo "four-state refused the ECO build's run without a clk_dfe reset as expected"
+
+rc-targets:
+	$(MAKE) --no-print-directory check-targets CHECK_ODB=$(RC_FINAL) CHECKS_RESULTS=$(RC_RESULTS) \
+		FLOORPLAN_ODB=$(D3_RESULTS)/2_1_floorplan.odb CHECKS_WORK=build/checks/rc_targets
+
+rc-targets-bad:
+	$(MAKE) --no-print-directory check-targets-bad CHECK_ODB=$(RC_FINAL) CHECKS_RESULTS=$(RC_RESULTS) \
+		FLOORPLAN_ODB=$(D3_RESULTS)/2_1_floorplan.odb CHECKS_WORK=build/checks/rc_targets
+
+rc-idle-power:
+	POWER_SOURCE=build/read_clear/src $(MAKE) --no-print-directory idle-power IDLE_POWER_ODB=$(RC_FINAL) POWER_WORK=build/power_read_clear
+
+rc-idle-power-bad:
+	POWER_SOURCE=build/read_clear/src $(MAKE) --no-print-directory idle-power-bad IDLE_POWER_ODB=$(RC_FINAL) POWER_WORK=build/power_read_clear

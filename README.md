@@ -161,40 +161,8 @@ on the ECO build. Beside the base, on seven threads, it builds `pbs_3pass`
 from its copy to GDS with the same timing ECO, its views, its sign-off run and
 the same own checks (scripts/signoff_3pass.sh). It runs outside CI. In r43
 it took 201 min, the base on eight threads and the derivative beside it on
-seven (the derivative's part alone 162 min). Other
-targets:
-
-    make cases            regenerate tests/cases from the reference model
-    make lint             Verilator lint of the RTL
-    make bench            the twelve bench runs on the RTL
-    make place            the flow through detailed placement
-    make flow-cts-only    the clock tree stage again, from the placed database
-    make flow-grt-only    global routing alone, to judge before detailed routing
-    make flow-detail-only detailed routing and fill
-    make flow-final-only  the final report and the GDS
-    make flow-route-stage the flow up to detailed routing, without fill
-    make flow-eco         the timing ECO on the routed database (flow-eco-bad must fail)
-    make views            the hand-off views in build/views
-    make views-check      the views against the RTL ports and the block's own timing (views-check-bad must fail)
-    make skew-table       doc/skew_schedule.rst from the clock report (skew-table-bad must fail)
-    make clock-report     insertion, skew and schedule at SS and FF (clock-report-bad must fail)
-    make clock-chain      the arrival chain of every macro clock pin at SS, from the trunk driver
-    make scan-sim-final   scan shift simulation on the routed netlist (scan-sim-final-bad must fail)
-    make idle-power       idle against full-load power at SS (idle-power-bad must fail)
-    make checks           four-state simulation, SLVT share, hold buffers, utilization
-    make eco-copy         the patched copy of release 1.2 in build/clip_count/src
-    make eco-synth        synthesis of the patched copy with the flow's settings
-    make eco-clip-count   the functional ECO on build/flow's 6_final.odb, in phases
-                          (eco-clip-count-patch, -route, -repair, -route-repairs, -finish)
-    make eco-views        the views of the ECO build in build/clip_count/views, checked
-    make eco-except       the patch step's swept gates into signoff/pbs_clip_count.toml's frozen.except
-    make d3-copy          the patched copy of pbs_3pass in build/3pass/src and its design.json
-    make d3-synth         synthesis of that copy; d3-floorplan, d3-place, d3-cts, d3-route-stage follow
-    make d3-eco           the timing ECO on the derivative's routed database (d3-eco-swaps: its tail alone)
-    make d3-final         the derivative's final stage and GDS
-    make d3-views         its views in build/3pass/views, checked (d3-views-bad must fail)
-    make d3-clock-report  and d3-skew-table, d3-scan-sim, d3-four-state, d3-targets, d3-idle-power:
-                          the own checks on the derivative, each with its -bad case
+seven (the derivative's part alone 162 min). The make targets of every
+build, one column a build, are listed in the document "Make targets".
 
 Make `build/` a link to a folder outside the checkout if you want build
 results to survive a fresh checkout. The integration notes describe the
