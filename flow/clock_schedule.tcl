@@ -234,10 +234,12 @@ foreach entry $::clock_macro_pins {
       }
     }
   }
+  # A dummy load of the tree has no clock pin; in the derivative with spares
+  # (r44) one stood nearest to a macro pin
   set best {}
   set best_distance 1e18
   foreach register $candidates {
-    if {[is_macro $register]} {
+    if {[is_macro $register] || [$register findITerm CLK] eq "NULL"} {
       continue
     }
     set box [$register getBBox]

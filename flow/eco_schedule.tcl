@@ -42,11 +42,16 @@ proc delay_chain {iterm} {
 }
 
 # Mean of every register clock pin, as the skew schedule counts offsets
+# Unused spare flip-flops (pbs_spare_*) have their clock pins tied and no
+# arrival, so they are left out.
 proc register_mean {} {
   set sum 0.0
   set count 0
   foreach pin [all_registers -clock_pins -edge_triggered] {
     if {[string match fakeregfile* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    if {[string match pbs_spare_* [get_full_name $pin]] && abs([get_property $pin arrival_max_rise]) > 1e6} {
       continue
     }
     set sum [expr {$sum + [get_property $pin arrival_max_rise]}]

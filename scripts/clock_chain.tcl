@@ -31,7 +31,12 @@ proc arrival {inst pin} {
 # Find the register mean
 set sum 0.0
 set count 0
+# Unused spare flip-flops (pbs_spare_*) have their clock pins tied and no
+# arrival, so they are left out.
 foreach pin [all_registers -clock_pins -edge_triggered] {
+  if {[string match pbs_spare_* [get_full_name $pin]] && abs([get_property $pin arrival_max_rise]) > 1e6} {
+    continue
+  }
   if {![string match fakeregfile* [get_property [get_cells -of_objects $pin] ref_name]]} {
     set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
     incr count

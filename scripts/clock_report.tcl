@@ -79,12 +79,20 @@ proc arrival {pin} {
 }
 
 # Sort the clock pins
+# Unused spare flip-flops (pbs_spare_*) have their clock pins tied and no
+# arrival, so they are left out; a spare that a change clocks is counted.
 set flops {}
+set unused_spares 0
 foreach pin [all_registers -clock_pins -edge_triggered] {
+  if {[string match pbs_spare_* [get_full_name $pin]] && abs([get_property $pin arrival_max_rise]) > 1e6} {
+    incr unused_spares
+    continue
+  }
   if {![string match fakeregfile* [get_property [get_cells -of_objects $pin] ref_name]]} {
     lappend flops $pin
   }
 }
+puts "unused spare flip-flops left out: $unused_spares"
 set macros [get_pins -of_objects [get_cells -filter "ref_name=~fakeregfile*" *] -filter "name==rclk||name==wclk"]
 
 # Count the macros' clock pins in the database

@@ -21,6 +21,7 @@ KNOWN = [
     re.compile(r"clock report at (slow|fast) on \S+ with .*"),
     re.compile(r"(earliest|latest): [\d.]+ ps at \S+"),
     re.compile(r"registers: \d+, \d+ behind the root gate"),
+    re.compile(r"unused spare flip-flops left out: \d+"),
     re.compile(r"macro clock pins: \d+ timed of \d+ in the database"),
     re.compile(r"insertion through the root gate: [\d.]+ ps \(limit \d+\)"),
     re.compile(r"mean register arrival: [\d.]+ ps"),
