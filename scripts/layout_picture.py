@@ -15,6 +15,7 @@ def main():
     parser.add_argument("picture", help="PNG file to write")
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--layers", help="comma-separated layer names to draw, such as OUTLINE,M8,M9; default all")
+    parser.add_argument("--mark", help="file of boxes in um (x0 y0 x1 y1 a line) to draw in red on top, such as the spare clusters")
     arguments = parser.parse_args()
 
     # Read the technology and cell views for a DEF
@@ -53,8 +54,32 @@ def main():
         if missing:
             raise SystemExit(f"no layer named {', '.join(missing)} in {arguments.layout}")
 
-    # Write the picture at the outline's aspect ratio
+    # Draw the marked boxes on a layer of their own, above the rest
     cell = view.active_cellview().cell
+    if arguments.mark:
+        layout = view.active_cellview().layout()
+        marks = layout.layer(db.LayerInfo(1000, 0, "MARK"))
+        count = 0
+        for line in open(arguments.mark):
+            fields = line.split()
+            if not fields:
+                continue
+            if len(fields) != 4:
+                raise SystemExit(f"{arguments.mark}: cannot read the line '{line.strip()}'")
+            cell.shapes(marks).insert(db.DBox(*[float(field) for field in fields]))
+            count += 1
+        if not count:
+            raise SystemExit(f"{arguments.mark} holds no box")
+        properties = lay.LayerPropertiesNode()
+        properties.source_layer = 1000
+        properties.source_datatype = 0
+        properties.fill_color = 0xff0000
+        properties.frame_color = 0xff0000
+        properties.dither_pattern = 0
+        view.insert_layer(view.end_layers(), properties)
+        print(f"marked {count} boxes")
+
+    # Write the picture at the outline's aspect ratio
     box = cell.dbbox()
     view.zoom_box(box)
     height = int(arguments.width * box.height() / box.width())

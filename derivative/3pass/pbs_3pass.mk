@@ -225,3 +225,13 @@ d3-four-state-bad:
 	@grep -m 3 '^output X at edge' build/checks/four_state/3pass_skip_dfe_reset/sim.log || \
 		{ echo "four-state failed without reporting an unknown output"; exit 1; }
 	@echo "four-state refused the derivative's run without a clk_dfe reset as expected"
+
+# Layout picture with the spare clusters marked
+# PICTURE names the PNG to write, such as runs/r44_3pass_final.png.
+.PHONY: d3-picture
+d3-picture:
+	@test -n "$(PICTURE)" || { echo "d3-picture: set PICTURE to the PNG to write"; exit 1; }
+	SPARE_ODB=$(D3_FINAL) SPARE_BOXES=$(D3_ROOT)/spare_boxes.txt PBS_SPARE_PREFIX=pbs_spare_ \
+		openroad -no_init -no_splash -exit $(PBS_ROOT)/scripts/spare_boxes.tcl
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) $(PBS_ROOT)/scripts/layout_picture.py $(D3_RESULTS)/6_final.def $(PICTURE) \
+		--mark $(D3_ROOT)/spare_boxes.txt

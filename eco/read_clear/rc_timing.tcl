@@ -61,8 +61,9 @@ foreach name $leaves {
       continue
     }
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    # The property comes in the SDC's unit, ps
     set arrival [get_property $pin arrival_max_rise]
-    puts $out [format "%-10s %-3s %-5s leaf %s %s %.1f ps" $label $corner $mode $name [get_full_name $pin] [expr {$arrival * 1e12}]]
+    puts $out [format "%-10s %-3s %-5s leaf %s %s %.1f ps" $label $corner $mode $name [get_full_name $pin] $arrival]
   }
 }
 close $out
