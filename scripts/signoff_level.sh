@@ -12,8 +12,15 @@ final=$results/6_final.odb
 echo "signoff level at commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown), started $(date -u '+%Y-%m-%d %H:%M UTC')"
 start=$SECONDS
 
-# The three-pass derivative builds beside the base, on seven of the cores
-bash scripts/signoff_3pass.sh > build/level/3pass.log 2>&1 &
+# The three-pass derivative builds beside the base, on seven of the cores,
+# and its clear-on-read ECO build after it
+{
+    bash scripts/signoff_3pass.sh > build/level/3pass.log 2>&1
+    derivative_status=$?
+    bash scripts/signoff_read_clear.sh > build/level/read_clear.log 2>&1
+    read_clear_status=$?
+    [ "$derivative_status" -eq 0 ] && [ "$read_clear_status" -eq 0 ]
+} &
 derivative=$!
 
 # Rebuild the layout from nothing, with the timing ECO on the routed database
@@ -74,11 +81,12 @@ step clip_targets_bad make check-targets-bad CHECK_ODB="$clip" CHECKS_WORK=build
 step clip_idle_power env POWER_SOURCE=build/clip_count/src make idle-power IDLE_POWER_ODB="$clip" POWER_WORK=build/power_clip_count
 step clip_idle_power_bad env POWER_SOURCE=build/clip_count/src make idle-power-bad IDLE_POWER_ODB="$clip" POWER_WORK=build/power_clip_count
 
-# The derivative's own steps, counted as one
-echo "waiting for the three-pass derivative (build/level/3pass.log)"
+# The derivative's and the ECO build's own steps, counted as one
+echo "waiting for the three-pass derivative (build/level/3pass.log, build/level/read_clear.log)"
 wait $derivative
 derivative_status=$?
 grep -E '^==== |^failed steps|^signoff 3pass' build/level/3pass.log
+grep -E '^==== |^failed steps|^signoff read_clear' build/level/read_clear.log
 step d3_level test "$derivative_status" -eq 0
 
 echo "signoff level took $(( (SECONDS - start) / 60 )) min"

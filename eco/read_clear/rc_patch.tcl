@@ -6,18 +6,6 @@ set dbu [$block getDbUnitsPerMicron]
 set prefix $::env(PBS_SPARE_PREFIX)
 set report [open $::env(RC_REPORT) w]
 
-proc db_name {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
-
-proc find_inst {name} {
-  set inst [[ord::get_db_block] findInst [db_name $name]]
-  if {$inst eq "NULL"} {
-    error "no cell $name in the database"
-  }
-  return $inst
-}
-
 proc pin_net {name pin} {
   set net [[[find_inst $name] findITerm $pin] getNet]
   if {$net eq "NULL"} {
@@ -193,49 +181,41 @@ set ways [dict create \
   AOI22 {{AOI22x1 {A1 0 A2 1 B1 2 B2 3}}} \
   OAI22 {{OAI22x1 {A1 0 A2 1 B1 2 B2 3}}}]
 
-# Distance to the nearest spare that can build a function
-# A way of two cells counts its nearer cell's distance and 5 um more.
-proc reach {function point {depth 0}} {
+# The way to build a function whose spare is nearest to a point
+# A way of two cells counts its nearer cell's distance and 5 um more, and
+# looks no further than one inverted cell.
+proc best_way {function point {depth 0}} {
   global ways
   set best ""
-  foreach way [dict get $::ways $function] {
+  set best_distance 1e12
+  foreach way [dict get $ways $function] {
     if {[dict exists $ways [lindex $way 0]]} {
       if {$depth} {
         continue
       }
-      set distance [expr {[reach [lindex $way 1] $point 1] + 5 * $::dbu}]
+      lassign [best_way [lindex $way 1] $point 1] inner distance
+      if {$inner eq ""} {
+        continue
+      }
+      set distance [expr {$distance + 5 * $::dbu}]
     } else {
       lassign [nearest [lindex $way 0] $point] inst distance
       if {$inst eq ""} {
         continue
       }
     }
-    if {$best eq "" || $distance < $best} {
-      set best $distance
+    if {$distance < $best_distance} {
+      set best $way
+      set best_distance $distance
     }
   }
-  return [expr {$best eq "" ? 1e12 : $best}]
+  return [list $best $best_distance]
 }
 
 # One function from the spares at a point; returns its output net
 proc gate {function label point args} {
   global ways block
-  set best ""
-  set best_distance 0
-  foreach way [dict get $ways $function] {
-    if {[dict exists $ways [lindex $way 0]]} {
-      set distance [expr {[reach [lindex $way 1] $point 1] + 5 * $::dbu}]
-    } else {
-      lassign [nearest [lindex $way 0] $point] inst distance
-      if {$inst eq ""} {
-        continue
-      }
-    }
-    if {$best eq "" || $distance < $best_distance} {
-      set best $way
-      set best_distance $distance
-    }
-  }
+  set best [lindex [best_way $function $point] 0]
   if {$best eq ""} {
     error "no spare left to build $function for $label"
   }

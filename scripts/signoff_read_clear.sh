@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# Sign-off of the clear-on-read ECO build
+
+set -u
+cd "$(dirname "$0")/.."
+
+source scripts/steps.sh
+
+mkdir -p build/level
+final=build/read_clear/flow/results/asap7/pbs/base/6_final.odb
+echo "signoff read_clear at commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown), started $(date -u '+%Y-%m-%d %H:%M UTC')"
+start=$SECONDS
+
+# Make the change in metal on the derivative's routed block
+step rc_copy make rc-copy
+step rc_eco make rc-eco
+if [ ! -s "$final" ]; then
+    echo "no final database of the ECO build, so the checks below judge nothing"
+fi
+
+# Hand-off views, which the sign-off command compares with the committed ones
+step rc_views make rc-views
+step rc_views_bad make rc-views-bad
+
+# The sign-off command in full, in turn with the other builds
+step rc_signoff bash -c "flock build/level/record.lock signoff run signoff/pbs_3pass_read_clear.toml --record --out build/signoff/pbs_3pass_read_clear -j 7 | tee build/level/read_clear_signoff.log; exit \${PIPESTATUS[0]}"
+
+# The derivative's own checks on the ECO build, each with its bad case
+step rc_clock make rc-clock-report
+step rc_clock_bad make rc-clock-report-bad
+step rc_skew_table make rc-skew-table
+step rc_skew_table_bad make rc-skew-table-bad
+step rc_scan make rc-scan-sim
+step rc_scan_bad make rc-scan-sim-bad
+step rc_four_state make rc-four-state
+step rc_four_state_bad make rc-four-state-bad
+step rc_targets make rc-targets
+step rc_targets_bad make rc-targets-bad
+step rc_idle_power make rc-idle-power
+step rc_idle_power_bad make rc-idle-power-bad
+
+echo "signoff read_clear took $(( (SECONDS - start) / 60 )) min"
+summary "signoff read_clear"
