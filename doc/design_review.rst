@@ -640,9 +640,9 @@ can list several tests, each starting from its own reset.
        flag. A clear that meets no datapath edge stays pending until one,
        and a read while it is pending returns zero (interface, "Clear on
        read").
-     - the ECO copy's bench runs with clipped slots at *c* + 1 to *c* + 3
-       and reads across the gate closing and opening; the routed clear
-       path's slack in the ECO's run record
+     - bench tests ``clips_meet`` (clipped slots at *c* + 1 to *c* + 3)
+       and ``clips_gate`` (reads across the gate closing and opening) on
+       the ECO's copy; the routed clear path's slack in the ECO's run record
    * - 64
      - Without ``clock_tree`` in the frozen table's keep list no check
        reports a spare flip-flop joined to a clock, and an except name that
@@ -679,7 +679,8 @@ can list several tests, each starting from its own reset.
      - minor
      - A saturated count is a lower bound, and the slots beyond it are in
        no read.
-     - a bench read after saturation and a read after that
+     - the bench's ``clip_saturation`` segment: path 0 at exactly 0xFFFF,
+       path 1 past it, a read of each, 2,000 more slots and two more reads
    * - 69
      - A rule that lets only spare pins change forbids moving the counter
        bits' reset pins and the queue entries' inputs, which the change
@@ -699,15 +700,16 @@ can list several tests, each starting from its own reset.
        the gated clock, which takes the same edges as the counters; pending
        is their difference (specification, "Clear path").
      - equivalence of the ECO netlist against the patched copy's synthesis;
-       the bench's reads across the gate opening and a ``clk_frm`` reset
-       with a clear pending
+       bench tests ``clips_gate`` and ``clips_pending`` (a ``clk_frm`` reset
+       with a clear pending). The race itself can't occur in zero-delay
+       simulation
    * - 71
      - The ECO plan left out the ``ID`` change, so revision 2 would still
        read 0x5042_5313.
      - serious
      - The ECO gates the read value's bits 4 and 5 with a decode of address
        0x00.
-     - the bench's ``ID`` read on the copy and equivalence of the ECO
+     - bench test ``clips_id`` (0x5042_5323) and equivalence of the ECO
        netlist
    * - 72
      - A spare flip-flop joined to a frozen clock leaf loads it, and every
@@ -758,12 +760,12 @@ can list several tests, each starting from its own reset.
      - minor
      - The row gives 2 if the slot counted at *c* + 2 was clipped,
        otherwise 1, with the datapath clock running.
-     - the bench's reads with clipped slots at *c* + 2 and *c* + 3
+     - bench test ``clips_meet``
    * - 79
      - No rule covered a restart meeting a pending clear.
      - minor
      - A restart leaves the counts and the clear as they are.
-     - the bench's ``APPLY`` with a clear pending
+     - bench test ``clips_gate`` (an ``APPLY`` with path 1's clear pending)
    * - 80
      - The RTL could write the clear-pending registers with an asynchronous
        reset, which a spare flip-flop cannot match.
@@ -797,14 +799,15 @@ can list several tests, each starting from its own reset.
      - minor
      - Bits 7:4 give the functional revision and 3:0 the pass count; the
        table lists the derivative.
-     - the bench's ``ID`` reads on each copy
+     - bench test ``clips_id`` on the ECO's copy
    * - 84
      - Five reads while the gate is closed, and a read meeting a full queue
        on the edge that frees an entry, had no stated outcome.
      - minor
      - Responses leave only on datapath edges, so the fifth read is dropped
        and clears nothing; a read is accepted by the queue's own rule.
-     - the bench's reads while the gate is closed
+     - bench tests ``clips_gate`` (five reads while closed) and ``clips_drop``
+       (a fifth read dropped on the edge that starts a response)
    * - 85
      - Spares placed after global placement push the logic a few um aside
        on paths that carry the scheduled skew.

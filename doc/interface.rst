@@ -423,13 +423,13 @@ Path *N* has base 0x10 + 0x20 · *N* (0x10 for path 0, 0x30 for path 1).
    * - 0xC
      - ``CLIPS``
      - 16
-     - RO
+     - RO, RC
      - 0
      - clipped slots, saturating; revision 1 and later (see "Clip counters"),
        cleared by a read from revision 2 (see "Clear on read")
 
 Offsets 0x8 + ``PASSES`` to 0xB and 0xD to 0xF are unmapped, and so is 0xC
-at revision 0. After reset ``GATE_LAT`` holds the gate latency of the reset
+at revision 0. RC marks a register that a read clears, from revision 2. After reset ``GATE_LAT`` holds the gate latency of the reset
 settings, 173 at two passes.
 
 Revisions
@@ -572,10 +572,13 @@ edge on.
        returns 0xFFFF and clears the count like any other
    * - a ``clk_dfe`` reset with a clear pending
      - the counts and every pending clear load zero at each edge at which
-       the reset is in force, and counting starts from zero after it
+       the reset is in force, and counting starts from zero after it. The
+       reset also empties the response queue, so ``CLIPS`` responses still
+       queued are lost, and the slots that they held are in no read
    * - a ``clk_frm`` reset with a clear pending
-     - the counts and the pending clear are kept. The root gate is open
-       throughout the reset, so the next ``clk_dfe`` edge applies the clear
+     - the counts are kept, and so is the pending clear until the next
+       ``clk_dfe`` edge, which applies it, because the root gate is open
+       throughout the reset
    * - a restart (an ``APPLY`` that changes the gate settings) with a clear
        pending or a read in flight
      - the clear and the read act as without the restart, which leaves the

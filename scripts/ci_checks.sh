@@ -55,5 +55,10 @@ step d3_early_verdict verdict build/ci/3pass_early.log
 step d3_floorplan make d3-check-floorplan
 step d3_floorplan_bad make d3-check-floorplan-bad
 
+# Clear-on-read ECO: function on its copy of the derivative's copy
+step rc_copy make rc-copy
+step rc_function bash -c "signoff run signoff/pbs_3pass_read_clear.toml --only lock,design,bench --out build/signoff/ci_read_clear -j 8 | tee build/ci/read_clear.log; exit \${PIPESTATUS[0]}"
+step rc_function_verdict verdict build/ci/read_clear.log
+
 echo "ci took $(( SECONDS / 60 )) min"
 summary "ci"
