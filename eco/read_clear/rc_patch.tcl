@@ -268,25 +268,6 @@ set bank [centre [concat [insts_matching {u_config.u_queue.g_entry*.entry*}] [in
 foreach bit {0 1 2 3 4 5 6} {
   set address_n($bit) [pin_net "u_config.u_decoder.fields\[[expr {32 + $bit}]\]\$_DFF_P_" QN]
 }
-foreach entry {0 1 2 3} {
-  set entry_enable($entry) [pin_net "u_config.u_queue.g_entry\[$entry\].u_entry_gate.u_icg" ENA]
-}
-puts $report "bank at [microns [lindex $bank 0]] [microns [lindex $bank 1]] um"
-
-# Accepted read of CLIPS
-# A read is accepted when one entry's clock gate opens for it. The address is
-# a path register at offset 0xC: bits 6:0 are 0b0p1_1100.
-set accept [gate NAND2 accept $bank \
-  [gate NOR2 accept_low $bank $entry_enable(0) $entry_enable(1)] \
-  [gate NOR2 accept_high $bank $entry_enable(2) $entry_enable(3)]]
-set upper [gate NOR2 offset_upper $bank $address_n(4) $address_n(3)]
-set lower_n [gate NAND2 offset_lower $bank $address_n(1) $address_n(0)]
-set middle [gate NOR2 offset_middle $bank $address_n(2) $lower_n]
-set clips_low [gate AND2 offset_clips $bank $upper $middle]
-set is_clips_n [gate NAND2 is_clips $bank $clips_low $address_n(6)]
-set request_n [gate OR2 request $bank $is_clips_n [gate INV accept_n $bank $accept]]
-set address(5) [gate INV path_index $bank $address_n(5)]
-
 # Source of a clock net through the tree's buffers
 proc clock_source {net} {
   while {1} {
@@ -325,6 +306,35 @@ proc clock_leaf {pattern clock point} {
   return $best
 }
 
+foreach bit {0 1 2} {
+  set write_n($bit) [pin_net "u_config.u_queue.write_pointer\[$bit\]\$_SDFFE_PP0P_" QN]
+  set read_n($bit) [pin_net "u_config.u_queue.read_pointer\[$bit\]\$_SDFFE_PP0P_" QN]
+}
+set command_read_n [pin_net {u_config.u_decoder.command_read$_SDFF_PP0_} QN]
+puts $report "bank at [microns [lindex $bank 0]] [microns [lindex $bank 1]] um"
+
+# Read of CLIPS
+# The address is a path register at offset 0xC: bits 6:0 are 0b0p1_1100.
+set upper [gate NOR2 offset_upper $bank $address_n(4) $address_n(3)]
+set lower_n [gate NAND2 offset_lower $bank $address_n(1) $address_n(0)]
+set middle [gate NOR2 offset_middle $bank $address_n(2) $lower_n]
+set clips_low [gate AND2 offset_clips $bank $upper $middle]
+set is_clips_n [gate NAND2 is_clips $bank $clips_low $address_n(6)]
+set is_clips [gate INV is_clips_pos $bank $is_clips_n]
+set address(5) [gate INV path_index $bank $address_n(5)]
+
+# Room in the queue
+# The queue is full when the write pointer leads the read pointer by four,
+# bit 2 of their difference: wp2 ^ rp2 ^ (wp[1:0] < rp[1:0]). It is formed
+# from the pointer registers rather than from the entries' gate enables,
+# whose decode leaves the clear too little of its cycle.
+set high_differ [gate XOR2 pointer_high $bank $write_n(2) $read_n(2)]
+set below_1 [gate NOR2 pointer_below_1 $bank [gate INV write_1 $bank $write_n(1)] $read_n(1)]
+set equal_1 [gate XNOR2 pointer_equal_1 $bank $write_n(1) $read_n(1)]
+set below_0 [gate NOR2 pointer_below_0 $bank [gate INV write_0 $bank $write_n(0)] $read_n(0)]
+set below_n [gate AOI22 pointer_below $bank $equal_1 $below_0 $below_1 $below_1]
+set room [gate XOR2 queue_room $bank $high_differ $below_n]
+
 # Pending clears
 # A toggle on the bank's clock marks each new clear, and its copy on the gated
 # clock follows it on datapath edges only, as the counters do, so the clear is
@@ -334,8 +344,9 @@ set bank_reset [reset_net $reset 1 $bank]
 set free_clock [pin_net u_clocks.u_root_gate.u_icg CLK]
 set gated_clock [pin_net u_clocks.u_root_gate.u_icg GCLK]
 foreach path {0 1} {
-  set select [expr {$path ? $address_n(5) : $address(5)}]
-  set path_request_n($path) [gate OR2 request_$path $bank $request_n $select]
+  set select [expr {$path ? $address(5) : $address_n(5)}]
+  set read_n_path [gate NAND2 read_path_$path $bank $is_clips $select]
+  set asked [gate NOR2 asked_$path $bank $command_read_n $read_n_path]
   set toggle_ff($path) [take DFFHQNx1 $bank toggle_$path]
   set taken_ff($path) [take DFFHQNx1 $bank taken_$path]
   set toggle_n($path) [odb::dbNet_create $block rc_toggle_${path}_n]
@@ -343,8 +354,11 @@ foreach path {0 1} {
   join_pin $toggle_ff($path) QN $toggle_n($path)
   join_pin $taken_ff($path) QN $taken_n($path)
   set pending_n($path) [gate XNOR2 pending_$path $bank $toggle_n($path) $taken_n($path)]
-  set clear($path) [gate NAND2 clear_$path $bank $path_request_n($path) $pending_n($path)]
-  set new_clear [gate NOR2 new_clear_$path $bank $path_request_n($path) [gate INV pending_pos_$path $bank $pending_n($path)]]
+  set pending [gate INV pending_pos_$path $bank $pending_n($path)]
+  # The clear's own path: one gate from the pointers' and address decodes
+  set clear_n($path) [gate AOI22 clear_$path $bank $asked $room $pending $pending]
+  set request_n [gate NAND2 request_$path $bank $asked $room]
+  set new_clear [gate NOR2 new_clear_$path $bank $request_n $pending]
   set next_n [gate XOR2 toggle_next_$path $bank $toggle_n($path) $new_clear]
   set next [gate NOR2 toggle_reset_$path $bank $next_n $bank_reset]
   join_pin $toggle_ff($path) D $next
@@ -360,7 +374,7 @@ foreach path {0 1} {
 # Zero the read value while the path's clear is pending
 # The read value feeds the four queue entries; each bit is gated at its driver.
 set pending_selected [gate AOI22 pending_selected $bank $address(5) $pending_n(1) $address_n(5) $pending_n(0)]
-set keep_value [gate NAND2 keep_value $bank $pending_selected [gate INV is_clips_pos $bank $is_clips_n]]
+set keep_value [gate NAND2 keep_value $bank $pending_selected $is_clips]
 
 # ID revision 2: bit 4 clears and bit 5 sets at address 0x00
 set id_high_n [gate NAND2 id_high $bank $address_n(6) $address_n(5)]
@@ -395,15 +409,16 @@ foreach bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
 
 # Clear the counters
 # Each counter bit's last gate takes the reset; its reset pin moves to a net
-# that is also high (or low) on the clear. Bit 0 then loads the slot flag.
+# that is also asserted by the clear. Bit 0 then loads the slot flag.
 foreach path {0 1} {
   set counters [insts_matching "u_path$path.u_drive.clips*"]
   set drive [centre $counters]
-  set source [centre [list [[$clear($path) getFirstOutput] getInst]]]
-  set far [carry $clear($path) $source $drive clear_${path}_wire 25]
+  set source [centre [list [[$clear_n($path) getFirstOutput] getInst]]]
+  set far_n [carry $clear_n($path) $source $drive clear_${path}_wire 25]
   set drive_reset [reset_net $reset 1 $drive]
-  set kill [gate OR2 kill_$path $drive $drive_reset $far]
-  set keep_n [gate INV keep_$path $drive $kill]
+  set drive_reset_n [reset_net $reset 0 $drive]
+  set kill [gate NAND2 kill_$path $drive $drive_reset_n $far_n]
+  set keep_n [gate AND2 keep_$path $drive $drive_reset_n $far_n]
   foreach bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
     set register [find_inst "u_path$path.u_drive.clips\[$bit\]\$_SDFFE_PP0P_"]
     set last [[[[$register findITerm D] getNet] getFirstOutput] getInst]
@@ -430,7 +445,7 @@ foreach path {0 1} {
   set slot_n [pin_net "u_path$path.u_drive.slot_clipped\$_SDFF_PP0_" QN]
   set register [find_inst "u_path$path.u_drive.clips\[0\]\$_SDFFE_PP0P_"]
   set counted [[$register findITerm D] getNet]
-  set restart [gate AND2 restart_$path $drive [gate NOR2 slot_$path $drive $slot_n $drive_reset] $far]
+  set restart [gate NOR2 restart_$path $drive [gate OR2 slot_$path $drive $slot_n $drive_reset] $far_n]
   join_pin $register D [gate OR2 load_$path $drive $counted $restart]
 }
 

@@ -20,28 +20,51 @@ if {![llength $leaves]} {
   error "no clock leaf in $::env(RC_REPORT)"
 }
 
-# Worst paths through the change's own nets
-set change_nets [get_nets -quiet rc_*]
-if {[llength $change_nets]} {
-  foreach side {max min} {
-    set paths [find_timing_paths -path_delay $side -through $change_nets -group_path_count 1 -endpoint_path_count 1]
-    if {![llength $paths]} {
-      error "no $side path through the change's nets"
-    }
-    set path [lindex $paths 0]
-    puts $out [format "%-10s %-3s %-5s %-4s worst through the change %8.1f ps  %s -> %s" $label $corner $mode $side \
-      [expr {[$path slack] * 1e12}] [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+# Worst slack at the registers that the change feeds
+# Timing paths through every new net at once takes hours, so the change is
+# judged at its endpoints: the counters, the clear-pending flip-flops and the
+# queue entries' read value bits.
+set endpoints {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match {u_path*.u_drive.clips*} $name] ||
+      ([regexp {^u_config\.u_queue\.g_entry.*\.entry\\\[(\d+)\\\]} $name -> bit] && $bit <= 15)} {
+    lappend endpoints $name/D
   }
-  foreach path_index {0 1} {
-    set clear [get_nets -quiet rc_clear_$path_index]
-    if {[llength $clear]} {
-      set paths [find_timing_paths -path_delay max -through $clear -group_path_count 1 -endpoint_path_count 1]
-      set path [lindex $paths 0]
-      puts $out [format "%-10s %-3s %-5s max  clear of path %d        %8.1f ps  %s -> %s" $label $corner $mode $path_index \
-        [expr {[$path slack] * 1e12}] [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
-      report_checks -path_delay max -through $clear -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1
+}
+set channel [open $::env(RC_REPORT)]
+foreach line [split [read $channel] \n] {
+  if {[lindex $line 0] eq "clocked"} {
+    foreach name [lrange $line 2 end] {
+      lappend endpoints $name/D
     }
   }
+}
+close $channel
+if {[llength $endpoints] != 2 * 16 + 4 * 16 + 4} {
+  error "found [llength $endpoints] endpoints of the change, not 100"
+}
+foreach side {max min} {
+  set worst ""
+  foreach name $endpoints {
+    set slack [get_property [get_pins $name] slack_$side]
+    if {$slack ne "" && ($worst eq "" || $slack < [lindex $worst 0])} {
+      set worst [list $slack $name]
+    }
+  }
+  puts $out [format "%-10s %-3s %-5s %-4s worst at the change's endpoints %8.1f ps at %s" $label $corner $mode $side {*}$worst]
+}
+
+# Worst path through each path's clear
+foreach path_index {0 1} {
+  set clear [get_nets -quiet rc_clear_$path_index]
+  if {![llength $clear]} {
+    continue
+  }
+  set path [lindex [find_timing_paths -path_delay max -through $clear -group_path_count 1 -endpoint_path_count 1] 0]
+  puts $out [format "%-10s %-3s %-5s max  clear of path %d        %8.1f ps at %s" $label $corner $mode $path_index \
+    [expr {[$path slack] * 1e12}] [get_full_name [$path pin]]]
+  report_checks -path_delay max -through $clear -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1
 }
 
 # Whole block
