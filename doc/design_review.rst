@@ -723,10 +723,11 @@ can list several tests, each starting from its own reset.
      - The one-cycle clear path had no budget, and a metal-only change can
        only add delay.
      - serious
-     - The clear starts at the queue's entry enables and ends at the
+     - The clear is formed from the read's registers and ends at the
        counters, which placement put about 60 um from the bank; its slack
        is measured on the routed ECO.
-     - the clear path's slack at SS in the ECO's run record
+     - the clear path's slack at SS in the ECO's run record: -300.1 ps in
+       r45, open
    * - 74
      - Gating each counter bit for the clear would take 16 gates a path
        near the counters, more than the clusters there hold.

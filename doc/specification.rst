@@ -940,9 +940,13 @@ gives the arrival of every sink on both leaves before and after the ECO.
 The clear crosses from the bank at the west end of the logic band to the
 counters, in one cycle. Placement put the counters near the middle of the
 band, about 60 um east of the bank, between the bank that reads them and the
-slot flags at the east end. The clear starts at the response queue's entry
-enables, whose OR is the accepted read, and ends at the counters' D inputs,
-against 788.8 ps at SS less the counter clock's lead over the bank's clock.
+slot flags at the east end. The clear is formed from the registers of the
+read: the decoder's read flag and address, and the queue's pointers, whose
+difference says whether the queue has room. It ends at the counters' D
+inputs, against 788.8 ps at SS less the counter clock's lead over the bank's
+clock. In run r45 this path, through about 13 spare gates, missed at SS by
+about 300 ps, and it is open (see the run record "r45: the clear-on-read ECO
+in metal").
 No register stage is used. A stage would make the counter restart one edge
 later from the flags of both edges, and a read taken at the edge that
 applies a pending clear would then see the count before the restart, so
@@ -957,6 +961,39 @@ on a clear. Bit 0 then takes the slot flag through one more ``OR2``. The ID
 change needs two gates at the read value's bits 4 and 5 with a decode of
 address 0x00, and the zeroing of a pending read needs one gate at each of the
 read value's bits 15:0, at its driver ahead of the four queue entries.
+
+Stage
+~~~~~
+
+``make rc-eco`` starts from the derivative's routed and filled database
+(``6_final.odb``) and runs these steps, each in a session of its own that
+saves its database. A step that fails stops the stage.
+
+1. Synthesize the patched copy with the derivative's settings
+   (``make rc-synth``).
+2. Extract the start database and list its cells and net pins, which the
+   route step compares against.
+3. Join spares to the change (``eco/read_clear/rc_patch.tcl``). Each
+   function of the change is built from the free spare nearest to its cone:
+   the bank's registers for the decode, the clear-pending state and the ID
+   bits, each read value bit's driver for its gate, and each path's counters
+   for the clear's end. A function without a spare of its own kind nearby is
+   built from another (an inverter from a ``NOR2`` with one input left on the
+   tie, a ``NAND2`` from an ``AOI22`` with its inputs paired, an ``AND2`` from
+   a ``NAND2`` and an inverter). The clear crosses to each path's counters
+   through spare buffers, one for every 25 um of straight line. The step
+   frees the spare inputs that it uses from their ties, moves the counters'
+   reset pins and the read value's loads, and records every spare used and
+   its distance from its cone. It then names the new synthesis's four clear
+   registers after their spare flip-flops (``synth_names.py``).
+4. Route the changed nets with the timing ECO's route step, told that the
+   change is metal-only, so that it keeps every cell and the fill in place
+   and refuses a changed cell.
+5. Extract the routed change and time it: the worst paths through the
+   change's nets and the clear paths at SS, hold at FF in both modes, and
+   the clock arrival of every sink on the two joined leaves before and
+   after.
+6. Hand the routed database to the flow's final report and GDS.
 
 Metal-only rules
 ~~~~~~~~~~~~~~~~

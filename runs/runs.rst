@@ -434,6 +434,26 @@ standard-cell area without macros or taps, unless the row says otherwise.
      - 0
      - none
      - 7,369.0, 7,409.3, 8,253.6
+   * - r44
+     - ``pbs_3pass`` laid out again with 62 spare clusters (992 spares), timing ECO, views, sign-off (SIGNOFF FAIL: slack, electrical, rebuilt)
+     - GDS and sign-off
+     - −5.3
+     - −31.1
+     - +213.9
+     - +4.4 FF
+     - 0
+     - none
+     - 8,353.0
+   * - r45
+     - clear-on-read ECO in metal on r44's layout: 89 spares, frozen and equivalence pass, clear path −300.1 at SS
+     - GDS and partial sign-off
+     - −300.1
+     - not read
+     - +212.6
+     - +4.9 FF
+     - 0
+     - not read
+     - 8,353.0 and 89 spares used
 
 Figures from r07 on are the sign-off command's, on its own extraction. The
 command writes runs/signoff.csv with ``--record``.
@@ -448,4 +468,4 @@ Records: :doc:`r01_trial_synthesis`, :doc:`r02_placement`, :doc:`r03_mutants`,
 :doc:`r29_make_signoff`, :doc:`r30_r31_clip_count_trials`, :doc:`r32_clip_count`,
 :doc:`r33_r34_clip_count`, :doc:`release_1.2`, :doc:`r35_make_signoff`,
 :doc:`r36_r40_3pass_clock_tree`, :doc:`r41_3pass`, :doc:`r42_3pass_refit`, :doc:`release_1.3`,
-:doc:`r43_make_signoff`.
+:doc:`r43_make_signoff`, :doc:`r44_3pass_spares`, :doc:`r45_read_clear`.

@@ -11,102 +11,89 @@ Three builds are handed off, all signed off at release 1.3 (commit
 2179e44). The base block is release 1.1's (first released at commit 119ab89).
 Release 1.2's build (first released at commit c308676) adds a saturating clip
 counter to each path (`CLIPS`) by a functional ECO on the base's routed
-database, so that the base design stays frozen. Release 1.3 adds `pbs_3pass`,
-a new layout of release 1.2's function with three reshaping passes per path
-and 20 macros, in an outline of its own.
+database. Release 1.3 adds `pbs_3pass`, a new layout of release 1.2's
+function with three reshaping passes per path and 20 macros.
 
-![pbs_clip_count: the two macro rows, the logic band between them and the M8/M9 grid](runs/r34_final.png)
+Release 1.4 is in progress and not signed off. It gives `pbs_3pass` spare
+cells and makes `CLIPS` clear on read by a metal-only ECO on that layout,
+the build `pbs_3pass_read_clear` (revision 2). Its state is under "Release
+1.4 in progress" below.
 
-The picture shows the final layout of release 1.2 from r34, which r35 rebuilt
-byte for byte. Path 0's eight macros are placed along the north edge and path
-1's along the south edge, with the standard cells of the logic band between
-them and the M8 and M9 supply straps over everything. At this scale the ECO
-build is not told apart from the base.
+![pbs_3pass with spares, r44: the 62 spare clusters in red](runs/r44_3pass_spares.png)
+
+The picture shows release 1.4's layout of `pbs_3pass` from r44, not yet
+signed off: path 0's ten macros along the north edge, path 1's along the
+south edge, the logic band between them, and the 62 spare clusters in red.
 
 ## Targets and measured figures
 
-The figures come from r43, `make signoff` of commit 2179e44 from a clean
-clone. It rebuilt the base of release 1.1, the clip-count ECO and the
-three-pass derivative, and ran the sign-off command and the project's own
-checks on each build. The base and the ECO build are byte for byte r35's
-(release 1.2's own run) and the derivative byte for byte r42's (its
-development build), so their figures are those runs' figures.
-`python3 scripts/integration_figures.py --level-log LOG` prints the base's
-figures from a run's outputs.
+The signed-off figures come from r43, `make signoff` of commit 2179e44 from
+a clean clone, whose builds are byte for byte r35's (base and clip-count ECO)
+and r42's (derivative). The last column is the development run r44 of the
+derivative with spares. Figures through the macros are estimates, because
+the fakeregfile models have a typical view only.
 
-| target | limit | `pbs`, release 1.1's base (r43) | `pbs_clip_count`, release 1.2 (r43) | `pbs_3pass`, release 1.3 (r43) |
-|---|---|---|---|---|
-| throughput | 2 samples per cycle | 2.0 | 2.0 | 2.0 |
-| setup, func, SS / TT / FF | no violation | +1.0 / +137.6 / +211.0 ps | +1.0 / +137.6 / +211.1 ps | +4.8 / +141.3 / +210.1 ps |
-| worst setup path at SS, func | reported | window RAM loop of path 0, pass 0 | the same path | `u_config.log_l[7]` to `u_path0.gen_pass[2].u_pass.floored[11]`, +4.8 ps |
-| hold, func, SS / TT / FF | no violation | +24.0 / +13.7 / +4.8 ps | +14.1 / +14.4 / +5.0 ps | +20.8 / +12.7 / +3.7 ps |
-| setup and hold, shift, SS | no violation | +4,708.8 ps and +17.7 ps | +4,710.7 ps and +14.1 ps | +4,710.6 ps and +15.4 ps; +3.7 ps at FF |
-| size | about 50,000 placed cells | 52,330 synthesized cells, 55,973 placed, 16 macros | 52,789 synthesized cells, 56,292 placed | 58,375 synthesized cells (planned about 59,000), 62,406 placed, 20 macros |
-| ECO changes | at most 600 cells added, 250 removed, 0 moved, 1,500 nets rerouted | not applicable | 551 added, 232 removed, 0 moved, 1,442 nets rerouted | not applicable |
-| outline | at most 20,950 um², aspect 1.55 to 1.65 | 182.423 × 114.824 um, 20,947 um², 1.589 | the same, frozen | 196.265 × 123.475 um, 24,234 um² (its limit 24,400 um²), 1.590 |
-| starting utilization | 52% | 52.7% at floorplan | the base's floorplan | 52.8% at floorplan |
-| SLVT share | at most 28% of cells | 10.6% | 10.7% | 11.4% |
-| hold buffers | under 10% of cell area | 2.00% | 2.02% | 2.17% |
-| scan | 16 chains within one flop | 16 chains of 357 and 358 flops, 2 lockup latches, shift simulation passes | 16 chains of 359 and 360 flops, 2 lockup latches, shift simulation passes | 16 chains of 416 and 417 flops, 2 lockup latches, shift simulation passes |
-| clk_dfe insertion through the root gate | at most 350 ps | 335.1 ps at SS, 220.1 ps at FF | 337.4 ps at SS, 220.9 ps at FF | 321.7 ps at SS, 208.6 ps at FF |
-| clock pin slew | at most 60 ps at TT | 44.1 ps | 44.1 ps | 38.9 ps |
-| skew among unscheduled registers | at most 80 ps | 50.4 ps at SS | 52.1 ps at SS | 58.2 ps at SS |
-| port register skew | at most 40.7 ps (5% of the period) | 30.4 ps at SS | 30.8 ps at SS | 34.3 ps at SS |
-| scheduled offsets | within 15 ps of intent at SS | 32 of 32 macro pins, worst 11.5 ps | 32 of 32 macro pins, worst 12.2 ps | 40 of 40 macro pins, worst 11.3 ps |
-| idle standard-cell power | at most 15% of full load at SS | 6.57% (1.61 against 24.52 mW) | 6.59% (1.62 against 24.60 mW) | 6.40% (1.79 against 27.88 mW) |
-| power at SS | reported | 186.1 mW, 160.2 mW of it the macros | 186.2 mW, 160.2 mW of it the macros | 226.7 mW, 197.3 mW of it the macros |
-| static IR drop | at most 3% per rail | 2.09% on VDD, 1.65% on VSS | 2.09% on VDD, 1.65% on VSS | 1.74% on VDD, 1.63% on VSS |
-| routing and DRC | no marker | no router violation, DRC deck clean | no router violation, DRC deck clean | no router violation, DRC deck clean |
-| bench mutants | at least 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 30 of 30, 19 of 20 |
-| bench coverage | 90% of lines and branches | 100.0% and 100.0% | 100.0% and 100.0% | 100.0% and 100.0% |
+| target | limit | `pbs` (r43) | `pbs_clip_count` (r43) | `pbs_3pass` (r43) | `pbs_3pass`, spares (r44) |
+|---|---|---|---|---|---|
+| throughput | 2 samples per cycle | 2.0 | 2.0 | 2.0 | 2.0 |
+| setup, func, SS / TT / FF, ps | no violation | +1.0 / +137.6 / +211.0 | +1.0 / +137.6 / +211.1 | +4.8 / +141.3 / +210.1 | **-5.3** / +147.9 / +213.9 |
+| hold, func, SS / TT / FF, ps | no violation | +24.0 / +13.7 / +4.8 | +14.1 / +14.4 / +5.0 | +20.8 / +12.7 / +3.7 | +20.9 / +11.5 / +5.0 |
+| setup and hold, shift, SS, ps | no violation | +4,708.8, +17.7 | +4,710.7, +14.1 | +4,710.6, +15.4 | +4,711.4, +11.9 |
+| size, cells | about 50,000 placed | 55,973 placed | 56,292 placed | 62,406 placed | 1.66% spares |
+| outline | at most 20,950 um² (24,400 derivative) | 20,947 um², 1.589 | the same | 24,234 um², 1.590 | the same |
+| SLVT share | at most 28% | 10.6% | 10.7% | 11.4% | 11.2% |
+| hold buffers | under 10% of cell area | 2.00% | 2.02% | 2.17% | 1.78% |
+| insertion, SS / FF, ps | at most 350 | 335.1 / 220.1 | 337.4 / 220.9 | 321.7 / 208.6 | 328.6 / 206.3 |
+| skew among unscheduled registers | at most 80 ps | 50.4 ps | 52.1 ps | 58.2 ps | 62.1 ps |
+| scheduled offsets at SS | within 15 ps | worst 11.5 ps | worst 12.2 ps | worst 11.3 ps | worst 9.6 ps |
+| idle standard-cell power | at most 15% at SS | 6.57% | 6.59% | 6.40% | 6.42% |
+| static IR drop | at most 3% | 2.09% | 2.09% | 1.74% | 2.54% |
+| slew | within Liberty and 320 ps | met | met | met | **19 pins over, 328 ps** |
+| bench mutants | 26 of 30, 14 of 20 in control | 29, 19 | 29, 19 | 30, 19 | 30, 19 |
 
-In the base and the ECO build the worst setup path at SS runs from `rdata_out[16]` to
-`wdata_in[20]` of `u_path0.gen_pass[0].u_pass.u_window_ram.u_macro`, the
-read-merge-write loop of the window RAM of path 0, pass 0. Its slack in r35 is
-+0.97 ps in the base and +1.01 ps in the ECO build. Figures through the
-macros are estimates, because the fakeregfile models have a typical view only.
-In `pbs_3pass` the worst setup path at SS runs from a pass 2 `LOG_L` register
-of the register bank to pass 2's `floored` registers, whose clock arrives
-about 79 ps before the bank's; threshold-voltage swaps of its cells and of
-the launching registers close it.
+The worst setup path at SS of the base and the ECO build is the
+read-merge-write loop of path 0's first window RAM. In `pbs_3pass` it runs
+from a pass 2 `LOG_L` register to pass 2's `floored` registers, whose clock
+arrives about 79 ps before the bank's. Scan has 16 chains within one flop,
+routing and DRC are clean, and coverage is 100% of lines and branches in
+every build. Run records: "r43: make signoff" and "r44: the derivative laid
+out again with spare cells".
+
+## Release 1.4 in progress
+
+- Spares: 62 clusters of 16 RVT cells (992 spares) on a 16 um grid and in
+  the macro channels, largest gap 19.44 um (r44); the floorplan check counts
+  them and refuses a missing cluster and an unscanned flop outside the
+  `pbs_spare_` prefix.
+- The derivative with spares (r44) misses setup at SS by 5.3 ps on the path
+  above, and one placement buffer's net breaks the slew limit; its sign-off
+  run fails on slack, electrical and its views (not committed).
+- Clear on read: the RTL, model and bench patches pass on the copy (bench 12
+  of 12, mutants 30 of 30 and 19 of 20, coverage 100%). The metal-only ECO
+  (`make rc-eco`) was run on r44's layout (r45, run record "r45: the
+  clear-on-read ECO in metal").
+- Releases 1.1 and 1.2: the trim's and refit's shared preamble is one
+  procedure, and the base's ECO tail rebuilt r43's database byte for byte.
+
+signoff/pending lists every check that fails at this commit, with its reason.
 
 ## What is closed and what is open
 
-Closed:
-
-- Releases 1.1, 1.2 and 1.3 are signed off. In r43 the sign-off command
-  gives `SIGNOFF PASS` for `pbs` (28 passed), `pbs_clip_count` (29
-  passed) and `pbs_3pass` (28 passed), and every one of the level's steps
-  passes. At 2179e44, `signoff run --release` passes for all three
-  configurations, and signoff/pending is empty.
-- In r41 the write clock of path 0's lookahead bank 2 landed 18.9 ps early
-  of its intent at SS; the derivative's ECO now refits such pins after its
-  routes (r42), and every macro clock pin lands within 11.3 ps.
-
 Open:
 
-- In `pbs_3pass` hold at FF has 3.7 ps to spare, into a lookahead macro, in
-  both modes.
-- The frozen bench of releases 1.1 and 1.2 holds both resets low from time 0,
-  so the reset synchronizers' asynchronous set sees no edge and the first
-  clock edge can meet a random start value. It passed with its start values;
-  the derivative's bench starts the resets released instead.
-- Setup at SS has 1.0 ps to spare in the base and the ECO build, on the loop
-  named above.
-- At SS the window read clocks land 9.2 to 11.5 ps early of their intent in
-  the base and 9.7 to 12.2 ps in the ECO build (r35), against the limit of
-  15 ps. At FF four schedule rows are more than 15 ps off their intent
-  (20.5 ps at most in the base, 20.2 ps in the ECO build), where the limit
-  does not apply.
-- The timing views leave out part of the 5% on-chip variation at the ports,
-  as the integration notes say ("Hand-off views").
+- Hold at FF has 3.7 ps to spare in release 1.3's `pbs_3pass`, and setup
+  at SS 1.0 ps in the base and the ECO build.
+- At SS the window read clocks land up to 11.5 ps (base) and 12.2 ps (ECO
+  build) early of their intent, against 15 ps.
+- The timing views leave out part of the 5% on-chip variation at the ports
+  (integration notes, "Hand-off views").
 - The macros are empty cells in the GDS. The flow's `make lvs` fails as
   installed (the sign-off command's lvs check ran), the platform has no metal
   fill rules, and the views have not been timed at the chip level.
 
-The release records ("Release 1.1", "Release 1.2", "Release 1.3") give how each release
-was closed and what was run for it, and the run table ("Runs") lists every
-run that decided something.
+The release records ("Release 1.1" to "Release 1.3") give how each release
+was closed, and the run table ("Runs") lists every run that decided
+something.
 
 ## Layout of the repository
 
@@ -122,6 +109,7 @@ run that decided something.
 | `flow/` | OpenROAD-flow-scripts configuration, the project's Tcl hooks and the skew schedule |
 | `eco/clip_count/` | release 1.2: the RTL, model and testbench patches and the functional ECO's scripts |
 | `derivative/3pass/` | `pbs_3pass`: its patches, flow settings and skew schedule |
+| `eco/read_clear/` | `pbs_3pass_read_clear`: the RTL, model and testbench patches and the metal-only ECO's scripts |
 | `scripts/` | the project's own checks and the layout picture |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
 | `views/` | the committed LEF and Liberty views of release 1.1, of release 1.2 in `views/clip_count/`, and of `pbs_3pass` in `views/3pass/` |
@@ -133,36 +121,26 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the RTL bench, the mutants and coverage through `signoff`, the lock,
-design and bench checks of the clip-count ECO's configuration on the patched
-copy, the flow from synthesis through global placement with its checks, the
-early sign-off run on the placed database, and the floorplan check (also on a
-damaged copy, which it must refuse). It then does the same for `pbs_3pass`:
-its copy, the lock, design and bench checks, the flow through global
-placement, the early sign-off run and the floorplan check with its damaged
-copy. In a clean clone of commit 50f1113 on this machine, with other runs
-beside it, `make ci` passed its 23 steps in 28 min (the packages step of
-.ci/run was not part of that time).
+It runs the RTL bench with mutants and coverage through `signoff`, the lock,
+design and bench checks of each patched copy (the clip-count ECO, the
+derivative and the clear-on-read ECO), the flow through global placement of
+the base and the derivative with the early sign-off run, the floorplan,
+scan and spare checks and their damaged copies. In a clean clone of commit
+bb9f7d9, with a layout run of the derivative beside it, `.ci/run` passed its
+26 steps in 31 min (1,885 s with the packages step).
 
 The full sign-off of the level is:
 
     make signoff
 
-It rebuilds the layout from nothing in build/flow up to detailed routing,
-runs the timing ECO on the routed database, finishes the GDS, builds and
-checks the hand-off views, runs `signoff run signoff/pbs.toml --record` in
-full, and then the project's own checks, each with the bad input that it must
-refuse: the clock report and the skew table, the scan shift simulation on the
-routed netlist, the four-state simulation, the SLVT, hold-buffer and
-utilization check, and the idle power check. It then runs the clip-count ECO
-on the routed database, builds and checks its views, runs
-`signoff run signoff/pbs_clip_count.toml --record`, and the same own checks
-on the ECO build. Beside the base, on seven threads, it builds `pbs_3pass`
-from its copy to GDS with the same timing ECO, its views, its sign-off run and
-the same own checks (scripts/signoff_3pass.sh). It runs outside CI. In r43
-it took 201 min, the base on eight threads and the derivative beside it on
-seven (the derivative's part alone 162 min). The make targets of every
-build, one column a build, are listed in the document "Make targets".
+It rebuilds the base from nothing with its timing ECO, views, the sign-off
+command in full and the project's own checks, each with the bad input that it
+must refuse, then the clip-count ECO with the same. Beside the base, on seven
+threads, it builds `pbs_3pass` the same way (scripts/signoff_3pass.sh) and
+then the clear-on-read ECO on its routed block (scripts/signoff_read_clear.sh).
+It runs outside CI. In r43 (release 1.3, three builds) it took 201 min. The
+make targets of every build, one column a build, are in the document "Make
+targets".
 
 Make `build/` a link to a folder outside the checkout if you want build
 results to survive a fresh checkout. The integration notes describe the
@@ -172,14 +150,11 @@ gives the ECO's steps.
 ## What the sign-off command does not judge
 
 The project's own checks stand in for what `signoff` does not measure, and
-each has been seen to fail on a bad input: the clock figures of the skew
-schedule (`scripts/clock_report.tcl`) and its table (`scripts/views/skew_table.py`),
-the hand-off views (`scripts/views/check_views.py`), the ECO's routing, its held trunk and the trunk's clearance (`make flow-eco-bad`) and its choice between rounds (`make eco-judge-rounds-bad`), the scan chains (`scripts/scan_shift_sim.py`),
-unknown control outputs after reset (`scripts/four_state_sim.sh`), the SLVT
-share, hold-buffer area and utilization (`scripts/check_targets.tcl`), and
-standard-cell power with the datapath clock stopped (`scripts/idle_power.sh`).
-Metal density fill is not done: the ASAP7 platform of the flow has no fill
-rules, and the block is filled with filler cells only.
+each has been seen to fail on a bad input: the clock report and skew table,
+the hand-off views, the ECO's routing and its choice between rounds, the
+scan chains, unknown outputs after reset, the SLVT, hold-buffer and
+utilization check, idle power, and the floorplan, scan and spare check.
+Metal fill is not done: the platform has no fill rules.
 
 ## Tools
 
