@@ -452,7 +452,7 @@ standard-cell area without macros or taps, unless the row says otherwise.
      - +212.6
      - +4.9 FF
      - 0
-     - not read
+     - none
      - 8,353.0 and 89 spares used
 
 Figures from r07 on are the sign-off command's, on its own extraction. The

@@ -21,6 +21,8 @@ gds = "build/read_clear/flow/results/asap7/pbs/base/6_final.gds"
 start = "build/3pass/flow/results/asap7/pbs/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
 layers = ["M8", "M9"]
+except = ["pbs_spare_c16_ff0", "pbs_spare_c16_ff1", "pbs_spare_c17_ff0", "pbs_spare_c17_ff1"]
+reason = "The four spare flip-flops that hold the clear-pending state of each path (a toggle on the ungated clock and its copy on the gated clock) join clock leaves near the register bank, so they are new sinks of the clock tree. The patch step writes their names in its spare list (eco/read_clear/rc_patch.tcl)."
 
 # Modes
 [[mode]]
@@ -109,3 +111,10 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The patch step touches 144 nets (the spares' own nets, the freed ties, the
+# read value bits, the counters' reset pins and two clock leaves), and the
+# router may move as many neighbours again
+[[goal]]
+figure = "nets_rerouted"
+max = 300

@@ -70,8 +70,10 @@ out again with spare cells".
   run fails on slack, electrical and its views (not committed).
 - Clear on read: the RTL, model and bench patches pass on the copy (bench 12
   of 12, mutants 30 of 30 and 19 of 20, coverage 100%). The metal-only ECO
-  (`make rc-eco`) was run on r44's layout (r45, run record "r45: the
-  clear-on-read ECO in metal").
+  (`make rc-eco`) on r44's layout (r45) used 89 spares, added, removed,
+  resized and moved no cell, rerouted 163 nets, and passes frozen,
+  equivalence, RTL, routing and DRC, but its one-cycle clear path misses at
+  SS by about 300 ps (run record "r45: the clear-on-read ECO in metal").
 - Releases 1.1 and 1.2: the trim's and refit's shared preamble is one
   procedure, and the base's ECO tail rebuilt r43's database byte for byte.
 
