@@ -36,18 +36,7 @@ step d3_views_bad make d3-views-bad
 step d3_signoff bash -c "flock build/level/record.lock signoff run signoff/pbs_3pass.toml --record --out build/signoff/pbs_3pass -j 7 | tee build/level/3pass_signoff.log; exit \${PIPESTATUS[0]}"
 
 # Own checks of what the command does not measure, each with its bad case
-step d3_clock make d3-clock-report
-step d3_clock_bad make d3-clock-report-bad
-step d3_skew_table make d3-skew-table
-step d3_skew_table_bad make d3-skew-table-bad
-step d3_scan make d3-scan-sim
-step d3_scan_bad make d3-scan-sim-bad
-step d3_four_state make d3-four-state
-step d3_four_state_bad make d3-four-state-bad
-step d3_targets make d3-targets
-step d3_targets_bad make d3-targets-bad
-step d3_idle_power make d3-idle-power
-step d3_idle_power_bad make d3-idle-power-bad
+own_checks d3
 
 echo "signoff 3pass took $(( (SECONDS - start) / 60 )) min"
 summary "signoff 3pass"

@@ -26,18 +26,7 @@ step rc_views_bad make rc-views-bad
 step rc_signoff bash -c "flock build/level/record.lock signoff run signoff/pbs_3pass_read_clear.toml --record --out build/signoff/pbs_3pass_read_clear -j 7 | tee build/level/read_clear_signoff.log; exit \${PIPESTATUS[0]}"
 
 # The derivative's own checks on the ECO build, each with its bad case
-step rc_clock make rc-clock-report
-step rc_clock_bad make rc-clock-report-bad
-step rc_skew_table make rc-skew-table
-step rc_skew_table_bad make rc-skew-table-bad
-step rc_scan make rc-scan-sim
-step rc_scan_bad make rc-scan-sim-bad
-step rc_four_state make rc-four-state
-step rc_four_state_bad make rc-four-state-bad
-step rc_targets make rc-targets
-step rc_targets_bad make rc-targets-bad
-step rc_idle_power make rc-idle-power
-step rc_idle_power_bad make rc-idle-power-bad
+own_checks rc
 
 echo "signoff read_clear took $(( (SECONDS - start) / 60 )) min"
 summary "signoff read_clear"
