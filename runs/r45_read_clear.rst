@@ -80,11 +80,16 @@ What is open
 ------------
 
 - The one-cycle clear path misses at SS by about 300 ps in both attempts.
-  The next attempt joins the decode to nets that the synthesized logic
-  already has (the queue's drop and the read multiplexer's path decode),
-  found by their function as the clip-count ECO's cone step does, so that
-  fewer spare gates stand on the path; a register stage stays the fallback,
-  with the restart rule that the interface will then need.
+  The read needs an AND of nine register bits and the queue's room, which
+  takes at least five levels of two-input spare gates before the clear and
+  four after it; at 45 to 90 ps for each RVT spare gate that leaves the
+  one-cycle path short even with the fewest levels, so a third attempt of
+  the same kind was not made. The next attempt is the register stage that
+  the plan gives as its answer. With it the counter restarts one edge later
+  from the flags of both edges, and a read taken while the clear is pending
+  can no longer simply return zero when the edge after the read was a
+  datapath edge, so the interface's rules and the bench must be written for
+  the stage first.
 - The views of the ECO build were not built, and its sign-off run covered
   only the checks below; the own checks were not run on it.
 
