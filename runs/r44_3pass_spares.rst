@@ -58,6 +58,13 @@ have made the register mean of the ECO's clock steps -INF. The register
 mean, the clock chain and the clock report leave them out. The base has
 neither case, so its steps pick as before.
 
+The base runs the same scripts, so its stages were run again on r43's
+databases of the base with the changed scripts, on the base's eight threads:
+global placement with scan stitching, which now sources the spare script
+(``3_3_place_gp.odb``), the clock tree stage with the schedule's join
+(``4_1_cts.odb``) and the timing ECO's clock step with its register mean
+(``eco/2_clock.odb``). Each database is byte for byte r43's.
+
 Timing
 ------
 
