@@ -62,8 +62,9 @@ The base runs the same scripts, so its stages were run again on r43's
 databases of the base with the changed scripts, on the base's eight threads:
 global placement with scan stitching, which now sources the spare script
 (``3_3_place_gp.odb``), the clock tree stage with the schedule's join
-(``4_1_cts.odb``) and the timing ECO's clock step with its register mean
-(``eco/2_clock.odb``). Each database is byte for byte r43's.
+(``4_1_cts.odb``), the timing ECO's clock step with its register mean
+(``eco/2_clock.odb``) and its first route, whose step gained the metal-only
+switch (``eco/5_route.odb``). Each database is byte for byte r43's.
 
 Timing
 ------
