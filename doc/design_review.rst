@@ -815,7 +815,9 @@ can list several tests, each starting from its own reset.
      - minor
      - The spares stay after global placement, as planned, and the
        derivative's relayout is compared with release 1.3's layout.
-     - setup, hold and schedule figures of the derivative's run against r42
+     - setup, hold and schedule figures of the derivative's run against r42:
+       in r44 setup at SS is -5.3 ps against +4.8 ps on the same path, hold
+       and the schedule are as good or better; open
    * - 86
      - The clear-pending state is outside the scan chains and can be set
        when shift ends.
