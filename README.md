@@ -128,8 +128,8 @@ design and bench checks of each patched copy (the clip-count ECO, the
 derivative and the clear-on-read ECO), the flow through global placement of
 the base and the derivative with the early sign-off run, the floorplan,
 scan and spare checks and their damaged copies. In a clean clone of commit
-bb9f7d9, with a layout run of the derivative beside it, `.ci/run` passed its
-26 steps in 31 min (1,885 s with the packages step).
+9838e1d on this machine, `.ci/run` passed its 26 steps in 31 min (1,843 s
+with the packages step).
 
 The full sign-off of the level is:
 
