@@ -163,6 +163,14 @@ What is open
   ``LOG_L`` register to that pass's ``floored`` registers, whose clock is
   about 79 ps early of the bank's), after the spares pushed the logic of
   the band aside. This is the first attempt at the layout with spares.
+  The sign-off report gives the cause: the launching ``LOG_L`` register's
+  clock arrives at 311.5 ps (behind the bank's active gate, near the
+  register mean of 301 ps) and the capturing ``floored[11]`` register's at
+  230.8 ps, 80.7 ps earlier, behind pass 2's gate of path 0; the data path
+  takes 637 ps. The planned next attempt moves those ``floored`` registers'
+  leaves later by a group row of the skew schedule, which the clock step
+  and the clock report already handle, within the hold of the paths that
+  they launch.
 - One placement buffer's net breaks the 320 ps slew limit at its far pins.
 - The views in views/3pass/ are release 1.3's, and the skew table in the
   document "Skew schedule of the three-pass derivative" was put back to
