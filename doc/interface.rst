@@ -519,10 +519,14 @@ dropped for its CRC clear nothing.
 An accepted read is one that the queue takes, that is, not one dropped on a
 full queue (see "Read responses"), even where a response starts on the same
 edge. A read whose CRC byte is sampled at edge *c* takes the count as it
-stands after edge *c* + 1, as at revision 1. The counter then restarts at edge
-*c* + 2: it loads that edge's slot flag (0 or 1) in place of adding it. So a
-slot counted at edge *c* + 1 is in this read, and every slot counted from
-edge *c* + 2 on is in the next one.
+stands after edge *c* + 1, as at revision 1. The clear then passes one
+register stage, and the counter restarts at the first datapath edge after
+edge *c* + 2, which is edge *c* + 3 while the datapath clock runs. At the
+restart the counter loads the slot flags of the edges that the stage spans,
+in place of adding to its count: the flag of edge *c* + 2 if that edge was a
+datapath edge, plus the flag of the restarting edge itself, so it loads 0, 1
+or 2. A slot counted at edge *c* + 1 is therefore in this read, and every
+slot counted from edge *c* + 2 on is in the next one.
 
 .. list-table::
    :header-rows: 1
@@ -533,20 +537,27 @@ edge *c* + 2 on is in the next one.
    * - edge *c* + 1 or earlier
      - this read, which returns the count including it
    * - edge *c* + 2
-     - the next read; the count after edge *c* + 2 is 1
+     - the next read. The counter adds it at edge *c* + 2 as usual, and the
+       restart at edge *c* + 3 loads it again, so the count after edge
+       *c* + 3 is 1 or 2
    * - edge *c* + 3
      - the next read; the count after edge *c* + 3 is 2 if the slot counted
-       at edge *c* + 2 was clipped, otherwise 1
+       at edge *c* + 2 was clipped as well, otherwise 1
 
 The counter runs on the datapath clock, behind the root gate, while the
-register bank runs on the ungated clock. If edge *c* + 2 is not a datapath
-edge, the clear is held *pending*, and the first datapath edge after it loads
-that edge's slot flag. No slot is
-counted in between, because none leaves while the gate is closed. A read of
-``CLIPS`` whose value is taken while its path's clear is pending returns zero,
-which is exact for the same reason, and the clear stays pending. A read taken
-after the edge that applied the clear returns the slots counted from that
-edge on.
+register bank runs on the ungated clock. From edge *c* + 2 until the datapath
+edge that restarts the counter, the path's clear is *pending*. If the gate
+closes before that edge, the clear stays pending while it is closed, and the
+first datapath edge after it restarts the counter. No slot leaves and no slot
+is counted while the gate is closed, so the restart loads the flag of edge
+*c* + 2 only if that edge was itself a datapath edge. A read of ``CLIPS``
+whose value is taken while its path's clear is pending returns zero and
+starts no clear of its own, which is exact: the slots counted since the
+pending clear's read are all loaded by the restart and reported by a later
+read. A read whose value is taken after the restarting edge returns the
+slots counted from edge *c* + 2 on. Two reads are at least 13 edges apart (a
+packet of seven bytes and six idle bytes), so with the clock running a read
+never finds the previous read's clear pending.
 
 .. list-table::
    :header-rows: 1
@@ -555,15 +566,20 @@ edge on.
    * - case
      - outcome
    * - a read whose CRC byte is sampled at the last edge before the gate
-       closes
+       closes, so that edge *c* + 1 is the last datapath edge
      - returns the count after edge *c* + 1; the clear stays pending until
-       the gate opens, and the opening edge loads its slot flag
+       the gate opens, and the opening edge loads its own slot flag
+   * - a read whose CRC byte is sampled one edge earlier, so that edge *c* + 2
+       is the last datapath edge
+     - returns the count after edge *c* + 1; the counter adds the flag of
+       edge *c* + 2, the clear stays pending until the gate opens, and the
+       opening edge loads the flag of edge *c* + 2 plus its own
    * - reads while the gate is closed
      - each returns zero, and the clear stays pending
    * - a read across the gate opening
      - a value taken after the opening edge returns the slots counted from
-       that edge on, starting with its slot flag; one taken before it returns
-       zero
+       the pending clear's edge *c* + 2 on, as the restart loaded them; one
+       taken before it returns zero
    * - a read dropped on a full queue
      - clears nothing; the count carries on and the next accepted read
        returns it
@@ -577,8 +593,8 @@ edge on.
        queued are lost, and the slots that they held are in no read
    * - a ``clk_frm`` reset with a clear pending
      - the counts are kept, and so is the pending clear until the next
-       ``clk_dfe`` edge, which applies it, because the root gate is open
-       throughout the reset
+       ``clk_dfe`` edge, which restarts the counter as above, because the
+       root gate is open throughout the reset
    * - a restart (an ``APPLY`` that changes the gate settings) with a clear
        pending or a read in flight
      - the clear and the read act as without the restart, which leaves the
@@ -587,8 +603,8 @@ edge on.
      - responses leave only on datapath edges (see "Read responses"), so the
        fifth finds four waiting, is dropped and clears nothing
    * - a scan test
-     - the clear-pending state is outside the scan chains and is left random
-       by shift, so functional use after scan starts with a ``clk_dfe``
+     - the clear-pending state and the stage's registers are outside the
+       scan chains and are left random by shift, so functional use after scan starts with a ``clk_dfe``
        reset, as for every register
 
 APPLY
@@ -789,7 +805,8 @@ Where requests meet
    * - a read of ``CLIPS`` and a count of a clipped slot on edge *c* + 1
      - the read returns the incremented count; a count at edge *c* + 2 or
        later is left to the next read. At revision 2 the read also clears
-       the count at edge *c* + 2 (see "Clear on read")
+       the count, which restarts at edge *c* + 3 from the flags of edges
+       *c* + 2 and *c* + 3 (see "Clear on read")
    * - a read when the response queue is full
      - dropped and counted, even if a response starts on that edge
    * - a read when the queue has room, while a response is leaving

@@ -1,54 +1,59 @@
 diff -ru a/rtl/pbs.sv b/rtl/pbs.sv
---- a/rtl/pbs.sv	2026-12-26 11:57:49.558958863 +0000
-+++ b/rtl/pbs.sv	2026-12-26 12:05:11.178156888 +0000
-@@ -63,6 +63,7 @@
+--- a/rtl/pbs.sv	2026-12-26 17:57:25.642172651 +0000
++++ b/rtl/pbs.sv	2026-12-26 17:57:40.561168784 +0000
+@@ -63,6 +63,8 @@
    logic force_on;
    logic [15:0] drain;
    logic [1:0][15:0] clips;
 +  logic [1:0] clips_clear;
++  logic [1:0] clips_spanned;
  
    // Clocks and resets
    pbs_clocks u_clocks (
-@@ -99,6 +100,7 @@
+@@ -99,6 +101,8 @@
      .out_valid_next(out_valid_next),
      .gate_enable(gate_enable),
      .clips(clips),
 +    .clips_clear(clips_clear),
++    .clips_spanned(clips_spanned),
      .main_tuser_next(main_tuser_next),
      .th_on(th_on),
      .th_off(th_off),
-@@ -167,7 +169,8 @@
+@@ -167,7 +171,9 @@
      .main_tuser(main0_tuser),
      .peak_tdata(peak0_tdata),
      .peak_tvalid(peak0_tvalid),
 -    .clips(clips[0])
 +    .clips(clips[0]),
-+    .clips_clear(clips_clear[0])
++    .clips_clear(clips_clear[0]),
++    .clips_spanned(clips_spanned[0])
    );
  
    // Path 1
-@@ -201,7 +204,8 @@
+@@ -201,7 +207,9 @@
      .main_tuser(),
      .peak_tdata(peak1_tdata),
      .peak_tvalid(peak1_tvalid),
 -    .clips(clips[1])
 +    .clips(clips[1]),
-+    .clips_clear(clips_clear[1])
++    .clips_clear(clips_clear[1]),
++    .clips_spanned(clips_spanned[1])
    );
    /* verilator lint_on PINCONNECTEMPTY */
  
 diff -ru a/rtl/pbs_config.sv b/rtl/pbs_config.sv
---- a/rtl/pbs_config.sv	2026-12-26 11:57:49.559346600 +0000
-+++ b/rtl/pbs_config.sv	2026-12-26 12:05:11.179986279 +0000
-@@ -14,6 +14,7 @@
+--- a/rtl/pbs_config.sv	2026-12-26 17:57:25.642274822 +0000
++++ b/rtl/pbs_config.sv	2026-12-26 17:57:40.562875535 +0000
+@@ -14,6 +14,8 @@
    input  logic out_valid_next,
    input  logic gate_enable,
    input  logic [1:0][15:0] clips,
 +  output logic [1:0] clips_clear,
++  output logic [1:0] clips_spanned,
    output logic [7:0] main_tuser_next,
    output logic [1:0][31:0] th_on,
    output logic [1:0][31:0] th_off,
-@@ -382,7 +383,7 @@
+@@ -382,7 +384,7 @@
        OFFSET_W_IM: path_value[15:0] = active_view ? w_im[path_index] : shadow_w_im[path_index];
        OFFSET_G_MAIN: path_value[15:0] = active_view ? g_main[path_index] : shadow_g_main[path_index];
        OFFSET_GATE_LAT: path_value[9:0] = gate_latency[path_index];
@@ -57,21 +62,25 @@ diff -ru a/rtl/pbs_config.sv b/rtl/pbs_config.sv
        default: begin
          for (int pass = 0; pass < PASSES; pass++) begin
            if (offset == OFFSET_PASS + 4'(pass)) begin
-@@ -394,6 +395,41 @@
+@@ -394,6 +396,49 @@
      endcase
    end
  
 +  // Clear a clip count on an accepted read
-+  // The counters sit behind the root gate, so a clear that meets no datapath
-+  // edge stays pending until the gate passes one. A toggle on this clock marks
-+  // each new clear, and its copy on the gated clock follows it on datapath
-+  // edges only, like the counters; the clear is pending while they differ. A
-+  // read of the count meanwhile returns zero.
++  // The clear passes one register stage. A toggle on this clock marks each
++  // new clear at the edge that takes the read's value, and its copy on the
++  // gated clock loads the toggle on datapath edges only, like the counters,
++  // so the clear is pending from that edge until the next datapath edge,
++  // which restarts the counter. A read of the count meanwhile returns zero
++  // and starts no clear. The spanned flag records that the last datapath
++  // edge was a new clear's own edge, whose slot flag the counter then loads
++  // again at the restart.
 +  logic [1:0] clear_request;
++  logic [1:0] clear_start;
 +  logic [1:0] clear_pending;
 +  logic [1:0] clear_toggle;
-+  logic [1:0] clear_toggle_next;
 +  logic [1:0] clear_taken;
++  logic [1:0] clear_spanned;
 +
 +  for (genvar path = 0; path < 2; path++) begin : g_clips_clear
 +    assign clear_request[path] = command_read && !read_drop && path_selected
@@ -79,74 +88,96 @@ diff -ru a/rtl/pbs_config.sv b/rtl/pbs_config.sv
 +  end
 +
 +  assign clear_pending = clear_toggle ^ clear_taken;
-+  assign clear_toggle_next = clear_toggle ^ (clear_request & ~clear_pending);
-+  assign clips_clear = clear_request | clear_pending;
++  assign clear_start = clear_request & ~clear_pending;
++  assign clips_clear = clear_pending;
++  assign clips_spanned = clear_spanned;
 +
 +  always_ff @(posedge clk) begin
 +    if (reset)
 +      clear_toggle <= '0;
 +    else
-+      clear_toggle <= clear_toggle_next;
++      clear_toggle <= clear_toggle ^ clear_start;
 +  end
 +
 +  always_ff @(posedge clk_gated) begin
-+    if (reset)
++    if (reset) begin
 +      clear_taken <= '0;
-+    else
-+      clear_taken <= clear_toggle_next;
++      clear_spanned <= '0;
++    end else begin
++      clear_taken <= clear_toggle;
++      clear_spanned <= clear_start;
++    end
 +  end
 +
    // Read any register
    assign status = {gate_enable, gate_hold, status_limit, status_range, status_refused};
  
 diff -ru a/rtl/pbs_drive.sv b/rtl/pbs_drive.sv
---- a/rtl/pbs_drive.sv	2026-12-26 11:57:49.559737073 +0000
-+++ b/rtl/pbs_drive.sv	2026-12-26 12:05:11.179073357 +0000
-@@ -18,7 +18,8 @@
+--- a/rtl/pbs_drive.sv	2026-12-26 17:57:25.642356836 +0000
++++ b/rtl/pbs_drive.sv	2026-12-26 17:57:40.562348116 +0000
+@@ -18,7 +18,9 @@
    output logic [7:0]  main_tuser,
    output logic [31:0] peak_tdata,
    output logic        peak_tvalid,
 -  output logic [15:0] clips
 +  output logic [15:0] clips,
-+  input  logic        clips_clear
++  input  logic        clips_clear,
++  input  logic        clips_spanned
  );
  
    // Limit a rounded value to +-32767
-@@ -255,6 +256,8 @@
+@@ -252,9 +254,23 @@
+       slot_clipped <= out_valid_next && (main_clipped[1] || clipped(peak_sum_i) || clipped(peak_sum_q));
+   end
+ 
++  // The slot flag of the last datapath edge
++  // A clear restarts the counter one datapath edge after the read took its
++  // value. Where that earlier edge was the read's own (clips_spanned), its
++  // flag, already added to the count that the read did not see, is loaded
++  // again with the restarting edge's flag. It needs no reset, because it acts
++  // only with clips_spanned, which the reset clears.
++  logic slot_clipped_last;
++
++  always_ff @(posedge clk) begin
++    slot_clipped_last <= slot_clipped;
++  end
++
    always_ff @(posedge clk) begin
      if (reset)
        clips <= '0;
 +    else if (clips_clear)
-+      clips <= 16'(slot_clipped);
++      clips <= 16'(slot_clipped) + 16'(clips_spanned && slot_clipped_last);
      else if (slot_clipped && clips != 16'hFFFF)
        clips <= clips + 16'd1;
    end
 diff -ru a/rtl/pbs_path.sv b/rtl/pbs_path.sv
---- a/rtl/pbs_path.sv	2026-12-26 11:57:49.559927190 +0000
-+++ b/rtl/pbs_path.sv	2026-12-26 12:05:11.178612833 +0000
-@@ -28,7 +28,8 @@
+--- a/rtl/pbs_path.sv	2026-12-26 17:57:25.642426477 +0000
++++ b/rtl/pbs_path.sv	2026-12-26 17:57:40.561625911 +0000
+@@ -28,7 +28,9 @@
    output logic [7:0]            main_tuser,
    output logic [31:0]           peak_tdata,
    output logic                  peak_tvalid,
 -  output logic [15:0]           clips
 +  output logic [15:0]           clips,
-+  input  logic                  clips_clear
++  input  logic                  clips_clear,
++  input  logic                  clips_spanned
  );
  
    // A reset restarts the gate pipeline too
-@@ -120,7 +121,8 @@
+@@ -120,7 +122,9 @@
      .main_tuser     (main_tuser),
      .peak_tdata     (peak_tdata),
      .peak_tvalid    (peak_tvalid),
 -    .clips          (clips)
 +    .clips          (clips),
-+    .clips_clear    (clips_clear)
++    .clips_clear    (clips_clear),
++    .clips_spanned  (clips_spanned)
    );
  
  endmodule
 diff -ru a/rtl/pbs_pkg.sv b/rtl/pbs_pkg.sv
---- a/rtl/pbs_pkg.sv	2026-12-26 11:57:49.559969018 +0000
-+++ b/rtl/pbs_pkg.sv	2026-12-26 12:05:11.176480012 +0000
+--- a/rtl/pbs_pkg.sv	2026-12-26 17:57:25.642486980 +0000
++++ b/rtl/pbs_pkg.sv	2026-12-26 17:57:25.650175122 +0000
 @@ -40,7 +40,7 @@
    localparam logic [3:0] OFFSET_CLIPS = 4'hC;
  
