@@ -15,6 +15,10 @@ ECO_SWAP_HOLD_GUARD ?= 40
 ECO_LEAF_SLEW ?= 60
 ECO_SWAP_REGISTERS ?= 0
 ECO_REFIT ?= 0
+ECO_CLOSE ?= 0
+# The kit's Liberty sets max_transition to 320 ps on cell inputs
+ECO_SLEW_LIMIT ?= 320
+ECO_SLEW_MARGIN ?= 5
 
 ECO_OPENROAD = nice -n 10 openroad -no_init -no_splash -exit
 ECO_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PBS_ROOT=$(PBS_ROOT) \
@@ -141,7 +145,15 @@ endif
 		*) echo "eco: no choice after the swaps"; exit 1 ;; \
 	esac
 
-	@# Hand the result to the later stages
+ifeq ($(ECO_CLOSE),1)
+	@$(MAKE) --no-print-directory eco-close
+endif
+
+	@$(MAKE) --no-print-directory eco-handover
+
+# Hand the result to the later stages
+.PHONY: eco-handover
+eco-handover:
 	cp $(ECO_DIR)/result.odb $(ECO_RESULTS)/5_2_route.odb
 	@if [ -f $(ECO_RESULTS)/5_2_route_noeco.sdc ]; then \
 		cp $(ECO_RESULTS)/5_2_route_noeco.sdc $(ECO_RESULTS)/5_2_route.sdc; \
@@ -150,6 +162,52 @@ endif
 	fi
 	@cksum < $(ECO_RESULTS)/5_2_route.odb > $(ECO_DIR)/output.sum
 	@echo "eco: wrote $(ECO_RESULTS)/5_2_route.odb"
+
+# Close the last misses on the result: slew splits, then launch clock swaps
+# Nets whose far pins come within ECO_SLEW_MARGIN percent of the slew limit
+# are split (flow/eco_split.tcl) and routed; the launching clock branches of
+# the paths still below ECO_SWAP_MARGIN are then swapped faster
+# (flow/eco_launch.tcl) on the routed wires, and the swaps stay only where
+# a session of their own times setup at SS better. Off unless ECO_CLOSE is 1
+# (the base's ECO leaves it off, so that it rebuilds as before). The tail can
+# run again on its own from the swap step's result (closed_input.odb).
+.PHONY: eco-close eco-close-split-route eco-close-launch
+eco-close:
+	@if [ ! -f $(ECO_DIR)/closed_input.odb ] || ! cmp -s $(ECO_DIR)/result.odb $(ECO_DIR)/closed.odb; then \
+		cp $(ECO_DIR)/result.odb $(ECO_DIR)/closed_input.odb; fi
+	@rm -f $(ECO_DIR)/split*
+	$(call eco_step,13_split_list,4,ECO_STEP=extract ECO_INPUT=$(ECO_DIR)/closed_input.odb ECO_SPEF=$(ECO_DIR)/split_input.spef ECO_INVENTORY=$(ECO_DIR)/split_inventory.txt)
+	$(call eco_step,13_split,4,ECO_STEP=split ECO_INPUT=$(ECO_DIR)/closed_input.odb ECO_SPEF=$(ECO_DIR)/split_input.spef ECO_OUTPUT=$(ECO_DIR)/split.odb \
+		ECO_SPLIT_COUNT=$(ECO_DIR)/split_count.txt ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN))
+	@count="$$(cat $(ECO_DIR)/split_count.txt)"; \
+	if [ "$$count" = 0 ]; then \
+		echo "eco: no net to split"; \
+		cp $(ECO_DIR)/closed_input.odb $(ECO_DIR)/split_route.odb; cp $(ECO_DIR)/split_input.spef $(ECO_DIR)/split_route.spef; \
+	elif [ "$$count" -gt 0 ] 2>/dev/null; then \
+		$(MAKE) --no-print-directory eco-close-split-route; \
+	else \
+		echo "eco: unreadable split count '$$count'"; exit 1; \
+	fi
+	@$(MAKE) --no-print-directory eco-close-launch
+
+# The launch clock swaps alone, on the split step's routed result
+eco-close-launch:
+	@rm -f $(ECO_DIR)/launch* $(ECO_DIR)/closed.odb $(ECO_DIR)/close_choice.txt $(ECO_DIR)/judge_split.txt $(ECO_DIR)/judge_launch.txt
+	$(call eco_step,14_launch,4,ECO_STEP=launch ECO_INPUT=$(ECO_DIR)/split_route.odb ECO_SPEF=$(ECO_DIR)/split_route.spef ECO_OUTPUT=$(ECO_DIR)/launch.odb)
+	$(call eco_step,14_judge_split,4,ECO_STEP=judge ECO_INPUT=$(ECO_DIR)/split_route.odb ECO_SPEF=$(ECO_DIR)/split_route.spef ECO_JUDGE=$(ECO_DIR)/judge_split.txt)
+	$(call eco_step,14_judge_launch,4,ECO_STEP=judge ECO_INPUT=$(ECO_DIR)/launch.odb ECO_SPEF=$(ECO_DIR)/split_route.spef ECO_JUDGE=$(ECO_DIR)/judge_launch.txt)
+	@python3 $(PBS_ROOT)/flow/eco_choose.py $(ECO_DIR)/judge_split.txt $(ECO_DIR)/judge_launch.txt split "launch swaps" > $(ECO_DIR)/close_choice.txt
+	@cat $(ECO_DIR)/close_choice.txt
+	@case "$$(head -1 $(ECO_DIR)/close_choice.txt)" in \
+		"split kept") cp $(ECO_DIR)/split_route.odb $(ECO_DIR)/closed.odb ;; \
+		"launch swaps kept") cp $(ECO_DIR)/launch.odb $(ECO_DIR)/closed.odb ;; \
+		*) echo "eco: no choice after the launch swaps"; exit 1 ;; \
+	esac
+	cp $(ECO_DIR)/closed.odb $(ECO_DIR)/result.odb
+
+eco-close-split-route:
+	$(call eco_step,13_split_route,$(ECO_ROUTE_THREADS),ECO_STEP=route ECO_INPUT=$(ECO_DIR)/split.odb ECO_OUTPUT=$(ECO_DIR)/split_route.odb ECO_INVENTORY=$(ECO_DIR)/split_inventory.txt)
+	$(call eco_step,13_split_extract,4,ECO_STEP=extract ECO_INPUT=$(ECO_DIR)/split_route.odb ECO_SPEF=$(ECO_DIR)/split_route.spef ECO_INVENTORY=$(ECO_DIR)/split_route_inventory.txt)
 
 # Refit the macro clock pins that the routes moved out of reach
 # Where the chosen round leaves a macro clock pin outside its window for every

@@ -59,6 +59,17 @@ proc eco_load {odb corners mode spef} {
   eco_note "loaded [file tail $odb] at $corners in $mode mode"
 }
 
+# The same cell one threshold voltage faster, or "" at SLVT
+proc faster {master} {
+  if {[regexp {^(.*_ASAP7_75t_)R$} $master -> base]} {
+    return ${base}L
+  }
+  if {[regexp {^(.*_ASAP7_75t_)L$} $master -> base]} {
+    return ${base}SL
+  }
+  return ""
+}
+
 # Worst slack in ps and the count of endpoints below a margin
 proc eco_slack {kind {margin 0.0}} {
   set side [expr {$kind eq "setup" ? "max" : "min"}]

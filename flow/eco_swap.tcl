@@ -5,16 +5,6 @@ set block [ord::get_db_block]
 eco_report_slack setup "func SS before swaps"
 eco_report_slack hold "func SS before swaps"
 
-proc faster {master} {
-  if {[regexp {^(.*_ASAP7_75t_)R$} $master -> base]} {
-    return ${base}L
-  }
-  if {[regexp {^(.*_ASAP7_75t_)L$} $master -> base]} {
-    return ${base}SL
-  }
-  return ""
-}
-
 # Speed up the cells of each failing path
 # The repairs are timed before their new wires exist, and the routed result
 # lost up to 17 ps on a few paths (r16). A swap keeps every wire, so the cells

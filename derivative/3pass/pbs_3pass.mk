@@ -94,15 +94,22 @@ d3-clean:
 # ran from the pass 2 LOG_L registers of the bank, clocked 79 ps after their
 # capture registers.
 D3_ECO = $(MAKE) --no-print-directory ECO_RESULTS=$(D3_RESULTS) PBS_ROOT=$(D3_SRC) ECO_ROUTE_THREADS=$(D3_THREADS) \
-	ECO_SWAP_REGISTERS=1 ECO_REFIT=1
+	ECO_SWAP_REGISTERS=1 ECO_REFIT=1 ECO_CLOSE=1
 
-.PHONY: d3-eco d3-eco-bad d3-eco-swaps
+.PHONY: d3-eco d3-eco-bad d3-eco-swaps d3-eco-close d3-eco-close-launch
 
 d3-eco:
 	$(D3_ECO) flow-eco
 
 d3-eco-swaps:
 	$(D3_ECO) eco-swaps
+
+# The ECO's last tail alone, from the swap step's result
+d3-eco-close:
+	$(D3_ECO) eco-close eco-handover
+
+d3-eco-close-launch:
+	$(D3_ECO) eco-close-launch eco-handover
 
 d3-eco-bad:
 	$(D3_ECO) flow-eco-bad
