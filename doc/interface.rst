@@ -565,12 +565,12 @@ never finds the previous read's clear pending.
 
    * - case
      - outcome
-   * - a read whose CRC byte is sampled at the last edge before the gate
-       closes, so that edge *c* + 1 is the last datapath edge
+   * - a read whose edge *c* + 1 is the last datapath edge before the gate
+       closes
      - returns the count after edge *c* + 1; the clear stays pending until
        the gate opens, and the opening edge loads its own slot flag
-   * - a read whose CRC byte is sampled one edge earlier, so that edge *c* + 2
-       is the last datapath edge
+   * - a read whose edge *c* + 2 is the last datapath edge before the gate
+       closes
      - returns the count after edge *c* + 1; the counter adds the flag of
        edge *c* + 2, the clear stays pending until the gate opens, and the
        opening edge loads the flag of edge *c* + 2 plus its own

@@ -891,23 +891,25 @@ Clear path
 
 The register bank forms a clear request for a path in the cycle in which an
 accepted read of that path's ``CLIPS`` takes its value, the cycle that ends
-with edge *c* + 2. The request and the path's clear-pending state are ORed
-into the clear, which the drive stage's counter sees on the same edge. On an
-edge with the clear high the counter loads its slot flag, otherwise it counts
-as in release 1.2. The reset still wins over both.
+with edge *c* + 2. A request that finds no clear pending starts a new clear,
+which passes one register stage before it reaches the counter. On a
+datapath edge with the path's clear pending, the counter loads the sum of
+its slot flag and, where the previous datapath edge started the clear, that
+edge's flag, which a last-flag register beside the counter keeps. Otherwise
+it counts as in release 1.2. The reset wins over both.
 
-The clear-pending state of a path is two registers. A toggle on the bank's
-ungated clock inverts on each request that finds no clear pending. Its copy
-runs on the gated datapath clock, like the counters, and loads the toggle's
-next value, so it follows the toggle only on datapath edges. The clear is
-pending while the two differ. Because the copy and the counters take the same
-gated edges, they can't disagree about which edge applied a clear, even when
-the gate's enable changes asynchronously (a ``clk_frm`` reset asserted with
-the gate closed). A single register that sampled the gate's enable at the end
-of the ungated tree could see an edge that the gate had not passed. A
-``clk_dfe`` reset clears both registers, and the gate is open throughout it.
-The read multiplexer returns zero for ``CLIPS`` while the path's clear is
-pending.
+The stage of a path is four registers. A toggle on the bank's ungated clock
+inverts on each new clear. Its copy runs on the gated datapath clock, like
+the counters, and loads the toggle, so it follows the toggle only on
+datapath edges, and the clear is pending while the two differ. Because the
+copy and the counters take the same gated edges, they can't disagree about
+which edge restarted the counter, even when the gate's enable changes
+asynchronously (a ``clk_frm`` reset asserted with the gate closed). A single
+register that sampled the gate's enable at the end of the ungated tree could
+see an edge that the gate had not passed. The spanned flag, also on the gated
+clock, loads the new clear on each datapath edge, so at the restart it tells
+whether the previous datapath edge was the read's own edge *c* + 2. The read
+multiplexer returns zero for ``CLIPS`` while the path's clear is pending.
 
 .. list-table::
    :header-rows: 1
@@ -917,47 +919,57 @@ pending.
      - next state
    * - ``clear_toggle[p]``
      - ``clk_dfe``, ungated
-     - 0 in reset, otherwise toggle XOR (request AND NOT pending)
+     - 0 in reset, otherwise toggle XOR new clear
    * - ``clear_taken[p]``
      - ``clk_dfe``, behind the root gate
-     - the same next state as ``clear_toggle[p]``
+     - 0 in reset, otherwise ``clear_toggle[p]``
+   * - ``clear_spanned[p]``
+     - ``clk_dfe``, behind the root gate
+     - 0 in reset, otherwise the new clear
+   * - ``slot_clipped_last`` of path *p*
+     - ``clk_dfe``, behind the root gate
+     - the slot flag, with no reset
    * - pending
      - none, combinational
      - ``clear_toggle[p]`` XOR ``clear_taken[p]``
+   * - new clear
+     - none, combinational
+     - request AND NOT pending
 
-The RTL writes both registers with a synchronous reset from the
+The RTL writes the first three with a synchronous reset from the
 synchronized ``clk_dfe`` reset. In the ECO they are spare flip-flops, which
-have no reset pin and no scan, so their shared next state passes through a
-spare ``NOR2`` of its inverse and the reset. They are outside the scan chains,
-so they hold random values after scan shift, and functional use after a scan
-test starts with a ``clk_dfe`` reset, as the interface requires for every
-register. The ECO joins the toggle to the nearest leaf of the ungated clock
-among the bank's registers, and the copy to the nearest leaf of the gated
-clock among them, each a leaf that the tree's buffers alone join to its clock.
-Neither leaf has a macro clock pin of the skew schedule, and the run record
-gives the arrival of every sink on both leaves before and after the ECO.
+have no reset pin and no scan, so each one's next state passes through a
+spare ``NOR2`` of its inverse and the reset. The last-flag register needs no
+reset, because the counter uses it only together with the spanned flag,
+which the reset clears. All four are outside the scan chains, so they hold
+random values after scan shift, and functional use after a scan test starts
+with a ``clk_dfe`` reset, as the interface requires for every register. The
+ECO joins the toggle to the nearest leaf of the ungated clock among the
+bank's registers, the copy and the spanned flag to the nearest leaves of the
+gated clock among them, and the last-flag register to the nearest leaf of
+the gated clock among the drive stage's registers, each a leaf that the
+tree's buffers alone join to its clock. Neither kind of leaf has a macro
+clock pin of the skew schedule, and the run record gives the arrival of every
+sink on the joined leaves before and after the ECO.
 
-The clear crosses from the bank at the west end of the logic band to the
-counters, in one cycle. Placement put the counters near the middle of the
-band, about 60 um east of the bank, between the bank that reads them and the
-slot flags at the east end. The clear is formed from the registers of the
-read: the decoder's read flag and address, and the queue's pointers, whose
-difference says whether the queue has room. It ends at the counters' D
-inputs, against 788.8 ps at SS less the counter clock's lead over the bank's
-clock. In run r45 this path, through about 13 spare gates, missed at SS by
-about 300 ps, and it is open (see the run record "r45: the clear-on-read ECO
-in metal").
-No register stage is used. A stage would make the counter restart one edge
-later from the flags of both edges, and a read taken at the edge that
-applies a pending clear would then see the count before the restart, so
-exactness would need a record of whether a datapath edge came between the
-read and the clear. The routed path's slack at SS and its hold at FF, in both
-modes, are in the ECO's run record.
+The stage splits the clear at the bank, at the west end of the logic band.
+Placement put the counters near the middle of the band, about 60 um east of
+the bank, between the bank that reads them and the slot flags at the east
+end. The new clear is formed from the registers of the read (the decoder's
+read flag and address, and the queue's pointers, whose difference says
+whether the queue has room) and ends at the stage's registers beside the
+bank. The pending clear and the spanned flag then cross to the counters in a
+cycle of their own. The one-cycle clear of run r45 passed about 13 spare
+gates between the read's registers and the counters and missed at SS by
+about 300 ps (see the run record "r45: the clear-on-read ECO in metal"). The
+routed paths' slack at SS and their hold at FF, in both modes, are in the
+ECO's run record.
 
 Each counter bit's last gate takes the synchronized reset. The ECO moves that
 pin to a net that is also asserted by the clear (an ``OR2`` of reset and
 clear, or its inverse, as the pin's polarity asks), so every bit loads zero
-on a clear. Bit 0 then takes the slot flag through one more ``OR2``. The ID
+on a clear. Bits 0 and 1 then take the two bits of the restart's sum through
+one more ``OR2`` each. The ID
 change needs two gates at the read value's bits 4 and 5 with a decode of
 address 0x00, and the zeroing of a pending read needs one gate at each of the
 read value's bits 15:0, at its driver ahead of the four queue entries.
@@ -984,7 +996,7 @@ saves its database. A step that fails stops the stage.
    through spare buffers, one for every 25 um of straight line. The step
    frees the spare inputs that it uses from their ties, moves the counters'
    reset pins and the read value's loads, and records every spare used and
-   its distance from its cone. It then names the new synthesis's four clear
+   its distance from its cone. It then names the new synthesis's eight clear
    registers after their spare flip-flops (``synth_names.py``).
 4. Route the changed nets with the timing ECO's route step, told that the
    change is metal-only, so that it keeps every cell and the fill in place
@@ -1010,7 +1022,7 @@ database: ports, pins, pin order, outline, placement, clock tree, the base
 layers and the M8 and M9 grid wires. Its only exceptions are the spare
 flip-flops that the ECO joins to a clock, which become new sinks of the
 clock tree. Equivalence is proved against the synthesis of the patched copy,
-with its four clear registers named after the spare flip-flops that hold
+with its eight clear registers named after the spare flip-flops that hold
 them, because the check pairs registers by name.
 The spare flip-flops used are outside the scan chains, and the run record
 lists them. Antennas on the new routes can be mended only by the router's

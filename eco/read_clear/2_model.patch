@@ -1,6 +1,6 @@
 diff -ru -x __pycache__ a/model/constants.py b/model/constants.py
---- a/model/constants.py	2026-12-26 12:07:20.295294045 +0000
-+++ b/model/constants.py	2026-12-26 12:08:19.995538455 +0000
+--- a/model/constants.py	2026-12-26 18:01:18.627190194 +0000
++++ b/model/constants.py	2026-12-26 18:01:18.667148030 +0000
 @@ -11,7 +11,7 @@
  RESTART_SKIP = 4
  G_MAX = 1016
@@ -11,8 +11,8 @@ diff -ru -x __pycache__ a/model/constants.py b/model/constants.py
  # Clocks and queues
  FRAME_RATIO = 10
 diff -ru -x __pycache__ a/model/pbs_model.py b/model/pbs_model.py
---- a/model/pbs_model.py	2026-12-26 12:07:20.295397289 +0000
-+++ b/model/pbs_model.py	2026-12-26 12:08:19.996254378 +0000
+--- a/model/pbs_model.py	2026-12-26 18:01:18.627293478 +0000
++++ b/model/pbs_model.py	2026-12-26 18:10:33.172855422 +0000
 @@ -178,6 +178,7 @@
      applies = []
      framed = []
@@ -39,7 +39,7 @@ diff -ru -x __pycache__ a/model/pbs_model.py b/model/pbs_model.py
      }
  
  
-@@ -638,23 +643,44 @@
+@@ -638,23 +643,49 @@
  
          main = np.where(live, ((main_q & 0xFFFF) << 16) | (main_i & 0xFFFF), 0)
          peak = np.where(live, ((peak_q & 0xFFFF) << 16) | (peak_i & 0xFFFF), 0)
@@ -50,18 +50,19 @@ diff -ru -x __pycache__ a/model/pbs_model.py b/model/pbs_model.py
  
 -def clip_counts(clipped, edge_reset):
 -    # Count a clipped slot at the datapath edge after the one that loaded it, and clear at every edge in reset
-+def clip_counts(clipped, edge_reset, clears):
++def clip_counts(clipped, edge_reset, restarts):
 +    # Count a clipped slot at the datapath edge after the one that loaded it, and clear at every edge in reset.
-+    # An edge that applies a clear loads its slot flag in place of adding it.
++    # A restarting edge loads its own slot flag in place of adding it, and also the flag of the edge
++    # before it when that edge took the clear request.
      counts = np.zeros(len(clipped), dtype=np.int64)
      count = 0
      for edge in range(1, len(clipped)):
-+        flag = bool(clipped[edge - 1])
++        flag = int(bool(clipped[edge - 1]))
          if edge_reset[edge]:
              count = 0
 -        elif clipped[edge - 1]:
-+        elif clears[edge]:
-+            count = int(flag)
++        elif restarts[edge]:
++            count = flag + (int(bool(clipped[edge - 2])) if restarts[edge] == 2 else 0)
 +        elif flag:
              count = min(count + 1, COUNTER_MAX)
          counts[edge] = count
@@ -69,26 +70,30 @@ diff -ru -x __pycache__ a/model/pbs_model.py b/model/pbs_model.py
  
  
 +def clear_edges(control):
-+    # A clear requested at an ungated edge applies at the first datapath edge at or after it, and is
-+    # pending in the cycles between
++    # A clear requested at edge c + 2 passes a register stage and restarts the counter at the first datapath
++    # edge after c + 2. It is pending from edge c + 2 until that edge, and a read whose value was taken while
++    # its path's clear was pending starts none. The restarting edge is marked 2 where edge c + 2 was itself
++    # a datapath edge, so that it loads that edge's flag as well.
 +    cycles = control["cycles"]
 +    edge_clock = control["edge_clock"]
-+    clears = np.zeros((2, edge_clock.size), dtype=bool)
++    restarts = np.zeros((2, edge_clock.size), dtype=np.int64)
 +    pending = np.zeros((2, cycles), dtype=bool)
 +    for cycle, path in control["clear_requests"]:
-+        edge = int(np.searchsorted(edge_clock, cycle, side="left"))
-+        if edge < edge_clock.size:
-+            clears[path, edge] = True
-+            pending[path, cycle:edge_clock[edge]] = True
-+        else:
++        if pending[path, cycle - 1]:
++            continue
++        edge = int(np.searchsorted(edge_clock, cycle, side="right"))
++        if edge == edge_clock.size:
 +            pending[path, cycle:] = True
-+    return clears, pending
++            continue
++        pending[path, cycle:edge_clock[edge]] = True
++        restarts[path, edge] = 2 if edge > 0 and edge_clock[edge - 1] == cycle else 1
++    return restarts, pending
 +
 +
  def hold_at_clock(control, per_edge):
      cycles = control["cycles"]
      edge_clock = control["edge_clock"]
-@@ -666,20 +692,26 @@
+@@ -666,20 +697,26 @@
  def run(stim, weights="flat", **options):
      control = run_control(stim, **options)
      outputs = run_datapath(stim, control, weights)
@@ -96,8 +101,8 @@ diff -ru -x __pycache__ a/model/pbs_model.py b/model/pbs_model.py
 -
 -    # Run the control again to take the counts into CLIPS reads. Nothing that it
 -    # hands to the datapath depends on them, so the datapath result stands.
-+    clears, pending = clear_edges(control)
-+    clips = [hold_at_clock(control, clip_counts(outputs[path][4] > 0, control["edge_reset"], clears[path]))
++    restarts, pending = clear_edges(control)
++    clips = [hold_at_clock(control, clip_counts(outputs[path][4] > 0, control["edge_reset"], restarts[path]))
 +             for path in range(2)]
 +
 +    # Run the control again to take the counts into CLIPS reads. Nothing that it hands to the datapath
@@ -122,8 +127,8 @@ diff -ru -x __pycache__ a/model/pbs_model.py b/model/pbs_model.py
      result["tuser"] = hold_at_clock(control, control["edge_tuser"])
      return result
 diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
---- a/model/scenarios.py	2026-12-26 12:07:20.295470366 +0000
-+++ b/model/scenarios.py	2026-12-26 12:15:11.787279737 +0000
+--- a/model/scenarios.py	2026-12-26 18:01:18.627363810 +0000
++++ b/model/scenarios.py	2026-12-26 18:03:44.929317812 +0000
 @@ -1534,9 +1534,10 @@
      return first - 120, action
  
@@ -169,14 +174,21 @@ diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
      return min(int((limited[path][edge_clock[taken]] > 0).sum()), COUNTER_MAX)
  
  
-@@ -1586,17 +1597,62 @@
+@@ -1586,17 +1597,79 @@
              stim.name, path, edge_clock[x[wrong[0]]], result["limited%d" % path][x[wrong[0]]], want[wrong[0]])
  
  
-+def check_once(stim, result, limited, reads, lost):
++def first_edge_after(result, cycle):
++    # Clock cycle of the first datapath edge after cycle, or the end of the run if there is none
++    control = result["control"]
++    edge = int(np.searchsorted(control["edge_clock"], cycle, side="right"))
++    return int(control["edge_clock"][edge]) if edge < control["edge_clock"].size else control["cycles"]
++
++
++def check_once(stim, result, limited, reads, lost, clears):
 +    # The model's responses and the count left at the end of each reset's span add up to the slots
 +    # built to clip in that span, so each one is in exactly one read. A lost response counts with the
-+    # value that its read took.
++    # value that its read took. While a clear is pending the count still holds that clear's read.
 +    control = result["control"]
 +    answered = [number for number, entry in enumerate(stim.expected_reads) if not entry[2]]
 +    values = {number: int.from_bytes(bytes(body[2:6]), "big")
@@ -193,7 +205,10 @@ diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
 +            reported = sum(values[number] for number, crc, read_path, _ in reads
 +                           if read_path == path and number in values and last_edge(result, crc + 1) >= first
 +                           and crc + 1 <= end)
-+            left = 0 if result["clear_pending%d" % path][end] else int(result["clips%d" % path][end])
++            left = int(result["clips%d" % path][end])
++            held = [number for since, restart, number in clears[path] if since <= end < restart]
++            if held:
++                left -= values[held[0]]
 +            total = clips_due(result, path, limited, end)
 +            assert total < COUNTER_MAX, "%s: path %d saturates" % (stim.name, path)
 +            assert reported + left == total, "%s: path %d reports %d and keeps %d of %d clipped slots by %d" % (
@@ -202,42 +217,49 @@ diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
 +
  def finish_clips(stim, limited, reads):
 -    # Expect every CLIPS read to count the slots built to clip, and hold the model to the same count
-+    # Expect every accepted CLIPS read to report the slots counted since the previous accepted read of
-+    # its path cleared the count, and hold the model to the same count
++    # Expect every accepted CLIPS read to report the slots counted from edge c + 2 of the last read of its
++    # path that cleared, or zero while that read's clear is pending, and hold the model to the same count
      stim, result = finish(stim)
      check_limited(stim, result, limited)
 -    for number, crc, path in reads:
 -        address = stim.expected_reads[number][0]
 -        stim.expected_reads[number] = (address, clips_due(result, path, limited, crc + 1), False)
-+    since = [0, 0]
 +    clears = [[], []]
 +    lost = {}
 +    for number, crc, path, accepted in sorted(reads, key=lambda read: read[1]):
 +        if not accepted:
 +            continue
 +        address, _, dropped = stim.expected_reads[number]
-+        value = clips_due(result, path, limited, crc + 1, since[path])
++        since, restart, _ = clears[path][-1] if clears[path] else (0, 0, None)
++        if restart > crc + 1:
++            value = 0
++        else:
++            value = clips_due(result, path, limited, crc + 1, since)
++            clears[path].append((crc + 2, first_edge_after(result, crc + 2), number))
 +        if dropped:
 +            lost[number] = value
 +        else:
 +            stim.expected_reads[number] = (address, value, False)
-+        since[path] = crc + 2
-+        clears[path].append(crc + 2)
 +
-+    # The counter restarts at the first datapath edge at or after each clear
-+    edge_clock = result["control"]["edge_clock"]
++    # Each clear is pending from edge c + 2 and restarts the counter at the first datapath edge after it
      for path in range(2):
++        pending = np.zeros(stim.cycles, dtype=bool)
++        for since, restart, _ in clears[path]:
++            pending[since:restart] = True
++        wrong = np.nonzero(result["clear_pending%d" % path] != pending)[0]
++        assert wrong.size == 0, "%s: path %d clear pending %s at %d" % (
++            stim.name, path, not pending[wrong[0]], wrong[0])
          for cycle in range(0, stim.cycles, 37):
 -            due = clips_due(result, path, limited, cycle)
-+            applied = [clear for clear in clears[path] if last_edge(result, cycle) >= 0
-+                       and edge_clock[last_edge(result, cycle)] >= clear]
++            applied = [since for since, restart, _ in clears[path] if restart <= cycle]
 +            due = clips_due(result, path, limited, cycle, max(applied, default=0))
              assert result["clips%d" % path][cycle] == due, (stim.name, path, cycle, due)
-+    check_once(stim, result, limited, reads, lost)
++    check_once(stim, result, limited, reads, lost, clears)
++    result["clip_clears"] = clears
      return stim, result
  
  
-@@ -1716,11 +1772,13 @@
+@@ -1716,11 +1789,13 @@
      assert place(events) + 100 < stim.cycles
      stim, result = finish_clips(stim, limited, reads)
  
@@ -255,7 +277,7 @@ diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
      gate = result["control"]["gate_pass"]
      assert not gate[3900:4400].any() and gate[:3700].all()
      return stim, result
-@@ -1735,23 +1793,35 @@
+@@ -1735,23 +1810,35 @@
      reads = []
      quiet(stim, rng, q, stim.cycles)
      loud(stim, rng, limited, 0, 300, 1300, "i", MAIN_I, share=0.3)
@@ -283,20 +305,20 @@ diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
              cycle = stim.read(cycle + 8, ACTIVE_VIEW | (base + offset), 0)
 +    for address in (0x0C, 0x2C, 0x4C, 0x5C, 0x7C, 0xAC, 0xDC):
 +        cycle = stim.read(cycle + 2, address, 0)
- 
--    # Writes to CLIPS are ignored
++
 +    # A CLIPS read with a bad CRC is dropped and clears nothing
 +    body = [READ_HEADER, CLIPS[0], 0x5A, 0xA1, 0xA2, 0x00]
 +    cycle = stim.send(cycle + 2, body + [pbs_model.crc8(body) ^ 0x01])
 +    body[1] = ACTIVE_VIEW | CLIPS[1]
 +    cycle = stim.send(cycle + 2, body + [pbs_model.crc8(body) ^ 0x80])
 +    cycle = stim.read(cycle + 2, ADDR_CRC_ERRORS, 2)
-+
+ 
+-    # Writes to CLIPS are ignored
 +    # Writes to CLIPS are ignored and clear nothing
      cycle = read_clips(stim, reads, max(cycle + 8, 2000), 0)
      cycle = stim.write(cycle + 2, CLIPS[0], 0)
      cycle = stim.write(cycle + 2, ACTIVE_VIEW | CLIPS[0], 0)
-@@ -1762,7 +1832,11 @@
+@@ -1762,7 +1849,11 @@
      cycle = read_clips(stim, reads, cycle + 8, 1, ACTIVE_VIEW)
      stim.read(cycle + 8, ADDR_ID, ID_VALUE)
      stim, result = finish_clips(stim, limited, reads)
@@ -309,7 +331,7 @@ diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
      return stim, result
  
  
-@@ -1827,9 +1901,12 @@
+@@ -1827,9 +1918,12 @@
      assert place(events) + 100 < stim.cycles
      stim, result = finish_clips(stim, limited, reads)
  
@@ -324,7 +346,7 @@ diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
      assert result["limited0"][reset - 1] and clips[reset + RESET_DFE_MIN:reset + RESET_DFE_MIN + LATENCY].max() == 0
      slot_valid = result["control"]["slot_valid"][0]
      assert result["control"]["gate_pass"][:5500].all() and not result["control"]["gate_pass"][6800]
-@@ -1907,8 +1984,9 @@
+@@ -1907,8 +2001,9 @@
      for path in range(2):
          clips = result["clips%d" % path]
          first = 2000 + RESET_DFE_MIN + 2
@@ -336,7 +358,7 @@ diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
      assert result["control"]["restart"][0][apply_crc + 2 + 12]
      return stim, result
  
-@@ -1927,10 +2005,12 @@
+@@ -1927,10 +2022,12 @@
      cycle = stim.configure(cycle + 2, 1, dict(FULL_GATE, **clip_gains("peak", 1)))
      stim.apply(cycle + 2)
  
@@ -351,18 +373,24 @@ diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
      meets = []
      cycle = 1500
      for path, part, bit, offsets in cases:
-@@ -1955,11 +2035,213 @@
+@@ -1955,11 +2052,267 @@
          read_clips(stim, reads, 3300, path)
      stim, result = finish_clips(stim, limited, reads)
  
 -    # A count at c + 1 is in the read, a count at c + 2 is not
-+    # A count at c + 1 is in the read, and the counter restarts at c + 2 from that edge's slot flag
-     for path, crc, offsets in meets:
+-    for path, crc, offsets in meets:
++    # A count at c + 1 is in the read. The counter adds a count at c + 2 as usual, and restarts at c + 3
++    # from the flags of c + 2 and c + 3, which the next read of the path returns.
++    values = {crc: stim.expected_reads[number][1] for number, crc, _, _ in reads}
++    for number, (path, crc, offsets) in enumerate(meets):
          clips = result["clips%d" % path]
++        later = [offset for offset in offsets if offset > 0]
          assert clips[crc + 1] - clips[crc] == (1 if 0 in offsets else 0), (path, crc)
--        assert clips[crc + 2] - clips[crc + 1] == (1 if 1 in offsets else 0), (path, crc)
-+        assert clips[crc + 2] == (1 if 1 in offsets else 0), (path, crc)
-+        assert clips[crc + 3] == (1 if 1 in offsets else 0) + (1 if 2 in offsets else 0), (path, crc)
+         assert clips[crc + 2] - clips[crc + 1] == (1 if 1 in offsets else 0), (path, crc)
++        assert clips[crc + 3] == len(later), (path, crc)
++        following = [meet for meet in meets[number + 1:] if meet[0] == path][:1]
++        for _, next_crc, next_offsets in following:
++            assert values[next_crc] == len(later) + len([offset for offset in next_offsets if offset <= 0])
 +    return stim, result
 +
 +
@@ -396,10 +424,25 @@ diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
 +    return close
 +
 +
++def close_on_slot(stim, limited, strobe):
++    # End the transmit slot four edges before an uplink strobe, with a clipped sample on each path, so
++    # that the gate closes at the datapath edge that counts these two slots. Return that edge.
++    last = strobe - 4
++    stim.slot(strobe, 0)
++    for path, (i_part, q_part, bit) in enumerate(((30000, 0, MAIN_I), (0, 30000, MAIN_Q))):
++        stim.silence(path, last, strobe + 1)
++        limited[path, last:strobe + 1] = 0
++        stim.samples(path, last, np.array([i_part]), np.array([q_part]))
++        limited[path, last] = bit
++    final = closed_after(finish(stim)[1], strobe) - 1
++    assert final == last + LATENCY + 1, final
++    return final
++
++
 +@test
 +def clips_gate():
 +    rng = np.random.default_rng(1809)
-+    stim = Stimulus("clips_gate", 7100)
++    stim = Stimulus("clips_gate", 7700)
 +    q = stim.power_up(tx=1)
 +    limited = np.zeros((2, stim.cycles), dtype=np.int64)
 +    reads = []
@@ -408,30 +451,52 @@ diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
 +    for path, view in ((0, 0), (1, 0), (0, ACTIVE_VIEW), (1, ACTIVE_VIEW)):
 +        cycle = read_clips(stim, reads, cycle + 2, path, view)
 +
-+    # A read whose CRC byte is sampled at the last datapath edge, then two while the gate is closed
-+    close = uplink_close(stim, 1500)
-+    last_crc = read_clips(stim, reads, close - 1 - 6, 0)
-+    assert last_crc == close - 1
-+    crc = read_clips(stim, reads, close + 20, 0)
-+    path1_crc = read_clips(stim, reads, crc + 2, 1)
++    # First stop: edge c + 1 of a path 0 read is the last datapath edge and counts a clipped slot
++    final = close_on_slot(stim, limited, 1500)
++    last_crc = read_clips(stim, reads, final - 1 - 6, 0)
++    assert last_crc + 1 == final
 +
-+    # A read whose value is taken after the opening edge
-+    transmit = next_frame(close + 100)
++    # Reads while the gate is closed: path 1 clears, and path 0's pending clear returns zero
++    closed_crc = read_clips(stim, reads, final + 20, 1)
++    read_clips(stim, reads, closed_crc + 2, 0, ACTIVE_VIEW)
++
++    # A path 1 read whose value is taken just before the opening edge, the fourth in the queue
++    transmit = next_frame(final + 100)
 +    stim.slot(transmit, 1)
 +    opening = transmit + 1
-+    loud_both(stim, rng, limited, transmit + 1, transmit + LATENCY + 400)
-+    across_crc = read_clips(stim, reads, opening - 1 - 6, 0)
-+    assert across_crc + 1 == opening
++    before_crc = read_clips(stim, reads, opening - 2 - 6, 1)
++    assert before_crc + 1 == opening - 1
++    second_strobe = next_frame(opening + 400)
++    loud_both(stim, rng, limited, transmit + 1, second_strobe)
 +
-+    # Reads with the clock running
-+    cycle = transmit + LATENCY + 150
++    # Reads with the clock running, once the queue has emptied
++    cycle = transmit + LATENCY + 100
 +    for path, view in ((0, 0), (1, ACTIVE_VIEW), (0, ACTIVE_VIEW)):
 +        cycle = read_clips(stim, reads, cycle + 2, path, view)
 +
-+    # Five reads while the gate is closed: the fifth is dropped and leaves path 0 counting
-+    second_close = uplink_close(stim, next_frame(transmit + LATENCY + 400))
-+    crc = read_clips(stim, reads, second_close + 10, 1)
-+    crc = read_clips(stim, reads, crc + 2, 1, ACTIVE_VIEW)
++    # Second stop: edge c + 2 of a path 1 read is the last datapath edge and counts a clipped slot, which
++    # the counter adds and the opening edge loads again
++    second_final = close_on_slot(stim, limited, second_strobe)
++    meet_crc = read_clips(stim, reads, second_final - 2 - 6, 1)
++    assert meet_crc + 2 == second_final
++    stopped_crc = read_clips(stim, reads, second_final + 20, 0)
++    read_clips(stim, reads, stopped_crc + 2, 1)
++
++    # A path 1 read whose value is taken after the opening edge returns that slot alone
++    second_transmit = next_frame(second_final + 100)
++    stim.slot(second_transmit, 1)
++    second_opening = second_transmit + 1
++    after_crc = read_clips(stim, reads, second_opening - 1 - 6, 1)
++    assert after_crc + 1 == second_opening
++    third_strobe = next_frame(second_opening + 400)
++    loud_both(stim, rng, limited, second_transmit + 1, third_strobe)
++
++    # Third stop: a path 1 read whose CRC byte is sampled at the last datapath edge, then four reads while
++    # the gate is closed. The fourth is the fifth in the queue, so it is dropped and leaves path 0 counting.
++    third_close = uplink_close(stim, third_strobe)
++    edge_crc = read_clips(stim, reads, third_close - 1 - 6, 1)
++    assert edge_crc + 1 == third_close
++    crc = read_clips(stim, reads, third_close + 10, 1, ACTIVE_VIEW)
 +    crc = stim.read(crc + 2, ADDR_ID, ID_VALUE)
 +    crc = read_clips(stim, reads, crc + 2, 1)
 +    crc = read_clips(stim, reads, crc + 2, 0, dropped=True)
@@ -441,7 +506,7 @@ diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
 +    apply_edge = stim.apply(cycle + 2) + 2
 +    read_clips(stim, reads, apply_edge + 40, 0, ACTIVE_VIEW, dropped=True)
 +    refill_close = closed_after(finish(stim)[1], apply_edge + 1)
-+    assert opened_after(finish(stim)[1], second_close) == apply_edge + 1
++    assert opened_after(finish(stim)[1], third_close) == apply_edge + 1
 +
 +    # Next transmit slot: path 0 reports every slot since its last accepted read
 +    last_transmit = next_frame(refill_close + 50)
@@ -454,16 +519,27 @@ diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
 +    assert cycle + 100 < stim.cycles
 +    stim, result = finish_clips(stim, limited, reads)
 +
-+    # The gate stops and starts where the reads were placed, and the counts being cleared were not zero
++    # The gate stops and starts where the reads were placed
 +    gate = result["control"]["gate_pass"]
-+    assert gate[last_crc] and not gate[close:opening].any() and gate[opening]
-+    assert not gate[second_close:apply_edge + 1].any() and gate[apply_edge + 1:refill_close].all()
++    assert gate[final] and not gate[final + 1:opening].any() and gate[opening]
++    assert gate[second_final] and not gate[second_final + 1:second_opening].any() and gate[second_opening]
++    assert gate[edge_crc] and not gate[third_close:apply_edge + 1].any() and gate[apply_edge + 1:refill_close].all()
 +    assert not gate[refill_close:last_transmit + 1].any()
-+    for path, crc in ((0, last_crc), (1, path1_crc)):
++
++    # The last datapath edge of each stop counts a clipped slot, and each clear is pending until the
++    # first datapath edge after its edge c + 2
++    clips = [result["clips0"], result["clips1"]]
++    assert clips[0][final] == clips[0][final - 1] + 1 and clips[1][second_final] == clips[1][second_final - 1] + 1
++    for path, crc, restart in ((0, last_crc, opening), (1, closed_crc, opening), (1, meet_crc, second_opening),
++                               (0, stopped_crc, second_opening), (1, edge_crc, apply_edge + 1)):
 +        pending = result["clear_pending%d" % path]
-+        assert not pending[crc + 1] and pending[crc + 2:opening].all() and not pending[opening:opening + 20].any()
++        assert not pending[crc + 1] and pending[crc + 2:restart].all() and not pending[restart], (path, crc)
++    assert clips[1][second_opening] == 1
++
++    # Read values: the count at a stop, zero while a clear is pending, and the restart's load
 +    values = {crc: stim.expected_reads[number][1] for number, crc, _, _ in reads}
-+    assert values[last_crc] > 20 and values[across_crc] == 0, values
++    assert min(values[last_crc], values[closed_crc], values[meet_crc], values[stopped_crc]) > 20, values
++    assert values[before_crc] == 0 and values[after_crc] == 1, values
 +    return stim, result
 +
 +
@@ -567,7 +643,7 @@ diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
      return stim, result
  
  
-@@ -2327,8 +2609,8 @@
+@@ -2327,8 +2680,8 @@
      (["merges", "sawtooth", "lead_sweep"], None),
      (["reset_dfe", "clips_resets"], None),
      (["reset_frm", "reset_frm_drain", "clips_first_read"], None),

@@ -1,6 +1,6 @@
 diff -ru a/tb/pbs_tb.sv b/tb/pbs_tb.sv
---- a/tb/pbs_tb.sv	2026-12-26 12:07:20.297246528 +0000
-+++ b/tb/pbs_tb.sv	2026-12-26 12:12:56.347478539 +0000
+--- a/tb/pbs_tb.sv	2026-12-26 18:01:18.629659226 +0000
++++ b/tb/pbs_tb.sv	2026-12-26 18:10:40.347670539 +0000
 @@ -38,7 +38,7 @@
    localparam logic [31:0] LOUD_SAMPLE = {16'd30000, 16'd30000};
    localparam logic [31:0] QUIET_SAMPLE = 32'h0000_0000;
@@ -10,44 +10,77 @@ diff -ru a/tb/pbs_tb.sv b/tb/pbs_tb.sv
  
    // Peak output of the 18-bit rotated sample in the drive_width test
    localparam logic [15:0] WIDE_PEAK = 16'd22500;
-@@ -433,6 +433,9 @@
+@@ -433,8 +433,17 @@
      send_packet(WRITE_HEADER, address, data, 1'b0);
    endtask
  
-+  // Clipped slots sent on each path since its last accepted CLIPS read, held at the limit
-+  int clips_sent [2] = '{0, 0};
++  // Runs of clipped slots as the edges that took them, and the first edge whose count the next CLIPS
++  // read of each path returns
++  int clip_run_path [$];
++  int clip_run_first [$];
++  int clip_run_last [$];
++  int clips_since [2] = '{0, 0};
 +
    // Samples on both paths in every cycle, loud or quiet per path, with idle bytes
    task automatic stream(input int count, input logic loud0, input logic loud1);
++    int first;
++    first = segment_cycles + 1;
      in0_tvalid = 1'b1;
-@@ -444,12 +447,23 @@
+     in1_tvalid = 1'b1;
+     in0_tuser = IDLE_BYTE;
+@@ -444,12 +453,48 @@
        next_cycle();
      in0_tdata = QUIET_SAMPLE;
      in1_tdata = QUIET_SAMPLE;
-+    if (loud0)
-+      clips_sent[0] = int'(COUNTER_MAX) < clips_sent[0] + count ? int'(COUNTER_MAX) : clips_sent[0] + count;
-+    if (loud1)
-+      clips_sent[1] = int'(COUNTER_MAX) < clips_sent[1] + count ? int'(COUNTER_MAX) : clips_sent[1] + count;
++    for (int path = 0; path < 2; path++) begin
++      if (path == 0 ? loud0 : loud1) begin
++        clip_run_path.push_back(path);
++        clip_run_first.push_back(first);
++        clip_run_last.push_back(segment_cycles);
++      end
++    end
 +  endtask
 +
-+  // Read CLIPS once every loud slot has left, and expect the read to clear it
++  // Clipped slots of a path counted at edges from since to last, held at the limit
++  // The slot taken at edge k leaves at k + LATENCY and is counted at the edge after.
++  function automatic int clips_counted(input int path, input int since, input int last);
++    int total;
++    int first_count;
++    int last_count;
++    total = 0;
++    foreach (clip_run_path[run]) begin
++      first_count = clip_run_first[run] + LATENCY + 1;
++      last_count = clip_run_last[run] + LATENCY + 1;
++      first_count = first_count > since ? first_count : since;
++      last_count = last_count < last ? last_count : last;
++      if (clip_run_path[run] == path && last_count >= first_count)
++        total += last_count - first_count + 1;
++    end
++    return total < int'(COUNTER_MAX) ? total : int'(COUNTER_MAX);
++  endfunction
++
++  // Read CLIPS and expect the count after edge c + 1, where c samples the CRC byte. The clock runs
++  // throughout, so the restart at c + 3 leaves the slots counted from c + 2 on to the next read.
 +  task automatic read_clips(input int path, input logic [7:0] view);
-+    read_register(view | ADDR_CLIPS[path], 32'(clips_sent[path]));
-+    clips_sent[path] = 0;
++    int crc;
++    send_packet(READ_HEADER, view | ADDR_CLIPS[path], 32'h5AA1_A200, 1'b0);
++    crc = segment_cycles;
++    responses_due.push_back({view | ADDR_CLIPS[path], 32'(clips_counted(path, clips_since[path], crc + 1))});
++    clips_since[path] = crc + 2;
    endtask
  
 -  // The bench cannot preset the count, so real clipped slots take path 0 to one below the limit,
 -  // then to it and past it. Path 1 counts a different number over the same time, then follows on its own.
 +  // The bench cannot preset the count, so real clipped slots take path 0 exactly to the limit and
-+  // path 1 past it. Reads then clear both, and counting starts again from zero.
++  // path 1 past it. Path 1 clips on through the reads at the limit, and later reads count from zero.
    task automatic clip_saturation_segment();
 -    $display("segment clip_saturation: %0d clipped slots on each path", COUNTER_MAX + CLIP_PATH1);
-+    $display("segment clip_saturation: %0d clipped slots on path 0 and %0d on path 1", COUNTER_MAX,
++    $display("segment clip_saturation: %0d clipped slots on path 0 and over %0d on path 1", COUNTER_MAX,
 +             COUNTER_MAX + CLIP_PATH1);
  
      // Reset the clk_dfe domain with no traffic, and open the root gate
      in0_tvalid = 1'b0;
-@@ -469,40 +483,24 @@
+@@ -469,40 +514,24 @@
      write_register(ADDR_APPLY, 32'h1);
      stream(16, 1'b0, 1'b0);
  
@@ -78,13 +111,14 @@ diff -ru a/tb/pbs_tb.sv b/tb/pbs_tb.sv
 -    stream(LATENCY + 8, 1'b0, 1'b0);
 -    read_register(ADDR_CLIPS[1], COUNTER_MAX - 1);
 -    stream(1, 1'b0, 1'b1);
-+    // Path 1 ahead, then both to the limit
-+    stream(CLIP_PATH1, 1'b0, 1'b1);
-+    stream(int'(COUNTER_MAX), 1'b1, 1'b1);
-     stream(LATENCY + 8, 1'b0, 1'b0);
+-    stream(LATENCY + 8, 1'b0, 1'b0);
 -    read_register(ADDR_CLIPS[1], COUNTER_MAX);
 -    stream(CLIP_PATH1, 1'b1, 1'b1);
-+    $display("segment clip_saturation: read both paths at the limit");
++    // Path 1 ahead, both to the limit, then path 1 on past it
++    stream(CLIP_PATH1, 1'b0, 1'b1);
++    stream(int'(COUNTER_MAX), 1'b1, 1'b1);
++    stream(LATENCY + 8, 1'b0, 1'b1);
++    $display("segment clip_saturation: read both paths at the limit, path 1 still clipping");
 +    read_clips(0, 8'h00);
 +    read_clips(1, ACTIVE_VIEW);
 +
@@ -95,8 +129,8 @@ diff -ru a/tb/pbs_tb.sv b/tb/pbs_tb.sv
 -    read_register(ADDR_CLIPS[1], COUNTER_MAX);
 -    read_register(ACTIVE_VIEW | ADDR_CLIPS[1], COUNTER_MAX);
 -    read_register(ADDR_CLIPS[0], COUNTER_MAX);
-+    $display("segment clip_saturation: read %0d and %0d clipped slots, then nothing", clips_sent[0],
-+             clips_sent[1]);
++    $display("segment clip_saturation: read %0d and %0d clipped slots, then nothing",
++             clips_counted(0, clips_since[0], segment_cycles), clips_counted(1, clips_since[1], segment_cycles));
 +    read_clips(0, ACTIVE_VIEW);
 +    read_clips(1, 8'h00);
 +    read_clips(0, 8'h00);
@@ -105,8 +139,8 @@ diff -ru a/tb/pbs_tb.sv b/tb/pbs_tb.sv
      expect_no_responses("at the end of clip_saturation");
      $display("segment clip_saturation: %0d cycles", segment_cycles);
 diff -ru a/tb/runs.json b/tb/runs.json
---- a/tb/runs.json	2026-12-26 12:07:20.297329003 +0000
-+++ b/tb/runs.json	2026-12-26 12:15:28.826021976 +0000
+--- a/tb/runs.json	2026-12-26 18:01:18.629748714 +0000
++++ b/tb/runs.json	2026-12-26 18:10:55.604635403 +0000
 @@ -8,7 +8,7 @@
   "+test=merges,sawtooth,lead_sweep",
   "+test=reset_dfe,clips_resets",
@@ -118,8 +152,8 @@ diff -ru a/tb/runs.json b/tb/runs.json
 + "+test=toggle,drive_width,clips_meet,clips_pending",
 + "+test=restart,clips_paths,clips_drop"
  ]
---- a/design.json	2026-12-26 12:07:20.292818602 +0000
-+++ b/design.json	2026-12-26 12:13:10.643834997 +0000
+--- a/design.json	2026-12-26 18:01:18.624598382 +0000
++++ b/design.json	2026-12-26 18:01:18.672462719 +0000
 @@ -77,9 +77,9 @@
        "+test=merges,sawtooth,lead_sweep",
        "+test=reset_dfe,clips_resets",

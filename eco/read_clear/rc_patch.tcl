@@ -337,9 +337,10 @@ set room [gate XOR2 queue_room $bank $high_differ $below_n]
 
 # Pending clears
 # A toggle on the bank's clock marks each new clear, and its copy on the gated
-# clock follows it on datapath edges only, as the counters do, so the clear is
-# pending while the two differ. Both load the next toggle value, with the
-# reset as a gate on it, since spare flip-flops have none.
+# clock loads the toggle on datapath edges only, as the counters do, so the
+# clear is pending while the two differ. The spanned flag, also on the gated
+# clock, loads the new clear itself. Each takes the reset as a gate on its
+# input, since spare flip-flops have none.
 set bank_reset [reset_net $reset 1 $bank]
 set free_clock [pin_net u_clocks.u_root_gate.u_icg CLK]
 set gated_clock [pin_net u_clocks.u_root_gate.u_icg GCLK]
@@ -347,28 +348,28 @@ foreach path {0 1} {
   set select [expr {$path ? $address(5) : $address_n(5)}]
   set read_n_path [gate NAND2 read_path_$path $bank $is_clips $select]
   set asked [gate NOR2 asked_$path $bank $command_read_n $read_n_path]
-  set toggle_ff($path) [take DFFHQNx1 $bank toggle_$path]
-  set taken_ff($path) [take DFFHQNx1 $bank taken_$path]
-  set toggle_n($path) [odb::dbNet_create $block rc_toggle_${path}_n]
-  set taken_n($path) [odb::dbNet_create $block rc_taken_${path}_n]
-  join_pin $toggle_ff($path) QN $toggle_n($path)
-  join_pin $taken_ff($path) QN $taken_n($path)
-  set pending_n($path) [gate XNOR2 pending_$path $bank $toggle_n($path) $taken_n($path)]
+  foreach role {toggle taken spanned} {
+    set ff($role,$path) [take DFFHQNx1 $bank ${role}_$path]
+    set q_n($role,$path) [odb::dbNet_create $block rc_${role}_${path}_n]
+    join_pin $ff($role,$path) QN $q_n($role,$path)
+  }
+  set pending_n($path) [gate XNOR2 pending_$path $bank $q_n(toggle,$path) $q_n(taken,$path)]
   set pending [gate INV pending_pos_$path $bank $pending_n($path)]
-  # The clear's own path: one gate from the pointers' and address decodes
-  set clear_n($path) [gate AOI22 clear_$path $bank $asked $room $pending $pending]
   set request_n [gate NAND2 request_$path $bank $asked $room]
   set new_clear [gate NOR2 new_clear_$path $bank $request_n $pending]
-  set next_n [gate XOR2 toggle_next_$path $bank $toggle_n($path) $new_clear]
-  set next [gate NOR2 toggle_reset_$path $bank $next_n $bank_reset]
-  join_pin $toggle_ff($path) D $next
-  join_pin $taken_ff($path) D $next
-  set clock [clock_leaf {u_config.*} $free_clock [centre [list $toggle_ff($path)]]]
-  join_pin $toggle_ff($path) CLK $clock
-  puts $report "clock [$toggle_ff($path) getName] on [$clock getName]"
-  set clock [clock_leaf {u_config.*} $gated_clock [centre [list $taken_ff($path)]]]
-  join_pin $taken_ff($path) CLK $clock
-  puts $report "clock [$taken_ff($path) getName] on [$clock getName]"
+
+  set next_n [gate XOR2 toggle_next_$path $bank $q_n(toggle,$path) $new_clear]
+  join_pin $ff(toggle,$path) D [gate NOR2 toggle_reset_$path $bank $next_n $bank_reset]
+  join_pin $ff(taken,$path) D [gate NOR2 taken_reset_$path $bank $q_n(toggle,$path) $bank_reset]
+  set new_clear_n [gate INV new_clear_n_$path $bank $new_clear]
+  join_pin $ff(spanned,$path) D [gate NOR2 spanned_reset_$path $bank $new_clear_n $bank_reset]
+
+  foreach role {toggle taken spanned} {
+    set clock [clock_leaf {u_config.*} [expr {$role eq "toggle" ? $free_clock : $gated_clock}] \
+      [centre [list $ff($role,$path)]]]
+    join_pin $ff($role,$path) CLK $clock
+    puts $report "clock [$ff($role,$path) getName] on [$clock getName]"
+  }
 }
 
 # Zero the read value while the path's clear is pending
@@ -409,12 +410,16 @@ foreach bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
 
 # Clear the counters
 # Each counter bit's last gate takes the reset; its reset pin moves to a net
-# that is also asserted by the clear. Bit 0 then loads the slot flag.
+# that is also asserted by the clear. Bits 0 and 1 then load the sum of the
+# restarting edge's slot flag and, where the last datapath edge was the
+# clear's own, that edge's flag from the last-flag register.
 foreach path {0 1} {
   set counters [insts_matching "u_path$path.u_drive.clips*"]
   set drive [centre $counters]
-  set source [centre [list [[$clear_n($path) getFirstOutput] getInst]]]
-  set far_n [carry $clear_n($path) $source $drive clear_${path}_wire 25]
+  set source [centre [list [[$pending_n($path) getFirstOutput] getInst]]]
+  set far_n [carry $pending_n($path) $source $drive clear_${path}_wire 25]
+  set spanned_source [centre [list $ff(spanned,$path)]]
+  set spanned_n [carry $q_n(spanned,$path) $spanned_source $drive spanned_${path}_wire 25]
   set drive_reset [reset_net $reset 1 $drive]
   set drive_reset_n [reset_net $reset 0 $drive]
   set kill [gate NAND2 kill_$path $drive $drive_reset_n $far_n]
@@ -442,16 +447,35 @@ foreach path {0 1} {
       error "u_path$path.u_drive.clips\[$bit\]: its last gate [$last getName] drives more than the register"
     }
   }
+
+  # Last slot flag, on the counters' own leaf
   set slot_n [pin_net "u_path$path.u_drive.slot_clipped\$_SDFF_PP0_" QN]
-  set register [find_inst "u_path$path.u_drive.clips\[0\]\$_SDFFE_PP0P_"]
-  set counted [[$register findITerm D] getNet]
-  set restart [gate NOR2 restart_$path $drive [gate OR2 slot_$path $drive $slot_n $drive_reset] $far_n]
-  join_pin $register D [gate OR2 load_$path $drive $counted $restart]
+  set ff(last,$path) [take DFFHQNx1 $drive last_flag_$path]
+  join_pin $ff(last,$path) D [gate INV slot_pos_$path $drive $slot_n]
+  set last_n [odb::dbNet_create $block rc_last_flag_${path}_n]
+  join_pin $ff(last,$path) QN $last_n
+  set counter_clock [[[find_inst "u_path$path.u_drive.clips\[0\]\$_SDFFE_PP0P_"] findITerm CLK] getNet]
+  set clock [clock_leaf "u_path$path.u_drive.*" $gated_clock [centre [list $ff(last,$path)]]]
+  join_pin $ff(last,$path) CLK $clock
+  puts $report "clock [$ff(last,$path) getName] on [$clock getName] (counters on [$counter_clock getName])"
+
+  # Restart sum: bit 0 is flag XOR carry, bit 1 is flag AND carry
+  set carry_n [gate OR2 carry_$path $drive $spanned_n $last_n]
+  set carry [gate INV carry_pos_$path $drive $carry_n]
+  set sum_n [gate XOR2 sum_$path $drive $slot_n $carry]
+  set both_n [gate OR2 both_$path $drive $slot_n $carry_n]
+  set restart(0) [gate NOR2 restart_0_$path $drive [gate OR2 sum_reset_$path $drive $sum_n $drive_reset] $far_n]
+  set restart(1) [gate NOR2 restart_1_$path $drive [gate OR2 both_reset_$path $drive $both_n $drive_reset] $far_n]
+  foreach bit {0 1} {
+    set register [find_inst "u_path$path.u_drive.clips\[$bit\]\$_SDFFE_PP0P_"]
+    set counted [[$register findITerm D] getNet]
+    join_pin $register D [gate OR2 load_${bit}_$path $drive $counted $restart($bit)]
+  }
 }
 
 # Record the flip-flops joined to a clock, for the configuration's except list
 foreach path {0 1} {
-  puts $report "clocked $path [$toggle_ff($path) getName] [$taken_ff($path) getName]"
+  puts $report "clocked $path [$ff(toggle,$path) getName] [$ff(taken,$path) getName] [$ff(spanned,$path) getName] [$ff(last,$path) getName]"
 }
 puts $report "spares used [llength $used]"
 close $report

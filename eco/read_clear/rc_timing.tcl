@@ -22,8 +22,8 @@ if {![llength $leaves]} {
 
 # Worst slack at the registers that the change feeds
 # Timing paths through every new net at once takes hours, so the change is
-# judged at its endpoints: the counters, the clear-pending flip-flops and the
-# queue entries' read value bits.
+# judged at its endpoints: the counters, the clear's flip-flops and the queue
+# entries' read value bits.
 set endpoints {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -41,8 +41,8 @@ foreach line [split [read $channel] \n] {
   }
 }
 close $channel
-if {[llength $endpoints] != 2 * 16 + 4 * 16 + 4} {
-  error "found [llength $endpoints] endpoints of the change, not 100"
+if {[llength $endpoints] != 2 * 16 + 4 * 16 + 8} {
+  error "found [llength $endpoints] endpoints of the change, not 104"
 }
 foreach side {max min} {
   set worst ""
@@ -55,16 +55,20 @@ foreach side {max min} {
   puts $out [format "%-10s %-3s %-5s %-4s worst at the change's endpoints %8.1f ps at %s" $label $corner $mode $side {*}$worst]
 }
 
-# Worst path through each path's clear
+# Worst path through each stage of each path's clear
+# The new clear ends at the stage's registers in the bank, and the pending
+# clear runs from them to the counters.
 foreach path_index {0 1} {
-  set clear [get_nets -quiet rc_clear_$path_index]
-  if {![llength $clear]} {
-    continue
+  foreach {stage net_name} [list start rc_new_clear_$path_index counters rc_pending_$path_index] {
+    set net [get_nets -quiet $net_name]
+    if {![llength $net]} {
+      continue
+    }
+    set path [lindex [find_timing_paths -path_delay max -through $net -group_path_count 1 -endpoint_path_count 1] 0]
+    puts $out [format "%-10s %-3s %-5s max  clear of path %d, %-8s %8.1f ps at %s" $label $corner $mode $path_index $stage \
+      [expr {[$path slack] * 1e12}] [get_full_name [$path pin]]]
+    report_checks -path_delay max -through $net -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1
   }
-  set path [lindex [find_timing_paths -path_delay max -through $clear -group_path_count 1 -endpoint_path_count 1] 0]
-  puts $out [format "%-10s %-3s %-5s max  clear of path %d        %8.1f ps at %s" $label $corner $mode $path_index \
-    [expr {[$path slack] * 1e12}] [get_full_name [$path pin]]]
-  report_checks -path_delay max -through $clear -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1
 }
 
 # Whole block

@@ -11,16 +11,20 @@ names = {}
 for line in open(spares):
     fields = line.split()
     if fields[:1] == ["clocked"]:
-        path, toggle, taken = fields[1:4]
+        path, toggle, taken, spanned, last = fields[1:6]
         names[f"u_config.clear_toggle[{path}]"] = toggle
         names[f"u_config.clear_taken[{path}]"] = taken
-if len(names) != 4:
-    sys.exit(f"synth_names: {spares} names {len(names)} clear registers, not 4")
+        names[f"u_config.clear_spanned[{path}]"] = spanned
+        names[f"u_path{path}.u_drive.slot_clipped_last"] = last
+if len(names) != 8:
+    sys.exit(f"synth_names: {spares} names {len(names)} clear registers, not 8")
 
 # Rename each register instance once
+# Yosys names a register after its signal and its own cell type, such as
+# $_DFF_P_ or $_SDFF_PP0_ where it found a synchronous reset.
 text = open(netlist).read()
 for register, spare in names.items():
-    pattern = re.compile(r"\\" + re.escape(register) + r"\$_DFF_P_ ")
+    pattern = re.compile(r"\\" + re.escape(register) + r"\$_[A-Z0-9]+_[A-Z0-9]+_ ")
     text, count = pattern.subn(spare + " ", text)
     if count != 1:
         sys.exit(f"synth_names: {register} found {count} times in {netlist}")
