@@ -550,14 +550,16 @@ edge that restarts the counter, the path's clear is *pending*. If the gate
 closes before that edge, the clear stays pending while it is closed, and the
 first datapath edge after it restarts the counter. No slot leaves and no slot
 is counted while the gate is closed, so the restart loads the flag of edge
-*c* + 2 only if that edge was itself a datapath edge. A read of ``CLIPS``
-whose value is taken while its path's clear is pending returns zero and
-starts no clear of its own, which is exact: the slots counted since the
-pending clear's read are all loaded by the restart and reported by a later
-read. A read whose value is taken after the restarting edge returns the
-slots counted from edge *c* + 2 on. Two reads are at least 13 edges apart (a
-packet of seven bytes and six idle bytes), so with the clock running a read
-never finds the previous read's clear pending.
+*c* + 2 only if that edge was itself a datapath edge.
+
+A read of ``CLIPS`` whose CRC byte is sampled at an edge after which its
+path's clear is pending returns zero and starts no clear of its own. This is
+exact: the slots counted since the pending clear's read are all in the count
+that the restart loads, and a later read reports them. A read whose CRC byte
+is sampled at the restarting edge or later returns the slots counted from
+edge *c* + 2 on. Two reads are at least 13 edges apart (a packet of seven
+bytes and six idle bytes), so with the clock running a read never finds the
+previous read's clear pending.
 
 .. list-table::
    :header-rows: 1
@@ -577,9 +579,10 @@ never finds the previous read's clear pending.
    * - reads while the gate is closed
      - each returns zero, and the clear stays pending
    * - a read across the gate opening
-     - a value taken after the opening edge returns the slots counted from
-       the pending clear's edge *c* + 2 on, as the restart loaded them; one
-       taken before it returns zero
+     - a read whose CRC byte is sampled at the opening edge or later returns
+       the slots counted from the pending clear's edge *c* + 2 on, as the
+       restart loaded them; one whose CRC byte is sampled before it returns
+       zero
    * - a read dropped on a full queue
      - clears nothing; the count carries on and the next accepted read
        returns it

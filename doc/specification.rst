@@ -898,7 +898,7 @@ its slot flag and, where the previous datapath edge started the clear, that
 edge's flag, which a last-flag register beside the counter keeps. Otherwise
 it counts as in release 1.2. The reset wins over both.
 
-The stage of a path is four registers. A toggle on the bank's ungated clock
+The stage of a path is five registers. A toggle on the bank's ungated clock
 inverts on each new clear. Its copy runs on the gated datapath clock, like
 the counters, and loads the toggle, so it follows the toggle only on
 datapath edges, and the clear is pending while the two differ. Because the
@@ -908,8 +908,13 @@ asynchronously (a ``clk_frm`` reset asserted with the gate closed). A single
 register that sampled the gate's enable at the end of the ungated tree could
 see an edge that the gate had not passed. The spanned flag, also on the gated
 clock, loads the new clear on each datapath edge, so at the restart it tells
-whether the previous datapath edge was the read's own edge *c* + 2. The read
-multiplexer returns zero for ``CLIPS`` while the path's clear is pending.
+whether the previous datapath edge was the read's own edge *c* + 2. A hold
+register on the ungated clock follows the pending state one edge late. The
+read multiplexer returns zero for ``CLIPS`` while the hold is set, and the
+hold, not the pending state, blocks a new clear, so a read that returns zero
+never clears. Taking the hold one edge late leaves the pending state a path
+to the counters alone in its cycle, and gives the read and the block a
+register beside them.
 
 .. list-table::
    :header-rows: 1
@@ -926,6 +931,9 @@ multiplexer returns zero for ``CLIPS`` while the path's clear is pending.
    * - ``clear_spanned[p]``
      - ``clk_dfe``, behind the root gate
      - 0 in reset, otherwise the new clear
+   * - ``clear_hold[p]``
+     - ``clk_dfe``, ungated
+     - 0 in reset, otherwise pending
    * - ``slot_clipped_last`` of path *p*
      - ``clk_dfe``, behind the root gate
      - the slot flag, with no reset
@@ -934,21 +942,23 @@ multiplexer returns zero for ``CLIPS`` while the path's clear is pending.
      - ``clear_toggle[p]`` XOR ``clear_taken[p]``
    * - new clear
      - none, combinational
-     - request AND NOT pending
+     - request AND NOT ``clear_hold[p]``
 
-The RTL writes the first three with a synchronous reset from the
+The RTL writes the first four with a synchronous reset from the
 synchronized ``clk_dfe`` reset. In the ECO they are spare flip-flops, which
 have no reset pin and no scan, so each one's next state passes through a
 spare ``NOR2`` of its inverse and the reset. The last-flag register needs no
 reset, because the counter uses it only together with the spanned flag,
-which the reset clears. All four are outside the scan chains, so they hold
+which the reset clears. All five are outside the scan chains, so they hold
 random values after scan shift, and functional use after a scan test starts
 with a ``clk_dfe`` reset, as the interface requires for every register. The
 ECO joins the toggle to the nearest leaf of the ungated clock among the
 bank's registers, the copy and the spanned flag to the nearest leaves of the
-gated clock among them, and the last-flag register to the nearest leaf of
-the gated clock among the drive stage's registers, each a leaf that the
-tree's buffers alone join to its clock. Neither kind of leaf has a macro
+gated clock among them, the last-flag register to the nearest leaf of the
+gated clock among the drive stage's registers, and the hold register to the
+nearest ungated clock net beside the counters (the input of a configuration
+register's clock gate), each a net that the tree's buffers alone join to its
+clock. Neither kind of leaf has a macro
 clock pin of the skew schedule, and the run record gives the arrival of every
 sink on the joined leaves before and after the ECO.
 
@@ -996,7 +1006,7 @@ saves its database. A step that fails stops the stage.
    through spare buffers, one for every 25 um of straight line. The step
    frees the spare inputs that it uses from their ties, moves the counters'
    reset pins and the read value's loads, and records every spare used and
-   its distance from its cone. It then names the new synthesis's eight clear
+   its distance from its cone. It then names the new synthesis's ten clear
    registers after their spare flip-flops (``synth_names.py``).
 4. Route the changed nets with the timing ECO's route step, told that the
    change is metal-only, so that it keeps every cell and the fill in place
@@ -1022,7 +1032,7 @@ database: ports, pins, pin order, outline, placement, clock tree, the base
 layers and the M8 and M9 grid wires. Its only exceptions are the spare
 flip-flops that the ECO joins to a clock, which become new sinks of the
 clock tree. Equivalence is proved against the synthesis of the patched copy,
-with its eight clear registers named after the spare flip-flops that hold
+with its ten clear registers named after the spare flip-flops that hold
 them, because the check pairs registers by name.
 The spare flip-flops used are outside the scan chains, and the run record
 lists them. Antennas on the new routes can be mended only by the router's

@@ -1,6 +1,6 @@
 diff -ru a/rtl/pbs.sv b/rtl/pbs.sv
---- a/rtl/pbs.sv	2026-12-26 17:57:25.642172651 +0000
-+++ b/rtl/pbs.sv	2026-12-26 17:57:40.561168784 +0000
+--- a/rtl/pbs.sv	2026-12-26 19:35:22.666053296 +0000
++++ b/rtl/pbs.sv	2026-12-26 19:35:22.673776915 +0000
 @@ -63,6 +63,8 @@
    logic force_on;
    logic [15:0] drain;
@@ -42,8 +42,8 @@ diff -ru a/rtl/pbs.sv b/rtl/pbs.sv
    /* verilator lint_on PINCONNECTEMPTY */
  
 diff -ru a/rtl/pbs_config.sv b/rtl/pbs_config.sv
---- a/rtl/pbs_config.sv	2026-12-26 17:57:25.642274822 +0000
-+++ b/rtl/pbs_config.sv	2026-12-26 17:57:40.562875535 +0000
+--- a/rtl/pbs_config.sv	2026-12-26 19:35:22.666142915 +0000
++++ b/rtl/pbs_config.sv	2026-12-26 19:35:27.398680741 +0000
 @@ -14,6 +14,8 @@
    input  logic out_valid_next,
    input  logic gate_enable,
@@ -58,11 +58,11 @@ diff -ru a/rtl/pbs_config.sv b/rtl/pbs_config.sv
        OFFSET_G_MAIN: path_value[15:0] = active_view ? g_main[path_index] : shadow_g_main[path_index];
        OFFSET_GATE_LAT: path_value[9:0] = gate_latency[path_index];
 -      OFFSET_CLIPS: path_value[15:0] = clips[path_index];
-+      OFFSET_CLIPS: path_value[15:0] = clear_pending[path_index] ? 16'd0 : clips[path_index];
++      OFFSET_CLIPS: path_value[15:0] = clear_hold[path_index] ? 16'd0 : clips[path_index];
        default: begin
          for (int pass = 0; pass < PASSES; pass++) begin
            if (offset == OFFSET_PASS + 4'(pass)) begin
-@@ -394,6 +396,49 @@
+@@ -394,6 +396,60 @@
      endcase
    end
  
@@ -71,16 +71,24 @@ diff -ru a/rtl/pbs_config.sv b/rtl/pbs_config.sv
 +  // new clear at the edge that takes the read's value, and its copy on the
 +  // gated clock loads the toggle on datapath edges only, like the counters,
 +  // so the clear is pending from that edge until the next datapath edge,
-+  // which restarts the counter. A read of the count meanwhile returns zero
-+  // and starts no clear. The spanned flag records that the last datapath
-+  // edge was a new clear's own edge, whose slot flag the counter then loads
-+  // again at the restart.
++  // which restarts the counter. The spanned flag records that the last
++  // datapath edge was a new clear's own edge, whose slot flag the counter
++  // then loads again at the restart.
++  //
++  // Reads see the pending state one edge late, through the hold register, so
++  // that the counters' read and the bank's block need no path from the
++  // stage's registers in the same cycle. A read whose value is taken while
++  // the hold is set returns zero and starts no clear. This is exact because
++  // reads are at least 13 edges apart: the hold is clear when a read's own
++  // clear starts, and a read taken at the edge after the restart, which the
++  // hold still zeroes, leaves the restarted count to the next read.
 +  logic [1:0] clear_request;
 +  logic [1:0] clear_start;
 +  logic [1:0] clear_pending;
 +  logic [1:0] clear_toggle;
 +  logic [1:0] clear_taken;
 +  logic [1:0] clear_spanned;
++  logic [1:0] clear_hold;
 +
 +  for (genvar path = 0; path < 2; path++) begin : g_clips_clear
 +    assign clear_request[path] = command_read && !read_drop && path_selected
@@ -88,15 +96,18 @@ diff -ru a/rtl/pbs_config.sv b/rtl/pbs_config.sv
 +  end
 +
 +  assign clear_pending = clear_toggle ^ clear_taken;
-+  assign clear_start = clear_request & ~clear_pending;
++  assign clear_start = clear_request & ~clear_hold;
 +  assign clips_clear = clear_pending;
 +  assign clips_spanned = clear_spanned;
 +
 +  always_ff @(posedge clk) begin
-+    if (reset)
++    if (reset) begin
 +      clear_toggle <= '0;
-+    else
++      clear_hold <= '0;
++    end else begin
 +      clear_toggle <= clear_toggle ^ clear_start;
++      clear_hold <= clear_pending;
++    end
 +  end
 +
 +  always_ff @(posedge clk_gated) begin
@@ -113,8 +124,8 @@ diff -ru a/rtl/pbs_config.sv b/rtl/pbs_config.sv
    assign status = {gate_enable, gate_hold, status_limit, status_range, status_refused};
  
 diff -ru a/rtl/pbs_drive.sv b/rtl/pbs_drive.sv
---- a/rtl/pbs_drive.sv	2026-12-26 17:57:25.642356836 +0000
-+++ b/rtl/pbs_drive.sv	2026-12-26 17:57:40.562348116 +0000
+--- a/rtl/pbs_drive.sv	2026-12-26 19:35:22.666219618 +0000
++++ b/rtl/pbs_drive.sv	2026-12-26 19:35:22.674435099 +0000
 @@ -18,7 +18,9 @@
    output logic [7:0]  main_tuser,
    output logic [31:0] peak_tdata,
@@ -151,8 +162,8 @@ diff -ru a/rtl/pbs_drive.sv b/rtl/pbs_drive.sv
        clips <= clips + 16'd1;
    end
 diff -ru a/rtl/pbs_path.sv b/rtl/pbs_path.sv
---- a/rtl/pbs_path.sv	2026-12-26 17:57:25.642426477 +0000
-+++ b/rtl/pbs_path.sv	2026-12-26 17:57:40.561625911 +0000
+--- a/rtl/pbs_path.sv	2026-12-26 19:35:22.666282236 +0000
++++ b/rtl/pbs_path.sv	2026-12-26 19:35:22.674696770 +0000
 @@ -28,7 +28,9 @@
    output logic [7:0]            main_tuser,
    output logic [31:0]           peak_tdata,
@@ -176,8 +187,8 @@ diff -ru a/rtl/pbs_path.sv b/rtl/pbs_path.sv
  
  endmodule
 diff -ru a/rtl/pbs_pkg.sv b/rtl/pbs_pkg.sv
---- a/rtl/pbs_pkg.sv	2026-12-26 17:57:25.642486980 +0000
-+++ b/rtl/pbs_pkg.sv	2026-12-26 17:57:25.650175122 +0000
+--- a/rtl/pbs_pkg.sv	2026-12-26 19:35:22.666477462 +0000
++++ b/rtl/pbs_pkg.sv	2026-12-26 19:35:22.674907946 +0000
 @@ -40,7 +40,7 @@
    localparam logic [3:0] OFFSET_CLIPS = 4'hC;
  
