@@ -454,6 +454,16 @@ standard-cell area without macros or taps, unless the row says otherwise.
      - 0
      - none
      - 8,353.0 and 89 spares used
+   * - r46
+     - r44's swap result closed by the ECO's new tail (one net split, three launch clock buffers swapped), final, views, sign-off (fails only on r44's pending rows, removed)
+     - GDS and sign-off
+     - +5.8
+     - 0
+     - +213.9
+     - +4.7 FF
+     - 0
+     - none
+     - 8,353.2
 
 Figures from r07 on are the sign-off command's, on its own extraction. The
 command writes runs/signoff.csv with ``--record``.
@@ -468,4 +478,5 @@ Records: :doc:`r01_trial_synthesis`, :doc:`r02_placement`, :doc:`r03_mutants`,
 :doc:`r29_make_signoff`, :doc:`r30_r31_clip_count_trials`, :doc:`r32_clip_count`,
 :doc:`r33_r34_clip_count`, :doc:`release_1.2`, :doc:`r35_make_signoff`,
 :doc:`r36_r40_3pass_clock_tree`, :doc:`r41_3pass`, :doc:`r42_3pass_refit`, :doc:`release_1.3`,
-:doc:`r43_make_signoff`, :doc:`r44_3pass_spares`, :doc:`r45_read_clear`.
+:doc:`r43_make_signoff`, :doc:`r44_3pass_spares`, :doc:`r45_read_clear`,
+:doc:`r46_3pass_closed`.
