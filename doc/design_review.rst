@@ -817,10 +817,41 @@ can list several tests, each starting from its own reset.
        derivative's relayout is compared with release 1.3's layout.
      - setup, hold and schedule figures of the derivative's run against r42:
        in r44 setup at SS is -5.3 ps against +4.8 ps on the same path, hold
-       and the schedule are as good or better; open
+       and the schedule are as good or better; r46 meets setup at SS
+       (+5.8 ps) after the ECO's closing tail (row 87)
    * - 86
      - The clear-pending state is outside the scan chains and can be set
        when shift ends.
      - minor
      - Functional use after a scan test starts with a ``clk_dfe`` reset.
      - the interface text
+   * - 87
+     - The swap step can't lift a path whose launching register sits on a
+       late clock branch once every data-path cell is swapped: in r44 the
+       bank's clock reached ``LOG_L`` 80.7 ps after pass 2's capturing leaf,
+       and setup at SS missed by 5.3 ps.
+     - major
+     - The ECO's closing tail swaps the launching branch's own buffers one
+       threshold voltage faster, with every corner loaded, and keeps a swap
+       only where setup gains and hold stays at the margin.
+     - run r46: three swaps, setup at SS +5.8 ps, hold at FF +5.0 ps func
+       and +4.7 ps shift, the sign-off run's slack check
+   * - 88
+     - Design repair before routing works on the global route's estimate, so
+       a net can leave detailed routing over the slew limit: in r44 a
+       ``BUFx10`` drove 106 pins at up to 328 ps.
+     - major
+     - The closing tail splits the far half of the loads of every net within
+       5% of the limit onto a copy of its driver, and routes the change.
+     - run r46: one net split, the sign-off run's electrical check
+   * - 89
+     - A one-cycle clear from the read's registers to the counters passes
+       about 13 spare RVT gates and 60 um, and missed at SS by about 300 ps
+       twice (r45).
+     - major
+     - The clear passes a register stage; the counter restarts at the first
+       datapath edge after edge *c* + 2 and loads the flags of the edges the
+       stage spans, kept by a spanned flag and a last-flag register.
+     - bench tests ``clips_meet`` (slots at *c* - 1 to *c* + 3, a restart
+       loading 2) and ``clips_gate`` (the gate closing after *c* + 1 and
+       after *c* + 2); the ECO's timing in its run record

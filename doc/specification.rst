@@ -980,9 +980,12 @@ pin to a net that is also asserted by the clear (an ``OR2`` of reset and
 clear, or its inverse, as the pin's polarity asks), so every bit loads zero
 on a clear. Bits 0 and 1 then take the two bits of the restart's sum through
 one more ``OR2`` each. The ID
-change needs two gates at the read value's bits 4 and 5 with a decode of
-address 0x00, and the zeroing of a pending read needs one gate at each of the
-read value's bits 15:0, at its driver ahead of the four queue entries.
+change needs one gate at each of the read value's bits 4 and 5 with a
+decode of address 0x00. The zeroing of a held read needs one gate on each
+counter bit's load that leads to the read, beside the counters, driven from
+the hold register there. The patch step finds that load by walking the
+netlist forward from the bit's loads to the queue's entries, through an
+inverter that the count shares where there is one.
 
 Stage
 ~~~~~
@@ -997,9 +1000,12 @@ saves its database. A step that fails stops the stage.
    route step compares against.
 3. Join spares to the change (``eco/read_clear/rc_patch.tcl``). Each
    function of the change is built from the free spare nearest to its cone:
-   the bank's registers for the decode, the clear-pending state and the ID
-   bits, each read value bit's driver for its gate, and each path's counters
-   for the clear's end. A function without a spare of its own kind nearby is
+   the decode's gates beside their inputs, the stage's registers and the ID
+   decode at the bank, the ID gates at the read value's bits 4 and 5, and
+   each path's counters for the hold, the clear's end and the read's zeroing.
+   Each output of the decoder's and the queue's registers that the change
+   reads is tapped through a spare buffer of its own, so that the bank's read
+   path keeps its edges. A function without a spare of its own kind nearby is
    built from another (an inverter from a ``NOR2`` with one input left on the
    tie, a ``NAND2`` from an ``AOI22`` with its inputs paired, an ``AND2`` from
    a ``NAND2`` and an inverter). The clear crosses to each path's counters

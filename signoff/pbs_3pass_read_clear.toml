@@ -9,7 +9,7 @@ related_clocks = [["clk_dfe", "clk_frm"]]
 
 # make rc-copy writes the patched copy and its design.json, make rc-synth its
 # synthesis, and make rc-eco the layout. The equivalence check pairs
-# registers by name, so the synthesis is taken with its four clear registers
+# registers by name, so the synthesis is taken with its ten clear registers
 # named after the spare flip-flops that hold them (eco/read_clear/synth_names.py).
 [files]
 synth = "build/read_clear/flow/results/asap7/pbs/base/1_2_yosys_spares.v"
@@ -21,8 +21,10 @@ gds = "build/read_clear/flow/results/asap7/pbs/base/6_final.gds"
 start = "build/3pass/flow/results/asap7/pbs/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
 layers = ["M8", "M9"]
-except = ["pbs_spare_c16_ff0", "pbs_spare_c16_ff1", "pbs_spare_c17_ff0", "pbs_spare_c17_ff1"]
-reason = "The four spare flip-flops that hold the clear-pending state of each path (a toggle on the ungated clock and its copy on the gated clock) join clock leaves near the register bank, so they are new sinks of the clock tree. The patch step writes their names in its spare list (eco/read_clear/rc_patch.tcl)."
+except = ["pbs_spare_c16_ff0", "pbs_spare_c16_ff1", "pbs_spare_c17_ff0", "pbs_spare_c17_ff1",
+  "pbs_spare_c28_ff0", "pbs_spare_c28_ff1", "pbs_spare_c20_ff0", "pbs_spare_c20_ff1",
+  "pbs_spare_c32_ff0", "pbs_spare_c08_ff1"]
+reason = "The ten spare flip-flops of the clear's register stage join clock nets, so they are new sinks of the clock tree: for each path the toggle (ungated) and its copy and the spanned flag (gated) beside the register bank, the last-flag register on a gated leaf of the path's drive stage, and the hold register on the ungated input of a configuration clock gate beside the counters. The patch step writes their names in its spare list (eco/read_clear/rc_patch.tcl)."
 
 # Modes
 [[mode]]
@@ -112,9 +114,10 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The patch step touches 144 nets (the spares' own nets, the freed ties, the
-# read value bits, the counters' reset pins and two clock leaves), and the
-# router may move as many neighbours again
+# The patch step leaves 267 nets to route (the spares' own nets, the freed
+# ties, the register taps, the read loads, the counters' reset pins and the
+# clock nets that take the stage's registers), and the router may move as
+# many neighbours again
 [[goal]]
 figure = "nets_rerouted"
-max = 300
+max = 540

@@ -1,6 +1,6 @@
 diff -ru -x __pycache__ a/model/constants.py b/model/constants.py
---- a/model/constants.py	2026-12-26 18:01:18.627190194 +0000
-+++ b/model/constants.py	2026-12-26 18:01:18.667148030 +0000
+--- a/model/constants.py	2026-12-26 19:38:01.066315537 +0000
++++ b/model/constants.py	2026-12-26 19:38:01.089071344 +0000
 @@ -11,7 +11,7 @@
  RESTART_SKIP = 4
  G_MAX = 1016
@@ -11,8 +11,8 @@ diff -ru -x __pycache__ a/model/constants.py b/model/constants.py
  # Clocks and queues
  FRAME_RATIO = 10
 diff -ru -x __pycache__ a/model/pbs_model.py b/model/pbs_model.py
---- a/model/pbs_model.py	2026-12-26 18:01:18.627293478 +0000
-+++ b/model/pbs_model.py	2026-12-26 18:10:33.172855422 +0000
+--- a/model/pbs_model.py	2026-12-26 19:38:01.066414092 +0000
++++ b/model/pbs_model.py	2026-12-26 19:38:45.040055922 +0000
 @@ -178,6 +178,7 @@
      applies = []
      framed = []
@@ -39,7 +39,7 @@ diff -ru -x __pycache__ a/model/pbs_model.py b/model/pbs_model.py
      }
  
  
-@@ -638,23 +643,49 @@
+@@ -638,23 +643,50 @@
  
          main = np.where(live, ((main_q & 0xFFFF) << 16) | (main_i & 0xFFFF), 0)
          peak = np.where(live, ((peak_q & 0xFFFF) << 16) | (peak_i & 0xFFFF), 0)
@@ -71,15 +71,16 @@ diff -ru -x __pycache__ a/model/pbs_model.py b/model/pbs_model.py
  
 +def clear_edges(control):
 +    # A clear requested at edge c + 2 passes a register stage and restarts the counter at the first datapath
-+    # edge after c + 2. It is pending from edge c + 2 until that edge, and a read whose value was taken while
-+    # its path's clear was pending starts none. The restarting edge is marked 2 where edge c + 2 was itself
-+    # a datapath edge, so that it loads that edge's flag as well.
++    # edge after c + 2. It is pending from edge c + 2 until that edge. A read whose CRC byte was sampled at an
++    # edge after which its path's clear was pending starts none, so the request looks two edges back. The
++    # restarting edge is marked 2 where edge c + 2 was itself a datapath edge, so that it loads that edge's
++    # flag as well.
 +    cycles = control["cycles"]
 +    edge_clock = control["edge_clock"]
 +    restarts = np.zeros((2, edge_clock.size), dtype=np.int64)
 +    pending = np.zeros((2, cycles), dtype=bool)
 +    for cycle, path in control["clear_requests"]:
-+        if pending[path, cycle - 1]:
++        if pending[path, cycle - 2]:
 +            continue
 +        edge = int(np.searchsorted(edge_clock, cycle, side="right"))
 +        if edge == edge_clock.size:
@@ -93,7 +94,7 @@ diff -ru -x __pycache__ a/model/pbs_model.py b/model/pbs_model.py
  def hold_at_clock(control, per_edge):
      cycles = control["cycles"]
      edge_clock = control["edge_clock"]
-@@ -666,20 +697,26 @@
+@@ -666,20 +698,27 @@
  def run(stim, weights="flat", **options):
      control = run_control(stim, **options)
      outputs = run_datapath(stim, control, weights)
@@ -107,11 +108,12 @@ diff -ru -x __pycache__ a/model/pbs_model.py b/model/pbs_model.py
 +
 +    # Run the control again to take the counts into CLIPS reads. Nothing that it hands to the datapath
 +    # depends on them, nor do the accepted reads that clear them, so the datapath result and the clears
-+    # stand. A read taken while its path's clear is pending returns zero.
++    # stand. The value is taken after edge c + 1, but the read returns zero if its path's clear was
++    # pending after edge c, where its CRC byte was sampled.
      if control["clip_reads"]:
 -        control = run_control(stim, clip_count=lambda path, cycle: int(clips[path][cycle]), **options)
 +        def clip_count(path, cycle):
-+            return 0 if pending[path][cycle] else int(clips[path][cycle])
++            return 0 if pending[path][cycle - 1] else int(clips[path][cycle])
 +        control = run_control(stim, clip_count=clip_count, **options)
      result = {"control": control}
      for path in range(2):
@@ -127,8 +129,8 @@ diff -ru -x __pycache__ a/model/pbs_model.py b/model/pbs_model.py
      result["tuser"] = hold_at_clock(control, control["edge_tuser"])
      return result
 diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
---- a/model/scenarios.py	2026-12-26 18:01:18.627363810 +0000
-+++ b/model/scenarios.py	2026-12-26 18:03:44.929317812 +0000
+--- a/model/scenarios.py	2026-12-26 19:38:01.066477751 +0000
++++ b/model/scenarios.py	2026-12-26 19:41:52.024065992 +0000
 @@ -1534,9 +1534,10 @@
      return first - 120, action
  
@@ -174,7 +176,7 @@ diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
      return min(int((limited[path][edge_clock[taken]] > 0).sum()), COUNTER_MAX)
  
  
-@@ -1586,17 +1597,79 @@
+@@ -1586,17 +1597,80 @@
              stim.name, path, edge_clock[x[wrong[0]]], result["limited%d" % path][x[wrong[0]]], want[wrong[0]])
  
  
@@ -218,7 +220,8 @@ diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
  def finish_clips(stim, limited, reads):
 -    # Expect every CLIPS read to count the slots built to clip, and hold the model to the same count
 +    # Expect every accepted CLIPS read to report the slots counted from edge c + 2 of the last read of its
-+    # path that cleared, or zero while that read's clear is pending, and hold the model to the same count
++    # path that cleared, or zero if that read's clear was pending after the edge that sampled this read's
++    # CRC byte, and hold the model to the same count
      stim, result = finish(stim)
      check_limited(stim, result, limited)
 -    for number, crc, path in reads:
@@ -231,7 +234,7 @@ diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
 +            continue
 +        address, _, dropped = stim.expected_reads[number]
 +        since, restart, _ = clears[path][-1] if clears[path] else (0, 0, None)
-+        if restart > crc + 1:
++        if restart > crc:
 +            value = 0
 +        else:
 +            value = clips_due(result, path, limited, crc + 1, since)
@@ -259,7 +262,7 @@ diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
      return stim, result
  
  
-@@ -1716,11 +1789,13 @@
+@@ -1716,11 +1790,13 @@
      assert place(events) + 100 < stim.cycles
      stim, result = finish_clips(stim, limited, reads)
  
@@ -277,7 +280,7 @@ diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
      gate = result["control"]["gate_pass"]
      assert not gate[3900:4400].any() and gate[:3700].all()
      return stim, result
-@@ -1735,23 +1810,35 @@
+@@ -1735,23 +1811,35 @@
      reads = []
      quiet(stim, rng, q, stim.cycles)
      loud(stim, rng, limited, 0, 300, 1300, "i", MAIN_I, share=0.3)
@@ -318,7 +321,7 @@ diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
      cycle = read_clips(stim, reads, max(cycle + 8, 2000), 0)
      cycle = stim.write(cycle + 2, CLIPS[0], 0)
      cycle = stim.write(cycle + 2, ACTIVE_VIEW | CLIPS[0], 0)
-@@ -1762,7 +1849,11 @@
+@@ -1762,7 +1850,11 @@
      cycle = read_clips(stim, reads, cycle + 8, 1, ACTIVE_VIEW)
      stim.read(cycle + 8, ADDR_ID, ID_VALUE)
      stim, result = finish_clips(stim, limited, reads)
@@ -331,7 +334,7 @@ diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
      return stim, result
  
  
-@@ -1827,9 +1918,12 @@
+@@ -1827,9 +1919,12 @@
      assert place(events) + 100 < stim.cycles
      stim, result = finish_clips(stim, limited, reads)
  
@@ -346,7 +349,7 @@ diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
      assert result["limited0"][reset - 1] and clips[reset + RESET_DFE_MIN:reset + RESET_DFE_MIN + LATENCY].max() == 0
      slot_valid = result["control"]["slot_valid"][0]
      assert result["control"]["gate_pass"][:5500].all() and not result["control"]["gate_pass"][6800]
-@@ -1907,8 +2001,9 @@
+@@ -1907,8 +2002,9 @@
      for path in range(2):
          clips = result["clips%d" % path]
          first = 2000 + RESET_DFE_MIN + 2
@@ -358,7 +361,7 @@ diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
      assert result["control"]["restart"][0][apply_crc + 2 + 12]
      return stim, result
  
-@@ -1927,10 +2022,12 @@
+@@ -1927,10 +2023,12 @@
      cycle = stim.configure(cycle + 2, 1, dict(FULL_GATE, **clip_gains("peak", 1)))
      stim.apply(cycle + 2)
  
@@ -373,7 +376,7 @@ diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
      meets = []
      cycle = 1500
      for path, part, bit, offsets in cases:
-@@ -1955,11 +2052,267 @@
+@@ -1955,11 +2053,326 @@
          read_clips(stim, reads, 3300, path)
      stim, result = finish_clips(stim, limited, reads)
  
@@ -460,12 +463,12 @@ diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
 +    closed_crc = read_clips(stim, reads, final + 20, 1)
 +    read_clips(stim, reads, closed_crc + 2, 0, ACTIVE_VIEW)
 +
-+    # A path 1 read whose value is taken just before the opening edge, the fourth in the queue
++    # A path 1 read whose CRC byte is sampled at the edge before the opening edge, the fourth in the queue
 +    transmit = next_frame(final + 100)
 +    stim.slot(transmit, 1)
 +    opening = transmit + 1
-+    before_crc = read_clips(stim, reads, opening - 2 - 6, 1)
-+    assert before_crc + 1 == opening - 1
++    before_crc = read_clips(stim, reads, opening - 1 - 6, 1)
++    assert before_crc + 1 == opening
 +    second_strobe = next_frame(opening + 400)
 +    loud_both(stim, rng, limited, transmit + 1, second_strobe)
 +
@@ -482,12 +485,12 @@ diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
 +    stopped_crc = read_clips(stim, reads, second_final + 20, 0)
 +    read_clips(stim, reads, stopped_crc + 2, 1)
 +
-+    # A path 1 read whose value is taken after the opening edge returns that slot alone
++    # A path 1 read whose CRC byte is sampled at the opening edge returns that slot alone
 +    second_transmit = next_frame(second_final + 100)
 +    stim.slot(second_transmit, 1)
 +    second_opening = second_transmit + 1
-+    after_crc = read_clips(stim, reads, second_opening - 1 - 6, 1)
-+    assert after_crc + 1 == second_opening
++    after_crc = read_clips(stim, reads, second_opening - 6, 1)
++    assert after_crc == second_opening
 +    third_strobe = next_frame(second_opening + 400)
 +    loud_both(stim, rng, limited, second_transmit + 1, third_strobe)
 +
@@ -540,6 +543,65 @@ diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
 +    values = {crc: stim.expected_reads[number][1] for number, crc, _, _ in reads}
 +    assert min(values[last_crc], values[closed_crc], values[meet_crc], values[stopped_crc]) > 20, values
 +    assert values[before_crc] == 0 and values[after_crc] == 1, values
++    return stim, result
++
++
++@test
++def clips_opening():
++    rng = np.random.default_rng(1812)
++    stim = Stimulus("clips_opening", 7000)
++    q = stim.power_up(tx=1)
++    limited = np.zeros((2, stim.cycles), dtype=np.int64)
++    reads = []
++    strobe = next_frame(600)
++    clip_setup(stim, rng, limited, q + 2, strobe)
++    cycle = read_clips(stim, reads, 400, 0)
++    read_clips(stim, reads, cycle + 2, 1, ACTIVE_VIEW)
++
++    # Each path has a read whose CRC byte is sampled at the edge before the opening edge, then one at it
++    stops = []
++    for path, offset in ((0, -1), (1, -1), (0, 0), (1, 0)):
++        other = 1 - path
++
++        # Edge c + 2 of the path's read is the last datapath edge and counts a clipped slot, which the
++        # restart at the opening edge loads again
++        final = close_on_slot(stim, limited, strobe)
++        meet_crc = read_clips(stim, reads, final - 2 - 6, path)
++        assert meet_crc + 2 == final
++        read_clips(stim, reads, final + 20, other, ACTIVE_VIEW)
++
++        # Open the gate so that the boundary read's CRC byte falls where the offset puts it
++        transmit = next_frame(final + 60)
++        stim.slot(transmit, 1)
++        opening = transmit + 1
++        boundary_crc = read_clips(stim, reads, opening + offset - 6, path)
++        assert boundary_crc == opening + offset
++
++        # The path stays quiet, so its next read returns what the restart left, and the other clips
++        strobe = next_frame(opening + 200)
++        loud(stim, rng, limited, other, opening, strobe, "i" if other == 0 else "q",
++             MAIN_I if other == 0 else MAIN_Q, share=0.3)
++        later_crc = read_clips(stim, reads, opening + LATENCY + 40, path, ACTIVE_VIEW)
++        stops.append((path, offset, meet_crc, final, opening, boundary_crc, later_crc))
++
++    # Both paths once more with the clock running
++    cycle = read_clips(stim, reads, later_crc + 20, 0)
++    cycle = read_clips(stim, reads, cycle + 2, 1)
++    assert cycle + 150 < stim.cycles, cycle
++    stim, result = finish_clips(stim, limited, reads)
++
++    # A read at the edge before the opening returns zero and clears nothing, so the next read returns the
++    # restart's load. One at the opening edge returns the load and clears it.
++    gate = result["control"]["gate_pass"]
++    values = {crc: stim.expected_reads[number][1] for number, crc, _, _ in reads}
++    for path, offset, meet_crc, final, opening, boundary_crc, later_crc in stops:
++        assert gate[final] and not gate[final + 1:opening].any() and gate[opening], (path, offset)
++        pending = result["clear_pending%d" % path]
++        assert pending[meet_crc + 2:opening].all() and not pending[opening], (path, offset)
++        assert pending[boundary_crc + 2] == (offset == 0), (path, offset)
++        assert result["clips%d" % path][opening] == 1, (path, offset)
++        expected = (0, 1) if offset < 0 else (1, 0)
++        assert (values[boundary_crc], values[later_crc]) == expected, (path, offset, values)
 +    return stim, result
 +
 +
@@ -643,9 +705,12 @@ diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
      return stim, result
  
  
-@@ -2327,8 +2680,8 @@
+@@ -2325,10 +2738,10 @@
+     (["latency", "clips_none"], "clip_saturation"),
+     (["flags", "clips_values", "threshold_bits"], None),
      (["merges", "sawtooth", "lead_sweep"], None),
-     (["reset_dfe", "clips_resets"], None),
+-    (["reset_dfe", "clips_resets"], None),
++    (["reset_dfe", "clips_resets", "clips_opening"], None),
      (["reset_frm", "reset_frm_drain", "clips_first_read"], None),
 -    (["reset_min"], None),
 -    (["toggle", "drive_width", "clips_meet"], None),

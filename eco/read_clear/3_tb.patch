@@ -1,6 +1,6 @@
 diff -ru a/tb/pbs_tb.sv b/tb/pbs_tb.sv
---- a/tb/pbs_tb.sv	2026-12-26 18:01:18.629659226 +0000
-+++ b/tb/pbs_tb.sv	2026-12-26 18:10:40.347670539 +0000
+--- a/tb/pbs_tb.sv	2026-12-26 19:38:01.068270204 +0000
++++ b/tb/pbs_tb.sv	2026-12-26 19:38:01.090776873 +0000
 @@ -38,7 +38,7 @@
    localparam logic [31:0] LOUD_SAMPLE = {16'd30000, 16'd30000};
    localparam logic [31:0] QUIET_SAMPLE = 32'h0000_0000;
@@ -139,11 +139,14 @@ diff -ru a/tb/pbs_tb.sv b/tb/pbs_tb.sv
      expect_no_responses("at the end of clip_saturation");
      $display("segment clip_saturation: %0d cycles", segment_cycles);
 diff -ru a/tb/runs.json b/tb/runs.json
---- a/tb/runs.json	2026-12-26 18:01:18.629748714 +0000
-+++ b/tb/runs.json	2026-12-26 18:10:55.604635403 +0000
-@@ -8,7 +8,7 @@
+--- a/tb/runs.json	2026-12-26 19:38:01.068367967 +0000
++++ b/tb/runs.json	2026-12-26 19:42:06.402047057 +0000
+@@ -6,9 +6,9 @@
+  "+test=latency,clips_none +segment=clip_saturation",
+  "+test=flags,clips_values,threshold_bits",
   "+test=merges,sawtooth,lead_sweep",
-  "+test=reset_dfe,clips_resets",
+- "+test=reset_dfe,clips_resets",
++ "+test=reset_dfe,clips_resets,clips_opening",
   "+test=reset_frm,reset_frm_drain,clips_first_read",
 - "+test=reset_min",
 - "+test=toggle,drive_width,clips_meet",
@@ -152,11 +155,14 @@ diff -ru a/tb/runs.json b/tb/runs.json
 + "+test=toggle,drive_width,clips_meet,clips_pending",
 + "+test=restart,clips_paths,clips_drop"
  ]
---- a/design.json	2026-12-26 18:01:18.624598382 +0000
-+++ b/design.json	2026-12-26 18:01:18.672462719 +0000
-@@ -77,9 +77,9 @@
+--- a/design.json	2026-12-26 19:38:01.063644116 +0000
++++ b/design.json	2026-12-26 19:42:06.462608481 +0000
+@@ -75,11 +75,11 @@
+       "+test=latency,clips_none +segment=clip_saturation",
+       "+test=flags,clips_values,threshold_bits",
        "+test=merges,sawtooth,lead_sweep",
-       "+test=reset_dfe,clips_resets",
+-      "+test=reset_dfe,clips_resets",
++      "+test=reset_dfe,clips_resets,clips_opening",
        "+test=reset_frm,reset_frm_drain,clips_first_read",
 -      "+test=reset_min",
 -      "+test=toggle,drive_width,clips_meet",

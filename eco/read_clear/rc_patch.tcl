@@ -265,8 +265,28 @@ proc move_loads {from to} {
 # Anchors
 set reset [reset_tree]
 set bank [centre [concat [insts_matching {u_config.u_queue.g_entry*.entry*}] [insts_matching {u_config.u_decoder.fields*}]]]
-foreach bit {0 1 2 3 4 5 6} {
-  set address_n($bit) [pin_net "u_config.u_decoder.fields\[[expr {32 + $bit}]\]\$_DFF_P_" QN]
+
+# Tap a register's output through a spare buffer beside it
+# The decoder's and the queue's registers drive the bank's read path with
+# single-width outputs. Joined to them directly, the change's gates a cluster
+# or two away slowed their edges from 27 to 172 ps and took the read path to
+# -272 ps at SS (r47's first try), so each takes the change's loads through a
+# buffer of its own.
+proc tap {name pin label} {
+  set net [pin_net $name $pin]
+  return [gate BUF ${label}_tap [centre [list [find_inst $name]]] $net]
+}
+
+# The middle of the cells that drive some nets
+proc drivers_centre {args} {
+  set insts {}
+  foreach net $args {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      lappend insts [$driver getInst]
+    }
+  }
+  return [centre $insts]
 }
 # Source of a clock net through the tree's buffers
 proc clock_source {net} {
@@ -306,22 +326,25 @@ proc clock_leaf {pattern clock point} {
   return $best
 }
 
-foreach bit {0 1 2} {
-  set write_n($bit) [pin_net "u_config.u_queue.write_pointer\[$bit\]\$_SDFFE_PP0P_" QN]
-  set read_n($bit) [pin_net "u_config.u_queue.read_pointer\[$bit\]\$_SDFFE_PP0P_" QN]
+foreach bit {0 1 2 3 4 5 6} {
+  set address_n($bit) [tap "u_config.u_decoder.fields\[[expr {32 + $bit}]\]\$_DFF_P_" QN address_$bit]
 }
-set command_read_n [pin_net {u_config.u_decoder.command_read$_SDFF_PP0_} QN]
+foreach bit {0 1 2} {
+  set write_n($bit) [tap "u_config.u_queue.write_pointer\[$bit\]\$_SDFFE_PP0P_" QN write_$bit]
+  set read_n($bit) [tap "u_config.u_queue.read_pointer\[$bit\]\$_SDFFE_PP0P_" QN read_$bit]
+}
+set command_read_n [tap {u_config.u_decoder.command_read$_SDFF_PP0_} QN command_read]
 puts $report "bank at [microns [lindex $bank 0]] [microns [lindex $bank 1]] um"
 
 # Read of CLIPS
-# The address is a path register at offset 0xC: bits 6:0 are 0b0p1_1100.
-set upper [gate NOR2 offset_upper $bank $address_n(4) $address_n(3)]
-set lower_n [gate NAND2 offset_lower $bank $address_n(1) $address_n(0)]
-set middle [gate NOR2 offset_middle $bank $address_n(2) $lower_n]
-set clips_low [gate AND2 offset_clips $bank $upper $middle]
-set is_clips_n [gate NAND2 is_clips $bank $clips_low $address_n(6)]
-set is_clips [gate INV is_clips_pos $bank $is_clips_n]
-set address(5) [gate INV path_index $bank $address_n(5)]
+# The address is a path register at offset 0xC: bits 6:0 are 0b0p1_1100. The
+# decode is a tree of two-input gates, each placed beside its inputs, with the
+# path bit and the read flag in its last level.
+set upper [gate NOR2 offset_upper [drivers_centre $address_n(4) $address_n(3)] $address_n(4) $address_n(3)]
+set lower_n [gate NAND2 offset_lower [drivers_centre $address_n(1) $address_n(0)] $address_n(1) $address_n(0)]
+set middle [gate NOR2 offset_middle [drivers_centre $address_n(2) $lower_n] $address_n(2) $lower_n]
+set offset_n [gate NAND2 offset_clips [drivers_centre $upper $middle] $upper $middle]
+set address(5) [gate INV path_index [drivers_centre $address_n(5)] $address_n(5)]
 
 # Room in the queue
 # The queue is full when the write pointer leads the read pointer by four,
@@ -334,35 +357,55 @@ set equal_1 [gate XNOR2 pointer_equal_1 $bank $write_n(1) $read_n(1)]
 set below_0 [gate NOR2 pointer_below_0 $bank [gate INV write_0 $bank $write_n(0)] $read_n(0)]
 set below_n [gate AOI22 pointer_below $bank $equal_1 $below_0 $below_1 $below_1]
 set room [gate XOR2 queue_room $bank $high_differ $below_n]
+set ready [gate AND2 read_ready [drivers_centre $room $address_n(6)] $room $address_n(6)]
+
+# Counters
+foreach path {0 1} {
+  set counters($path) [insts_matching "u_path$path.u_drive.clips*"]
+  set drive($path) [centre $counters($path)]
+}
 
 # Pending clears
 # A toggle on the bank's clock marks each new clear, and its copy on the gated
 # clock loads the toggle on datapath edges only, as the counters do, so the
 # clear is pending while the two differ. The spanned flag, also on the gated
-# clock, loads the new clear itself. Each takes the reset as a gate on its
-# input, since spare flip-flops have none.
+# clock, loads the new clear itself. A hold register beside each path's
+# counters follows the pending state one edge late on the ungated clock; it
+# zeroes the counters' read and, carried back to the bank, blocks a new clear.
+# Each register takes the reset as a gate on its input, since spare
+# flip-flops have none.
 set bank_reset [reset_net $reset 1 $bank]
 set free_clock [pin_net u_clocks.u_root_gate.u_icg CLK]
 set gated_clock [pin_net u_clocks.u_root_gate.u_icg GCLK]
 foreach path {0 1} {
-  set select [expr {$path ? $address(5) : $address_n(5)}]
-  set read_n_path [gate NAND2 read_path_$path $bank $is_clips $select]
-  set asked [gate NOR2 asked_$path $bank $command_read_n $read_n_path]
   foreach role {toggle taken spanned} {
     set ff($role,$path) [take DFFHQNx1 $bank ${role}_$path]
     set q_n($role,$path) [odb::dbNet_create $block rc_${role}_${path}_n]
     join_pin $ff($role,$path) QN $q_n($role,$path)
   }
-  set pending_n($path) [gate XNOR2 pending_$path $bank $q_n(toggle,$path) $q_n(taken,$path)]
-  set pending [gate INV pending_pos_$path $bank $pending_n($path)]
-  set request_n [gate NAND2 request_$path $bank $asked $room]
-  set new_clear [gate NOR2 new_clear_$path $bank $request_n $pending]
+  set pending_n($path) [gate XNOR2 pending_$path [centre [list $ff(toggle,$path) $ff(taken,$path)]] \
+    $q_n(toggle,$path) $q_n(taken,$path)]
 
-  set next_n [gate XOR2 toggle_next_$path $bank $q_n(toggle,$path) $new_clear]
-  join_pin $ff(toggle,$path) D [gate NOR2 toggle_reset_$path $bank $next_n $bank_reset]
-  join_pin $ff(taken,$path) D [gate NOR2 taken_reset_$path $bank $q_n(toggle,$path) $bank_reset]
-  set new_clear_n [gate INV new_clear_n_$path $bank $new_clear]
-  join_pin $ff(spanned,$path) D [gate NOR2 spanned_reset_$path $bank $new_clear_n $bank_reset]
+  # Hold beside the counters
+  set source [centre [list [[$pending_n($path) getFirstOutput] getInst]]]
+  set far_n($path) [carry $pending_n($path) $source $drive($path) clear_${path}_wire 25]
+  set drive_reset($path) [reset_net $reset 1 $drive($path)]
+  set ff(hold,$path) [take DFFHQNx1 $drive($path) hold_$path]
+  join_pin $ff(hold,$path) D [gate OR2 hold_reset_$path $drive($path) $far_n($path) $drive_reset($path)]
+  set hold($path) [odb::dbNet_create $block rc_hold_$path]
+  join_pin $ff(hold,$path) QN $hold($path)
+  set hold_bank [carry $hold($path) $drive($path) $bank hold_${path}_wire 25]
+
+  # New clear
+  set select_n [expr {$path ? $address_n(5) : $address(5)}]
+  set asked [gate NOR2 asked_$path [drivers_centre $command_read_n $select_n] $command_read_n $select_n]
+  set asked_ready_n [gate NAND2 asked_ready_$path [drivers_centre $asked $ready] $asked $ready]
+  set request_n [gate OR2 request_$path [drivers_centre $asked_ready_n $offset_n] $asked_ready_n $offset_n]
+  set new_clear_n [gate OR2 new_clear_$path [drivers_centre $request_n] $request_n $hold_bank]
+  set next_n [gate XNOR2 toggle_next_$path [drivers_centre $new_clear_n] $q_n(toggle,$path) $new_clear_n]
+  join_pin $ff(toggle,$path) D [gate NOR2 toggle_reset_$path [centre [list $ff(toggle,$path)]] $next_n $bank_reset]
+  join_pin $ff(taken,$path) D [gate NOR2 taken_reset_$path [centre [list $ff(taken,$path)]] $q_n(toggle,$path) $bank_reset]
+  join_pin $ff(spanned,$path) D [gate NOR2 spanned_reset_$path [centre [list $ff(spanned,$path)]] $new_clear_n $bank_reset]
 
   foreach role {toggle taken spanned} {
     set clock [clock_leaf {u_config.*} [expr {$role eq "toggle" ? $free_clock : $gated_clock}] \
@@ -370,12 +413,10 @@ foreach path {0 1} {
     join_pin $ff($role,$path) CLK $clock
     puts $report "clock [$ff($role,$path) getName] on [$clock getName]"
   }
+  set clock [clock_leaf {u_config.*} $free_clock [centre [list $ff(hold,$path)]]]
+  join_pin $ff(hold,$path) CLK $clock
+  puts $report "clock [$ff(hold,$path) getName] on [$clock getName]"
 }
-
-# Zero the read value while the path's clear is pending
-# The read value feeds the four queue entries; each bit is gated at its driver.
-set pending_selected [gate AOI22 pending_selected $bank $address(5) $pending_n(1) $address_n(5) $pending_n(0)]
-set keep_value [gate NAND2 keep_value $bank $pending_selected $is_clips]
 
 # ID revision 2: bit 4 clears and bit 5 sets at address 0x00
 set id_high_n [gate NAND2 id_high $bank $address_n(6) $address_n(5)]
@@ -386,19 +427,16 @@ set id_lower [gate NOR2 id_lower $bank $id_low_n [gate INV address_0 $bank $addr
 set is_id_n [gate NAND2 is_id $bank $id_upper $id_lower]
 set is_id [gate INV is_id_pos $bank $is_id_n]
 
-foreach bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
+foreach bit {4 5} {
   set value [$block findNet [db_name "u_config.read_value\[$bit\]"]]
   if {$value eq "NULL"} {
     error "no net u_config.read_value\[$bit\]"
   }
   set near [centre [lmap iterm [$value getITerms] {$iterm getInst}]]
   if {$bit == 4} {
-    set keep [gate AND2 keep_id_4 $near $keep_value $is_id_n]
-    set gated [gate AND2 read_value_4 $near $value $keep]
-  } elseif {$bit == 5} {
-    set gated [gate INV read_value_5 $near [gate OAI22 read_value_5_n $near $value $is_id $keep_value $keep_value]]
+    set gated [gate AND2 read_value_4 $near $value $is_id_n]
   } else {
-    set gated [gate AND2 read_value_$bit $near $value $keep_value]
+    set gated [gate OR2 read_value_5 $near $value $is_id]
   }
   foreach iterm [$value getITerms] {
     if {[$iterm isInputSignal] && [$iterm getInst] ni $used} {
@@ -408,22 +446,91 @@ foreach bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
   }
 }
 
-# Clear the counters
+# The load of a counter bit that leads to the read
+# Of a counter bit's loads, exactly one reaches the response queue's entries
+# within a few levels and no counter; the others feed the count and the scan
+# chain. Found by walking the netlist forward from each load.
+proc reaches {iterm depth} {
+  set queue 0
+  set counter 0
+  set front [list [$iterm getInst]]
+  set seen [dict create]
+  for {set level 0} {$level < $depth && [llength $front]} {incr level} {
+    set next {}
+    foreach inst $front {
+      if {[dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      if {[[$inst getMaster] isSequential]} {
+        if {[string match u_config.u_queue.* [$inst getName]]} {
+          incr queue
+        } elseif {[string match *.u_drive.clips* [$inst getName]]} {
+          incr counter
+        }
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          foreach load [[$out getNet] getITerms] {
+            if {[$load isInputSignal]} {
+              lappend next [$load getInst]
+            }
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return [list $queue $counter]
+}
+
+proc read_load {register} {
+  set net [[$register findITerm QN] getNet]
+  set inverted 0
+  while {1} {
+    set found {}
+    set shared {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [reaches $iterm 12] queue counter
+      if {$queue && !$counter} {
+        lappend found $iterm
+      } elseif {$queue} {
+        lappend shared $iterm
+      }
+    }
+    if {[llength $found] == 1 && ![llength $shared]} {
+      return [list [lindex $found 0] $inverted]
+    }
+    # An inverter or buffer shared with the count is followed to its loads
+    set inst [expr {[llength $shared] == 1 && ![llength $found] ? [[lindex $shared 0] getInst] : ""}]
+    if {$inst eq "" || ![regexp {^(INV|BUF)} [[$inst getMaster] getName] -> kind]} {
+      error "[$register getName]: [llength $found] loads lead to the read alone and [llength $shared] share it with the count"
+    }
+    set net [[output_iterm $inst] getNet]
+    set inverted [expr {$kind eq "INV" ? !$inverted : $inverted}]
+  }
+}
+
+# Clear the counters and zero their read
 # Each counter bit's last gate takes the reset; its reset pin moves to a net
 # that is also asserted by the clear. Bits 0 and 1 then load the sum of the
 # restarting edge's slot flag and, where the last datapath edge was the
-# clear's own, that edge's flag from the last-flag register.
+# clear's own, that edge's flag from the last-flag register. Each bit's load
+# that leads to the read takes the bit through an OR2 with the hold, which
+# reads as a zero count.
 foreach path {0 1} {
-  set counters [insts_matching "u_path$path.u_drive.clips*"]
-  set drive [centre $counters]
-  set source [centre [list [[$pending_n($path) getFirstOutput] getInst]]]
-  set far_n [carry $pending_n($path) $source $drive clear_${path}_wire 25]
-  set spanned_source [centre [list $ff(spanned,$path)]]
-  set spanned_n [carry $q_n(spanned,$path) $spanned_source $drive spanned_${path}_wire 25]
-  set drive_reset [reset_net $reset 1 $drive]
-  set drive_reset_n [reset_net $reset 0 $drive]
-  set kill [gate NAND2 kill_$path $drive $drive_reset_n $far_n]
-  set keep_n [gate AND2 keep_$path $drive $drive_reset_n $far_n]
+  set here $drive($path)
+  set kill [gate NAND2 kill_$path $here [reset_net $reset 0 $here] $far_n($path)]
+  set keep_n [gate AND2 keep_$path $here [reset_net $reset 0 $here] $far_n($path)]
+  set spanned_n [carry $q_n(spanned,$path) [centre [list $ff(spanned,$path)]] $here spanned_${path}_wire 25]
+  set hold_near {}
+  foreach half {0 1} {
+    lappend hold_near [gate BUF hold_${path}_$half $here $hold($path)]
+  }
   foreach bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
     set register [find_inst "u_path$path.u_drive.clips\[$bit\]\$_SDFFE_PP0P_"]
     set last [[[[$register findITerm D] getNet] getFirstOutput] getInst]
@@ -446,12 +553,27 @@ foreach path {0 1} {
     if {[llength [[[output_iterm $last] getNet] getITerms]] != 2} {
       error "u_path$path.u_drive.clips\[$bit\]: its last gate [$last getName] drives more than the register"
     }
+
+    # Zero the read while the hold is set
+    # A load behind an inverter takes the count itself, so it is gated from
+    # the register's own inverted output.
+    lassign [read_load $register] load inverted
+    set point [centre [list [$load getInst]]]
+    set hold_here [lindex $hold_near [expr {$bit / 8}]]
+    if {$inverted} {
+      set zeroed [gate NOR2 read_zero_${path}_$bit $point [[$register findITerm QN] getNet] $hold_here]
+    } else {
+      set zeroed [gate OR2 read_zero_${path}_$bit $point [$load getNet] $hold_here]
+    }
+    $load disconnect
+    $load connect $zeroed
+    puts $report "read of [$register getName] at [[$load getInst] getName]/[[$load getMTerm] getName][expr {$inverted ? " behind an inverter" : ""}]"
   }
 
   # Last slot flag, on the counters' own leaf
-  set slot_n [pin_net "u_path$path.u_drive.slot_clipped\$_SDFF_PP0_" QN]
-  set ff(last,$path) [take DFFHQNx1 $drive last_flag_$path]
-  join_pin $ff(last,$path) D [gate INV slot_pos_$path $drive $slot_n]
+  set slot_n [tap "u_path$path.u_drive.slot_clipped\$_SDFF_PP0_" QN slot_$path]
+  set ff(last,$path) [take DFFHQNx1 $here last_flag_$path]
+  join_pin $ff(last,$path) D [gate INV slot_pos_$path $here $slot_n]
   set last_n [odb::dbNet_create $block rc_last_flag_${path}_n]
   join_pin $ff(last,$path) QN $last_n
   set counter_clock [[[find_inst "u_path$path.u_drive.clips\[0\]\$_SDFFE_PP0P_"] findITerm CLK] getNet]
@@ -460,22 +582,23 @@ foreach path {0 1} {
   puts $report "clock [$ff(last,$path) getName] on [$clock getName] (counters on [$counter_clock getName])"
 
   # Restart sum: bit 0 is flag XOR carry, bit 1 is flag AND carry
-  set carry_n [gate OR2 carry_$path $drive $spanned_n $last_n]
-  set carry [gate INV carry_pos_$path $drive $carry_n]
-  set sum_n [gate XOR2 sum_$path $drive $slot_n $carry]
-  set both_n [gate OR2 both_$path $drive $slot_n $carry_n]
-  set restart(0) [gate NOR2 restart_0_$path $drive [gate OR2 sum_reset_$path $drive $sum_n $drive_reset] $far_n]
-  set restart(1) [gate NOR2 restart_1_$path $drive [gate OR2 both_reset_$path $drive $both_n $drive_reset] $far_n]
+  set drive_reset_net $drive_reset($path)
+  set carry_n [gate OR2 carry_$path $here $spanned_n $last_n]
+  set carry [gate INV carry_pos_$path $here $carry_n]
+  set sum_n [gate XOR2 sum_$path $here $slot_n $carry]
+  set both_n [gate OR2 both_$path $here $slot_n $carry_n]
+  set restart(0) [gate NOR2 restart_0_$path $here [gate OR2 sum_reset_$path $here $sum_n $drive_reset_net] $far_n($path)]
+  set restart(1) [gate NOR2 restart_1_$path $here [gate OR2 both_reset_$path $here $both_n $drive_reset_net] $far_n($path)]
   foreach bit {0 1} {
     set register [find_inst "u_path$path.u_drive.clips\[$bit\]\$_SDFFE_PP0P_"]
     set counted [[$register findITerm D] getNet]
-    join_pin $register D [gate OR2 load_${bit}_$path $drive $counted $restart($bit)]
+    join_pin $register D [gate OR2 load_${bit}_$path $here $counted $restart($bit)]
   }
 }
 
 # Record the flip-flops joined to a clock, for the configuration's except list
 foreach path {0 1} {
-  puts $report "clocked $path [$ff(toggle,$path) getName] [$ff(taken,$path) getName] [$ff(spanned,$path) getName] [$ff(last,$path) getName]"
+  puts $report "clocked $path [$ff(toggle,$path) getName] [$ff(taken,$path) getName] [$ff(spanned,$path) getName] [$ff(last,$path) getName] [$ff(hold,$path) getName]"
 }
 puts $report "spares used [llength $used]"
 close $report

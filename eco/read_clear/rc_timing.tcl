@@ -41,8 +41,8 @@ foreach line [split [read $channel] \n] {
   }
 }
 close $channel
-if {[llength $endpoints] != 2 * 16 + 4 * 16 + 8} {
-  error "found [llength $endpoints] endpoints of the change, not 104"
+if {[llength $endpoints] != 2 * 16 + 4 * 16 + 10} {
+  error "found [llength $endpoints] endpoints of the change, not 106"
 }
 foreach side {max min} {
   set worst ""
@@ -56,10 +56,11 @@ foreach side {max min} {
 }
 
 # Worst path through each stage of each path's clear
-# The new clear ends at the stage's registers in the bank, and the pending
-# clear runs from them to the counters.
+# The new clear ends at the stage's registers in the bank, the pending clear
+# runs from them to the counters, and the hold zeroes the counters' read.
 foreach path_index {0 1} {
-  foreach {stage net_name} [list start rc_new_clear_$path_index counters rc_pending_$path_index] {
+  foreach {stage net_name} [list start rc_new_clear_$path_index counters rc_pending_$path_index \
+      hold rc_hold_$path_index] {
     set net [get_nets -quiet $net_name]
     if {![llength $net]} {
       continue

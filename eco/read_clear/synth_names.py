@@ -13,13 +13,14 @@ names = {}
 for line in open(spares):
     fields = line.split()
     if fields[:1] == ["clocked"]:
-        path, toggle, taken, spanned, last = fields[1:6]
+        path, toggle, taken, spanned, last, hold = fields[1:7]
         names[toggle] = [f"u_config.clear_toggle[{path}]"]
         names[taken] = [f"u_config.clear_taken[{path}]"]
         names[spanned] = [f"u_config.clear_spanned[{path}]", f"u_config.clips_spanned[{path}]"]
         names[last] = [f"u_path{path}.u_drive.slot_clipped_last"]
-if len(names) != 8:
-    sys.exit(f"synth_names: {spares} names {len(names)} clear registers, not 8")
+        names[hold] = [f"u_config.clear_hold[{path}]"]
+if len(names) != 10:
+    sys.exit(f"synth_names: {spares} names {len(names)} clear registers, not 10")
 
 # Rename each register instance once
 # The instance name ends in the register's Yosys cell type, such as $_DFF_P_
