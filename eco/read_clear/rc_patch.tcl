@@ -122,30 +122,50 @@ dict for {kind insts} $pool {
 }
 
 # Take the free spare of a kind nearest to a point
+# A cluster gives at most ten of its sixteen cells where another has the kind
+# free. With every cell of a cluster joined, the router found no room for the
+# pins on M2 and left shorts at three clusters (r47, second try).
 set used {}
+set cluster_used [dict create]
+set cluster_cap 10
+proc cluster_of {inst} {
+  regexp {^(.*_c\d+)_} [$inst getName] -> cluster
+  return $cluster
+}
+
 proc nearest {kind point} {
-  global pool
+  global pool cluster_used cluster_cap
   set best ""
   set best_distance 0
-  foreach inst [expr {[dict exists $pool $kind] ? [dict get $pool $kind] : {}}] {
-    lassign [centre [list $inst]] x y
-    set distance [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
+  foreach full {0 1} {
+    foreach inst [expr {[dict exists $pool $kind] ? [dict get $pool $kind] : {}}] {
+      set cluster [cluster_of $inst]
+      if {!$full && [dict exists $cluster_used $cluster] && [dict get $cluster_used $cluster] >= $cluster_cap} {
+        continue
+      }
+      lassign [centre [list $inst]] x y
+      set distance [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    if {$best ne ""} {
+      break
     }
   }
   return [list $best $best_distance]
 }
 
 proc take {kind point label} {
-  global pool used report
+  global pool used report cluster_used
   lassign [nearest $kind $point] best best_distance
   if {$best eq ""} {
     error "no free spare $kind left for $label"
   }
   dict set pool $kind [lsearch -all -inline -exact -not [dict get $pool $kind] $best]
   lappend used $best
+  dict incr cluster_used [cluster_of $best]
   puts $report [format "spare %-28s %-9s %-24s %6s um from its cone" [$best getName] $kind $label [microns $best_distance]]
   return $best
 }

@@ -1,0 +1,67 @@
+r47: the clear-on-read ECO with a register stage
+================================================
+
+r47 is ``make rc-eco`` (and its phases run one by one) on seven threads in
+build/read_clear, on r46's layout of the derivative (:doc:`r46_3pass_closed`),
+after the clear gained its register stage (interface, "Clear on read";
+specification, "Clear path"). It is not a release. Three tries are part of
+this record.
+
+First try: the stage alone
+--------------------------
+
+The patch step joined 119 spares, and the route step routed 183 nets in
+metal alone with no violation. The stage split the clear as planned, but
+the bank's read path, which had 15.2 ps to spare at SS, fell to -303.2 ps:
+
+::
+
+    start      SS  func  max  worst at the change's endpoints     15.2 ps at u_config.u_queue.g_entry\[1\].entry\[13\]$_DFF_P_/D
+    routed     SS  func  max  worst at the change's endpoints   -303.2 ps at u_config.u_queue.g_entry\[3\].entry\[11\]$_DFF_P_/D
+    routed     SS  func  max  clear of path 0, start      -159.0 ps at pbs_spare_c17_ff1/D
+    routed     SS  func  max  clear of path 1, counters   -165.3 ps at u_config.u_queue.g_entry[3].entry[11]$_DFF_P_/D
+    routed     SS  func  hold  worst of the block      8.6 ps, 0 endpoints below 0
+
+A probe on the start and routed databases found two causes. The decoder's
+address registers, single-width flip-flops, now drove the change's gates a
+cluster or two away directly, and their edges slowed from 27 to 172 ps
+(``fields[33]``) and from 137 to 247 ps (``fields[35]``). And the read's
+zeroing sat on the read value itself, in front of the queue entries, whose
+clock leaf arrives 107 ps before the bank's. The decode also had eleven
+levels from the address to the spanned flag, with each gate placed at the
+bank's centre, so that it hopped between clusters.
+
+Second try: taps, hold register, zeroing at the counters
+--------------------------------------------------------
+
+The fixes:
+
+- Each register output that the change reads goes through a spare buffer of
+  its own beside the register.
+- The decode is a tree of two-input gates placed beside their inputs, seven
+  levels to the spanned flag.
+- Reads see the pending state one edge late through a hold register beside
+  the counters, on the ungated input of a configuration clock gate there.
+  The hold zeroes the counters' read and, carried back to the bank, blocks
+  a new clear. This is exact because reads are at least 13 edges apart
+  (interface, "Clear on read"); the bench's new test ``clips_opening``
+  tells it from the old rule.
+- The zeroing moved from the read value to the one load of each counter
+  bit that leads to the queue (slack at least 204 ps at SS), found by
+  walking the netlist forward, through an inverter where the count shares
+  one.
+
+The patch step joined 172 spares. The router, with 267 nets to route,
+left 51 violations twice, shorts and end-of-line spacing on M2 and M3 at the
+pins of three clusters whose 16 cells were nearly all in use. The route step
+then took the wires of every data net out to route them again, which would
+have broken the configuration's goal of rerouted nets; after 20 minutes
+with 3,581 violations open it was stopped.
+
+Third try: at most ten cells of a cluster
+-----------------------------------------
+
+A cluster now gives at most ten of its sixteen cells where another cluster
+has the kind free. The patch step joined 170 spares, 14.5 um from their
+cones on average and 34.4 um at most, and the route step has 265 nets to
+route.
