@@ -855,3 +855,34 @@ can list several tests, each starting from its own reset.
      - bench tests ``clips_meet`` (slots at *c* - 1 to *c* + 3, a restart
        loading 2) and ``clips_gate`` (the gate closing after *c* + 1 and
        after *c* + 2); the ECO's timing in its run record
+   * - 90
+     - Joined straight to the decoder's single-width registers, the change's
+       gates a cluster away slowed their edges from 27 to 172 ps, and a gate
+       on the read value in front of the early-clocked queue entries took
+       the bank's read path from +15.2 to -303.2 ps at SS (r47, first try).
+     - major
+     - Each register output that the change reads is tapped through a spare
+       buffer beside it; the read's zeroing moved to each counter bit's one
+       load that leads to the queue, driven from a hold register beside the
+       counters.
+     - the ECO's timing step, worst slack at the change's endpoints at SS
+       (r47)
+   * - 91
+     - A read zeroed by a hold register that follows the pending state one
+       edge late could still clear, or a read taken just after the restart
+       could be counted twice.
+     - major
+     - The hold, not the pending state, zeroes the read and blocks a new
+       clear, so a read that returns zero never clears; reads are at least
+       13 edges apart, so a read's own clear always finds the hold low.
+     - bench test ``clips_opening`` (reads whose CRC byte is sampled one
+       edge before and at the restarting edge), which fails on the previous
+       rule
+   * - 92
+     - With all 16 cells of a spare cluster joined, the router found no room
+       for the pins on M2 and left 51 shorts and spacing faults (r47, second
+       try).
+     - minor
+     - A cluster gives at most ten of its cells where another cluster has
+       the kind free.
+     - the ECO's route step, no router violation (r47, third try)

@@ -19,45 +19,48 @@ cells and makes `CLIPS` clear on read by a metal-only ECO on that layout,
 the build `pbs_3pass_read_clear` (revision 2). Its state is under "Release
 1.4 in progress" below.
 
-![pbs_3pass with spares, r44: the 62 spare clusters in red](runs/r44_3pass_spares.png)
+![pbs_3pass with spares, r46: the 62 spare clusters in red](runs/r46_3pass_closed.png)
 
-The picture shows release 1.4's layout of `pbs_3pass` from r44, not yet
-signed off: path 0's ten macros along the north edge, path 1's along the
+The picture shows release 1.4's layout of `pbs_3pass` from the development
+run r46, not yet rebuilt from a clean checkout: path 0's ten macros along the north edge, path 1's along the
 south edge, the logic band between them, and the 62 spare clusters in red.
 
 ## Targets and measured figures
 
 The signed-off figures come from r43, `make signoff` of commit 2179e44 from
 a clean clone, whose builds are byte for byte r35's (base and clip-count ECO)
-and r42's (derivative). The last column is the development run r44 of the
-derivative with spares. Figures through the macros are estimates, because
+and r42's (derivative). The last column is the development run r46 of the
+derivative with spares, whose sign-off run passed every check but the
+pending rows that it made obsolete. Figures through the macros are estimates, because
 the fakeregfile models have a typical view only.
 
-| target | limit | `pbs` (r43) | `pbs_clip_count` (r43) | `pbs_3pass` (r43) | `pbs_3pass`, spares (r44) |
+| target | limit | `pbs` (r43) | `pbs_clip_count` (r43) | `pbs_3pass` (r43) | `pbs_3pass`, spares (r46) |
 |---|---|---|---|---|---|
 | throughput | 2 samples per cycle | 2.0 | 2.0 | 2.0 | 2.0 |
-| setup, func, SS / TT / FF, ps | no violation | +1.0 / +137.6 / +211.0 | +1.0 / +137.6 / +211.1 | +4.8 / +141.3 / +210.1 | **-5.3** / +147.9 / +213.9 |
-| hold, func, SS / TT / FF, ps | no violation | +24.0 / +13.7 / +4.8 | +14.1 / +14.4 / +5.0 | +20.8 / +12.7 / +3.7 | +20.9 / +11.5 / +5.0 |
-| setup and hold, shift, SS, ps | no violation | +4,708.8, +17.7 | +4,710.7, +14.1 | +4,710.6, +15.4 | +4,711.4, +11.9 |
+| setup, func, SS / TT / FF, ps | no violation | +1.0 / +137.6 / +211.0 | +1.0 / +137.6 / +211.1 | +4.8 / +141.3 / +210.1 | +5.8 / +147.9 / +213.9 |
+| hold, func, SS / TT / FF, ps | no violation | +24.0 / +13.7 / +4.8 | +14.1 / +14.4 / +5.0 | +20.8 / +12.7 / +3.7 | +23.3 / +13.2 / +5.0 |
+| setup and hold, shift, SS, ps | no violation | +4,708.8, +17.7 | +4,710.7, +14.1 | +4,710.6, +15.4 | +4,711.5, +9.4 |
 | size, cells | about 50,000 placed | 55,973 placed | 56,292 placed | 62,406 placed | 1.66% spares |
 | outline | at most 20,950 um² (24,400 derivative) | 20,947 um², 1.589 | the same | 24,234 um², 1.590 | the same |
 | SLVT share | at most 28% | 10.6% | 10.7% | 11.4% | 11.2% |
 | hold buffers | under 10% of cell area | 2.00% | 2.02% | 2.17% | 1.78% |
-| insertion, SS / FF, ps | at most 350 | 335.1 / 220.1 | 337.4 / 220.9 | 321.7 / 208.6 | 328.6 / 206.3 |
-| skew among unscheduled registers | at most 80 ps | 50.4 ps | 52.1 ps | 58.2 ps | 62.1 ps |
-| scheduled offsets at SS | within 15 ps | worst 11.5 ps | worst 12.2 ps | worst 11.3 ps | worst 9.6 ps |
-| idle standard-cell power | at most 15% at SS | 6.57% | 6.59% | 6.40% | 6.42% |
+| insertion, SS / FF, ps | at most 350 | 335.1 / 220.1 | 337.4 / 220.9 | 321.7 / 208.6 | 328.7 / 206.3 |
+| skew among unscheduled registers | at most 80 ps | 50.4 ps | 52.1 ps | 58.2 ps | 69.3 ps |
+| scheduled offsets at SS | within 15 ps | worst 11.5 ps | worst 12.2 ps | worst 11.3 ps | worst 9.5 ps |
+| idle standard-cell power | at most 15% at SS | 6.57% | 6.59% | 6.40% | 6.43% |
 | static IR drop | at most 3% | 2.09% | 2.09% | 1.74% | 2.54% |
-| slew | within Liberty and 320 ps | met | met | met | **19 pins over, 328 ps** |
+| slew | within Liberty and 320 ps | met | met | met | met |
 | bench mutants | 26 of 30, 14 of 20 in control | 29, 19 | 29, 19 | 30, 19 | 30, 19 |
 
 The worst setup path at SS of the base and the ECO build is the
 read-merge-write loop of path 0's first window RAM. In `pbs_3pass` it runs
 from a pass 2 `LOG_L` register to pass 2's `floored` registers, whose clock
-arrives about 79 ps before the bank's. Scan has 16 chains within one flop,
+arrives about 79 ps before the bank's; in r46 the ECO's closing tail swapped
+the bank's balancing buffers faster to meet it. Scan has 16 chains within one flop,
 routing and DRC are clean, and coverage is 100% of lines and branches in
-every build. Run records: "r43: make signoff" and "r44: the derivative laid
-out again with spare cells".
+every build. Run records: "r43: make signoff", "r44: the derivative laid
+out again with spare cells" and "r46: the derivative's last misses closed on
+its routed result".
 
 ## Release 1.4 in progress
 
@@ -65,17 +68,23 @@ out again with spare cells".
   the macro channels, largest gap 19.44 um (r44); the floorplan check counts
   them and refuses a missing cluster and an unscanned flop outside the
   `pbs_spare_` prefix.
-- The derivative with spares (r44) misses setup at SS by 5.3 ps on the path
-  above, and one placement buffer's net breaks the slew limit; its sign-off
-  run fails on slack, electrical and its views (not committed).
-- Clear on read: the RTL, model and bench patches pass on the copy (bench 12
-  of 12, mutants 30 of 30 and 19 of 20, coverage 100%). The metal-only ECO
-  (`make rc-eco`) on r44's layout (r45) used 89 spares, added, removed,
-  resized and moved no cell, rerouted 163 nets, and passes frozen,
-  equivalence, RTL, routing and DRC, but its one-cycle clear path misses at
-  SS by about 300 ps (run record "r45: the clear-on-read ECO in metal").
-- Releases 1.1 and 1.2: the trim's and refit's shared preamble is one
-  procedure, and the base's ECO tail rebuilt r43's database byte for byte.
+- The derivative with spares: the timing ECO's new closing tail splits nets
+  near the slew limit and swaps a late launching clock branch faster. On
+  r44's swap result (r46) it met setup at SS (+5.8 ps) and the slew limit,
+  and the sign-off run passed every check but the pending rows that it made
+  obsolete. Its views are committed. A rebuild from a clean checkout is
+  running, not yet recorded.
+- Clear on read: the one-cycle clear missed by about 300 ps (r45), so the
+  clear now passes a register stage, and reads see the pending state one
+  edge late through a hold register (interface, "Clear on read"). The model
+  and bench, written from the interface, pass 17 of 17 with mutants 30 of 30
+  and 19 of 20 and coverage 100%. The ECO's first try on r46 left the bank's
+  read path at -303 ps at SS, and its second left 51 router violations at
+  nearly full spare clusters ("r47: the clear-on-read ECO with a register
+  stage"). The third try is open.
+- Releases 1.1 and 1.2: the base rebuilt from a clean clone of 33e1a6d gives
+  r43's routed and final databases and netlist byte for byte, and its GDS
+  differs only in the dates of its library and structure records.
 
 signoff/pending lists every check that fails at this commit, with its reason.
 
