@@ -63,5 +63,57 @@ Third try: at most ten cells of a cluster
 
 A cluster now gives at most ten of its sixteen cells where another cluster
 has the kind free. The patch step joined 170 spares, 14.5 um from their
-cones on average and 34.4 um at most, and the route step has 265 nets to
-route.
+cones on average and 34.4 um at most, and clocked ten spare flip-flops. The
+route step, told that the change is metal-only, routed 265 nets with no
+router violation in 1,776 s and held the clock trunk. The bank's read path
+is back to a few picoseconds of its start, and every stage of the clear
+meets at SS but path 0's new clear, yet 15 endpoints still miss:
+
+::
+
+    routed     SS  func  max  clear of path 0, start       -65.5 ps at pbs_spare_c16_ff1/D
+    routed     SS  func  max  clear of path 0, counters    159.6 ps at u_path0.u_drive.clips[1]$_SDFFE_PP0P_/D
+    routed     SS  func  max  clear of path 0, hold         83.3 ps at u_config.u_queue.g_entry[3].entry[13]$_DFF_P_/D
+    routed     SS  func  max  clear of path 1, start         3.8 ps at pbs_spare_c28_ff0/D
+    routed     SS  func  max  clear of path 1, counters     29.7 ps at u_path1.u_drive.clips[1]$_SDFFE_PP0P_/D
+    routed     SS  func  max  clear of path 1, hold         14.7 ps at u_config.u_queue.g_entry[3].entry[14]$_DFF_P_/D
+    routed     SS  func  setup worst of the block   -112.6 ps, 15 endpoints below 0
+    routed     SS  func  hold  worst of the block     18.0 ps, 0 endpoints below 0
+    routed     FF  func  hold  worst of the block      5.0 ps, 0 endpoints below 0
+    routed     FF  shift hold  worst of the block      4.1 ps, 0 endpoints below 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - slack at SS
+     - cause
+   * - bits 0 and 1 of both counters
+     - -112.6 to -15.5 ps
+     - the restart's reset comes from a leaf of the reset tree, at 842 ps,
+       and passes three spare gates after it
+   * - path 0's toggle and spanned flag
+     - -65.5 and -9.8 ps
+     - eleven levels from the queue pointers, the room compare first, to a
+       toggle on an ungated leaf that arrives at 200.8 ps
+   * - the queue entries' bit 4
+     - -19.5 ps
+     - the ID's ``AND2`` on a read value bit that had 29.2 ps
+   * - the queue entries' bits 13 and 11
+     - -11.7 and -0.1 ps
+     - the read path, which had 15.2 ps, slowed by the taps' loads
+
+Hold meets at FF in both modes. The route gives the ECO's figures for a
+sign-off run on this try, whose frozen, equivalence and structure checks
+are in the next section.
+
+What is open
+------------
+
+- The clear misses setup at SS by up to 112.6 ps on 15 endpoints, so
+  ``pbs_3pass_read_clear`` is not signed off. The next try takes the
+  restart's reset from the shallowest level of the tree within 40 um and
+  puts it at the last gate, and brings the queue's room in one level ahead
+  of the new clear. The ID's bit 4 and the read bits 11 and 13 have no fix
+  yet that keeps the read path's 15 to 29 ps.
+- The ECO build's views and own checks were not run.

@@ -464,6 +464,16 @@ standard-cell area without macros or taps, unless the row says otherwise.
      - 0
      - none
      - 8,353.2
+   * - r47
+     - clear-on-read ECO with a register stage on r46's layout, three tries: 170 spares, 265 nets routed with no violation, 15 endpoints missing
+     - GDS and partial sign-off
+     - −112.6
+     - not read
+     - +213.9
+     - +4.1 FF
+     - 0
+     - none
+     - 8,353.2 and 170 spares used
 
 Figures from r07 on are the sign-off command's, on its own extraction. The
 command writes runs/signoff.csv with ``--record``.
@@ -479,4 +489,4 @@ Records: :doc:`r01_trial_synthesis`, :doc:`r02_placement`, :doc:`r03_mutants`,
 :doc:`r33_r34_clip_count`, :doc:`release_1.2`, :doc:`r35_make_signoff`,
 :doc:`r36_r40_3pass_clock_tree`, :doc:`r41_3pass`, :doc:`r42_3pass_refit`, :doc:`release_1.3`,
 :doc:`r43_make_signoff`, :doc:`r44_3pass_spares`, :doc:`r45_read_clear`,
-:doc:`r46_3pass_closed`.
+:doc:`r46_3pass_closed`, :doc:`r47_read_clear_stage`.

@@ -54,22 +54,22 @@ proc reset_tree {} {
   set front {}
   foreach inst [insts_matching {u_clocks.u_dfe_reset_sync.reset$*}] {
     if {[string match DFF* [[$inst getMaster] getName]]} {
-      lappend front [list [[$inst findITerm QN] getNet] 0]
+      lappend front [list [[$inst findITerm QN] getNet] 0 0]
     }
   }
   while {[llength $front]} {
     set front [lassign $front entry]
-    lassign $entry net level
+    lassign $entry net level depth
     if {[dict exists $tree [$net getName]]} {
       continue
     }
-    dict set tree [$net getName] $level
+    dict set tree [$net getName] [list $level $depth]
     foreach iterm [$net getITerms] {
       set master [[[$iterm getInst] getMaster] getName]
       if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $master]} {
         set out [[output_iterm [$iterm getInst]] getNet]
         if {$out ne "NULL"} {
-          lappend front [list $out [expr {[string match INV* $master] ? !$level : $level}]]
+          lappend front [list $out [expr {[string match INV* $master] ? !$level : $level}] [expr {$depth + 1}]]
         }
       }
     }
@@ -78,10 +78,14 @@ proc reset_tree {} {
 }
 
 # The reset net of a polarity whose driver is nearest to a point
-proc reset_net {tree level point} {
+# With a reach in um, the net nearest the synchronizer among those within
+# the reach, since each level of the tree's buffers costs the reset time.
+proc reset_net {tree level point {reach 0}} {
   set best ""
   set best_distance 0
-  dict for {name net_level} $tree {
+  set best_depth 0
+  dict for {name entry} $tree {
+    lassign $entry net_level depth
     if {$net_level != $level} {
       continue
     }
@@ -91,7 +95,11 @@ proc reset_net {tree level point} {
     }
     lassign [centre [list [$driver getInst]]] x y
     set distance [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
-    if {$best eq "" || $distance < $best_distance} {
+    if {$reach > 0 && $distance > $reach * $::dbu} {
+      continue
+    }
+    if {$best eq "" || ($reach > 0 && $depth < $best_depth) || (($reach == 0 || $depth == $best_depth) && $distance < $best_distance)} {
+      set best_depth $depth
       set best [[ord::get_db_block] findNet $name]
       set best_distance $distance
     }
@@ -377,7 +385,6 @@ set equal_1 [gate XNOR2 pointer_equal_1 $bank $write_n(1) $read_n(1)]
 set below_0 [gate NOR2 pointer_below_0 $bank [gate INV write_0 $bank $write_n(0)] $read_n(0)]
 set below_n [gate AOI22 pointer_below $bank $equal_1 $below_0 $below_1 $below_1]
 set room [gate XOR2 queue_room $bank $high_differ $below_n]
-set ready [gate AND2 read_ready [drivers_centre $room $address_n(6)] $room $address_n(6)]
 
 # Counters
 foreach path {0 1} {
@@ -418,9 +425,12 @@ foreach path {0 1} {
 
   # New clear
   set select_n [expr {$path ? $address_n(5) : $address(5)}]
+  # The queue's room comes last, one level ahead of the new clear, since its
+  # pointer compare is the deepest input.
   set asked [gate NOR2 asked_$path [drivers_centre $command_read_n $select_n] $command_read_n $select_n]
-  set asked_ready_n [gate NAND2 asked_ready_$path [drivers_centre $asked $ready] $asked $ready]
-  set request_n [gate OR2 request_$path [drivers_centre $asked_ready_n $offset_n] $asked_ready_n $offset_n]
+  set asked_low_n [gate NAND2 asked_low_$path [drivers_centre $asked $address_n(6)] $asked $address_n(6)]
+  set decoded [gate NOR2 decoded_$path [drivers_centre $asked_low_n $offset_n] $asked_low_n $offset_n]
+  set request_n [gate NAND2 request_$path [drivers_centre $decoded $room] $decoded $room]
   set new_clear_n [gate OR2 new_clear_$path [drivers_centre $request_n] $request_n $hold_bank]
   set next_n [gate XNOR2 toggle_next_$path [drivers_centre $new_clear_n] $q_n(toggle,$path) $new_clear_n]
   join_pin $ff(toggle,$path) D [gate NOR2 toggle_reset_$path [centre [list $ff(toggle,$path)]] $next_n $bank_reset]
@@ -564,7 +574,7 @@ foreach path {0 1} {
         continue
       }
       $iterm disconnect
-      $iterm connect [expr {[dict get $reset [$net getName]] ? $kill : $keep_n}]
+      $iterm connect [expr {[lindex [dict get $reset [$net getName]] 0] ? $kill : $keep_n}]
       incr moved
     }
     if {$moved != 1} {
@@ -602,17 +612,22 @@ foreach path {0 1} {
   puts $report "clock [$ff(last,$path) getName] on [$clock getName] (counters on [$counter_clock getName])"
 
   # Restart sum: bit 0 is flag XOR carry, bit 1 is flag AND carry
-  set drive_reset_net $drive_reset($path)
+  # The reset comes from the shallowest level of its tree within 40 um and
+  # enters at the last gate before the register's own, because the tree's
+  # leaves reach the counters late (842 ps at SS in r47's third try).
   set carry_n [gate OR2 carry_$path $here $spanned_n $last_n]
   set carry [gate INV carry_pos_$path $here $carry_n]
   set sum_n [gate XOR2 sum_$path $here $slot_n $carry]
   set both_n [gate OR2 both_$path $here $slot_n $carry_n]
-  set restart(0) [gate NOR2 restart_0_$path $here [gate OR2 sum_reset_$path $here $sum_n $drive_reset_net] $far_n($path)]
-  set restart(1) [gate NOR2 restart_1_$path $here [gate OR2 both_reset_$path $here $both_n $drive_reset_net] $far_n($path)]
+  set restart_n(0) [gate OR2 sum_clear_$path $here $sum_n $far_n($path)]
+  set restart_n(1) [gate OR2 both_clear_$path $here $both_n $far_n($path)]
   foreach bit {0 1} {
     set register [find_inst "u_path$path.u_drive.clips\[$bit\]\$_SDFFE_PP0P_"]
+    set near [centre [list $register]]
+    set early_reset [reset_net $reset 1 $near 40]
+    set restart [gate NOR2 restart_${bit}_$path $near $restart_n($bit) $early_reset]
     set counted [[$register findITerm D] getNet]
-    join_pin $register D [gate OR2 load_${bit}_$path $here $counted $restart($bit)]
+    join_pin $register D [gate OR2 load_${bit}_$path $near $counted $restart]
   }
 }
 

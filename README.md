@@ -78,10 +78,14 @@ its routed result".
   clear now passes a register stage, and reads see the pending state one
   edge late through a hold register (interface, "Clear on read"). The model
   and bench, written from the interface, pass 17 of 17 with mutants 30 of 30
-  and 19 of 20 and coverage 100%. The ECO's first try on r46 left the bank's
-  read path at -303 ps at SS, and its second left 51 router violations at
-  nearly full spare clusters ("r47: the clear-on-read ECO with a register
-  stage"). The third try is open.
+  and 19 of 20 and coverage 100%. On r46's layout (r47) the ECO's third try
+  joins 170 spares in metal alone, routes 265 nets with no router
+  violation, and meets hold at FF in both modes, but misses setup at SS by
+  up to 112.6 ps on 15 endpoints: the counters' restart bits behind a late
+  reset leaf, path 0's new clear through eleven levels, and three read value
+  bits of the bank's read path, which had 15 to 29 ps before the change
+  (run record "r47: the clear-on-read ECO with a register stage"). It is
+  not signed off.
 - Releases 1.1 and 1.2: the base rebuilt from a clean clone of 33e1a6d gives
   r43's routed and final databases and netlist byte for byte, and its GDS
   differs only in the dates of its library and structure records.
