@@ -103,9 +103,33 @@ meets at SS but path 0's new clear, yet 15 endpoints still miss:
      - -11.7 and -0.1 ps
      - the read path, which had 15.2 ps, slowed by the taps' loads
 
-Hold meets at FF in both modes. The route gives the ECO's figures for a
-sign-off run on this try, whose frozen, equivalence and structure checks
-are in the next section.
+Hold meets at FF in both modes.
+
+Sign-off, in part
+-----------------
+
+``signoff run signoff/pbs_3pass_read_clear.toml --only
+lock,frozen,equiv,rtl,design,structure,routing,drc,goals`` on the third
+try's final database (out build/signoff/r47_rc, three threads):
+
+::
+
+    PASS  lock         1 of 1 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  frozen       10 of 10 items passed
+            note: clock_tree: frozen.except allows 10 changes
+    PASS  routing      5 of 5 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    ERROR goals        5 of 8 items passed
+
+The frozen check's figures: 0 cells added, 0 removed, 0 resized and 0
+moved, 289 nets rerouted against the configuration's goal of at most 540.
+The goals check erred only on the three goals of the locked limits whose
+figures (bench throughput, die area and aspect) come from checks that this
+partial run left out.
 
 What is open
 ------------
