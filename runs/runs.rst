@@ -474,6 +474,16 @@ standard-cell area without macros or taps, unless the row says otherwise.
      - 0
      - none
      - 8,353.2 and 170 spares used
+   * - r48
+     - the base and the clip-count build rebuilt from a clean clone of 33e1a6d, without checks: every database and netlist byte for byte r43's
+     - GDS
+     - as r43
+     - as r43
+     - as r43
+     - as r43
+     - 0
+     - as r43
+     - as r43
 
 Figures from r07 on are the sign-off command's, on its own extraction. The
 command writes runs/signoff.csv with ``--record``.
@@ -489,4 +499,5 @@ Records: :doc:`r01_trial_synthesis`, :doc:`r02_placement`, :doc:`r03_mutants`,
 :doc:`r33_r34_clip_count`, :doc:`release_1.2`, :doc:`r35_make_signoff`,
 :doc:`r36_r40_3pass_clock_tree`, :doc:`r41_3pass`, :doc:`r42_3pass_refit`, :doc:`release_1.3`,
 :doc:`r43_make_signoff`, :doc:`r44_3pass_spares`, :doc:`r45_read_clear`,
-:doc:`r46_3pass_closed`, :doc:`r47_read_clear_stage`.
+:doc:`r46_3pass_closed`, :doc:`r47_read_clear_stage`,
+:doc:`r48_base_rebuild`.

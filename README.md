@@ -86,9 +86,10 @@ its routed result".
   bits of the bank's read path, which had 15 to 29 ps before the change
   (run record "r47: the clear-on-read ECO with a register stage"). It is
   not signed off.
-- Releases 1.1 and 1.2: the base rebuilt from a clean clone of 33e1a6d gives
-  r43's routed and final databases and netlist byte for byte, and its GDS
-  differs only in the dates of its library and structure records.
+- Releases 1.1 and 1.2: the base and the clip-count build, rebuilt from a
+  clean clone of 33e1a6d (r48), give r43's routed and final databases and
+  netlists byte for byte; their GDS files differ only in the dates of their
+  library and structure records.
 
 signoff/pending lists every check that fails at this commit, with its reason.
 
