@@ -5,7 +5,7 @@ r48 is the base's part of ``make signoff`` without its checks, run from a
 clean clone of commit 33e1a6d in /var/cache on the base's eight threads:
 ``make flow-clean``, ``make flow-route-stage``, ``make flow-eco``,
 ``make flow-final`` and ``make eco-clip-count``, all of which passed (5 of
-5 steps, 146 min). It shows that the scripts that release 1.4 shares with
+5 steps, 168 min). It shows that the scripts that release 1.4 shares with
 the base (the spare script sourced from scan stitching, the schedule's
 macro-pin join, the register mean, the ECO route step's metal-only switch,
 the trim's and refit's shared procedure, and the timing ECO's closing tail,
