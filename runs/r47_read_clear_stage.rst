@@ -131,13 +131,47 @@ The goals check erred only on the three goals of the locked limits whose
 figures (bench throughput, die area and aspect) come from checks that this
 partial run left out.
 
+Fourth try: an earlier reset and the room last
+----------------------------------------------
+
+The restart's reset now comes from the shallowest level of the reset tree
+within 40 um of each counter bit and enters at the last gate before the
+register's own, and the queue's room enters the new clear one level ahead of
+it (commit 16dc70d). The patch and route steps ran in a folder of their own
+(/var/cache), so that the third try's database stayed for its sign-off run.
+The patch step joined 170 spares and clocked the same ten flip-flops but
+one; the route step routed with no router violation in 2,030 s.
+
+::
+
+    routed     SS  func  max  clear of path 0, start       -13.6 ps at pbs_spare_c16_ff1/D
+    routed     SS  func  max  clear of path 0, counters    142.3 ps at u_path0.u_drive.clips[1]$_SDFFE_PP0P_/D
+    routed     SS  func  max  clear of path 1, start       126.5 ps at pbs_spare_c28_ff0/D
+    routed     SS  func  max  clear of path 1, counters     43.3 ps at u_path1.u_drive.clips[1]$_SDFFE_PP0P_/D
+    routed     SS  func  max  clear of path 1, hold        -11.7 ps at u_config.u_queue.g_entry[3].entry[14]$_DFF_P_/D
+    routed     SS  func  setup worst of the block    -65.6 ps, 23 endpoints below 0
+    routed     FF  func  hold  worst of the block      5.0 ps, 0 endpoints below 0
+    routed     FF  shift hold  worst of the block      3.5 ps, 0 endpoints below 0
+
+The worst miss fell from -112.6 to -65.6 ps, at bit 0 of path 1's counter,
+whose restart now passes the carried spanned flag and seven spare gates in
+five clusters, because the cap spreads the counters' functions. Path 0's new
+clear misses by 13.6 ps. The other 20 failing endpoints are the queue
+entries' bits 4, 5, 11, 13 and 14 (-23.6 to -0.9 ps), the bank's read path,
+which had 15 to 29 ps before the change and loses it to the taps' loads,
+the ID's gate and the hold's gates on the counters' read loads.
+
 What is open
 ------------
 
-- The clear misses setup at SS by up to 112.6 ps on 15 endpoints, so
-  ``pbs_3pass_read_clear`` is not signed off. The next try takes the
-  restart's reset from the shallowest level of the tree within 40 um and
-  puts it at the last gate, and brings the queue's room in one level ahead
-  of the new clear. The ID's bit 4 and the read bits 11 and 13 have no fix
-  yet that keeps the read path's 15 to 29 ps.
+- The clear misses setup at SS: the best worst slack is -65.6 ps (fourth
+  try, 23 endpoints), and the third try's -112.6 ps on 15 endpoints is the
+  one whose sign-off checks ran. ``pbs_3pass_read_clear`` is not signed off.
+  What limits it: RVT x1 spare gates in clusters 16 um apart cost 45 to
+  125 ps a level, the restart passes about seven of them after the carried
+  spanned flag, and the bank's read path had only 15 to 29 ps to give to the
+  change's loads. Next: build the restart's sum beside the counters from
+  fewer levels (the carry from one ``AOI22``), let the counters' functions
+  take cells of one or two clusters, and take the ID's bit 4 into the read
+  multiplexer's own decode term instead of a gate on the read value.
 - The ECO build's views and own checks were not run.

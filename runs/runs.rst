@@ -465,9 +465,9 @@ standard-cell area without macros or taps, unless the row says otherwise.
      - none
      - 8,353.2
    * - r47
-     - clear-on-read ECO with a register stage on r46's layout, three tries: 170 spares, 265 nets routed with no violation, 15 endpoints missing
+     - clear-on-read ECO with a register stage on r46's layout, four tries: 170 spares, routed with no violation; third try −112.6 with frozen and equivalence passing, fourth −65.6 on 23 endpoints
      - GDS and partial sign-off
-     - −112.6
+     - −65.6
      - not read
      - +213.9
      - +4.1 FF
