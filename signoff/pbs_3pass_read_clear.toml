@@ -21,7 +21,7 @@ gds = "build/read_clear/flow/results/asap7/pbs/base/6_final.gds"
 start = "build/3pass/flow/results/asap7/pbs/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
 layers = ["M8", "M9"]
-except = ["pbs_spare_c09_ff1", "pbs_spare_c16_ff1", "pbs_spare_c17_ff0", "pbs_spare_c17_ff1",
+except = ["pbs_spare_c09_ff1", "pbs_spare_c16_ff0", "pbs_spare_c16_ff1", "pbs_spare_c17_ff1",
   "pbs_spare_c20_ff0", "pbs_spare_c20_ff1", "pbs_spare_c28_ff0", "pbs_spare_c28_ff1",
   "pbs_spare_c29_ff0", "pbs_spare_c32_ff0"]
 reason = "The ten spare flip-flops of the clear's register stage join clock nets, so they are new sinks of the clock tree: for each path the toggle (ungated) and its copy and the spanned flag (gated) beside the register bank, the last-flag register on a gated leaf of the path's drive stage, and the hold register on the ungated input of a configuration clock gate beside the counters. The patch step writes their names in its spare list (eco/read_clear/rc_patch.tcl)."
@@ -114,7 +114,7 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The patch step leaves 267 nets to route (the spares' own nets, the freed
+# The patch step leaves about 265 nets to route (the spares' own nets, the freed
 # ties, the register taps, the read loads, the counters' reset pins and the
 # clock nets that take the stage's registers), and the router may move as
 # many neighbours again
