@@ -142,8 +142,8 @@ design and bench checks of each patched copy (the clip-count ECO, the
 derivative and the clear-on-read ECO), the flow through global placement of
 the base and the derivative with the early sign-off run, the floorplan,
 scan and spare checks and their damaged copies. In a clean clone of commit
-9838e1d on this machine, `.ci/run` passed its 26 steps in 31 min (1,843 s
-with the packages step).
+6039345 on this machine, with no HOME set, `.ci/run` passed its 26 steps in
+28 min (1,659 s with the packages step).
 
 The full sign-off of the level is:
 
