@@ -72,20 +72,17 @@ its routed result".
   near the slew limit and swaps a late launching clock branch faster. On
   r44's swap result (r46) it met setup at SS (+5.8 ps) and the slew limit,
   and the sign-off run passed every check but the pending rows that it made
-  obsolete. Its views are committed. A rebuild from a clean checkout is
-  running, not yet recorded.
-- Clear on read: the one-cycle clear missed by about 300 ps (r45), so the
-  clear now passes a register stage, and reads see the pending state one
-  edge late through a hold register (interface, "Clear on read"). The model
-  and bench, written from the interface, pass 17 of 17 with mutants 30 of 30
-  and 19 of 20 and coverage 100%. On r46's layout (r47) the ECO joins 170
-  spares in metal alone, routes with no router violation, and meets hold at
-  FF in both modes; its frozen, equivalence, RTL, routing and DRC checks
-  pass (third try). Setup at SS still misses, at best by 65.6 ps on 23
-  endpoints (fourth try): a counter's restart through seven RVT spare gates,
-  path 0's new clear by 13.6 ps, and the bank's read path, which had only
-  15 to 29 ps before the change (run record "r47: the clear-on-read ECO
-  with a register stage"). It is not signed off.
+  obsolete. Its views are committed; it has not yet been rebuilt from a
+  clean checkout.
+- Clear on read: the clear now passes a register stage, and reads see the
+  pending state one edge late through a hold register (interface, "Clear on
+  read"). The model and bench pass 17 of 17, mutants 30 of 30 and 19 of 20,
+  coverage 100%. On r46's layout (r47) the ECO joins 170 spares in metal
+  alone, routes cleanly, meets hold at FF in both modes, and passes frozen,
+  equivalence, RTL, routing and DRC. Setup at SS misses, at best by 65.6 ps
+  on 23 endpoints: a counter's restart through seven RVT spare gates, path
+  0's new clear, and the bank's read path, which had only 15 to 29 ps before
+  the change. It is not signed off.
 - Releases 1.1 and 1.2: the base and the clip-count build, rebuilt from a
   clean clone of 33e1a6d (r48), give r43's routed and final databases and
   netlists byte for byte; their GDS files differ only in the dates of their
