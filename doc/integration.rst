@@ -281,6 +281,12 @@ to that pass's ``floored`` registers. Every macro clock pin lands within
 11.3 ps of its intent at SS. Its idle standard-cell power is 6.40% of full
 load at SS (r42).
 
+Release 1.4 lays the derivative out again with spare cells. From commit
+33e1a6d on, ``views/3pass/`` holds the views of that layout's development
+run r46, whose port figures are close to the above (insertion 328.7 ps at SS
+and 206.3 ps at FF), while release 1.3's views stay at its tag. Release 1.4
+is not signed off.
+
 Scan
 ----
 
