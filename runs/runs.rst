@@ -484,6 +484,16 @@ standard-cell area without macros or taps, unless the row says otherwise.
      - 0
      - as r43
      - as r43
+   * - r49
+     - ``pbs_3pass`` with spares rebuilt from a clean clone of 194dcbf by scripts/signoff_3pass.sh: SIGNOFF PASS, views, netlist and GDS equal to r46's
+     - GDS and sign-off
+     - +5.8
+     - 0
+     - +213.9
+     - +4.7 FF
+     - 0
+     - none
+     - 8,353.2
 
 Figures from r07 on are the sign-off command's, on its own extraction. The
 command writes runs/signoff.csv with ``--record``.
@@ -500,4 +510,4 @@ Records: :doc:`r01_trial_synthesis`, :doc:`r02_placement`, :doc:`r03_mutants`,
 :doc:`r36_r40_3pass_clock_tree`, :doc:`r41_3pass`, :doc:`r42_3pass_refit`, :doc:`release_1.3`,
 :doc:`r43_make_signoff`, :doc:`r44_3pass_spares`, :doc:`r45_read_clear`,
 :doc:`r46_3pass_closed`, :doc:`r47_read_clear_stage`,
-:doc:`r48_base_rebuild`.
+:doc:`r48_base_rebuild`, :doc:`r49_3pass_clean`.

@@ -72,8 +72,8 @@ its routed result".
   near the slew limit and swaps a late launching clock branch faster. On
   r44's swap result (r46) it met setup at SS (+5.8 ps) and the slew limit,
   and the sign-off run passed every check but the pending rows that it made
-  obsolete. Its views are committed; it has not yet been rebuilt from a
-  clean checkout.
+  obsolete. Rebuilt from a clean clone (r49), it gives SIGNOFF PASS with
+  r46's views, netlist and GDS.
 - Clear on read: the clear now passes a register stage, and reads see the
   pending state one edge late through a hold register (interface, "Clear on
   read"). The model and bench pass 17 of 17, mutants 30 of 30 and 19 of 20,
