@@ -53,5 +53,17 @@ the only difference found in the inputs of the global route; the cause of the
 databases' other bytes was not found. The sign-off command judges the
 netlist, views, GDS and its own extraction, which are the same.
 
-The own checks were still running when this record was written; their
-outcome is not part of it.
+Own checks
+----------
+
+The clock report (insertion 328.7 ps at SS and 206.3 ps at FF, skew among
+unscheduled registers 69.3 ps of 80, every macro clock pin within 15 ps of
+its intent at SS), the scan shift simulation, the four-state simulation,
+the target check and idle power (6.43% of full load against 15%) passed,
+and the clock report, skew table, scan and four-state checks refused their
+bad inputs. The target check's bad case failed as a step for the reason of
+r44 and r46: its case that mixes in the base's floorplan found no base build
+in this clone (``check_targets: no base floorplan to mix in``), while every
+other damaged case was refused. Idle power's bad case had not finished when
+this record was written. The skew table that the run wrote was not taken
+into doc/, because its heading names a make signoff run.
