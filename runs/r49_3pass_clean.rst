@@ -64,6 +64,7 @@ and the clock report, skew table, scan and four-state checks refused their
 bad inputs. The target check's bad case failed as a step for the reason of
 r44 and r46: its case that mixes in the base's floorplan found no base build
 in this clone (``check_targets: no base floorplan to mix in``), while every
-other damaged case was refused. Idle power's bad case had not finished when
-this record was written. The skew table that the run wrote was not taken
+other damaged case was refused. Idle power refused its bad input too. The
+script's summary: ``signoff 3pass: 23 passed, 1 failed`` (the target
+check's bad case). The skew table that the run wrote was not taken
 into doc/, because its heading names a make signoff run.
