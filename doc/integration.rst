@@ -181,7 +181,9 @@ provide:
 On a transmit strobe the gate opens at once. On any other strobe the block
 waits at least ``DRAIN`` ``clk_frm`` cycles and until no sample is in flight,
 then closes the gate. The drive outputs show TVALID low before every clock
-stop. Samples that arrive in an idle slot are discarded.
+stop. Samples that arrive in an idle slot are discarded. ``DRAIN`` must be
+at least the strobe's advance in ``clk_frm`` cycles, because samples that
+arrive once the count is zero are discarded.
 
 Resets
 ------
@@ -205,8 +207,9 @@ two-flop synchronizers inside the block.
 Each reset acts on its own domain alone, so they may be asserted and
 released in any order, alone or together. At power-up, start both clocks,
 then hold both resets low for at least 4 ``clk_frm`` cycles (32.6 ns). The
-root gate is open while either domain is in reset. A packet cut by a
-``clk_dfe`` reset is dropped.
+root gate is open while the ``clk_dfe`` domain is in reset, and from the
+first ``clk_frm`` edge at which a ``clk_frm`` reset is in force until that
+domain leaves reset. A packet cut by a ``clk_dfe`` reset is dropped.
 
 Configuration
 -------------
@@ -316,7 +319,8 @@ inverts its data once per flop.
 root gate and every other clock gate and selects the scan inputs. Keep both
 low in functional mode. ``scan_in`` and ``scan_out`` have 4.0 ns of the
 10 ns tester cycle outside the block. Only these two modes are specified
-and timed.
+and timed. Functional use after scan starts with both resets, because shift
+leaves every register random.
 
 Power
 -----

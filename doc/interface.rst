@@ -292,7 +292,9 @@ Global registers
      - 16
      - RW
      - 16
-     - ``clk_frm`` cycles to wait after a non-transmit strobe
+     - ``clk_frm`` cycles to wait after a non-transmit strobe. ``DRAIN``
+       must be at least the strobe's advance in ``clk_frm`` cycles, because
+       samples that arrive once the count is zero are discarded.
    * - 0x07
      - ``CRC_ERRORS``
      - 16
@@ -596,8 +598,9 @@ previous read's clear pending.
        queued are lost, and the slots that they held are in no read
    * - a ``clk_frm`` reset with a clear pending
      - the counts are kept, and so is the pending clear until the next
-       ``clk_dfe`` edge, which restarts the counter as above, because the
-       root gate is open throughout the reset
+       datapath edge, which restarts the counter as above. With the gate
+       closed, that is the first ``clk_dfe`` edge after the first ``clk_frm``
+       edge at which the reset is in force (see "Idle controller")
    * - a restart (an ``APPLY`` that changes the gate settings) with a clear
        pending or a read in flight
      - the clear and the read act as without the restart, which leaves the
@@ -607,8 +610,8 @@ previous read's clear pending.
        fifth finds four waiting, is dropped and clears nothing
    * - a scan test
      - the clear-pending state and the stage's registers are outside the
-       scan chains and are left random by shift, so functional use after scan starts with a ``clk_dfe``
-       reset, as for every register
+       scan chains and are left random by shift, so functional use after
+       scan starts with both resets, as for every register
 
 APPLY
 ~~~~~
@@ -698,10 +701,18 @@ The datapath clock passes at edge *k* when the gate's enable is high after
 edge *k* − 1. The enable is high when any of these holds:
 
 * the idle controller's enable;
-* the ``clk_frm`` domain is in reset;
 * the ``clk_dfe`` domain is in reset;
 * ``RESTART0`` or ``RESTART1``;
 * ``FORCE_ON``.
+
+Every term but the ``clk_dfe`` reset changes only at a ``clk_dfe`` or
+``clk_frm`` edge. The ``clk_dfe`` reset raises the enable as soon as
+``rst_dfe_n`` falls, so the gate can pass the next edge in part. This is
+harmless, because the same reset returns every control register behind the
+gate to its reset value, drops the samples in flight and restarts both gate
+pipelines, whatever state the partial edge left (see "Resets"). A ``clk_frm``
+reset reaches the enable only through the idle controller, at a ``clk_frm``
+edge.
 
 The register bank, the packet decoder and the response queue run on the
 ungated clock, so packets are taken while the datapath is stopped.
@@ -722,11 +733,15 @@ The controller samples ``frm_slot_strobe`` and ``frm_slot_tx`` at each
 A sample is in flight from the datapath edge that takes it until its slot has
 left and one slot more has been loaded into the outputs, that is through
 datapath edge *k* + ``LATENCY`` for a sample taken at edge *k*. So the outputs
-always show TVALID low before the clock stops. The enable therefore clears at
-least ``DRAIN`` + 1 ``clk_frm`` edges after the strobe.
+always show TVALID low before the clock stops. A drain test at a ``clk_frm``
+edge that is datapath edge *k* + ``LATENCY`` + 1 or later finds the sample no
+longer in flight, so that edge can be the last datapath edge. It loads TVALID
+low. The enable therefore clears at least ``DRAIN`` + 1 ``clk_frm`` edges
+after the strobe.
 
-From the edge at which a drain's count is zero until the next transmit strobe,
-the controller *discards*: every slot enters the datapath as empty, as if
+From the ``clk_frm`` edge that sets a drain's count to zero (the strobe edge
+itself when ``DRAIN`` is 0) until the next transmit strobe, the controller
+*discards*: every slot enters the datapath as empty, as if
 ``in0_tvalid`` and ``in1_tvalid`` were low, whatever ``FORCE_ON``. The decoder
 still takes ``in0_tuser`` with the real ``in0_tvalid``. A slot taken at
 datapath edge *k* is discarded when the discard flag is high after the
@@ -738,6 +753,12 @@ late. The same would happen to samples that arrive between the last drain test
 and the gate closing, and to samples taken under ``FORCE_ON`` when it is
 cleared. With the discard flag, no valid sample is in flight when the gate
 closes, so the outputs show TVALID low before every clock stop.
+
+A ``clk_frm`` reset sets the enable and clears the discard flag at the first
+``clk_frm`` edge at which it is in force, and keeps them so until the domain
+leaves reset. Until that edge the enable, ``CLOCK_ON`` and the discard flag
+keep their values, so the root gate opens at the first ``clk_dfe`` edge after
+it.
 
 Resets
 ~~~~~~
@@ -762,8 +783,10 @@ domain leaves reset.
        gate is open throughout. The idle controller carries on.
    * - ``rst_frm_n``
      - 4 ``clk_frm`` cycles, clocks running
-     - the idle controller returns to its reset state, with the discard flag
-       clear, and the root gate is open throughout. Traffic keeps running.
+     - the idle controller returns to its reset state at the first
+       ``clk_frm`` edge at which the reset is in force: the enable is set and
+       the discard flag is clear from that edge until the domain leaves
+       reset. Traffic keeps running.
 
 The ``clk_dfe`` domain leaves reset at the third ``clk_dfe`` edge after
 ``rst_dfe_n`` rises, called *q*: the slot and the ``in0_tuser`` byte sampled at
@@ -775,8 +798,7 @@ empty, so the drive outputs show TVALID low until the first sample arrives.
 The ``clk_frm`` domain leaves reset at the third ``clk_frm`` edge after
 ``rst_frm_n`` rises. The controller treats that edge as a strobe with the
 current ``frm_slot_tx`` level: a transmit slot keeps the enable, and any other
-slot drains first, so valid samples still in flight are not stopped. The
-enable is high while the domain is in reset.
+slot drains first, so valid samples still in flight are not stopped.
 
 Where requests meet
 -------------------

@@ -329,6 +329,18 @@ Datapath registers have no reset. Control registers use the synchronized
 reset synchronously, because no ASAP7 scan flop has an asynchronous reset. Only
 the reset synchronizers themselves reset asynchronously.
 
+An asynchronously asserted reset may reach a clock gate's enable only if it
+also resets or restarts everything behind that gate, because the gate can
+pass a partial edge when its enable rises close to a clock edge. The
+``clk_dfe`` reset opens the root gate, the register bank's gates and the
+active set's gate. Every register behind the bank's and the active set's
+gates takes the reset. Behind the root gate the control registers take it,
+the samples in flight are dropped and both gate pipelines restart, so no
+state that a partial edge leaves outlives the reset. The four-state
+simulation starts every register and macro word unknown and checks the
+control outputs from reset on. The ``clk_frm`` reset reaches the root gate
+only through the idle controller's enable register.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -903,10 +915,9 @@ inverts on each new clear. Its copy runs on the gated datapath clock, like
 the counters, and loads the toggle, so it follows the toggle only on
 datapath edges, and the clear is pending while the two differ. Because the
 copy and the counters take the same gated edges, they can't disagree about
-which edge restarted the counter, even when the gate's enable changes
-asynchronously (a ``clk_frm`` reset asserted with the gate closed). A single
-register that sampled the gate's enable at the end of the ungated tree could
-see an edge that the gate had not passed. The spanned flag, also on the gated
+which edge restarted the counter. A single register that sampled the gate's
+enable at the end of the ungated tree could see an edge that the gate had not
+passed. The spanned flag, also on the gated
 clock, loads the new clear on each datapath edge, so at the restart it tells
 whether the previous datapath edge was the read's own edge *c* + 2. A hold
 register on the ungated clock follows the pending state one edge late. The
@@ -951,7 +962,7 @@ spare ``NOR2`` of its inverse and the reset. The last-flag register needs no
 reset, because the counter uses it only together with the spanned flag,
 which the reset clears. All five are outside the scan chains, so they hold
 random values after scan shift, and functional use after a scan test starts
-with a ``clk_dfe`` reset, as the interface requires for every register. The
+with both resets, as the interface requires for every register. The
 ECO joins the toggle to the nearest leaf of the ungated clock among the
 bank's registers, the copy and the spanned flag to the nearest leaves of the
 gated clock among them, the last-flag register to the nearest leaf of the

@@ -4,7 +4,14 @@
 export PLATFORM = asap7
 export DESIGN_NAME = pbs
 export DESIGN_NICKNAME = pbs
-export VERILOG_FILES = $(addprefix $(PBS_ROOT)/,$(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(PBS_ROOT)/design.json"))["files"]))'))
+PBS_RTL_FILES = $(addprefix $(PBS_ROOT)/,$(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(PBS_ROOT)/design.json"))["files"]))'))
+
+# The layouts were synthesized before the root gate's enable lost the raw
+# clk_frm reset term, and the root-gate ECO rewires each one to the RTL. A
+# layout therefore synthesizes the idle controller as it was then. The ECO's
+# own synthesis sets PBS_LAYOUT_IDLE empty and reads the RTL.
+PBS_LAYOUT_IDLE ?= $(PBS_ROOT)/flow/layout_rtl/pbs_idle.sv
+export VERILOG_FILES = $(if $(PBS_LAYOUT_IDLE),$(patsubst $(PBS_ROOT)/rtl/pbs_idle.sv,$(PBS_LAYOUT_IDLE),$(PBS_RTL_FILES)),$(PBS_RTL_FILES))
 export SDC_FILE = $(PBS_ROOT)/constraints/func.sdc
 export NUM_CORES = 8
 

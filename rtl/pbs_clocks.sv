@@ -48,7 +48,8 @@ module pbs_clocks (
 
   // Gate the datapath clock
   // The clk_dfe reset opens the gate so that the datapath's synchronous
-  // resets see clock edges.
+  // resets see clock edges. Its assertion can pass a partial edge, which is
+  // harmless because the same reset restores all that the gate clocks.
   assign gate_enable = gate_enable_frm | gate_enable_dfe | reset_dfe;
 
   pbs_clock_gate u_root_gate (

@@ -83,7 +83,8 @@ module pbs_idle
     end
   end
 
-  // Hold the gate open while in reset
-  assign gate_enable = slot_enable | reset_frm;
+  // The enable is the register alone, so that it changes only at clk_frm edges.
+  // A reset sets it at the first edge at which the reset is in force.
+  assign gate_enable = slot_enable;
 
 endmodule
