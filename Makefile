@@ -36,6 +36,7 @@ include scripts/views.mk
 include eco/clip_count/clip_count.mk
 include derivative/3pass/pbs_3pass.mk
 include eco/read_clear/read_clear.mk
+include eco/root_gate/root_gate.mk
 
 # Constraints and taps on the placed database
 early: place

@@ -97,12 +97,21 @@ Layout
      - ``eco-clip-count``, in phases ``eco-clip-count-patch``, ``-route``,
        ``-repair``, ``-route-repairs``, ``-finish``
      -
-     -
+     - ``rc-eco``, in metal alone, in phases ``rc-eco-patch``, ``-route``,
+       ``-timing``, ``-finish``
    * - final report and GDS
      - ``flow-final``, ``flow-final-only``
      - ``eco-clip-count-final``
      - ``d3-final``, ``d3-final-only``
      -
+   * - root-gate ECO on the final database, in phases ``root-gate-synth``,
+       ``-rewire``, ``-route``, ``-finish``, ``-check`` (``-check-bad``); the
+       block as handed off
+     - ``root-gate``
+     - ``root-gate RG_BUILD=clip_count``
+     - ``root-gate RG_BUILD=3pass``
+     - ``rc-root-gate-check``, the check alone, because the ECO starts from
+       the derivative's result
    * - frozen exceptions into the configuration
      -
      - ``eco-except``

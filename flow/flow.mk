@@ -4,6 +4,9 @@ PBS_ROOT ?= $(CURDIR)
 FLOW_WORK = $(PBS_ROOT)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/pbs/base
 
+# The block as handed off, after the root-gate ECO on the flow's result
+FINAL_RESULTS ?= $(PBS_ROOT)/build/root_gate/pbs/flow/results/asap7/pbs/base
+
 # Yosys maps flops to DFFHQx4, which has no scan twin, and the platform
 # overwrites DONT_USE_CELLS, so the list is given on the command line.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -141,7 +144,7 @@ flow-final-only:
 # Clock figures at both corners
 # The clock tree database is judged with placement estimates, the final one
 # with extracted parasitics.
-CLOCK_ODB ?= $(FLOW_RESULTS)/6_final.odb
+CLOCK_ODB ?= $(FINAL_RESULTS)/6_final.odb
 CLOCK_SCHEDULE ?= $(PBS_ROOT)/flow/skew_schedule.csv
 CLOCK_SPEF_DIR ?=
 CLOCK_WORK = $(PBS_ROOT)/build/checks/clock
@@ -190,7 +193,7 @@ FINAL_NETLIST = $(FINAL_SIM_WORK)/6_final.v
 
 .PHONY: scan-sim-final scan-sim-final-bad
 
-$(FINAL_NETLIST): $(FLOW_RESULTS)/6_final.odb
+$(FINAL_NETLIST): $(FINAL_RESULTS)/6_final.odb
 	mkdir -p $(FINAL_SIM_WORK)
 	rm -f $@
 	SCAN_ODB=$< SCAN_NETLIST=$@ $(CLOCK_OPENROAD) $(PBS_ROOT)/scripts/scan_shift_sim.tcl

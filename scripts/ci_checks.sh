@@ -43,6 +43,9 @@ step targets_bad make check-targets-bad CHECK_ODB="$placed"
 step floorplan make check-floorplan
 step floorplan_bad make check-floorplan-bad
 
+# Root-gate ECO on the placed block, and its check before and after
+step root_gate make root-gate-placed
+
 # Three-pass derivative: function on its copy, flow through global placement,
 # constraints and taps, and the floorplan check with its damaged copy
 step d3_copy make d3-copy

@@ -5,7 +5,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 root=$(pwd)
 
-results=build/flow/results/asap7/pbs/base
+results=build/root_gate/pbs/flow/results/asap7/pbs/base
 database=${1:-${POWER_ODB:-$results/6_final.odb}}
 netlist=${2:-${POWER_NETLIST:-}}
 source_root=${POWER_SOURCE:-.}

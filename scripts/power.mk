@@ -1,7 +1,7 @@
 # Idle power against full load
 
 POWER_WORK ?= build/power
-IDLE_POWER_ODB ?= build/flow/results/asap7/pbs/base/6_final.odb
+IDLE_POWER_ODB ?= build/root_gate/pbs/flow/results/asap7/pbs/base/6_final.odb
 
 .PHONY: idle-power idle-power-bad
 

@@ -7,8 +7,7 @@ cd "$(dirname "$0")/.."
 source scripts/steps.sh
 
 mkdir -p build/level
-results=build/3pass/flow/results/asap7/pbs/base
-final=$results/6_final.odb
+final=build/root_gate/3pass/flow/results/asap7/pbs/base/6_final.odb
 echo "signoff 3pass at commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown), started $(date -u '+%Y-%m-%d %H:%M UTC')"
 start=$SECONDS
 
@@ -22,6 +21,7 @@ step d3_floorplan_bad make d3-check-floorplan-bad
 step d3_eco make d3-eco
 step d3_eco_bad make d3-eco-bad
 step d3_final make d3-final
+step d3_root_gate make root-gate RG_BUILD=3pass
 if [ ! -s "$final" ]; then
     echo "no final database of the derivative, so the checks below judge nothing"
 fi

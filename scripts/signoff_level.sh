@@ -7,8 +7,7 @@ cd "$(dirname "$0")/.."
 source scripts/steps.sh
 
 mkdir -p build/level
-results=build/flow/results/asap7/pbs/base
-final=$results/6_final.odb
+final=build/root_gate/pbs/flow/results/asap7/pbs/base/6_final.odb
 echo "signoff level at commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown), started $(date -u '+%Y-%m-%d %H:%M UTC')"
 start=$SECONDS
 
@@ -30,6 +29,12 @@ step eco make flow-eco
 step eco_bad make flow-eco-bad
 step eco_choose_bad make eco-judge-rounds-bad
 step final make flow-final
+
+# Release 1.2's clip-count ECO starts from the flow's result, and the
+# root-gate ECO then mends each of the two
+step clip_count make eco-clip-count
+step root_gate make root-gate RG_BUILD=pbs
+step clip_root_gate make root-gate RG_BUILD=clip_count
 if [ ! -s "$final" ]; then
     echo "no final database, so the checks below judge nothing"
 fi
@@ -60,9 +65,9 @@ step idle_power make idle-power
 step idle_power_bad make idle-power-bad
 
 # Release 1.2: the clip-count ECO on the routed block above
-clip=build/clip_count/flow/results/asap7/pbs/base/6_final.odb
+clip_results=$PWD/build/root_gate/clip_count/flow/results/asap7/pbs/base
+clip=$clip_results/6_final.odb
 clip_spef=$PWD/build/signoff/pbs_clip_count/parasitics
-step clip_count make eco-clip-count
 step clip_views make eco-views
 step clip_views_bad make views-check-bad VIEWS_ODB="$clip" VIEWS_OUT=build/clip_count/views
 step clip_signoff bash -c "flock build/level/record.lock signoff run signoff/pbs_clip_count.toml --record --out build/signoff/pbs_clip_count -j 8 | tee build/level/clip_signoff.log; exit \${PIPESTATUS[0]}"
@@ -71,9 +76,9 @@ step clip_clock_bad make clock-report-bad CLOCK_ODB="$PWD/$clip" CLOCK_SPEF_DIR=
 step clip_skew_table make skew-table SKEW_TABLE_CLOCK=build/checks/clip_clock SKEW_TABLE_OUT=doc/skew_schedule_1_2.rst \
     SKEW_TABLE_TITLE="Skew schedule of release 1.2"
 step clip_skew_table_bad make skew-table-bad SKEW_TABLE_CLOCK=build/checks/clip_clock
-step clip_scan make scan-sim-final FLOW_RESULTS="$PWD/build/clip_count/flow/results/asap7/pbs/base" \
+step clip_scan make scan-sim-final FINAL_RESULTS="$clip_results" \
     FINAL_SIM_WORK="$PWD/build/checks/clip_scan_final"
-step clip_scan_bad make scan-sim-final-bad FLOW_RESULTS="$PWD/build/clip_count/flow/results/asap7/pbs/base" \
+step clip_scan_bad make scan-sim-final-bad FINAL_RESULTS="$clip_results" \
     FINAL_SIM_WORK="$PWD/build/checks/clip_scan_final"
 step clip_four_state env FOUR_STATE_SOURCE=build/clip_count/src bash scripts/four_state_sim.sh clip_count
 step clip_targets make check-targets CHECK_ODB="$clip" CHECKS_WORK=build/checks/clip_targets

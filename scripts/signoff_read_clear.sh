@@ -14,6 +14,7 @@ start=$SECONDS
 # Make the change in metal on the derivative's routed block
 step rc_copy make rc-copy
 step rc_eco make rc-eco
+step rc_root_gate_check make rc-root-gate-check
 if [ ! -s "$final" ]; then
     echo "no final database of the ECO build, so the checks below judge nothing"
 fi

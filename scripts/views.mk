@@ -1,6 +1,6 @@
 # Hand-off views
 
-VIEWS_ODB ?= build/flow/results/asap7/pbs/base/6_final.odb
+VIEWS_ODB ?= build/root_gate/pbs/flow/results/asap7/pbs/base/6_final.odb
 VIEWS_GDS ?= $(basename $(VIEWS_ODB)).gds
 VIEWS_SPEF_DIR ?= $(VIEWS_OUT)/spef
 VIEWS_OUT ?= build/views

@@ -7,12 +7,41 @@ patience = 4
 # clk_frm is the DFE PLL divided by ten, edge-aligned with clk_dfe
 related_clocks = [["clk_dfe", "clk_frm"]]
 
-# make d3-copy writes the patched copy and its design.json, and make d3-flow
-# the layout
+# make d3-copy writes the patched copy and its design.json, make d3-final the
+# layout and make root-gate RG_BUILD=3pass its ECO, whose own synthesis of the
+# copy the equivalence check takes
 [files]
-synth = "build/3pass/flow/results/asap7/pbs/base/1_2_yosys.v"
-odb = "build/3pass/flow/results/asap7/pbs/base/6_final.odb"
-gds = "build/3pass/flow/results/asap7/pbs/base/6_final.gds"
+synth = "build/root_gate/3pass/flow/results/asap7/pbs/base/1_2_yosys.v"
+odb = "build/root_gate/3pass/flow/results/asap7/pbs/base/6_final.odb"
+gds = "build/root_gate/3pass/flow/results/asap7/pbs/base/6_final.gds"
+
+# The flow's routed block, on which the root-gate ECO is made in metal
+[frozen]
+start = "build/3pass/flow/results/asap7/pbs/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+layers = ["M8", "M9"]
+
+# Goals of the root-gate ECO: metal only. It moves one pin, so two nets and
+# the neighbours that the router moves are routed again.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 20
 
 # Modes
 [[mode]]
@@ -45,11 +74,19 @@ names = ["scan_lockup_*"]
 reason = "Lockup latches (DLLx1) join the clk_frm flops to clk_dfe flops on the same chain, and only the scan inputs read them."
 
 # Resets
+# A clock gate's enable takes a synchronized reset only where that reset
+# restores all that the gate clocks (make root-gate-check)
 [[crossing]]
 scheme = "reset"
-from = ["rst_dfe_n", "rst_frm_n"]
+from = ["rst_dfe_n"]
 modes = ["func"]
-reason = "asynchronous reset inputs, released through two-flop synchronizers"
+reason = "Asynchronous reset input, released through a two-flop synchronizer. Its assertion reaches the enables of the root gate, the register bank's gates, the active set's gate and the response queue's gate at once. Behind them every control register takes the same reset, the samples in flight are dropped, both gate pipelines restart and a response's two registers are loaded at its start, so a partial edge at the assertion leaves nothing that outlives the reset."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_frm_n"]
+modes = ["func"]
+reason = "Asynchronous reset input, released through a two-flop synchronizer. Its output reaches only clk_frm registers, which take it synchronously, and the root gate's enable only through the idle controller's enable register."
 
 # Port drivers and loads
 # The CFR abuts the block and drives every input from a four-times buffer; the

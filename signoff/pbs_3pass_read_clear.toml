@@ -16,9 +16,10 @@ synth = "build/read_clear/flow/results/asap7/pbs/base/1_2_yosys_spares.v"
 odb = "build/read_clear/flow/results/asap7/pbs/base/6_final.odb"
 gds = "build/read_clear/flow/results/asap7/pbs/base/6_final.gds"
 
-# The derivative's routed block, on whose base layers the change is made
+# The derivative's routed block after its root-gate ECO, on whose base layers
+# the change is made
 [frozen]
-start = "build/3pass/flow/results/asap7/pbs/base/6_final.odb"
+start = "build/root_gate/3pass/flow/results/asap7/pbs/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
 layers = ["M8", "M9"]
 except = ["pbs_spare_c09_ff1", "pbs_spare_c16_ff0", "pbs_spare_c16_ff1", "pbs_spare_c17_ff1",
@@ -57,11 +58,19 @@ names = ["scan_lockup_*"]
 reason = "Lockup latches (DLLx1) join the clk_frm flops to clk_dfe flops on the same chain, and only the scan inputs read them."
 
 # Resets
+# A clock gate's enable takes a synchronized reset only where that reset
+# restores all that the gate clocks (make root-gate-check)
 [[crossing]]
 scheme = "reset"
-from = ["rst_dfe_n", "rst_frm_n"]
+from = ["rst_dfe_n"]
 modes = ["func"]
-reason = "asynchronous reset inputs, released through two-flop synchronizers"
+reason = "Asynchronous reset input, released through a two-flop synchronizer. Its assertion reaches the enables of the root gate, the register bank's gates, the active set's gate and the response queue's gate at once. Behind them every control register takes the same reset, the samples in flight are dropped, both gate pipelines restart and a response's two registers are loaded at its start, so a partial edge at the assertion leaves nothing that outlives the reset."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_frm_n"]
+modes = ["func"]
+reason = "Asynchronous reset input, released through a two-flop synchronizer. Its output reaches only clk_frm registers, which take it synchronously, and the root gate's enable only through the idle controller's enable register."
 
 # Port drivers and loads
 # The CFR abuts the block and drives every input from a four-times buffer; the

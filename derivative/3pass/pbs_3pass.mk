@@ -7,6 +7,9 @@ D3_ROOT = $(PBS_ROOT)/build/3pass
 D3_SRC = $(D3_ROOT)/src
 D3_WORK = $(D3_ROOT)/flow
 D3_RESULTS = $(D3_WORK)/results/asap7/pbs/base
+# The derivative as handed off, after the root-gate ECO
+D3_FINAL_RESULTS = $(PBS_ROOT)/build/root_gate/3pass/flow/results/asap7/pbs/base
+D3_FINAL = $(D3_FINAL_RESULTS)/6_final.odb
 D3_PATCHES = $(CLIP_PATCHES) $(sort $(wildcard $(D3_DIR)/*.patch))
 D3_THREADS = 7
 
@@ -164,13 +167,12 @@ d3-check-floorplan-bad:
 .PHONY: d3-views d3-views-bad
 
 d3-views:
-	$(MAKE) --no-print-directory views views-check VIEWS_ODB=$(D3_RESULTS)/6_final.odb VIEWS_OUT=build/3pass/views
+	$(MAKE) --no-print-directory views views-check VIEWS_ODB=$(D3_FINAL) VIEWS_OUT=build/3pass/views
 
 d3-views-bad:
-	$(MAKE) --no-print-directory views-check-bad VIEWS_ODB=$(D3_RESULTS)/6_final.odb VIEWS_OUT=build/3pass/views
+	$(MAKE) --no-print-directory views-check-bad VIEWS_ODB=$(D3_FINAL) VIEWS_OUT=build/3pass/views
 
 # Own checks on the derivative's routed block
-D3_FINAL = $(D3_RESULTS)/6_final.odb
 D3_SPEF = $(PBS_ROOT)/build/signoff/pbs_3pass/parasitics
 D3_CLOCK = $(MAKE) --no-print-directory CLOCK_ODB=$(D3_FINAL) CLOCK_SPEF_DIR=$(D3_SPEF) \
 	CLOCK_WORK=$(PBS_ROOT)/build/checks/3pass_clock CLOCK_SCHEDULE=$(D3_DIR)/skew_schedule.csv
@@ -193,10 +195,10 @@ d3-skew-table-bad:
 	$(D3_SKEW) skew-table-bad VIEWS_CHECK=build/3pass/views/check
 
 d3-scan-sim:
-	$(MAKE) --no-print-directory scan-sim-final FLOW_RESULTS=$(D3_RESULTS) FINAL_SIM_WORK=$(PBS_ROOT)/build/checks/3pass_scan_final
+	$(MAKE) --no-print-directory scan-sim-final FINAL_RESULTS=$(D3_FINAL_RESULTS) FINAL_SIM_WORK=$(PBS_ROOT)/build/checks/3pass_scan_final
 
 d3-scan-sim-bad:
-	$(MAKE) --no-print-directory scan-sim-final-bad FLOW_RESULTS=$(D3_RESULTS) FINAL_SIM_WORK=$(PBS_ROOT)/build/checks/3pass_scan_final
+	$(MAKE) --no-print-directory scan-sim-final-bad FINAL_RESULTS=$(D3_FINAL_RESULTS) FINAL_SIM_WORK=$(PBS_ROOT)/build/checks/3pass_scan_final
 
 d3-four-state:
 	FOUR_STATE_SOURCE=build/3pass/src bash scripts/four_state_sim.sh 3pass
@@ -240,5 +242,5 @@ d3-picture:
 	@test -n "$(PICTURE)" || { echo "d3-picture: set PICTURE to the PNG to write"; exit 1; }
 	SPARE_ODB=$(D3_FINAL) SPARE_BOXES=$(D3_ROOT)/spare_boxes.txt PBS_SPARE_PREFIX=pbs_spare_ \
 		openroad -no_init -no_splash -exit $(PBS_ROOT)/scripts/spare_boxes.tcl
-	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) $(PBS_ROOT)/scripts/layout_picture.py $(D3_RESULTS)/6_final.def $(PICTURE) \
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) $(PBS_ROOT)/scripts/layout_picture.py $(D3_FINAL_RESULTS)/6_final.def $(PICTURE) \
 		--mark $(D3_ROOT)/spare_boxes.txt

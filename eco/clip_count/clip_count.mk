@@ -189,7 +189,7 @@ CLIP_EXPECTED = 'u_config.u_queue.g_entry*'
 
 # Views of the ECO build
 eco-views:
-	$(MAKE) --no-print-directory views views-check VIEWS_ODB=$(CLIP_RESULTS)/6_final.odb VIEWS_OUT=build/clip_count/views
+	$(MAKE) --no-print-directory views views-check VIEWS_ODB=$(PBS_ROOT)/build/root_gate/clip_count/flow/results/asap7/pbs/base/6_final.odb VIEWS_OUT=build/clip_count/views
 
 # Write the patch step's swept cells into the configuration's frozen.except
 .PHONY: eco-except

@@ -10,10 +10,13 @@ RC_RESULTS = $(RC_WORK)/results/asap7/pbs/base
 RC_PATCHES = $(sort $(wildcard $(RC_DIR)/*.patch))
 RC_CONFIG = signoff/pbs_3pass_read_clear.toml
 
+# The ECO starts from the derivative after the root-gate ECO, so its
+# synthesis reads the RTL, not the layouts' source
 RC_MAKE = nice -n 10 $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(D3_DIR)/config.mk \
 	WORK_HOME=$(RC_WORK) \
 	PBS_ROOT=$(RC_SRC) \
+	PBS_LAYOUT_IDLE= \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 .PHONY: rc-copy rc-synth rc-bench rc-mutants
@@ -62,7 +65,7 @@ rc-mutants: rc-copy
 # again on its own. The flow's ECO steps (extract, route) run here with the
 # copy's scripts and the derivative's clock gate views.
 RC_ECO = $(RC_RESULTS)/eco
-RC_START = $(D3_RESULTS)/6_final.odb
+RC_START = $(D3_FINAL)
 RC_THREADS = $(D3_THREADS)
 RC_STEP_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PBS_ROOT=$(RC_SRC) RC_DIR=$(RC_DIR) ECO_DIR=$(RC_ECO) \
 	PBS_SPARE_PREFIX=pbs_spare_ MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4
@@ -123,6 +126,16 @@ rc-eco-finish:
 	$(RC_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(RC_MAKE) do-gds
 
+# No asynchronous reset reaches a clock gate's enable but where it restores
+# what the gate clocks, as for the derivative (eco/root_gate)
+.PHONY: rc-root-gate-check
+
+rc-root-gate-check:
+	@PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RG_MODE=check RG_INPUT=$(RC_RESULTS)/6_final.odb \
+		$(ECO_OPENROAD) $(PBS_ROOT)/eco/root_gate/root_gate.tcl > $(RC_ECO)/root_gate_check.log 2>&1 || \
+		{ grep -E '^FAIL|^Error' $(RC_ECO)/root_gate_check.log; exit 1; }
+	@grep -E '^root_gate: [0-9]+ clock gates|check passed' $(RC_ECO)/root_gate_check.log
+
 # Views of the ECO build
 .PHONY: rc-views rc-views-bad
 
@@ -156,10 +169,10 @@ rc-skew-table-bad:
 	$(RC_SKEW) skew-table-bad VIEWS_CHECK=build/read_clear/views/check
 
 rc-scan-sim:
-	$(MAKE) --no-print-directory scan-sim-final FLOW_RESULTS=$(RC_RESULTS) FINAL_SIM_WORK=$(PBS_ROOT)/build/checks/rc_scan_final
+	$(MAKE) --no-print-directory scan-sim-final FINAL_RESULTS=$(RC_RESULTS) FINAL_SIM_WORK=$(PBS_ROOT)/build/checks/rc_scan_final
 
 rc-scan-sim-bad:
-	$(MAKE) --no-print-directory scan-sim-final-bad FLOW_RESULTS=$(RC_RESULTS) FINAL_SIM_WORK=$(PBS_ROOT)/build/checks/rc_scan_final
+	$(MAKE) --no-print-directory scan-sim-final-bad FINAL_RESULTS=$(RC_RESULTS) FINAL_SIM_WORK=$(PBS_ROOT)/build/checks/rc_scan_final
 
 rc-four-state:
 	FOUR_STATE_SOURCE=build/read_clear/src bash scripts/four_state_sim.sh read_clear
