@@ -22,12 +22,10 @@ MAX_LINES = 16384
 JUDGE_FROM = 8
 
 # Readings of the specification that the vectors must not depend on, and the tests exempted
-# reset_frm keeps its dependence on the gate opening as soon as rst_frm_n falls, because the
-# root gate is open throughout a reset that asserts asynchronously.
 ALTERNATE_READINGS = [
     ({"inflight_rule": "counter"}, ()),
     ({"reset_clears_inflight": False}, ()),
-    ({"reset_gate": "registered"}, ("reset_frm",)),
+    ({"dfe_reset_edge": "withheld"}, ()),
 ]
 
 

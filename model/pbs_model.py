@@ -109,7 +109,7 @@ def range_error(regs):
 
 # Control at every clk_dfe edge
 
-def run_control(stim, inflight_rule="spec", reset_clears_inflight=True, reset_gate="async", idle_run=IDLE_RUN):
+def run_control(stim, inflight_rule="spec", reset_clears_inflight=True, dfe_reset_edge="passed", idle_run=IDLE_RUN):
     cycles = len(stim["rst_dfe_n"])
     rst_dfe_n = stim["rst_dfe_n"].tolist()
     rst_frm_n = stim["rst_frm_n"].tolist()
@@ -177,13 +177,15 @@ def run_control(stim, inflight_rule="spec", reset_clears_inflight=True, reset_ga
     applies = []
     framed = []
 
-    # Reset terms of the gate enable, asynchronous or from the first edge in reset
-    reset_terms = {"dfe": True, "frm": True}
+    # Root gate enable
+    # rst_dfe_n raises the enable as soon as it falls, so the edge after it may pass only in part.
+    # The reading "withheld" holds that edge back. The clk_frm reset has no term of its own, since
+    # it sets idle_enable at the first clk_frm edge at which it is in force.
+    dfe_reset_before = True
 
     def enable_now():
-        frm_term = frm_sync[1] == 0 and (reset_gate == "async" or reset_terms["frm"])
-        dfe_term = dfe_sync[1] == 0 and (reset_gate == "async" or reset_terms["dfe"])
-        return bool(idle_enable or frm_term or dfe_term or restart[0] or restart[1] or force_on)
+        dfe_term = dfe_sync[1] == 0 and (dfe_reset_edge == "passed" or dfe_reset_before)
+        return bool(idle_enable or dfe_term or restart[0] or restart[1] or force_on)
 
     def read_value(address):
         base_address = address & 0x7F
@@ -414,10 +416,8 @@ def run_control(stim, inflight_rule="spec", reset_clears_inflight=True, reset_ga
         if passes_edge:
             edge_tuser.append(tuser)
 
-        # Note which resets were in force at this edge
-        reset_terms["dfe"] = dfe_reset
-        if frame_edge:
-            reset_terms["frm"] = frm_reset
+        # Note whether the clk_dfe reset was in force at this edge
+        dfe_reset_before = dfe_reset
 
         # Release the reset synchronizers
         if rst_dfe_n[t]:

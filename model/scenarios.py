@@ -844,13 +844,16 @@ def reset_frm():
     stim, result = finish(stim)
 
     # Check the gate against hand-worked edges
+    # The resets at 3300 and 3800 start half a cycle before a clk_frm edge, which sets the idle
+    # enable, so the gate stays closed at that edge and opens at the next one.
     gate = result["control"]["gate_pass"]
     assert gate[:3300].sum() == 3051
     close_inflight = closed_after(result, 2000)
-    close_strobe = closed_after(result, 3300)
+    close_strobe = closed_after(result, 3301)
     assert close_inflight == 2009 + LATENCY + 9
     assert close_strobe == 3370 + 25 * FRAME_RATIO + 1
-    assert gate[3300:close_strobe].all() and gate[3800:].all()
+    assert not gate[3300] and not gate[3800]
+    assert gate[3301:close_strobe].all() and gate[3801:].all()
     for close in (close_inflight, close_strobe):
         probe(stim, close)
     stim, probed = finish(stim)
