@@ -76,7 +76,7 @@
       "+test=flags",
       "+test=merges,sawtooth",
       "+test=reset_dfe",
-      "+test=reset_frm,reset_frm_drain",
+      "+test=reset_frm,reset_frm_drain +segment=reset_frm_gate",
       "+test=reset_min",
       "+test=toggle,drive_width",
       "+test=restart"

@@ -1437,7 +1437,7 @@ RUNS = [
     (["flags"], None),
     (["merges", "sawtooth"], None),
     (["reset_dfe"], None),
-    (["reset_frm", "reset_frm_drain"], None),
+    (["reset_frm", "reset_frm_drain"], "reset_frm_gate"),
     (["reset_min"], None),
     (["toggle", "drive_width"], None),
     (["restart"], None),

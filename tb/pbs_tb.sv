@@ -16,6 +16,7 @@ module pbs_tb;
   localparam logic [7:0] READ_HEADER = 8'hA2;
   localparam logic [7:0] RESPONSE_HEADER = 8'hA3;
   localparam logic [7:0] UNKNOWN_HEADER = 8'hA5;
+  localparam logic [7:0] ADDR_STATUS = 8'h01;
   localparam logic [7:0] ADDR_LATENCY = 8'h02;
   localparam logic [7:0] ADDR_DRAIN = 8'h06;
   localparam logic [7:0] ADDR_CRC_ERRORS = 8'h07;
@@ -23,6 +24,7 @@ module pbs_tb;
   localparam logic [7:0] ADDR_READ_DROPS = 8'h09;
   localparam logic [31:0] DRAIN_RESET = 32'd16;
   localparam logic [31:0] COUNTER_MAX = 32'hFFFF;
+  localparam logic [31:0] STATUS_CLOCK_ON = 32'h40;
 
   // Six idle bytes open every packet and follow every framing error
   localparam int IDLE_RUN = 6;
@@ -39,6 +41,14 @@ module pbs_tb;
   localparam int SCAN_SAMPLE_EDGE = 350;
   localparam int SCAN_STROBE_EDGE = 400;
   localparam int SCAN_EDGES = SCAN_STROBE_EDGE + 1 + LATENCY + 24;
+
+  // clk_frm reset segment
+  // rst_frm_n falls 5 ps before a clk_dfe edge, inside the setup window of the root gate's
+  // latch, and stays low for the minimum of 4 clk_frm cycles.
+  localparam real FRM_RESET_LEAD_NS = 0.005;
+  localparam int FRM_RESET_CYCLES = 4 * FRAME_RATIO;
+  localparam int GATE_TRAFFIC = 32;
+  localparam int GATE_AFTER_RELEASE = 4 * FRAME_RATIO;
 
   // Clocks and resets
   logic clk_dfe = 1'b0;
@@ -533,6 +543,159 @@ module pbs_tb;
       flag(line, $sformatf("main1_tdata %h is not the sample %h of LATENCY cycles before", main1_tdata, source[63:32]));
   endtask
 
+  // Samples that the clk_frm reset segment expects at the outputs, by segment cycle
+  logic [63:0] gate_expected [int];
+  int gate_last_due = 0;
+  int gate_checked = 0;
+
+  function automatic logic [31:0] gate_sample(input int path, input int cycle);
+    logic [15:0] i_part;
+    logic [15:0] q_part;
+    i_part = 16'(5 * cycle + 700 * path - 9000);
+    q_part = 16'(4000 - 3 * cycle - 1100 * path);
+    return {q_part, i_part};
+  endfunction
+
+  // Byte of a STATUS read at position 0 to 12, after six idle bytes
+  function automatic logic [7:0] status_read_byte(input int position);
+    logic [47:0] body;
+    logic [7:0] crc;
+    body = {READ_HEADER, ADDR_STATUS, 32'h5AA1_A200};
+    if (position < IDLE_RUN)
+      return IDLE_BYTE;
+    if (position < PACKET_CYCLES - 1)
+      return body[8 * (PACKET_CYCLES - 2 - position) +: 8];
+    crc = 8'h00;
+    for (int index = 5; index >= 0; index--)
+      crc = crc8_step(crc, body[8 * index +: 8]);
+    return crc;
+  endfunction
+
+  // Drive the next edge's inputs, and note the samples that the gate must take there
+  task automatic gate_drive(input logic valid, input logic taken, input logic [7:0] user);
+    int cycle;
+    cycle = segment_cycles + 1;
+    in0_tvalid = valid;
+    in1_tvalid = valid;
+    in0_tuser = user;
+    in0_tdata = valid ? gate_sample(0, cycle) : '0;
+    in1_tdata = valid ? gate_sample(1, cycle) : '0;
+    if (taken) begin
+      gate_expected[cycle + LATENCY] = {in1_tdata, in0_tdata};
+      gate_last_due = cycle + LATENCY;
+    end
+  endtask
+
+  // Check the outputs after an edge
+  // A taken sample that leaves exactly LATENCY cycles later shows that the gate passed every
+  // clk_dfe edge in between.
+  task automatic gate_check();
+    logic due;
+    logic [63:0] sample;
+    due = gate_expected.exists(segment_cycles);
+    sample = due ? gate_expected[segment_cycles] : '0;
+    check(lines + segment_cycles, "main0_tvalid", 32'(due), 32'(main0_tvalid));
+    check(lines + segment_cycles, "peak0_tvalid", 32'(due), 32'(peak0_tvalid));
+    check(lines + segment_cycles, "main1_tvalid", 32'(due), 32'(main1_tvalid));
+    check(lines + segment_cycles, "peak1_tvalid", 32'(due), 32'(peak1_tvalid));
+    if (due) begin
+      check(lines + segment_cycles, "main0_tdata", unity_main(sample[31:0]), main0_tdata);
+      check(lines + segment_cycles, "main1_tdata", unity_main(sample[63:32]), main1_tdata);
+      gate_checked++;
+    end
+  endtask
+
+  task automatic gate_step(input logic valid, input logic taken, input logic [7:0] user);
+    gate_drive(valid, taken, user);
+    next_cycle();
+    gate_check();
+  endtask
+
+  // The bench sees CLOCK_ON through STATUS reads, and the gated clock and the discard flag only
+  // through the samples that are taken. A clk_frm reset that reached the gate's enable directly
+  // would show as CLOCK_ON high in the read taken after the edge that follows the assertion.
+  task automatic reset_frm_gate_segment();
+    int frm_edge;
+    realtime fall_ns;
+    realtime lead_ns;
+    $display("segment reset_frm_gate: rst_frm_n asserted with the root gate closed");
+
+    // Reset both domains in a transmit slot, with no traffic
+    in0_tvalid = 1'b0;
+    in1_tvalid = 1'b0;
+    in0_tuser = IDLE_BYTE;
+    in0_tdata = '0;
+    in1_tdata = '0;
+    frm_slot_strobe = 1'b0;
+    frm_slot_tx = 1'b1;
+    rst_dfe_n = 1'b0;
+    rst_frm_n = 1'b0;
+    pause(FRM_RESET_CYCLES);
+    rst_dfe_n = 1'b1;
+    rst_frm_n = 1'b1;
+
+    // Send transmit traffic, then a non-transmit strobe
+    repeat (FRAME_RATIO)
+      gate_step(1'b0, 1'b0, IDLE_BYTE);
+    repeat (GATE_TRAFFIC)
+      gate_step(1'b1, 1'b1, IDLE_BYTE);
+    while (frame_phase != 0)
+      gate_step(1'b0, 1'b0, IDLE_BYTE);
+    frm_slot_strobe = 1'b1;
+    frm_slot_tx = 1'b0;
+    gate_step(1'b0, 1'b0, IDLE_BYTE);
+    frm_slot_strobe = 1'b0;
+
+    // Wait past the drain test that finds the last sample gone, and read STATUS
+    while (segment_cycles < gate_last_due + 2 * FRAME_RATIO)
+      gate_step(1'b0, 1'b0, IDLE_BYTE);
+    $display("segment reset_frm_gate: drain over at cycle %0d, reading STATUS", segment_cycles);
+    for (int position = 0; position < PACKET_CYCLES; position++)
+      gate_step(1'b1, 1'b0, status_read_byte(position));
+    responses_due.push_back({ADDR_STATUS, 32'h0});
+
+    // Read STATUS again so that its CRC byte is sampled two edges before a clk_frm edge
+    while (frame_phase != (2 * FRAME_RATIO - PACKET_CYCLES - 1) % FRAME_RATIO)
+      gate_step(1'b0, 1'b0, IDLE_BYTE);
+    for (int position = 0; position < PACKET_CYCLES; position++)
+      gate_step(1'b1, 1'b0, status_read_byte(position));
+    responses_due.push_back({ADDR_STATUS, 32'h0});
+
+    // Assert rst_frm_n just before the next edge, whose value that read takes
+    frm_edge = segment_cycles + 2;
+    gate_drive(1'b1, 1'b0, status_read_byte(0));
+    #(period_ns / 2.0 - FRM_RESET_LEAD_NS);
+    rst_frm_n = 1'b0;
+    fall_ns = $realtime;
+    @(posedge clk_dfe);
+    lead_ns = $realtime - fall_ns;
+    $display("segment reset_frm_gate: rst_frm_n fell %0.3f ns before edge %0d, clk_frm edge %0d next",
+             lead_ns, frm_edge - 1, frm_edge);
+    if (lead_ns <= 0.0 || lead_ns > 2.0 * FRM_RESET_LEAD_NS)
+      fail($sformatf("rst_frm_n fell %0.3f ns before the clk_dfe edge", lead_ns));
+    next_cycle();
+    gate_check();
+
+    // Read STATUS in the reset, with samples taken from the edge after frm_edge on
+    for (int position = 1; position < PACKET_CYCLES; position++)
+      gate_step(1'b1, segment_cycles + 1 > frm_edge, status_read_byte(position));
+    responses_due.push_back({ADDR_STATUS, STATUS_CLOCK_ON});
+
+    // Release after the minimum length in a transmit slot, and go on past the reset's end
+    while (segment_cycles < frm_edge - 1 + FRM_RESET_CYCLES)
+      gate_step(1'b1, 1'b1, IDLE_BYTE);
+    rst_frm_n = 1'b1;
+    frm_slot_tx = 1'b1;
+    repeat (3 * FRAME_RATIO + GATE_AFTER_RELEASE)
+      gate_step(1'b1, 1'b1, IDLE_BYTE);
+
+    // Let the samples and the responses leave
+    while (segment_cycles <= gate_last_due + FRAME_RATIO)
+      gate_step(1'b0, 1'b0, IDLE_BYTE);
+    expect_no_responses("at the end of reset_frm_gate");
+    $display("segment reset_frm_gate: %0d outputs checked in %0d cycles", gate_checked, segment_cycles);
+  endtask
+
   int total_lines = 0;
   int window_cycles = 0;
   int window_samples = 0;
@@ -648,6 +811,8 @@ module pbs_tb;
       counters_segment();
     else if (segment == "test_mode")
       test_mode_segment();
+    else if (segment == "reset_frm_gate")
+      reset_frm_gate_segment();
     else if (segment != "")
       fail($sformatf("unknown segment %s", segment));
 
