@@ -33,8 +33,8 @@ diff -ruN a/model/pbs_model.py b/model/pbs_model.py
  
  # Control at every clk_dfe edge
  
--def run_control(stim, inflight_rule="spec", reset_clears_inflight=True, reset_gate="async", idle_run=IDLE_RUN):
-+def run_control(stim, inflight_rule="spec", reset_clears_inflight=True, reset_gate="async", idle_run=IDLE_RUN,
+-def run_control(stim, inflight_rule="spec", reset_clears_inflight=True, dfe_reset_edge="passed", idle_run=IDLE_RUN):
++def run_control(stim, inflight_rule="spec", reset_clears_inflight=True, dfe_reset_edge="passed", idle_run=IDLE_RUN,
 +                clip_count=None):
      cycles = len(stim["rst_dfe_n"])
      rst_dfe_n = stim["rst_dfe_n"].tolist()
@@ -45,18 +45,18 @@ diff -ruN a/model/pbs_model.py b/model/pbs_model.py
      framed = []
 +    clip_reads = []
  
-     # Reset terms of the gate enable, asynchronous or from the first edge in reset
-     reset_terms = {"dfe": True, "frm": True}
-@@ -185,7 +187,7 @@
-         dfe_term = dfe_sync[1] == 0 and (reset_gate == "async" or reset_terms["dfe"])
-         return bool(idle_enable or frm_term or dfe_term or restart[0] or restart[1] or force_on)
+     # Root gate enable
+     # rst_dfe_n raises the enable as soon as it falls, so the edge after it may pass only in part.
+@@ -187,7 +189,7 @@
+         dfe_term = dfe_sync[1] == 0 and (dfe_reset_edge == "passed" or dfe_reset_before)
+         return bool(idle_enable or dfe_term or restart[0] or restart[1] or force_on)
  
 -    def read_value(address):
 +    def read_value(address, cycle):
          base_address = address & 0x7F
          view = active if address & ACTIVE_VIEW else shadow
          if base_address in SHADOW_MASKS:
-@@ -213,6 +215,9 @@
+@@ -215,6 +217,9 @@
          for path in range(2):
              if base_address == PATH_BASE[path] + OFFSET_GATE_LAT:
                  return gate_lat[path]
@@ -156,7 +156,7 @@ diff -ruN a/model/pbs_model.py b/model/pbs_model.py
 diff -ruN a/model/scenarios.py b/model/scenarios.py
 --- a/model/scenarios.py
 +++ b/model/scenarios.py
-@@ -1424,19 +1424,547 @@
+@@ -1427,19 +1427,547 @@
      return stim, result
  
  
@@ -701,9 +701,9 @@ diff -ruN a/model/scenarios.py b/model/scenarios.py
 +    (["flags", "clips_values"], None),
      (["merges", "sawtooth"], None),
 -    (["reset_dfe"], None),
--    (["reset_frm", "reset_frm_drain"], None),
+-    (["reset_frm", "reset_frm_drain"], "reset_frm_gate"),
 +    (["reset_dfe", "clips_resets"], None),
-+    (["reset_frm", "reset_frm_drain", "clips_first_read"], None),
++    (["reset_frm", "reset_frm_drain", "clips_first_read"], "reset_frm_gate"),
      (["reset_min"], None),
 -    (["toggle", "drive_width"], None),
 -    (["restart"], None),

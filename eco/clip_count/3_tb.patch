@@ -1,17 +1,18 @@
 diff -ruN a/tb/pbs_tb.sv b/tb/pbs_tb.sv
 --- a/tb/pbs_tb.sv
 +++ b/tb/pbs_tb.sv
-@@ -17,18 +17,29 @@
-   localparam logic [7:0] RESPONSE_HEADER = 8'hA3;
+@@ -18,6 +18,7 @@
    localparam logic [7:0] UNKNOWN_HEADER = 8'hA5;
+   localparam logic [7:0] ADDR_STATUS = 8'h01;
    localparam logic [7:0] ADDR_LATENCY = 8'h02;
 +  localparam logic [7:0] ADDR_APPLY = 8'h04;
    localparam logic [7:0] ADDR_DRAIN = 8'h06;
    localparam logic [7:0] ADDR_CRC_ERRORS = 8'h07;
    localparam logic [7:0] ADDR_FRAME_ERRORS = 8'h08;
-   localparam logic [7:0] ADDR_READ_DROPS = 8'h09;
+@@ -25,12 +26,22 @@
    localparam logic [31:0] DRAIN_RESET = 32'd16;
    localparam logic [31:0] COUNTER_MAX = 32'hFFFF;
+   localparam logic [31:0] STATUS_CLOCK_ON = 32'h40;
 +  localparam logic [7:0] ACTIVE_VIEW = 8'h80;
 +  localparam logic [7:0] ADDR_G_MAIN [2] = '{8'h16, 8'h36};
 +  localparam logic [7:0] ADDR_CLIPS [2] = '{8'h1C, 8'h3C};
@@ -31,7 +32,7 @@ diff -ruN a/tb/pbs_tb.sv b/tb/pbs_tb.sv
    // Peak output of the 18-bit rotated sample in the drive_width test
    localparam logic [15:0] WIDE_PEAK = 16'd22500;
    localparam int WIDE_PEAK_LINES = 1500;
-@@ -173,6 +184,8 @@
+@@ -187,6 +198,8 @@
      split_tests(list, names);
      if (segment == "counters")
        limit_ns = limit_ns * ((MAX_LINES + 200) * names.size() + COUNTER_CYCLES);
@@ -40,7 +41,7 @@ diff -ruN a/tb/pbs_tb.sv b/tb/pbs_tb.sv
      else
        limit_ns = limit_ns * (MAX_LINES + 200) * names.size();
      if (segment == "test_mode")
-@@ -412,6 +425,72 @@
+@@ -426,6 +439,72 @@
      $display("segment counters: %0d cycles", segment_cycles);
    endtask
  
@@ -113,10 +114,10 @@ diff -ruN a/tb/pbs_tb.sv b/tb/pbs_tb.sv
    function automatic logic [31:0] scan_sample(input int path, input int edge_number);
      logic [15:0] i_part;
      logic [15:0] q_part;
-@@ -644,6 +723,8 @@
-       counters_segment();
-     else if (segment == "test_mode")
+@@ -813,6 +892,8 @@
        test_mode_segment();
+     else if (segment == "reset_frm_gate")
+       reset_frm_gate_segment();
 +    else if (segment == "clip_saturation")
 +      clip_saturation_segment();
      else if (segment != "")
@@ -137,15 +138,16 @@ diff -ruN a/tb/runs.json b/tb/runs.json
 + "+test=flags,clips_values",
   "+test=merges,sawtooth",
 - "+test=reset_dfe",
-- "+test=reset_frm,reset_frm_drain",
+- "+test=reset_frm,reset_frm_drain +segment=reset_frm_gate",
 + "+test=reset_dfe,clips_resets",
-+ "+test=reset_frm,reset_frm_drain,clips_first_read",
++ "+test=reset_frm,reset_frm_drain,clips_first_read +segment=reset_frm_gate",
   "+test=reset_min",
 - "+test=toggle,drive_width",
 - "+test=restart"
 + "+test=toggle,drive_width,clips_meet",
 + "+test=restart,clips_paths"
  ]
+diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
 @@ -71,15 +71,15 @@
@@ -160,9 +162,9 @@ diff -ruN a/tb/runs.json b/tb/runs.json
 +      "+test=flags,clips_values",
        "+test=merges,sawtooth",
 -      "+test=reset_dfe",
--      "+test=reset_frm,reset_frm_drain",
+-      "+test=reset_frm,reset_frm_drain +segment=reset_frm_gate",
 +      "+test=reset_dfe,clips_resets",
-+      "+test=reset_frm,reset_frm_drain,clips_first_read",
++      "+test=reset_frm,reset_frm_drain,clips_first_read +segment=reset_frm_gate",
        "+test=reset_min",
 -      "+test=toggle,drive_width",
 -      "+test=restart"
