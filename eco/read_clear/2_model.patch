@@ -1,6 +1,6 @@
-diff -ru -x __pycache__ a/model/constants.py b/model/constants.py
---- a/model/constants.py	2026-12-26 19:38:01.066315537 +0000
-+++ b/model/constants.py	2026-12-26 19:38:01.089071344 +0000
+diff -ruN a/model/constants.py b/model/constants.py
+--- a/model/constants.py
++++ b/model/constants.py
 @@ -11,7 +11,7 @@
  RESTART_SKIP = 4
  G_MAX = 1016
@@ -10,18 +10,18 @@ diff -ru -x __pycache__ a/model/constants.py b/model/constants.py
  
  # Clocks and queues
  FRAME_RATIO = 10
-diff -ru -x __pycache__ a/model/pbs_model.py b/model/pbs_model.py
---- a/model/pbs_model.py	2026-12-26 19:38:01.066414092 +0000
-+++ b/model/pbs_model.py	2026-12-26 19:38:45.040055922 +0000
+diff -ruN a/model/pbs_model.py b/model/pbs_model.py
+--- a/model/pbs_model.py
++++ b/model/pbs_model.py
 @@ -178,6 +178,7 @@
      applies = []
      framed = []
      clip_reads = []
 +    clear_requests = []
  
-     # Reset terms of the gate enable, asynchronous or from the first edge in reset
-     reset_terms = {"dfe": True, "frm": True}
-@@ -358,6 +359,9 @@
+     # Root gate enable
+     # rst_dfe_n raises the enable as soon as it falls, so the edge after it may pass only in part.
+@@ -360,6 +361,9 @@
                      else:
                          body = [RESPONSE_HEADER, address] + list(captures.pop(t).to_bytes(4, "big"))
                          waiting.append(body + [crc8(body)])
@@ -128,10 +128,10 @@ diff -ru -x __pycache__ a/model/pbs_model.py b/model/pbs_model.py
 +        result["clear_pending%d" % path] = pending[path]
      result["tuser"] = hold_at_clock(control, control["edge_tuser"])
      return result
-diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
---- a/model/scenarios.py	2026-12-26 19:38:01.066477751 +0000
-+++ b/model/scenarios.py	2026-12-26 19:41:52.024065992 +0000
-@@ -1534,9 +1534,10 @@
+diff -ruN a/model/scenarios.py b/model/scenarios.py
+--- a/model/scenarios.py
++++ b/model/scenarios.py
+@@ -1537,9 +1537,10 @@
      return first - 120, action
  
  
@@ -145,7 +145,7 @@ diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
      return crc
  
  
-@@ -1562,15 +1563,25 @@
+@@ -1565,15 +1566,25 @@
      return (release + FRAME_RATIO - 1) // FRAME_RATIO * FRAME_RATIO + 2 * FRAME_RATIO
  
  
@@ -176,7 +176,7 @@ diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
      return min(int((limited[path][edge_clock[taken]] > 0).sum()), COUNTER_MAX)
  
  
-@@ -1586,17 +1597,80 @@
+@@ -1589,17 +1600,80 @@
              stim.name, path, edge_clock[x[wrong[0]]], result["limited%d" % path][x[wrong[0]]], want[wrong[0]])
  
  
@@ -262,7 +262,7 @@ diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
      return stim, result
  
  
-@@ -1716,11 +1790,13 @@
+@@ -1719,11 +1793,13 @@
      assert place(events) + 100 < stim.cycles
      stim, result = finish_clips(stim, limited, reads)
  
@@ -280,7 +280,7 @@ diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
      gate = result["control"]["gate_pass"]
      assert not gate[3900:4400].any() and gate[:3700].all()
      return stim, result
-@@ -1735,23 +1811,35 @@
+@@ -1738,23 +1814,35 @@
      reads = []
      quiet(stim, rng, q, stim.cycles)
      loud(stim, rng, limited, 0, 300, 1300, "i", MAIN_I, share=0.3)
@@ -321,7 +321,7 @@ diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
      cycle = read_clips(stim, reads, max(cycle + 8, 2000), 0)
      cycle = stim.write(cycle + 2, CLIPS[0], 0)
      cycle = stim.write(cycle + 2, ACTIVE_VIEW | CLIPS[0], 0)
-@@ -1762,7 +1850,11 @@
+@@ -1765,7 +1853,11 @@
      cycle = read_clips(stim, reads, cycle + 8, 1, ACTIVE_VIEW)
      stim.read(cycle + 8, ADDR_ID, ID_VALUE)
      stim, result = finish_clips(stim, limited, reads)
@@ -334,7 +334,7 @@ diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
      return stim, result
  
  
-@@ -1827,9 +1919,12 @@
+@@ -1830,9 +1922,12 @@
      assert place(events) + 100 < stim.cycles
      stim, result = finish_clips(stim, limited, reads)
  
@@ -349,7 +349,7 @@ diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
      assert result["limited0"][reset - 1] and clips[reset + RESET_DFE_MIN:reset + RESET_DFE_MIN + LATENCY].max() == 0
      slot_valid = result["control"]["slot_valid"][0]
      assert result["control"]["gate_pass"][:5500].all() and not result["control"]["gate_pass"][6800]
-@@ -1907,8 +2002,9 @@
+@@ -1910,8 +2005,9 @@
      for path in range(2):
          clips = result["clips%d" % path]
          first = 2000 + RESET_DFE_MIN + 2
@@ -361,7 +361,7 @@ diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
      assert result["control"]["restart"][0][apply_crc + 2 + 12]
      return stim, result
  
-@@ -1927,10 +2023,12 @@
+@@ -1930,10 +2026,12 @@
      cycle = stim.configure(cycle + 2, 1, dict(FULL_GATE, **clip_gains("peak", 1)))
      stim.apply(cycle + 2)
  
@@ -376,7 +376,7 @@ diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
      meets = []
      cycle = 1500
      for path, part, bit, offsets in cases:
-@@ -1955,11 +2053,326 @@
+@@ -1958,11 +2056,327 @@
          read_clips(stim, reads, 3300, path)
      stim, result = finish_clips(stim, limited, reads)
  
@@ -616,16 +616,17 @@ diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
 +    cycle = read_clips(stim, reads, 1350, 0, ACTIVE_VIEW)
 +    read_clips(stim, reads, cycle + 2, 1, ACTIVE_VIEW)
 +
-+    # clk_frm reset with path 0's clear pending. The reset opens the gate at once, at the edge that
-+    # takes path 1's request from a read whose value is taken just before it.
++    # clk_frm reset with path 0's clear pending. The reset opens the gate at the edge after its first
++    # clk_frm edge, which takes path 1's request from a read whose value is taken just before it.
 +    close = uplink_close(stim, 1500)
 +    first_crc = read_clips(stim, reads, close + 10, 0)
 +    reset = next_frame(close + 60) + 3
++    opening = next_frame(reset) + 1
 +    loud_both(stim, rng, limited, reset, reset + RESET_FRM_MIN * FRAME_RATIO + 40)
-+    crc = read_clips(stim, reads, reset - 2 - 6, 1)
-+    assert crc + 2 == reset
++    crc = read_clips(stim, reads, opening - 2 - 6, 1)
++    assert crc + 2 == opening
 +    stim.reset_frm(reset)
-+    frm_close = closed_after(finish(stim)[1], reset)
++    frm_close = closed_after(finish(stim)[1], opening)
 +    read_clips(stim, reads, frm_close + 10, 0, ACTIVE_VIEW)
 +    read_clips(stim, reads, frm_close + 30, 1)
 +
@@ -658,11 +659,11 @@ diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
 +    assert cycle + 100 < stim.cycles
 +    stim, result = finish_clips(stim, limited, reads)
 +
-+    # The clk_frm reset opened the gate at its first edge, and samples taken in it were counted
++    # The clk_frm reset opened the gate after its first clk_frm edge, and samples taken in it were counted
 +    gate = result["control"]["gate_pass"]
-+    assert not gate[close:reset].any() and gate[reset:frm_close].all()
-+    assert result["clear_pending0"][first_crc + 2:reset].all() and not result["clear_pending0"][reset]
-+    assert clips_due(result, 0, limited, frm_close, reset) > 5
++    assert not gate[close:opening].any() and gate[opening:frm_close].all()
++    assert result["clear_pending0"][first_crc + 2:opening].all() and not result["clear_pending0"][opening]
++    assert clips_due(result, 0, limited, frm_close, opening) > 5
 +    assert not gate[second_close:dfe_reset].any() and result["clear_pending1"][lost_crc + 2:dfe_reset].all()
 +    return stim, result
 +
@@ -705,13 +706,13 @@ diff -ru -x __pycache__ a/model/scenarios.py b/model/scenarios.py
      return stim, result
  
  
-@@ -2325,10 +2738,10 @@
+@@ -2328,10 +2742,10 @@
      (["latency", "clips_none"], "clip_saturation"),
      (["flags", "clips_values", "threshold_bits"], None),
      (["merges", "sawtooth", "lead_sweep"], None),
 -    (["reset_dfe", "clips_resets"], None),
 +    (["reset_dfe", "clips_resets", "clips_opening"], None),
-     (["reset_frm", "reset_frm_drain", "clips_first_read"], None),
+     (["reset_frm", "reset_frm_drain", "clips_first_read"], "reset_frm_gate"),
 -    (["reset_min"], None),
 -    (["toggle", "drive_width", "clips_meet"], None),
 -    (["restart", "clips_paths"], None),

@@ -1,7 +1,7 @@
-diff -ru a/tb/pbs_tb.sv b/tb/pbs_tb.sv
---- a/tb/pbs_tb.sv	2026-12-26 19:38:01.068270204 +0000
-+++ b/tb/pbs_tb.sv	2026-12-26 19:38:01.090776873 +0000
-@@ -38,7 +38,7 @@
+diff -ruN a/tb/pbs_tb.sv b/tb/pbs_tb.sv
+--- a/tb/pbs_tb.sv
++++ b/tb/pbs_tb.sv
+@@ -40,7 +40,7 @@
    localparam logic [31:0] LOUD_SAMPLE = {16'd30000, 16'd30000};
    localparam logic [31:0] QUIET_SAMPLE = 32'h0000_0000;
    localparam int CLIP_PATH1 = 1000;
@@ -10,7 +10,7 @@ diff -ru a/tb/pbs_tb.sv b/tb/pbs_tb.sv
  
    // Peak output of the 18-bit rotated sample in the drive_width test
    localparam logic [15:0] WIDE_PEAK = 16'd22500;
-@@ -433,8 +433,17 @@
+@@ -443,8 +443,17 @@
      send_packet(WRITE_HEADER, address, data, 1'b0);
    endtask
  
@@ -28,7 +28,7 @@ diff -ru a/tb/pbs_tb.sv b/tb/pbs_tb.sv
      in0_tvalid = 1'b1;
      in1_tvalid = 1'b1;
      in0_tuser = IDLE_BYTE;
-@@ -444,12 +453,48 @@
+@@ -454,12 +463,48 @@
        next_cycle();
      in0_tdata = QUIET_SAMPLE;
      in1_tdata = QUIET_SAMPLE;
@@ -80,7 +80,7 @@ diff -ru a/tb/pbs_tb.sv b/tb/pbs_tb.sv
  
      // Reset the clk_dfe domain with no traffic, and open the root gate
      in0_tvalid = 1'b0;
-@@ -469,40 +514,24 @@
+@@ -479,40 +524,24 @@
      write_register(ADDR_APPLY, 32'h1);
      stream(16, 1'b0, 1'b0);
  
@@ -138,16 +138,16 @@ diff -ru a/tb/pbs_tb.sv b/tb/pbs_tb.sv
      stream(100, 1'b0, 1'b0);
      expect_no_responses("at the end of clip_saturation");
      $display("segment clip_saturation: %0d cycles", segment_cycles);
-diff -ru a/tb/runs.json b/tb/runs.json
---- a/tb/runs.json	2026-12-26 19:38:01.068367967 +0000
-+++ b/tb/runs.json	2026-12-26 19:42:06.402047057 +0000
+diff -ruN a/tb/runs.json b/tb/runs.json
+--- a/tb/runs.json
++++ b/tb/runs.json
 @@ -6,9 +6,9 @@
   "+test=latency,clips_none +segment=clip_saturation",
   "+test=flags,clips_values,threshold_bits",
   "+test=merges,sawtooth,lead_sweep",
 - "+test=reset_dfe,clips_resets",
 + "+test=reset_dfe,clips_resets,clips_opening",
-  "+test=reset_frm,reset_frm_drain,clips_first_read",
+  "+test=reset_frm,reset_frm_drain,clips_first_read +segment=reset_frm_gate",
 - "+test=reset_min",
 - "+test=toggle,drive_width,clips_meet",
 - "+test=restart,clips_paths"
@@ -155,15 +155,16 @@ diff -ru a/tb/runs.json b/tb/runs.json
 + "+test=toggle,drive_width,clips_meet,clips_pending",
 + "+test=restart,clips_paths,clips_drop"
  ]
---- a/design.json	2026-12-26 19:38:01.063644116 +0000
-+++ b/design.json	2026-12-26 19:42:06.462608481 +0000
+diff -ruN a/design.json b/design.json
+--- a/design.json
++++ b/design.json
 @@ -75,11 +75,11 @@
        "+test=latency,clips_none +segment=clip_saturation",
        "+test=flags,clips_values,threshold_bits",
        "+test=merges,sawtooth,lead_sweep",
 -      "+test=reset_dfe,clips_resets",
 +      "+test=reset_dfe,clips_resets,clips_opening",
-       "+test=reset_frm,reset_frm_drain,clips_first_read",
+       "+test=reset_frm,reset_frm_drain,clips_first_read +segment=reset_frm_gate",
 -      "+test=reset_min",
 -      "+test=toggle,drive_width,clips_meet",
 -      "+test=restart,clips_paths"
