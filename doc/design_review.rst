@@ -886,3 +886,30 @@ can list several tests, each starting from its own reset.
      - A cluster gives at most ten of its cells where another cluster has
        the kind free.
      - the ECO's route step, no router violation (r47, third try)
+   * - 93
+     - The root gate's enable took the ``clk_frm`` reset synchronizer's
+       asynchronously set output, so a ``rst_frm_n`` assertion with the gate
+       closed could raise the enable inside the enable latch's setup and
+       hold window. Registers and macros could then see different numbers
+       of edges, and the ``clk_frm`` reset neither resets nor restarts the
+       ``clk_dfe`` domain.
+     - serious
+     - The idle controller's enable register alone drives the term, and the
+       reset sets it at the first ``clk_frm`` edge at which it is in force.
+       Every build is mended by a metal-only ECO that moves the reset's
+       input of the enable's cell to a sibling input.
+     - the bench's test of a ``clk_frm`` reset asserted between edges with
+       the gate closed; the root-gate check of every build's final
+       database, which refuses the database before the ECO; equivalence of
+       each ECO netlist with its RTL in the sign-off run
+   * - 94
+     - The ``clk_dfe`` reset also reaches a clock gate's enable through the
+       drive stage's valid flag, which closes the response queue's gate.
+       Its two registers take no reset.
+     - minor
+     - None needed: the reset clears the sending flag, and a response's two
+       registers are loaded at its start before they are read, so a partial
+       edge at the reset's assertion leaves nothing that outlives the
+       reset. The root-gate check allows this gate by name with that reason.
+     - the root-gate check, which lists every clock gate that an
+       asynchronous reset reaches

@@ -756,9 +756,10 @@ closes, so the outputs show TVALID low before every clock stop.
 
 A ``clk_frm`` reset sets the enable and clears the discard flag at the first
 ``clk_frm`` edge at which it is in force, and keeps them so until the domain
-leaves reset. Until that edge the enable, ``CLOCK_ON`` and the discard flag
-keep their values, so the root gate opens at the first ``clk_dfe`` edge after
-it.
+leaves reset. Until that edge the controller's enable and the discard flag
+keep their values. With no other term of the root gate high, ``CLOCK_ON``
+and the gate therefore stay as they were until that edge, and the gate opens
+at the first ``clk_dfe`` edge after it.
 
 Resets
 ~~~~~~
