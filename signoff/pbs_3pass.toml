@@ -21,8 +21,10 @@ start = "build/3pass/flow/results/asap7/pbs/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
 layers = ["M8", "M9"]
 
-# Goals of the root-gate ECO: metal only. It moves one pin, so two nets and
-# the neighbours that the router moves are routed again.
+# Goals of the root-gate ECO. It moves one pin, so two nets and the
+# neighbours that the router moves are routed again, and swaps a few clock
+# buffers to another threshold voltage for the port register skew, which
+# keeps their wires.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -33,7 +35,7 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 0
+max = 6
 
 [[goal]]
 figure = "cells_moved"
@@ -42,6 +44,11 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 20
+
+# The specification's port register skew ("Budgets")
+[[goal]]
+figure = "port_skew_ns"
+max = 0.030
 
 # Modes
 [[mode]]

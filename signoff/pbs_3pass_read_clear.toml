@@ -130,3 +130,8 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 540
+
+# The specification's port register skew ("Budgets")
+[[goal]]
+figure = "port_skew_ns"
+max = 0.030
