@@ -19,6 +19,8 @@ gds = "build/root_gate/pbs/flow/results/asap7/pbs/base/6_final.gds"
 start = "build/flow/results/asap7/pbs/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
 layers = ["M8", "M9"]
+except = ["clkbuf_3_6_0_clock_config", "clkbuf_4_8__f_clock_config", "clkbuf_4_12__f_clock_config"]
+reason = "The root-gate ECO's port skew step swaps these configuration clock buffers from LVT to SLVT in place, to bring the decoder's in0_tuser registers within 28 ps of the clock's mean (eco/root_gate/port_skew.tcl, whose log names its swaps)."
 
 # Goals of the root-gate ECO. It moves one pin, so two nets and the
 # neighbours that the router moves are routed again, and swaps a few clock
