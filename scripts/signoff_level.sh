@@ -65,7 +65,7 @@ step idle_power make idle-power
 step idle_power_bad make idle-power-bad
 
 # Release 1.2: the clip-count ECO on the routed block above
-clip_results=$PWD/build/root_gate/clip_count/flow/results/asap7/pbs/base
+clip_results=build/root_gate/clip_count/flow/results/asap7/pbs/base
 clip=$clip_results/6_final.odb
 clip_spef=$PWD/build/signoff/pbs_clip_count/parasitics
 step clip_views make eco-views
@@ -76,9 +76,9 @@ step clip_clock_bad make clock-report-bad CLOCK_ODB="$PWD/$clip" CLOCK_SPEF_DIR=
 step clip_skew_table make skew-table SKEW_TABLE_CLOCK=build/checks/clip_clock SKEW_TABLE_OUT=doc/skew_schedule_1_2.rst \
     SKEW_TABLE_TITLE="Skew schedule of release 1.2"
 step clip_skew_table_bad make skew-table-bad SKEW_TABLE_CLOCK=build/checks/clip_clock
-step clip_scan make scan-sim-final FINAL_RESULTS="$clip_results" \
+step clip_scan make scan-sim-final FINAL_RESULTS="$PWD/$clip_results" \
     FINAL_SIM_WORK="$PWD/build/checks/clip_scan_final"
-step clip_scan_bad make scan-sim-final-bad FINAL_RESULTS="$clip_results" \
+step clip_scan_bad make scan-sim-final-bad FINAL_RESULTS="$PWD/$clip_results" \
     FINAL_SIM_WORK="$PWD/build/checks/clip_scan_final"
 step clip_four_state env FOUR_STATE_SOURCE=build/clip_count/src bash scripts/four_state_sim.sh clip_count
 step clip_targets make check-targets CHECK_ODB="$clip" CHECKS_WORK=build/checks/clip_targets

@@ -20,8 +20,10 @@ gds = "build/root_gate/3pass/flow/results/asap7/pbs/base/6_final.gds"
 start = "build/3pass/flow/results/asap7/pbs/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
 layers = ["M8", "M9"]
-except = ["clkbuf_0_u_config.g_path[0].u_g_main.clk_register", "clkbuf_1_0__f_u_config.g_path[0].u_g_main.clk_register"]
-reason = "The root-gate ECO's port skew step swaps these two buffers of path 0's G_MAIN register clock from LVT to RVT in place, to bring bit 14, the last register of scan chain 8, within 28 ps of the clock's mean (eco/root_gate/port_skew.tcl, whose log names its swaps)."
+except = ["clkbuf_0_u_config.g_path[0].u_g_main.clk_register", "clkbuf_1_0__f_u_config.g_path[0].u_g_main.clk_register",
+  "clkbuf_1_0__f_clk_frm_muxed", "clkbuf_1_1__f_clk_frm_muxed",
+  "clkbuf_leaf_16_u_path0.gen_pass[2].u_pass.clk_pass"]
+reason = "The root-gate ECO's port skew step swaps these clock buffers in place (eco/root_gate/port_skew.tcl, whose log names its swaps). In shift mode the clk_frm registers are late of the scan clock's mean and a pass 2 register of path 0 and G_MAIN bit 14 of path 0, the last register of scan chain 8, are early: the clk_frm leaves go from LVT to SLVT and the others from LVT to RVT."
 
 # Goals of the root-gate ECO. It moves one pin, so two nets and the
 # neighbours that the router moves are routed again, and swaps a few clock

@@ -1,13 +1,16 @@
 # Port register skew by threshold-voltage swaps of clock leaf buffers
 # The specification holds every register on a port path within 30 ps of the
-# mean clock arrival of its clock. The step swaps the clock buffers that drive
-# the registers furthest from the mean, the leaf first and then its parent,
-# one threshold voltage faster for a late register and slower for an early
-# one. Every corner is loaded in the functional mode. A swap stays only where
-# the largest offset falls, the worst setup slack stays at or above the
-# smaller of its start and the guard, no more endpoints fail, and the worst
-# hold slack stays at or above the smaller of its start and the ECO's hold
-# margin. A swap keeps every wire, so the result needs no route.
+# mean clock arrival of its clock, and sign-off measures it in both modes. In
+# shift mode the clk_frm registers share scan_clk with the clk_dfe ones, whose
+# tree reaches them earlier. The step swaps the clock buffers that drive the
+# registers furthest from the mean, the leaf first and then its parent, one
+# threshold voltage faster for a late register and slower for an early one.
+# Every corner is loaded in the mode of ECO_MODE. A swap stays only where the
+# largest offset falls, the worst setup slack stays at or above the smaller
+# of its start and the guard, no more endpoints fail, and the worst hold
+# slack stays at or above the smaller of its start and the ECO's hold margin.
+# The functional step runs last and refuses a start that the shift step left
+# failing. A swap keeps every wire, so the result needs no route.
 
 # Take the timing ECO's procedures, everything ahead of its step dispatch
 set channel [open $::env(PBS_ROOT)/flow/eco.tcl]
@@ -23,7 +26,8 @@ eval [string range $text 0 [expr {$end - 1}]]
 set target $::env(RG_PORT_SKEW)
 set setup_guard $::env(RG_SETUP_GUARD)
 set hold_margin $::env(ECO_HOLD_MARGIN)
-eco_load $::env(ECO_INPUT) {SS TT FF} func $::env(ECO_SPEF)
+set mode $::env(ECO_MODE)
+eco_load $::env(ECO_INPUT) {SS TT FF} $mode $::env(ECO_SPEF)
 set block [ord::get_db_block]
 
 proc slower {master} {
@@ -139,8 +143,11 @@ proc failing_count {} {
 set offsets [offsets $registers]
 eco_note [format "%d port registers, largest offset %.1f ps (%s %+.1f, %s %+.1f)" [llength $offsets] [largest $offsets] \
   [lindex $offsets 0 0] [lindex $offsets 0 1] [lindex $offsets end 0] [lindex $offsets end 1]]
-eco_report_slack setup "func before port skew swaps"
-eco_report_slack hold "func before port skew swaps"
+lassign [eco_report_slack setup "$mode before port skew swaps"] setup_start
+lassign [eco_report_slack hold "$mode before port skew swaps"] hold_start
+if {$setup_start < 0 || $hold_start < 0} {
+  error "the $mode mode starts with a setup or hold violation"
+}
 
 set kept 0
 set tried {}
@@ -184,6 +191,6 @@ while {[largest $offsets] > $target} {
 set offsets [offsets $registers]
 eco_note [format "%d swaps kept, largest offset %.1f ps against %.1f ps (%s %+.1f, %s %+.1f)" $kept [largest $offsets] $target \
   [lindex $offsets 0 0] [lindex $offsets 0 1] [lindex $offsets end 0] [lindex $offsets end 1]]
-eco_report_slack setup "func after port skew swaps"
-eco_report_slack hold "func after port skew swaps"
+eco_report_slack setup "$mode after port skew swaps"
+eco_report_slack hold "$mode after port skew swaps"
 write_db $::env(ECO_OUTPUT)

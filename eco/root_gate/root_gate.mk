@@ -97,8 +97,10 @@ root-gate-route:
 root-gate-skew:
 	$(call rg_step,4_extract,4,flow,ECO_STEP=extract ECO_INPUT=$(RG_ECO)/3_route.odb ECO_SPEF=$(RG_ECO)/route.spef \
 		ECO_INVENTORY=$(RG_ECO)/inventory_route.txt)
-	$(call rg_step,5_port_skew,4,port_skew,ECO_STEP=port_skew ECO_INPUT=$(RG_ECO)/3_route.odb ECO_SPEF=$(RG_ECO)/route.spef \
-		ECO_OUTPUT=$(RG_ECO)/5_port_skew.odb)
+	$(call rg_step,5_port_skew_shift,4,port_skew,ECO_STEP=port_skew ECO_MODE=shift ECO_INPUT=$(RG_ECO)/3_route.odb \
+		ECO_SPEF=$(RG_ECO)/route.spef ECO_OUTPUT=$(RG_ECO)/5_port_skew_shift.odb)
+	$(call rg_step,5_port_skew,4,port_skew,ECO_STEP=port_skew ECO_MODE=func ECO_INPUT=$(RG_ECO)/5_port_skew_shift.odb \
+		ECO_SPEF=$(RG_ECO)/route.spef ECO_OUTPUT=$(RG_ECO)/5_port_skew.odb)
 
 # Hand the result to the flow's final report and GDS
 root-gate-finish:
