@@ -913,3 +913,16 @@ can list several tests, each starting from its own reset.
        reset. The root-gate check allows this gate by name with that reason.
      - the root-gate check, which lists every clock gate that an
        asynchronous reset reaches
+   * - 95
+     - The layouts held their port registers only to the sign-off command's
+       own bar of 5% of the period (40.7 ps), not to the specification's
+       30 ps of the mean: 30.4 ps in the base, 30.8 ps in the clip-count
+       build and 34.3 ps in ``pbs_3pass`` at SS (r43), and no check held
+       30 ps. Row 1's fix rests on that figure.
+     - major
+     - The root-gate ECO swaps the clock buffers of the registers furthest
+       from their clock's mean to another threshold voltage until every port
+       register is within 28 ps of it at SS, in shift mode and then in the
+       functional mode, keeping setup and hold. Each build's sign-off
+       configuration has a goal of 30 ps on the port skew figure.
+     - the goal on ``port_skew_ns`` in each build's sign-off run (r50)

@@ -9,14 +9,19 @@ run r28 of release 1.1 unless another run is named, as
 ``scripts/integration_figures.py`` prints them from that run's outputs. r29,
 r35 and r43 rebuilt the same layout and read the same figures.
 
-Three builds are handed off, all signed off at release 1.3 (commit 2179e44).
-The base block is release 1.1's (commit 119ab89), and its views are in
-``views/``. Release 1.2's build (commit c308676) adds the clip counters by a
+Three builds are handed off. The base block is release 1.1's (commit
+119ab89), and its views are in ``views/``. Release 1.2's build (commit c308676) adds the clip counters by a
 functional ECO on the base's routed database, and its views are in
 ``views/clip_count/`` (see "Clip counters (release 1.2)" below). Release 1.3
 adds the three-pass derivative ``pbs_3pass``, a block of its own with
 release 1.2's function and 20 macros, whose views are in ``views/3pass/``
 (see "Three-pass derivative" below).
+
+Each build as handed off is its layout with the root-gate ECO of run r50,
+which takes the ``clk_frm`` reset out of the root gate's enable in metal and
+swaps a few clock buffers to another threshold voltage to hold the port
+registers within 30 ps of their clock's mean. Its pins, outline and
+placement are those of the layout. The committed views are r50's.
 
 Hand-off views
 --------------
@@ -24,9 +29,10 @@ Hand-off views
 The views are built from the routed database by ``make views`` into
 ``build/views``, and ``make views-check`` checks them. The LEF and the two
 Liberty views are also committed in ``views/``, and the sign-off run checks
-that they equal the rebuilt ones. The committed views are r28's, and r29 and
-r35 rebuilt them equal. GDS, netlist, SPEF and SDC are built, never
-committed. Each timing view is
+that they equal the rebuilt ones. The committed views are r50's, from the
+base after the root-gate ECO. They differ from r28's in the arcs of the
+ports whose registers the ECO moved (``in0_tuser``). GDS, netlist, SPEF and
+SDC are built, never committed. Each timing view is
 written in a session with only its own corner loaded, on the sign-off
 extraction of that corner, with the clock tree propagated and without a
 driving cell on the inputs. Add your own drivers at the chip level.
@@ -284,11 +290,12 @@ to that pass's ``floored`` registers. Every macro clock pin lands within
 11.3 ps of its intent at SS. Its idle standard-cell power is 6.40% of full
 load at SS (r42).
 
-Release 1.4 lays the derivative out again with spare cells. From commit
-33e1a6d on, ``views/3pass/`` holds the views of that layout's development
-run r46, whose port figures are close to the above (insertion 328.7 ps at SS
-and 206.3 ps at FF), while release 1.3's views stay at its tag. Release 1.4
-is not signed off.
+Release 1.4 lays the derivative out again with spare cells. ``views/3pass/``
+holds the views of that layout (r46, rebuilt in r50) after the root-gate
+ECO, whose port figures are close to the above (insertion 328.7 ps at SS
+and 206.3 ps at FF), while release 1.3's views stay at its tag. Its port
+register skew is 24.3 ps in the functional mode and 34.0 ps in shift mode at
+SS, against 30 ps (signoff/pending). Release 1.4 is not signed off.
 
 Scan
 ----

@@ -495,6 +495,17 @@ standard-cell area without macros or taps, unless the row says otherwise.
      - none
      - 8,353.2
 
+   * - r50
+     - the three builds rebuilt from a clean clone of 8ac90fa, and the root-gate ECO on each (the clk_frm reset out of the root gate's enable, port skew swaps): ``pbs`` and ``pbs_clip_count`` SIGNOFF PASS, ``pbs_3pass`` OPEN on port skew (34.0 ps in shift mode); the clear-on-read ECO on it −67.4
+     - GDS and sign-off
+     - +1.0, +1.0, +5.8
+     - 0
+     - +211.0, +211.1, +213.9
+     - +4.8, +5.0, +5.0 FF
+     - 0
+     - none
+     - as r43 and r46
+
 Figures from r07 on are the sign-off command's, on its own extraction. The
 command writes runs/signoff.csv with ``--record``.
 
@@ -510,4 +521,4 @@ Records: :doc:`r01_trial_synthesis`, :doc:`r02_placement`, :doc:`r03_mutants`,
 :doc:`r36_r40_3pass_clock_tree`, :doc:`r41_3pass`, :doc:`r42_3pass_refit`, :doc:`release_1.3`,
 :doc:`r43_make_signoff`, :doc:`r44_3pass_spares`, :doc:`r45_read_clear`,
 :doc:`r46_3pass_closed`, :doc:`r47_read_clear_stage`,
-:doc:`r48_base_rebuild`, :doc:`r49_3pass_clean`.
+:doc:`r48_base_rebuild`, :doc:`r49_3pass_clean`, :doc:`r50_root_gate`.

@@ -7,60 +7,70 @@ amplifier with a gained copy and the peaking amplifier with a rotated, gated
 copy, both on the same cycle at a fixed latency. It is one flat ASAP7 block,
 `pbs`, at 1228.8 MHz, taking two complex samples per cycle.
 
-Three builds are handed off, all signed off at release 1.3 (commit
-2179e44). The base block is release 1.1's (first released at commit 119ab89).
-Release 1.2's build (first released at commit c308676) adds a saturating clip
-counter to each path (`CLIPS`) by a functional ECO on the base's routed
-database. Release 1.3 adds `pbs_3pass`, a new layout of release 1.2's
-function with three reshaping passes per path and 20 macros.
+Three builds are handed off. The base block is release 1.1's (first
+released at commit 119ab89). Release 1.2's build (first released at commit
+c308676) adds a saturating clip counter to each path (`CLIPS`) by a
+functional ECO on the base's routed database. `pbs_3pass` (release 1.3,
+commit 2179e44) is a new layout of release 1.2's function with three
+reshaping passes per path and 20 macros, laid out again with spare cells for
+release 1.4.
 
-Release 1.4 is in progress and not signed off. It gives `pbs_3pass` spare
-cells and makes `CLIPS` clear on read by a metal-only ECO on that layout,
-the build `pbs_3pass_read_clear` (revision 2). Its state is under "Release
-1.4 in progress" below.
+Each build as handed off is its layout with the root-gate ECO
+(`eco/root_gate`). The ECO takes the `clk_frm` reset out of the root clock
+gate's enable in metal, so that the enable changes only at clock edges, and
+swaps a few clock buffers to hold every port register within 30 ps of its
+clock's mean arrival. The layouts themselves are synthesized from the idle
+controller as it was before that change (`flow/layout_rtl/pbs_idle.sv`), and
+the ECO makes each netlist equivalent to the RTL. Run r50 built the three
+this way from a clean clone and signed them off in the development tree;
+`make signoff` of this commit from a clean checkout has not been run.
+
+Release 1.4 is in progress and not signed off. It adds
+`pbs_3pass_read_clear` (revision 2), in which `CLIPS` clears on read, by a
+metal-only ECO on `pbs_3pass`. Its state is under "Release 1.4 in progress".
 
 ![pbs_3pass with spares, r46: the 62 spare clusters in red](runs/r46_3pass_closed.png)
 
-The picture shows release 1.4's layout of `pbs_3pass` from the development
-run r46, not yet rebuilt from a clean checkout: path 0's ten macros along the north edge, path 1's along the
-south edge, the logic band between them, and the 62 spare clusters in red.
+The picture shows `pbs_3pass` with spares from the development run r46, the
+layout that r50 rebuilt: path 0's ten macros along the north edge, path 1's
+along the south edge, the logic band between them, and the 62 spare clusters
+in red.
 
 ## Targets and measured figures
 
-The signed-off figures come from r43, `make signoff` of commit 2179e44 from
-a clean clone, whose builds are byte for byte r35's (base and clip-count ECO)
-and r42's (derivative). The last column is the development run r46 of the
-derivative with spares, whose sign-off run passed every check but the
-pending rows that it made obsolete. Figures through the macros are estimates, because
-the fakeregfile models have a typical view only.
+The figures are r50's sign-off runs and own checks on each build after the
+root-gate ECO. Figures through the macros are estimates, because the
+fakeregfile models have a typical view only.
 
-| target | limit | `pbs` (r43) | `pbs_clip_count` (r43) | `pbs_3pass` (r43) | `pbs_3pass`, spares (r46) |
-|---|---|---|---|---|---|
-| throughput | 2 samples per cycle | 2.0 | 2.0 | 2.0 | 2.0 |
-| setup, func, SS / TT / FF, ps | no violation | +1.0 / +137.6 / +211.0 | +1.0 / +137.6 / +211.1 | +4.8 / +141.3 / +210.1 | +5.8 / +147.9 / +213.9 |
-| hold, func, SS / TT / FF, ps | no violation | +24.0 / +13.7 / +4.8 | +14.1 / +14.4 / +5.0 | +20.8 / +12.7 / +3.7 | +23.3 / +13.2 / +5.0 |
-| setup and hold, shift, SS, ps | no violation | +4,708.8, +17.7 | +4,710.7, +14.1 | +4,710.6, +15.4 | +4,711.5, +9.4 |
-| size, cells | about 50,000 placed | 55,973 placed | 56,292 placed | 62,406 placed | 1.66% spares |
-| outline | at most 20,950 um² (24,400 derivative) | 20,947 um², 1.589 | the same | 24,234 um², 1.590 | the same |
-| SLVT share | at most 28% | 10.6% | 10.7% | 11.4% | 11.2% |
-| hold buffers | under 10% of cell area | 2.00% | 2.02% | 2.17% | 1.78% |
-| insertion, SS / FF, ps | at most 350 | 335.1 / 220.1 | 337.4 / 220.9 | 321.7 / 208.6 | 328.7 / 206.3 |
-| skew among unscheduled registers | at most 80 ps | 50.4 ps | 52.1 ps | 58.2 ps | 69.3 ps |
-| scheduled offsets at SS | within 15 ps | worst 11.5 ps | worst 12.2 ps | worst 11.3 ps | worst 9.5 ps |
-| idle standard-cell power | at most 15% at SS | 6.57% | 6.59% | 6.40% | 6.43% |
-| static IR drop | at most 3% | 2.09% | 2.09% | 1.74% | 2.54% |
-| slew | within Liberty and 320 ps | met | met | met | met |
-| bench mutants | 26 of 30, 14 of 20 in control | 29, 19 | 29, 19 | 30, 19 | 30, 19 |
+| target | limit | `pbs` | `pbs_clip_count` | `pbs_3pass` |
+|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | OPEN, port skew |
+| throughput | 2 samples per cycle | 2.0 | 2.0 | 2.0 |
+| setup, func, SS / TT / FF, ps | no violation | +1.0 / +137.6 / +211.0 | +1.0 / +137.6 / +211.1 | +5.8 / +147.9 / +213.9 |
+| hold, func, SS / TT / FF, ps | no violation | +23.3 / +13.7 / +4.8 | +14.1 / +14.4 / +5.0 | +23.3 / +13.2 / +5.0 |
+| setup and hold, shift, SS, ps | no violation | +4,706.3, +17.8 | +4,708.2, +14.1 | +4,715.9, +11.7 |
+| port register skew | at most 30 ps | 26.8 ps | 27.1 ps | **34.0 ps** in shift, 24.3 ps func |
+| size, cells | about 50,000 placed | 55,973 placed | 56,292 placed | 63,063 placed, 992 spares |
+| outline | at most 20,950 um² (24,400 derivative) | 20,947 um², 1.589 | the same | 24,234 um², 1.590 |
+| SLVT share | at most 28% | 10.6% | 10.7% | 11.2% |
+| hold buffers | under 10% of cell area | 2.00% | 2.02% | 1.78% |
+| insertion, SS / FF, ps | at most 350 | 335.1 / 220.1 | 337.4 / 220.9 | 328.7 / 206.3 |
+| skew among unscheduled registers | at most 80 ps | 50.6 ps | 52.1 ps | 58.7 ps |
+| scheduled offsets at SS | within 15 ps | worst 11.5 ps | worst 12.2 ps | worst 9.4 ps |
+| idle standard-cell power | at most 15% at SS | 6.61% | 6.64% | 6.43% |
+| static IR drop | at most 3% | 2.09% | 2.09% | 2.54% |
+| slew | within Liberty and 320 ps | met | met | met |
+| bench mutants | 26 of 30, 14 of 20 in control | 29, 19 | 29, 19 | 30, 19 |
 
-The worst setup path at SS of the base and the ECO build is the
-read-merge-write loop of path 0's first window RAM. In `pbs_3pass` it runs
-from a pass 2 `LOG_L` register to pass 2's `floored` registers, whose clock
-arrives about 79 ps before the bank's; in r46 the ECO's closing tail swapped
-the bank's balancing buffers faster to meet it. Scan has 16 chains within one flop,
-routing and DRC are clean, and coverage is 100% of lines and branches in
-every build. Run records: "r43: make signoff", "r44: the derivative laid
-out again with spare cells" and "r46: the derivative's last misses closed on
-its routed result".
+Port register skew counts every register on a port path in both modes, as
+the sign-off command does; in shift mode the `clk_frm` registers share the
+scan clock with the `clk_dfe` ones. The worst setup path at SS of the base
+and the clip-count build is the read-merge-write loop of path 0's first
+window RAM. Scan has 16 chains within one flop, routing and DRC are clean,
+and coverage is 100% of lines and branches in every build. Run records:
+"r50: the root-gate ECO on the three builds", and for the layouts "r43:
+make signoff" and "r46: the derivative's last misses closed on its routed
+result".
 
 ## Release 1.4 in progress
 
@@ -68,25 +78,18 @@ its routed result".
   the macro channels, largest gap 19.44 um (r44); the floorplan check counts
   them and refuses a missing cluster and an unscanned flop outside the
   `pbs_spare_` prefix.
-- The derivative with spares: the timing ECO's new closing tail splits nets
-  near the slew limit and swaps a late launching clock branch faster. On
-  r44's swap result (r46) it met setup at SS (+5.8 ps) and the slew limit,
-  and the sign-off run passed every check but the pending rows that it made
-  obsolete. Rebuilt from a clean clone (r49), it gives SIGNOFF PASS with
-  r46's views, netlist and GDS.
-- Clear on read: the clear now passes a register stage, and reads see the
+- Clear on read: the clear passes a register stage, and reads see the
   pending state one edge late through a hold register (interface, "Clear on
-  read"). The model and bench pass 17 of 17, mutants 30 of 30 and 19 of 20,
-  coverage 100%. On r46's layout (r47) the ECO joins 170 spares in metal
-  alone, routes cleanly, meets hold at FF in both modes, and passes frozen,
-  equivalence, RTL, routing and DRC. Setup at SS misses, at best by 65.6 ps
-  on 23 endpoints: a counter's restart through seven RVT spare gates, path
-  0's new clear, and the bank's read path, which had only 15 to 29 ps before
-  the change. It is not signed off.
-- Releases 1.1 and 1.2: the base and the clip-count build, rebuilt from a
-  clean clone of 33e1a6d (r48), give r43's routed and final databases and
-  netlists byte for byte; their GDS files differ only in the dates of their
-  library and structure records.
+  read"). The model and bench pass 17 of 17. On r46's layout (r47) the ECO
+  joins 170 spares in metal alone, routes cleanly, meets hold at FF in both
+  modes, and passes frozen, equivalence, RTL, routing and DRC. Setup at SS
+  misses, at best by 65.6 ps on 23 endpoints: a counter's restart through
+  seven RVT spare gates, path 0's new clear, and the bank's read path, which
+  had only 15 to 29 ps before the change. On the derivative after the
+  root-gate ECO (r50) it misses by 67.4 ps on 23 endpoints. It is not
+  signed off.
+- The full `make signoff` of the four builds, the `--release` runs and the
+  release record have not been run or written.
 
 signoff/pending lists every check that fails at this commit, with its reason.
 
@@ -94,10 +97,10 @@ signoff/pending lists every check that fails at this commit, with its reason.
 
 Open:
 
-- Hold at FF has 3.7 ps to spare in release 1.3's `pbs_3pass`, and setup
-  at SS 1.0 ps in the base and the ECO build.
-- At SS the window read clocks land up to 11.5 ps (base) and 12.2 ps (ECO
-  build) early of their intent, against 15 ps.
+- Setup at SS has 1.0 ps to spare in the base and the clip-count build, and
+  hold at FF 4.8 ps in the base.
+- At SS the window read clocks land up to 11.5 ps (base) and 12.2 ps
+  (clip-count build) early of their intent, against 15 ps.
 - The timing views leave out part of the 5% on-chip variation at the ports
   (integration notes, "Hand-off views").
 - The macros are empty cells in the GDS. The flow's `make lvs` fails as
@@ -119,10 +122,11 @@ something.
 | `tests/four_state/`, `tests/power/` | the four-state bench and the power simulation tops |
 | `tb/` | the self-checking top-level testbench and its run list |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | OpenROAD-flow-scripts configuration, the project's Tcl hooks and the skew schedule |
+| `flow/` | OpenROAD-flow-scripts configuration, the project's Tcl hooks, the skew schedule and the layouts' source of the idle controller (`flow/layout_rtl/`) |
 | `eco/clip_count/` | release 1.2: the RTL, model and testbench patches and the functional ECO's scripts |
 | `derivative/3pass/` | `pbs_3pass`: its patches, flow settings and skew schedule |
 | `eco/read_clear/` | `pbs_3pass_read_clear`: the RTL, model and testbench patches and the metal-only ECO's scripts |
+| `eco/root_gate/` | the root-gate ECO and its check, run on every build's final database |
 | `scripts/` | the project's own checks and the layout picture |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
 | `views/` | the committed LEF and Liberty views of release 1.1, of release 1.2 in `views/clip_count/`, and of `pbs_3pass` in `views/3pass/` |
@@ -138,20 +142,22 @@ It runs the RTL bench with mutants and coverage through `signoff`, the lock,
 design and bench checks of each patched copy (the clip-count ECO, the
 derivative and the clear-on-read ECO), the flow through global placement of
 the base and the derivative with the early sign-off run, the floorplan,
-scan and spare checks and their damaged copies. In a clean clone of commit
-6039345 on this machine, with no HOME set, `.ci/run` passed its 26 steps in
-28 min (1,659 s with the packages step).
+scan and spare checks and their damaged copies, and the root-gate ECO and
+its check on the placed base. In a clean clone of commit 6039345, before
+the root-gate steps, with no HOME set, `.ci/run` passed its 26 steps in 28
+min (1,659 s with the packages step).
 
 The full sign-off of the level is:
 
     make signoff
 
-It rebuilds the base from nothing with its timing ECO, views, the sign-off
-command in full and the project's own checks, each with the bad input that it
-must refuse, then the clip-count ECO with the same. Beside the base, on seven
+It rebuilds the base from nothing with its timing ECO, the clip-count ECO on
+it and the root-gate ECO on each, then views, the sign-off command in full
+and the project's own checks, each with the bad input that it must refuse. Beside the base, on seven
 threads, it builds `pbs_3pass` the same way (scripts/signoff_3pass.sh) and
-then the clear-on-read ECO on its routed block (scripts/signoff_read_clear.sh).
-It runs outside CI. In r43 (release 1.3, three builds) it took 201 min. The
+then the clear-on-read ECO on its final block (scripts/signoff_read_clear.sh).
+It runs outside CI. In r43 (release 1.3, three builds, before the root-gate
+ECO) it took 201 min. The
 make targets of every build, one column a build, are in the document "Make
 targets".
 
@@ -165,7 +171,8 @@ gives the ECO's steps.
 The project's own checks stand in for what `signoff` does not measure, and
 each has been seen to fail on a bad input: the clock report and skew table,
 the hand-off views, the ECO's routing and its choice between rounds, the
-scan chains, unknown outputs after reset, the SLVT, hold-buffer and
+scan chains, unknown outputs after reset, asynchronous resets at clock gate
+enables (the root-gate check), the SLVT, hold-buffer and
 utilization check, idle power, and the floorplan, scan and spare check.
 Metal fill is not done: the platform has no fill rules.
 
