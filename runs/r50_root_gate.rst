@@ -186,8 +186,9 @@ RCSIGNOFF Its own checks were not run.
 Not run or not judged
 ---------------------
 
-- ``make signoff`` from a clean checkout of this commit, and ``.ci/run``'s
-  time on it.
+- ``make signoff`` from a clean checkout of this commit. ``.ci/run`` passed
+  its 27 steps in a clean clone of 34b70ba with no HOME in 2,214 s, beside
+  the sign-off runs of this record.
 - The step's port register set is its own walk from the ports. It gave the
   sign-off figure within 1 ps in the base and the clip-count build and about
   8 ps inside it in the derivative's shift mode, and that difference was
