@@ -181,7 +181,16 @@ Clear-on-read ECO
 ``make rc-eco`` on the derivative after the root-gate ECO joined the same
 170 spares, routed with no violation and met hold at FF in both modes, but
 missed setup at SS by 67.4 ps on 23 endpoints (r47's fourth try: 65.6 ps).
-RCSIGNOFF Its own checks were not run.
+The root-gate check passed on its final database, and its sign-off run
+gave::
+
+    SIGNOFF FAIL pbs_3pass_read_clear (not signed off): 27 passed; failed: goals, record; open: slack, rebuilt
+
+Frozen passed with no cell added, removed, resized or moved and 288 nets
+rerouted, and equivalence, RTL, gate-level bench, routing and DRC passed.
+Its port skew goal fails on the derivative's 34.0 ps, and ``record`` on the
+missing row of a build never recorded; both are now pending rows. Its own
+checks were not run.
 
 Not run or not judged
 ---------------------
