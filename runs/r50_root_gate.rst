@@ -17,8 +17,8 @@ Both are mended in each build by one scripted stage on its final database,
 enable's cell moves to a sibling input that gives the cell's function with
 the term inactive, the two changed nets are routed again, and clock leaf
 buffers are swapped to another threshold voltage until every port register
-is within 28 ps of its clock's mean at SS. Each configuration has a goal of
-30 ps on ``port_skew_ns``.
+is within 28 ps of its clock's mean at SS by the step's own timing. Each
+configuration has a goal of 30 ps on ``port_skew_ns``.
 
 How it was run
 --------------
@@ -29,8 +29,10 @@ min, final 3 min, clip-count ECO 60 min; derivative synthesis 3 min, route
 66 min, timing ECO 84 min, final 4 min, beside each other on 8 and 7
 threads). That clone synthesizes the idle controller before the change. The
 later commits synthesize the layouts from flow/layout_rtl/pbs_idle.sv, the
-same file, and a synthesis at 06e43c6 gave a ``1_synth.odb`` byte for byte
-the clone's, so the layouts are the ones that this commit's flow builds. The
+same file, and a synthesis of the base at 06e43c6 gave a ``1_synth.odb``
+byte for byte the clone's, so the base is the layout that this commit's flow
+builds. The derivative's copy takes the same substitution, and its synthesis
+was not repeated to compare. The
 ECO, views, sign-off runs and own checks then ran in the development tree at
 the commits of this record on copies of the clone's results. ``make signoff``
 from a clean checkout was not run for this record.
