@@ -53,7 +53,10 @@ can list several tests, each starting from its own reset.
        (``at_mean_arrival``). Output registers stay unscheduled, within 30 ps
        of the mean, at the east edge.
      - placed and sign-off timing of the output paths at SS in ``func``; the
-       run record quotes the worst output path
+       run record quotes the worst output path; the port skew goal of 30 ps
+       in each sign-off run (r50: 26.8 and 27.1 ps, and in ``pbs_3pass``
+       24.3 ps in ``func`` but 34.0 ps in shift mode, a pending row; see
+       row 95)
    * - 2
      - Output latency follows each path's settings: path 0 at ``LOG_L`` 3 and
        ``SPREAD`` 1 and path 1 at ``LOG_L`` 7 and ``SPREAD`` 61 leave the same
