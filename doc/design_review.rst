@@ -54,9 +54,7 @@ can list several tests, each starting from its own reset.
        of the mean, at the east edge.
      - placed and sign-off timing of the output paths at SS in ``func``; the
        run record quotes the worst output path; the port skew goal of 30 ps
-       in each sign-off run (r50: 26.8 and 27.1 ps, and in ``pbs_3pass``
-       24.3 ps in ``func`` but 34.0 ps in shift mode, a pending row; see
-       row 95)
+       in each sign-off run (r50's figures in row 95)
    * - 2
      - Output latency follows each path's settings: path 0 at ``LOG_L`` 3 and
        ``SPREAD`` 1 and path 1 at ``LOG_L`` 7 and ``SPREAD`` 61 leave the same
@@ -925,7 +923,10 @@ can list several tests, each starting from its own reset.
      - major
      - The root-gate ECO swaps the clock buffers of the registers furthest
        from their clock's mean to another threshold voltage until every port
-       register is within 28 ps of it at SS, in shift mode and then in the
-       functional mode, keeping setup and hold. Each build's sign-off
-       configuration has a goal of 30 ps on the port skew figure.
+       register is within 28 ps of it at SS by the step's own timing, in
+       shift mode and then in the functional mode, keeping setup and hold.
+       Each build's sign-off configuration has a goal of 30 ps on the port
+       skew figure. At sign-off in r50 that holds in the base (26.8 ps) and the
+       clip-count build (27.1 ps). ``pbs_3pass`` reaches 24.3 ps in the
+       functional mode but misses in shift mode at 34.0 ps (signoff/pending).
      - the goal on ``port_skew_ns`` in each build's sign-off run (r50)

@@ -19,9 +19,12 @@ release 1.2's function and 20 macros, whose views are in ``views/3pass/``
 
 Each build as handed off is its layout with the root-gate ECO of run r50,
 which takes the ``clk_frm`` reset out of the root gate's enable in metal and
-swaps a few clock buffers to another threshold voltage to hold the port
-registers within 30 ps of their clock's mean. Its pins, outline and
-placement are those of the layout. The committed views are r50's.
+swaps a few clock buffers to another threshold voltage to pull the port
+registers towards their clock's mean. At sign-off in r50 that holds them
+within 30 ps of it in the base (26.8 ps) and the clip-count build (27.1 ps).
+``pbs_3pass`` reaches 24.3 ps in the functional mode but misses in shift
+mode at 34.0 ps at SS (signoff/pending). Its pins, outline and placement are
+those of the layout. The committed views are r50's.
 
 Hand-off views
 --------------
@@ -294,8 +297,8 @@ Release 1.4 lays the derivative out again with spare cells. ``views/3pass/``
 holds the views of that layout (r46, rebuilt in r50) after the root-gate
 ECO, whose port figures are close to the above (insertion 328.7 ps at SS
 and 206.3 ps at FF), while release 1.3's views stay at its tag. Its port
-register skew is 24.3 ps in the functional mode and 34.0 ps in shift mode at
-SS, against 30 ps (signoff/pending). Release 1.4 is not signed off.
+register skew is given at the top of these notes. Release 1.4 is not signed
+off.
 
 Scan
 ----

@@ -18,12 +18,16 @@ release 1.4.
 Each build as handed off is its layout with the root-gate ECO
 (`eco/root_gate`). The ECO takes the `clk_frm` reset out of the root clock
 gate's enable in metal, so that the enable changes only at clock edges, and
-swaps a few clock buffers to hold every port register within 30 ps of its
-clock's mean arrival. The layouts themselves are synthesized from the idle
-controller as it was before that change (`flow/layout_rtl/pbs_idle.sv`), and
-the ECO makes each netlist equivalent to the RTL. Run r50 built the three
-this way from a clean clone and signed them off in the development tree;
-`make signoff` of this commit from a clean checkout has not been run.
+swaps a few clock buffers to another threshold voltage to pull the port
+registers towards their clock's mean arrival. At sign-off in r50 that holds
+every port register within 30 ps in the base (26.8 ps) and the clip-count
+build (27.1 ps). `pbs_3pass` reaches 24.3 ps in the functional mode but
+misses in shift mode at 34.0 ps (signoff/pending). The layouts themselves
+are synthesized from the idle controller as it was before that change
+(`flow/layout_rtl/pbs_idle.sv`), and the ECO makes each netlist equivalent
+to the RTL. Run r50 built the three this way from a clean clone and signed
+them off in the development tree; `make signoff` of this commit from a clean
+checkout has not been run.
 
 Release 1.4 is in progress and not signed off. It adds
 `pbs_3pass_read_clear` (revision 2), in which `CLIPS` clears on read, by a
