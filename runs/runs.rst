@@ -505,6 +505,16 @@ standard-cell area without macros or taps, unless the row says otherwise.
      - 0
      - none
      - as r43 and r46
+   * - r51
+     - the clear-on-read ECO on r50's derivative, traced to the route of the root-gate ECO's two nets (the swaps change nothing), and its restart sum's inverter moved off the carry: −23.8 on 20 endpoints (was −67.4), SIGNOFF OPEN; its own clock report and four-state simulation fail
+     - GDS and sign-off
+     - −23.8
+     - −237.8
+     - +213.9
+     - +4.9 FF
+     - 0
+     - none
+     - 8,353.2 and 170 spares used
 
 Figures from r07 on are the sign-off command's, on its own extraction. The
 command writes runs/signoff.csv with ``--record``.
@@ -521,4 +531,5 @@ Records: :doc:`r01_trial_synthesis`, :doc:`r02_placement`, :doc:`r03_mutants`,
 :doc:`r36_r40_3pass_clock_tree`, :doc:`r41_3pass`, :doc:`r42_3pass_refit`, :doc:`release_1.3`,
 :doc:`r43_make_signoff`, :doc:`r44_3pass_spares`, :doc:`r45_read_clear`,
 :doc:`r46_3pass_closed`, :doc:`r47_read_clear_stage`,
-:doc:`r48_base_rebuild`, :doc:`r49_3pass_clean`, :doc:`r50_root_gate`.
+:doc:`r48_base_rebuild`, :doc:`r49_3pass_clean`, :doc:`r50_root_gate`,
+:doc:`r51_read_clear_sum`.

@@ -615,9 +615,12 @@ foreach path {0 1} {
   # The reset comes from the shallowest level of its tree within 40 um and
   # enters at the last gate before the register's own, because the tree's
   # leaves reach the counters late (842 ps at SS in r47's third try).
+  # Bit 0's sum inverts the slot flag, from a register on the counters' own
+  # leaf, and not the carry, whose spanned flag comes from the bank and
+  # arrives later.
   set carry_n [gate OR2 carry_$path $here $spanned_n $last_n]
-  set carry [gate INV carry_pos_$path $here $carry_n]
-  set sum_n [gate XOR2 sum_$path $here $slot_n $carry]
+  set slot_sum [gate INV slot_sum_$path $here $slot_n]
+  set sum_n [gate XOR2 sum_$path $here $slot_sum $carry_n]
   set both_n [gate OR2 both_$path $here $slot_n $carry_n]
   set restart_n(0) [gate OR2 sum_clear_$path $here $sum_n $far_n($path)]
   set restart_n(1) [gate OR2 both_clear_$path $here $both_n $far_n($path)]

@@ -84,13 +84,15 @@ result".
   `pbs_spare_` prefix.
 - Clear on read: the clear passes a register stage, and reads see the
   pending state one edge late through a hold register (interface, "Clear on
-  read"). The model and bench pass 17 of 17. On r46's layout (r47) the ECO
-  joins 170 spares in metal alone, routes cleanly, meets hold at FF in both
-  modes, and passes frozen, equivalence, RTL, routing and DRC. Setup at SS
-  misses, at best by 65.6 ps on 23 endpoints: a counter's restart through
-  seven RVT spare gates, path 0's new clear, and the bank's read path, which
-  had only 15 to 29 ps before the change. On the derivative after the
-  root-gate ECO (r50) it misses by 67.4 ps on 23 endpoints. It is not
+  read"). The model and bench pass 17 of 17. On the derivative after the
+  root-gate ECO (r51) the ECO joins 170 spares in metal alone, routes
+  cleanly, meets hold at FF in both modes, and passes frozen, equivalence,
+  RTL, routing and DRC. Setup at SS misses by 23.8 ps on 20 endpoints: the
+  ID's gate on read value bit 4, path 1's hold on the counters' read, path
+  0's new clear, and the bank's read path, which had only 15 to 29 ps
+  before the change. Its own clock report (skew 109.0 ps among unscheduled
+  registers, the clear's flip-flops on early leaves) and four-state
+  simulation (the patched RTL does not compile in Icarus) fail. It is not
   signed off.
 - The full `make signoff` of the four builds, the `--release` runs and the
   release record have not been run or written.
