@@ -162,12 +162,12 @@ Views and own checks on the routed block
      - ``views``, ``views-check`` (``views-check-bad``)
      - ``eco-views``
      - ``d3-views`` (``d3-views-bad``)
-     -
+     - ``rc-views`` (``rc-views-bad``)
    * - insertion, skew and schedule at SS and FF
      - ``clock-report`` (``-bad``)
      - the base target on the ECO build
      - ``d3-clock-report`` (``-bad``)
-     -
+     - ``rc-clock-report`` (``-bad``)
    * - arrival chain of every macro clock pin
      - ``clock-chain``
      -
@@ -177,29 +177,28 @@ Views and own checks on the routed block
      - ``skew-table`` (``-bad``)
      - the base target on the ECO build
      - ``d3-skew-table`` (``-bad``)
-     -
+     - ``rc-skew-table`` (``-bad``)
    * - scan shift simulation on the routed netlist
      - ``scan-sim-final`` (``-bad``)
      - the base target on the ECO build
      - ``d3-scan-sim`` (``-bad``)
-     -
+     - ``rc-scan-sim`` (``-bad``)
    * - four-state simulation
      - ``four-state`` (``-bad``)
      - the base target on the ECO build
      - ``d3-four-state`` (``-bad``)
-     -
+     - ``rc-four-state`` (``-bad``)
    * - SLVT share, hold buffers and utilization
      - ``check-targets`` (``-bad``), ``checks``
      - the base target on the ECO build
      - ``d3-targets`` (``-bad``)
-     -
+     - ``rc-targets`` (``-bad``)
    * - idle against full-load power at SS
      - ``idle-power`` (``-bad``)
      - the base target on the ECO build
      - ``d3-idle-power`` (``-bad``)
-     -
+     - ``rc-idle-power`` (``-bad``)
 
-A blank cell is a step that the build does not run. In the column of
-``pbs_3pass_read_clear`` it can also be a step whose target is not written
-yet. ``scripts/signoff_level.sh`` gives the variables with which the base's
+A blank cell is a step that the build does not run.
+``scripts/signoff_level.sh`` gives the variables with which the base's
 targets run on the clip-count ECO's build.
