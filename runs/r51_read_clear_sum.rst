@@ -173,7 +173,8 @@ The derivative's own checks ran on the ECO build for the first time
    * - idle standard-cell power (6.45%) and its bad case
      - pass
 
-Both failures are in signoff/pending. The clock report's skew comes from
+Both failures are listed in the README (signoff/pending takes only the
+sign-off command's checks). The clock report's skew comes from
 where the ECO's clock step joins the clear's flip-flops: the configuration
 leaves nearest to them are those that feed its clock gates, about 75 ps
 ahead of the registers' mean. The RTL patch's declaration order is a defect

@@ -97,7 +97,8 @@ result".
 - The full `make signoff` of the four builds, the `--release` runs and the
   release record have not been run or written.
 
-signoff/pending lists every check that fails at this commit, with its reason.
+signoff/pending lists every sign-off check that fails at this commit, with
+its reason; the own checks that fail are named in the list above.
 
 ## What is closed and what is open
 
