@@ -150,9 +150,9 @@ design and bench checks of each patched copy (the clip-count ECO, the
 derivative and the clear-on-read ECO), the flow through global placement of
 the base and the derivative with the early sign-off run, the floorplan,
 scan and spare checks and their damaged copies, and the root-gate ECO and
-its check on the placed base. In a clean clone of commit 34b70ba on this
-machine, with no HOME set, `.ci/run` passed its 27 steps in 37 min (2,214 s
-with the packages step, beside r50's sign-off runs).
+its check on the placed base. In a clean clone of commit f15ad16 on this
+machine, with no HOME set, `.ci/run` passed its 27 steps in 22 min (1,328 s
+with the packages step).
 
 The full sign-off of the level is:
 
