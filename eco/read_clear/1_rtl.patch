@@ -1,6 +1,6 @@
 diff -ru a/rtl/pbs.sv b/rtl/pbs.sv
---- a/rtl/pbs.sv	2026-12-26 19:35:22.666053296 +0000
-+++ b/rtl/pbs.sv	2026-12-26 19:35:22.673776915 +0000
+--- a/rtl/pbs.sv	2026-12-27 17:26:36.728010343 +0000
++++ b/rtl/pbs.sv	2026-12-27 17:26:36.751329772 +0000
 @@ -63,6 +63,8 @@
    logic force_on;
    logic [15:0] drain;
@@ -42,8 +42,8 @@ diff -ru a/rtl/pbs.sv b/rtl/pbs.sv
    /* verilator lint_on PINCONNECTEMPTY */
  
 diff -ru a/rtl/pbs_config.sv b/rtl/pbs_config.sv
---- a/rtl/pbs_config.sv	2026-12-26 19:35:22.666142915 +0000
-+++ b/rtl/pbs_config.sv	2026-12-26 19:35:27.398680741 +0000
+--- a/rtl/pbs_config.sv	2026-12-27 17:26:36.732450134 +0000
++++ b/rtl/pbs_config.sv	2026-12-27 17:26:36.890233420 +0000
 @@ -14,6 +14,8 @@
    input  logic out_valid_next,
    input  logic gate_enable,
@@ -53,7 +53,21 @@ diff -ru a/rtl/pbs_config.sv b/rtl/pbs_config.sv
    output logic [7:0] main_tuser_next,
    output logic [1:0][31:0] th_on,
    output logic [1:0][31:0] th_off,
-@@ -382,7 +384,7 @@
+@@ -84,6 +86,13 @@
+   logic [1:0][6*PASSES-1:0] shadow_spread;
+   logic [1:0][10:0] shadow_latency;
+   logic [1:0] changed;
++  logic [1:0] clear_request;
++  logic [1:0] clear_start;
++  logic [1:0] clear_pending;
++  logic [1:0] clear_toggle;
++  logic [1:0] clear_taken;
++  logic [1:0] clear_spanned;
++  logic [1:0] clear_hold;
+ 
+   // Decode packets
+   pbs_config_decoder u_decoder (
+@@ -382,7 +391,7 @@
        OFFSET_W_IM: path_value[15:0] = active_view ? w_im[path_index] : shadow_w_im[path_index];
        OFFSET_G_MAIN: path_value[15:0] = active_view ? g_main[path_index] : shadow_g_main[path_index];
        OFFSET_GATE_LAT: path_value[9:0] = gate_latency[path_index];
@@ -62,7 +76,7 @@ diff -ru a/rtl/pbs_config.sv b/rtl/pbs_config.sv
        default: begin
          for (int pass = 0; pass < PASSES; pass++) begin
            if (offset == OFFSET_PASS + 4'(pass)) begin
-@@ -394,6 +396,60 @@
+@@ -394,6 +403,52 @@
      endcase
    end
  
@@ -82,14 +96,6 @@ diff -ru a/rtl/pbs_config.sv b/rtl/pbs_config.sv
 +  // reads are at least 13 edges apart: the hold is clear when a read's own
 +  // clear starts, and a read taken at the edge after the restart, which the
 +  // hold still zeroes, leaves the restarted count to the next read.
-+  logic [1:0] clear_request;
-+  logic [1:0] clear_start;
-+  logic [1:0] clear_pending;
-+  logic [1:0] clear_toggle;
-+  logic [1:0] clear_taken;
-+  logic [1:0] clear_spanned;
-+  logic [1:0] clear_hold;
-+
 +  for (genvar path = 0; path < 2; path++) begin : g_clips_clear
 +    assign clear_request[path] = command_read && !read_drop && path_selected
 +                                 && offset == OFFSET_CLIPS && path_index == 1'(path);
@@ -124,8 +130,8 @@ diff -ru a/rtl/pbs_config.sv b/rtl/pbs_config.sv
    assign status = {gate_enable, gate_hold, status_limit, status_range, status_refused};
  
 diff -ru a/rtl/pbs_drive.sv b/rtl/pbs_drive.sv
---- a/rtl/pbs_drive.sv	2026-12-26 19:35:22.666219618 +0000
-+++ b/rtl/pbs_drive.sv	2026-12-26 19:35:22.674435099 +0000
+--- a/rtl/pbs_drive.sv	2026-12-27 17:26:36.737161643 +0000
++++ b/rtl/pbs_drive.sv	2026-12-27 17:26:36.752084896 +0000
 @@ -18,7 +18,9 @@
    output logic [7:0]  main_tuser,
    output logic [31:0] peak_tdata,
@@ -162,8 +168,8 @@ diff -ru a/rtl/pbs_drive.sv b/rtl/pbs_drive.sv
        clips <= clips + 16'd1;
    end
 diff -ru a/rtl/pbs_path.sv b/rtl/pbs_path.sv
---- a/rtl/pbs_path.sv	2026-12-26 19:35:22.666282236 +0000
-+++ b/rtl/pbs_path.sv	2026-12-26 19:35:22.674696770 +0000
+--- a/rtl/pbs_path.sv	2026-12-27 17:26:36.741732519 +0000
++++ b/rtl/pbs_path.sv	2026-12-27 17:26:36.752298626 +0000
 @@ -28,7 +28,9 @@
    output logic [7:0]            main_tuser,
    output logic [31:0]           peak_tdata,
@@ -187,8 +193,8 @@ diff -ru a/rtl/pbs_path.sv b/rtl/pbs_path.sv
  
  endmodule
 diff -ru a/rtl/pbs_pkg.sv b/rtl/pbs_pkg.sv
---- a/rtl/pbs_pkg.sv	2026-12-26 19:35:22.666477462 +0000
-+++ b/rtl/pbs_pkg.sv	2026-12-26 19:35:22.674907946 +0000
+--- a/rtl/pbs_pkg.sv	2026-12-27 17:26:36.746187327 +0000
++++ b/rtl/pbs_pkg.sv	2026-12-27 17:26:36.752472451 +0000
 @@ -40,7 +40,7 @@
    localparam logic [3:0] OFFSET_CLIPS = 4'hC;
  
