@@ -966,10 +966,13 @@ with both resets, as the interface requires for every register. The
 ECO joins the toggle to the nearest leaf of the ungated clock among the
 bank's registers, the copy and the spanned flag to the nearest leaves of the
 gated clock among them, the last-flag register to the nearest leaf of the
-gated clock among the drive stage's registers, and the hold register to the
-nearest ungated clock net beside the counters (the input of a configuration
-register's clock gate), each a net that the tree's buffers alone join to its
-clock. Neither kind of leaf has a macro
+gated clock among the drive stage's registers, and the hold register, beside
+the counters, to the nearest leaf of the ungated clock among the bank's
+registers, each a net that the tree's buffers alone join to its clock. Each
+is a leaf of flip-flops: the inputs of the configuration's clock gates,
+which the tree reaches ahead of the registers by the gates' own delay, are
+left out, so that the five registers lie within the skew limit among
+unscheduled registers like every other. Neither kind of leaf has a macro
 clock pin of the skew schedule, and the run record gives the arrival of every
 sink on the joined leaves before and after the ECO.
 
@@ -993,8 +996,9 @@ on a clear. Bits 0 and 1 then take the two bits of the restart's sum through
 one more ``OR2`` each. The ID
 change needs one gate at each of the read value's bits 4 and 5 with a
 decode of address 0x00. The zeroing of a held read needs one gate on each
-counter bit's load that leads to the read, beside the counters, driven from
-the hold register there. The patch step finds that load by walking the
+counter bit's load that leads to the read, beside the counters. The hold
+register drives one spare buffer beside it, which drives the crossing back
+to the bank and four more buffers, each near the read loads of four bits. The patch step finds that load by walking the
 netlist forward from the bit's loads to the queue's entries, through an
 inverter that the count shares where there is one.
 

@@ -22,10 +22,10 @@ gds = "build/read_clear/flow/results/asap7/pbs/base/6_final.gds"
 start = "build/root_gate/3pass/flow/results/asap7/pbs/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
 layers = ["M8", "M9"]
-except = ["pbs_spare_c09_ff1", "pbs_spare_c16_ff0", "pbs_spare_c16_ff1", "pbs_spare_c17_ff1",
+except = ["pbs_spare_c08_ff1", "pbs_spare_c16_ff0", "pbs_spare_c16_ff1", "pbs_spare_c17_ff1",
   "pbs_spare_c20_ff0", "pbs_spare_c20_ff1", "pbs_spare_c28_ff0", "pbs_spare_c28_ff1",
   "pbs_spare_c29_ff0", "pbs_spare_c32_ff0"]
-reason = "The ten spare flip-flops of the clear's register stage join clock nets, so they are new sinks of the clock tree: for each path the toggle (ungated) and its copy and the spanned flag (gated) beside the register bank, the last-flag register on a gated leaf of the path's drive stage, and the hold register on the ungated input of a configuration clock gate beside the counters. The patch step writes their names in its spare list (eco/read_clear/rc_patch.tcl)."
+reason = "The ten spare flip-flops of the clear's register stage join clock nets, so they are new sinks of the clock tree: for each path the toggle (ungated) and its copy and the spanned flag (gated) beside the register bank, the last-flag register on a gated leaf of the path's drive stage, and the hold register beside the counters on the nearest ungated leaf of the configuration's registers. Each joins a leaf of flip-flops, never a clock gate's input. The patch step writes their names in its spare list (eco/read_clear/rc_patch.tcl)."
 
 # Modes
 [[mode]]

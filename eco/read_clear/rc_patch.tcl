@@ -210,8 +210,9 @@ set ways [dict create \
   OAI22 {{OAI22x1 {A1 0 A2 1 B1 2 B2 3}}}]
 
 # The way to build a function whose spare is nearest to a point
-# A way of two cells counts its nearer cell's distance and 5 um more, and
-# looks no further than one inverted cell.
+# A way of two cells counts its nearer cell's distance and two_cell_um more,
+# and looks no further than one inverted cell.
+set two_cell_um 5
 proc best_way {function point {depth 0}} {
   global ways
   set best ""
@@ -225,7 +226,7 @@ proc best_way {function point {depth 0}} {
       if {$inner eq ""} {
         continue
       }
-      set distance [expr {$distance + 5 * $::dbu}]
+      set distance [expr {$distance + $::two_cell_um * $::dbu}]
     } else {
       lassign [nearest [lindex $way 0] $point] inst distance
       if {$inst eq ""} {
@@ -327,13 +328,20 @@ proc clock_source {net} {
   }
 }
 
-# The leaf of a clock nearest to a point, among the clock nets of a group of
-# registers that the tree's buffers alone join to that clock
+# The leaf of a clock nearest to a point, among the clock nets of a group's
+# flip-flops that the tree's buffers alone join to that clock
+# The group's clock gates are left out: the tree reaches their clock pins
+# ahead of the registers, by their own delay (their leaves arrived about
+# 75 ps ahead of the registers' mean at SS in r51), so a flip-flop joined to
+# one would fall outside the skew limit among unscheduled registers.
 proc clock_leaf {pattern clock point} {
   set source [clock_source $clock]
   set best ""
   set best_distance 0
   foreach inst [insts_matching $pattern] {
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      continue
+    }
     set iterm [$inst findITerm CLK]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getFirstOutput] eq "NULL"} {
       continue
@@ -419,8 +427,10 @@ foreach path {0 1} {
   set drive_reset($path) [reset_net $reset 1 $drive($path)]
   set ff(hold,$path) [take DFFHQNx1 $drive($path) hold_$path]
   join_pin $ff(hold,$path) D [gate OR2 hold_reset_$path $drive($path) $far_n($path) $drive_reset($path)]
-  set hold($path) [odb::dbNet_create $block rc_hold_$path]
-  join_pin $ff(hold,$path) QN $hold($path)
+  set hold_q [odb::dbNet_create $block rc_hold_q_$path]
+  join_pin $ff(hold,$path) QN $hold_q
+  # The flip-flop drives one buffer beside it, which drives the rest
+  set hold($path) [gate BUF hold_drive_$path [centre [list $ff(hold,$path)]] $hold_q]
   set hold_bank [carry $hold($path) $drive($path) $bank hold_${path}_wire 25]
 
   # New clear
@@ -545,23 +555,18 @@ proc read_load {register} {
   }
 }
 
-# Clear the counters and zero their read
+# Clear the counters
 # Each counter bit's last gate takes the reset; its reset pin moves to a net
 # that is also asserted by the clear. Bits 0 and 1 then load the sum of the
 # restarting edge's slot flag and, where the last datapath edge was the
-# clear's own, that edge's flag from the last-flag register. Each bit's load
-# that leads to the read takes the bit through an OR2 with the hold, which
-# reads as a zero count.
+# clear's own, that edge's flag from the last-flag register.
 foreach path {0 1} {
   set here $drive($path)
   set kill [gate NAND2 kill_$path $here [reset_net $reset 0 $here] $far_n($path)]
   set keep_n [gate AND2 keep_$path $here [reset_net $reset 0 $here] $far_n($path)]
   set spanned_n [carry $q_n(spanned,$path) [centre [list $ff(spanned,$path)]] $here spanned_${path}_wire 25]
-  set hold_near {}
-  foreach half {0 1} {
-    lappend hold_near [gate BUF hold_${path}_$half $here $hold($path)]
-  }
-  foreach bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
+  set bits {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
+  foreach bit $bits {
     set register [find_inst "u_path$path.u_drive.clips\[$bit\]\$_SDFFE_PP0P_"]
     set last [[[[$register findITerm D] getNet] getFirstOutput] getInst]
     while {[string match BUF* [[$last getMaster] getName]] && [llength [[[output_iterm $last] getNet] getITerms]] == 2} {
@@ -583,27 +588,13 @@ foreach path {0 1} {
     if {[llength [[[output_iterm $last] getNet] getITerms]] != 2} {
       error "u_path$path.u_drive.clips\[$bit\]: its last gate [$last getName] drives more than the register"
     }
-
-    # Zero the read while the hold is set
-    # A load behind an inverter takes the count itself, so it is gated from
-    # the register's own inverted output.
-    lassign [read_load $register] load inverted
-    set point [centre [list [$load getInst]]]
-    set hold_here [lindex $hold_near [expr {$bit / 8}]]
-    if {$inverted} {
-      set zeroed [gate NOR2 read_zero_${path}_$bit $point [[$register findITerm QN] getNet] $hold_here]
-    } else {
-      set zeroed [gate OR2 read_zero_${path}_$bit $point [$load getNet] $hold_here]
-    }
-    $load disconnect
-    $load connect $zeroed
-    puts $report "read of [$register getName] at [[$load getInst] getName]/[[$load getMTerm] getName][expr {$inverted ? " behind an inverter" : ""}]"
   }
 
   # Last slot flag, on the counters' own leaf
   set slot_n [tap "u_path$path.u_drive.slot_clipped\$_SDFF_PP0_" QN slot_$path]
   set ff(last,$path) [take DFFHQNx1 $here last_flag_$path]
-  join_pin $ff(last,$path) D [gate INV slot_pos_$path $here $slot_n]
+  set slot [gate INV slot_pos_$path $here $slot_n]
+  join_pin $ff(last,$path) D $slot
   set last_n [odb::dbNet_create $block rc_last_flag_${path}_n]
   join_pin $ff(last,$path) QN $last_n
   set counter_clock [[[find_inst "u_path$path.u_drive.clips\[0\]\$_SDFFE_PP0P_"] findITerm CLK] getNet]
@@ -612,25 +603,68 @@ foreach path {0 1} {
   puts $report "clock [$ff(last,$path) getName] on [$clock getName] (counters on [$counter_clock getName])"
 
   # Restart sum: bit 0 is flag XOR carry, bit 1 is flag AND carry
+  # Each is one cell, so that the spanned flag, which comes from the bank,
+  # passes five gates to the counter's input: carry = NOR2(spanned_n,
+  # last_n), the sum's XOR2 or AND2 of the slot flag and the carry, its NAND2
+  # with the pending clear, the restart's NOR2 with the reset and the load's
+  # OR2. With two-cell OR2s it took nine (r51).
   # The reset comes from the shallowest level of its tree within 40 um and
   # enters at the last gate before the register's own, because the tree's
   # leaves reach the counters late (842 ps at SS in r47's third try).
-  # Bit 0's sum inverts the slot flag, from a register on the counters' own
-  # leaf, and not the carry, whose spanned flag comes from the bank and
-  # arrives later.
-  set carry_n [gate OR2 carry_$path $here $spanned_n $last_n]
-  set slot_sum [gate INV slot_sum_$path $here $slot_n]
-  set sum_n [gate XOR2 sum_$path $here $slot_sum $carry_n]
-  set both_n [gate OR2 both_$path $here $slot_n $carry_n]
-  set restart_n(0) [gate OR2 sum_clear_$path $here $sum_n $far_n($path)]
-  set restart_n(1) [gate OR2 both_clear_$path $here $both_n $far_n($path)]
+  set carry [gate NOR2 carry_$path $here $spanned_n $last_n]
+  set pending [gate INV pending_pos_$path $here $far_n($path)]
+  set restart_value(0) [gate XOR2 sum_$path $here $slot $carry]
+  set restart_value(1) [gate AND2 both_$path $here $slot $carry]
   foreach bit {0 1} {
     set register [find_inst "u_path$path.u_drive.clips\[$bit\]\$_SDFFE_PP0P_"]
     set near [centre [list $register]]
     set early_reset [reset_net $reset 1 $near 40]
-    set restart [gate NOR2 restart_${bit}_$path $near $restart_n($bit) $early_reset]
+    set start_n [gate NAND2 restart_value_${bit}_$path $near $pending $restart_value($bit)]
+    set restart [gate NOR2 restart_${bit}_$path $near $start_n $early_reset]
     set counted [[$register findITerm D] getNet]
     join_pin $register D [gate OR2 load_${bit}_$path $near $counted $restart]
+  }
+}
+
+# Zero the counters' read while the hold is set
+# Each bit's load that leads to the read takes the bit through an OR2 with the
+# hold, which reads as a zero count. The read's gates take their spares after
+# both paths' restarts, whose paths from the bank are the longest of the
+# change into the counters.
+foreach path {0 1} {
+  set bits {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
+
+  # The hold reaches the read through a buffer of its own near the loads of
+  # each four bits
+  foreach bit $bits {
+    set read_at($bit) [read_load [find_inst "u_path$path.u_drive.clips\[$bit\]\$_SDFFE_PP0P_"]]
+  }
+  set hold_near {}
+  foreach quarter {0 1 2 3} {
+    set loads [lmap bit [lrange $bits [expr {4 * $quarter}] [expr {4 * $quarter + 3}]] {[lindex $read_at($bit) 0] getInst}]
+    lappend hold_near [gate BUF hold_${path}_$quarter [centre $loads] $hold($path)]
+  }
+  foreach bit $bits {
+    set register [find_inst "u_path$path.u_drive.clips\[$bit\]\$_SDFFE_PP0P_"]
+    # Zero the read while the hold is set
+    # A load behind an inverter takes the count itself, so it is gated from
+    # the register's own inverted output. The gate is one cell unless that
+    # cell lies more than 8 um farther than the nearer cell of two: a second
+    # stage costs more than the wire (an OAI22 as NOR2 and an inverter took
+    # 185 ps of r51's worst path from the hold at SS).
+    lassign $read_at($bit) load inverted
+    set point [centre [list [$load getInst]]]
+    set hold_here [lindex $hold_near [expr {$bit / 4}]]
+    set two_cell_um 8
+    if {$inverted} {
+      set zeroed [gate NOR2 read_zero_${path}_$bit $point [[$register findITerm QN] getNet] $hold_here]
+    } else {
+      set zeroed [gate OR2 read_zero_${path}_$bit $point [$load getNet] $hold_here]
+    }
+    set two_cell_um 5
+    $load disconnect
+    $load connect $zeroed
+    puts $report "read of [$register getName] at [[$load getInst] getName]/[[$load getMTerm] getName][expr {$inverted ? " behind an inverter" : ""}]"
   }
 }
 

@@ -58,17 +58,20 @@ foreach side {max min} {
 # Worst path through each stage of each path's clear
 # The new clear ends at the stage's registers in the bank, the pending clear
 # runs from them to the counters, and the hold zeroes the counters' read.
-foreach path_index {0 1} {
-  foreach {stage net_name} [list start rc_new_clear_$path_index counters rc_pending_$path_index \
-      hold rc_hold_$path_index] {
-    set net [get_nets -quiet $net_name]
-    if {![llength $net]} {
-      continue
+# The start database has none of the change's nets.
+if {$label ne "start"} {
+  foreach path_index {0 1} {
+    foreach {stage net_name} [list start rc_new_clear_$path_index counters rc_pending_$path_index \
+        hold rc_hold_drive_$path_index] {
+      set net [get_nets -quiet $net_name]
+      if {![llength $net]} {
+        error "no net $net_name"
+      }
+      set path [lindex [find_timing_paths -path_delay max -through $net -group_path_count 1 -endpoint_path_count 1] 0]
+      puts $out [format "%-10s %-3s %-5s max  clear of path %d, %-8s %8.1f ps at %s" $label $corner $mode $path_index $stage \
+        [expr {[$path slack] * 1e12}] [get_full_name [$path pin]]]
+      report_checks -path_delay max -through $net -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1
     }
-    set path [lindex [find_timing_paths -path_delay max -through $net -group_path_count 1 -endpoint_path_count 1] 0]
-    puts $out [format "%-10s %-3s %-5s max  clear of path %d, %-8s %8.1f ps at %s" $label $corner $mode $path_index $stage \
-      [expr {[$path slack] * 1e12}] [get_full_name [$path pin]]]
-    report_checks -path_delay max -through $net -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1
   }
 }
 
