@@ -515,6 +515,16 @@ standard-cell area without macros or taps, unless the row says otherwise.
      - 0
      - none
      - 8,353.2 and 170 spares used
+   * - r52
+     - the clear-on-read ECO with its flip-flops on leaves of registers, not on the inputs of the configuration's clock gates, the hold through its own buffers and the restart in one-cell gates, and the RTL patch's declarations ahead of their use: its own clock report (58.9 ps) and four-state simulation pass; −22.4 on 12 endpoints, SIGNOFF OPEN
+     - GDS and sign-off
+     - −22.4
+     - −145.2
+     - +213.9
+     - +3.7 FF
+     - 0
+     - none
+     - 8,353.2 and 167 spares used
 
 Figures from r07 on are the sign-off command's, on its own extraction. The
 command writes runs/signoff.csv with ``--record``.
@@ -532,4 +542,4 @@ Records: :doc:`r01_trial_synthesis`, :doc:`r02_placement`, :doc:`r03_mutants`,
 :doc:`r43_make_signoff`, :doc:`r44_3pass_spares`, :doc:`r45_read_clear`,
 :doc:`r46_3pass_closed`, :doc:`r47_read_clear_stage`,
 :doc:`r48_base_rebuild`, :doc:`r49_3pass_clean`, :doc:`r50_root_gate`,
-:doc:`r51_read_clear_sum`.
+:doc:`r51_read_clear_sum`, :doc:`r52_read_clear_clock`.

@@ -84,21 +84,23 @@ result".
   `pbs_spare_` prefix.
 - Clear on read: the clear passes a register stage, and reads see the
   pending state one edge late through a hold register (interface, "Clear on
-  read"). The model and bench pass 17 of 17. On the derivative after the
-  root-gate ECO (r51) the ECO joins 170 spares in metal alone, routes
-  cleanly, meets hold at FF in both modes, and passes frozen, equivalence,
-  RTL, routing and DRC. Setup at SS misses by 23.8 ps on 20 endpoints: the
-  ID's gate on read value bit 4, path 1's hold on the counters' read, path
-  0's new clear, and the bank's read path, which had only 15 to 29 ps
-  before the change. Its own clock report (skew 109.0 ps among unscheduled
-  registers, the clear's flip-flops on early leaves) and four-state
-  simulation (the patched RTL does not compile in Icarus) fail. It is not
-  signed off.
+  read"). The model and bench pass 17 of 17, and the four-state simulation
+  of the patched RTL passes. On the derivative after the root-gate ECO
+  (r52) the ECO joins 167 spares in metal alone, each flip-flop on a leaf
+  of registers, routes cleanly, meets hold at FF in both modes, and passes
+  frozen, equivalence, RTL, routing and DRC; its own clock report gives
+  58.9 ps among unscheduled registers at SS. Setup at SS misses by 22.4 ps
+  on 12 endpoints: the ID's gate on read value bit 4, the bank's read path
+  into bit 13, and path 1's hold on the counters' read. It is not signed
+  off. Against the derivative, its shift-mode hold at FF is 3.7 ps (4.5 ps)
+  and its port register skew 34.3 ps (34.0 ps); run record r52 says what
+  moved each.
 - The full `make signoff` of the four builds, the `--release` runs and the
   release record have not been run or written.
 
-signoff/pending lists every sign-off check that fails at this commit, with
-its reason; the own checks that fail are named in the list above.
+signoff/pending lists every miss at this commit with its figure and reason:
+the sign-off checks by their names, and any of the project's own checks
+under its make target, a key without a colon (none fails at this commit).
 
 ## What is closed and what is open
 
