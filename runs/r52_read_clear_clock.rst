@@ -171,8 +171,11 @@ Two of r52's figures are worse than r51's:
   as ``pbs_3pass`` in r52. r51's ECO loaded the nets that feed the
   configuration's clock gates, which made their registers later and raised
   the mean with the port register; r52's leaves them as they were. The ECO
-  changes no clock buffer; what makes ``drain_count[15]`` later was not
-  traced.
+  changes no clock buffer. On that extraction, six of the first seven nets
+  of the ``clk_frm`` tree's chain of delay buffers carry 0.01 to 0.03 fF more
+  in r52 than in ``pbs_3pass``, and the chain comes out about 0.3 ps slower;
+  the ECO's new wires beside them are the likely source, which was not
+  checked net by net.
 
 Own checks
 ----------
