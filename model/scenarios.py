@@ -748,10 +748,12 @@ def merges():
 
 # 8. clk_dfe reset alone
 
+APPLY_RESET_START = 6900
+
 @test
 def reset_dfe():
     rng = np.random.default_rng(808)
-    stim = Stimulus("reset_dfe", 6900)
+    stim = Stimulus("reset_dfe", 8600)
     q = stim.power_up(tx=1)
     traffic(stim, rng, q, 3810)
     settings = {"lead": 5, "t_level": 0x5800, "passes": built([(4, 2), (4, 3), (5, 1), (3, 2)])}
@@ -795,9 +797,24 @@ def reset_dfe():
     probe(stim, first, 1)
     stim.read(first + 1, ADDR_STATUS, REFILLING)
     stim.slot(5600, 1)
-    traffic(stim, rng, 5610, stim.cycles)
+    traffic(stim, rng, 5610, APPLY_RESET_START)
     cycle = stim.read(5620, ADDR_DRAIN, DRAIN_RESET)
     stim.read(cycle + 2, ADDR_STATUS, status())
+
+    # An APPLY with a restart on both paths, then a reset whose first edge is
+    # the one after the edge that takes the APPLY. The reset clears the restart
+    # flag that the APPLY has just set, so the gate pipeline's restart ends with
+    # the reset, and loud traffic on both paths shows the gate at the outputs.
+    traffic(stim, np.random.default_rng(809), APPLY_RESET_START, stim.cycles, rms=12000)
+    cycle = stim.write_path(APPLY_RESET_START + 10, 0, OFFSET_LEAD, 9)
+    cycle = stim.write_path(cycle + 2, 1, OFFSET_LEAD, 23)
+    crc = stim.apply(cycle + 2)
+    stim.reset_dfe(crc + 3)
+    released = crc + 3 + RESET_DFE_MIN + 2
+    stim.read(released + IDLE_RUN, ADDR_STATUS, REFILLING)
+    cycle = stim.read(released + RESET_REFILL + 10, ADDR_STATUS, status())
+    stim.read(cycle + 2, PATH_BASE[1] + OFFSET_LEAD, LEAD_RESET)
+    assert released + LATENCY + RESET_REFILL + 200 < stim.cycles
     stim, result = finish(stim)
 
     # Restart holds the gate for the refill after the reset, then it closes again

@@ -525,6 +525,16 @@ standard-cell area without macros or taps, unless the row says otherwise.
      - 0
      - none
      - 8,353.2 and 167 spares used
+   * - r53
+     - bench test ``reset_dfe`` with a clk_dfe reset on the edge after an APPLY's restart: the restart flag kept through reset is caught in all four builds' benches
+     - RTL simulation
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
 
 Figures from r07 on are the sign-off command's, on its own extraction. The
 command writes runs/signoff.csv with ``--record``.
@@ -542,4 +552,5 @@ Records: :doc:`r01_trial_synthesis`, :doc:`r02_placement`, :doc:`r03_mutants`,
 :doc:`r43_make_signoff`, :doc:`r44_3pass_spares`, :doc:`r45_read_clear`,
 :doc:`r46_3pass_closed`, :doc:`r47_read_clear_stage`,
 :doc:`r48_base_rebuild`, :doc:`r49_3pass_clean`, :doc:`r50_root_gate`,
-:doc:`r51_read_clear_sum`, :doc:`r52_read_clear_clock`.
+:doc:`r51_read_clear_sum`, :doc:`r52_read_clear_clock`,
+:doc:`r53_reset_after_apply`.
