@@ -152,8 +152,8 @@ design and bench checks of each patched copy (the clip-count ECO, the
 derivative and the clear-on-read ECO), the flow through global placement of
 the base and the derivative with the early sign-off run, the floorplan,
 scan and spare checks and their damaged copies, and the root-gate ECO and
-its check on the placed base. In a clean clone of commit fe874fe on this
-machine, with no HOME set, `.ci/run` passed its 27 steps in 20 min (1,192 s
+its check on the placed base. In a clean clone of commit c2245ed on this
+machine, with no HOME set, `.ci/run` passed its 27 steps in 37 min (2,238 s
 with the packages step).
 
 The full sign-off of the level is:
