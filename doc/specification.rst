@@ -1031,12 +1031,23 @@ saves its database. A step that fails stops the stage.
    registers after their spare flip-flops (``synth_names.py``).
 4. Route the changed nets with the timing ECO's route step, told that the
    change is metal-only, so that it keeps every cell and the fill in place
-   and refuses a changed cell.
-5. Extract the routed change and time it: the worst paths through the
+   and refuses a changed cell. The route runs inside a clock fence
+   (``eco/read_clear/rc_fence.py``): routing obstructions on the free
+   tracks next to every clock net that keeps its wire, half a wire wide on
+   the track's centre, which keep each routed wire, the change's or a
+   neighbour's that the router moves, off the tracks beside the clock
+   wires. The fence is taken out of the routed database again.
+5. Compare the clock nets of the start and the routed change (``make
+   rc-coupling``): the step fails where a clock net that the change does
+   not touch has a new wire or another net's new wire on the track beside
+   it, or where any clock net on the way to a port register does. The
+   clock nets run from the ports through the tree's cells to every clock
+   pin; the port registers are those of the root-gate ECO's port skew step.
+6. Extract the routed change and time it: the worst paths through the
    change's nets and the clear paths at SS, hold at FF in both modes, and
    the clock arrival of every sink on the two joined leaves before and
    after.
-6. Hand the routed database to the flow's final report and GDS.
+7. Hand the routed database to the flow's final report and GDS.
 
 Metal-only rules
 ~~~~~~~~~~~~~~~~

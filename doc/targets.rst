@@ -98,7 +98,7 @@ Layout
        ``-repair``, ``-route-repairs``, ``-finish``
      -
      - ``rc-eco``, in metal alone, in phases ``rc-eco-patch``, ``-route``,
-       ``-timing``, ``-finish``
+       ``-coupling``, ``-timing``, ``-finish``
    * - final report and GDS
      - ``flow-final``, ``flow-final-only``
      - ``eco-clip-count-final``
@@ -178,6 +178,11 @@ Views and own checks on the routed block
      - the base target on the ECO build
      - ``d3-skew-table`` (``-bad``)
      - ``rc-skew-table`` (``-bad``)
+   * - no routed wire beside a clock net that the ECO keeps
+     -
+     -
+     -
+     - ``rc-coupling`` (``-bad``), also run by ``rc-eco``
    * - scan shift simulation on the routed netlist
      - ``scan-sim-final`` (``-bad``)
      - the base target on the ECO build

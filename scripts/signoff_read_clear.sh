@@ -26,8 +26,11 @@ step rc_views_bad make rc-views-bad
 # The sign-off command in full, in turn with the other builds
 step rc_signoff bash -c "flock build/level/record.lock signoff run signoff/pbs_3pass_read_clear.toml --record --out build/signoff/pbs_3pass_read_clear -j 7 | tee build/level/read_clear_signoff.log; exit \${PIPESTATUS[0]}"
 
-# The derivative's own checks on the ECO build, each with its bad case
+# The derivative's own checks on the ECO build, each with its bad case, and
+# the ECO's clock coupling check (run by rc-eco) with its bad case
 own_checks rc
+step rc_coupling make rc-coupling
+step rc_coupling_bad make rc-coupling-bad
 
 echo "signoff read_clear took $(( (SECONDS - start) / 60 )) min"
 summary "signoff read_clear"

@@ -79,7 +79,7 @@ define rc_step
 	@test "$$(cat $(RC_ECO)/$(1).rc)" = 0 || { echo "rc-eco: step $(1) failed, see $(RC_ECO)/$(1).log"; exit 1; }
 endef
 
-RC_PHASES = rc-eco-patch rc-eco-route rc-eco-timing rc-eco-finish
+RC_PHASES = rc-eco-patch rc-eco-route rc-eco-coupling rc-eco-timing rc-eco-finish
 .PHONY: rc-eco $(RC_PHASES)
 
 rc-eco: rc-synth
@@ -99,9 +99,54 @@ rc-eco-patch:
 	$(PYTHON) $(RC_DIR)/synth_names.py $(RC_RESULTS)/1_2_yosys.v $(RC_ECO)/spares.txt $(RC_RESULTS)/1_2_yosys_spares.v
 
 # Route the changed nets, keeping every cell and the fill
+# The route runs inside a fence: routing obstructions on the free tracks next
+# to every clock net on the way to a port register that keeps its wire
+# (rc_fence.py), so that no routed wire, the ECO's or a neighbour's that the
+# router moves, comes onto the track beside it. The fence is taken out again
+# after the route.
 rc-eco-route:
-	$(call rc_step,3_route,$(RC_THREADS),flow,ECO_STEP=route ECO_METAL_ONLY=1 ECO_INPUT=$(RC_ECO)/2_patch.odb \
-		ECO_OUTPUT=$(RC_ECO)/3_route.odb ECO_INVENTORY=$(RC_ECO)/inventory.txt)
+	$(call rc_step,3_shapes_patch,1,own,ECO_STEP=shapes ECO_INPUT=$(RC_ECO)/2_patch.odb \
+		ECO_INVENTORY=$(RC_ECO)/inventory.txt RC_SHAPES=$(RC_ECO)/shapes_patch.txt RC_PORTS=$(RC_ECO)/ports_patch.txt)
+	$(PYTHON) $(RC_DIR)/rc_fence.py fence $(RC_ECO)/shapes_patch.txt $(RC_ECO)/ports_patch.txt $(RC_ECO)/fence.txt
+	$(call rc_step,3_fence_add,1,own,ECO_STEP=fence RC_FENCE_MODE=add RC_FENCE=$(RC_ECO)/fence.txt \
+		ECO_INPUT=$(RC_ECO)/2_patch.odb ECO_OUTPUT=$(RC_ECO)/2_fence.odb)
+	$(call rc_step,3_route,$(RC_THREADS),flow,ECO_STEP=route ECO_METAL_ONLY=1 ECO_INPUT=$(RC_ECO)/2_fence.odb \
+		ECO_OUTPUT=$(RC_ECO)/3_fenced.odb ECO_INVENTORY=$(RC_ECO)/inventory.txt)
+	$(call rc_step,3_fence_remove,1,own,ECO_STEP=fence RC_FENCE_MODE=remove RC_FENCE=$(RC_ECO)/fence.txt \
+		ECO_INPUT=$(RC_ECO)/3_fenced.odb ECO_OUTPUT=$(RC_ECO)/3_route.odb)
+
+# No routed wire on the track beside a port register's clock net
+# The start's clock nets against the routed change's: the check fails where
+# a clock net on the way to a port register has a new wire or another net's
+# new wire on the track beside it, and lists the other clock nets that do. The
+# bad case adds one touched net's wire beside a port register's clock wire to
+# a copy of the routed shapes, which the check must refuse.
+RC_COUPLING = $(PYTHON) $(RC_DIR)/rc_fence.py coupling $(RC_ECO)/shapes_start.txt
+
+.PHONY: rc-coupling rc-coupling-bad
+
+rc-eco-coupling:
+	$(call rc_step,4_shapes_start,1,own,ECO_STEP=shapes ECO_INPUT=$(RC_START) RC_SHAPES=$(RC_ECO)/shapes_start.txt \
+		RC_PORTS=$(RC_ECO)/ports.txt)
+	$(call rc_step,4_shapes_route,1,own,ECO_STEP=shapes ECO_INPUT=$(RC_ECO)/3_route.odb \
+		ECO_INVENTORY=$(RC_ECO)/inventory.txt RC_SHAPES=$(RC_ECO)/shapes_route.txt)
+	$(MAKE) --no-print-directory rc-coupling
+
+rc-coupling:
+	@$(RC_COUPLING) $(RC_ECO)/shapes_route.txt $(RC_ECO)/ports.txt > $(RC_ECO)/coupling.txt; \
+		status=$$?; grep -v '^note' $(RC_ECO)/coupling.txt; exit $$status
+
+# The refusal must name the damaged clock net with the added net beside it.
+rc-coupling-bad:
+	@$(PYTHON) $(RC_DIR)/rc_fence.py damage $(RC_ECO)/shapes_route.txt $(RC_ECO)/ports.txt $(RC_ECO)/shapes_damaged.txt \
+		| tee $(RC_ECO)/damage.txt
+	@if $(RC_COUPLING) $(RC_ECO)/shapes_damaged.txt $(RC_ECO)/ports.txt > $(RC_ECO)/coupling_bad.txt; then \
+		echo "the coupling check passed a wire beside a port register's clock"; exit 1; \
+	fi
+	@net=$$(awk '{print $$5}' $(RC_ECO)/damage.txt); clock=$$(awk '{print $$11}' $(RC_ECO)/damage.txt); \
+		line=$$(grep -F "FAIL $$clock (" $(RC_ECO)/coupling_bad.txt | grep -F " $$net "); \
+		test -n "$$line" || { echo "the coupling check did not name $$net beside $$clock"; exit 1; }; \
+		echo "the coupling check refused the damaged copy: $$line"
 
 # Time the clear path and the clock leaves on the routed change
 rc-eco-timing:
