@@ -535,6 +535,16 @@ standard-cell area without macros or taps, unless the row says otherwise.
      - none
      - none
      - none
+   * - r54
+     - the clear-on-read ECO routed inside a fence of obstructions beside the clock nets on the way to port registers, after the derivative was rebuilt: port register skew 33.9 (r52 34.3); 9 such clock nets still gain a neighbour (r52 16), so the ECO's coupling check fails; −21.2 on 16 endpoints, SIGNOFF OPEN
+     - GDS and sign-off
+     - −21.2
+     - −156.5
+     - +213.9
+     - +4.2 FF
+     - 0
+     - none
+     - 8,353.2 and 167 spares used
 
 Figures from r07 on are the sign-off command's, on its own extraction. The
 command writes runs/signoff.csv with ``--record``.
@@ -553,4 +563,4 @@ Records: :doc:`r01_trial_synthesis`, :doc:`r02_placement`, :doc:`r03_mutants`,
 :doc:`r46_3pass_closed`, :doc:`r47_read_clear_stage`,
 :doc:`r48_base_rebuild`, :doc:`r49_3pass_clean`, :doc:`r50_root_gate`,
 :doc:`r51_read_clear_sum`, :doc:`r52_read_clear_clock`,
-:doc:`r53_reset_after_apply`.
+:doc:`r53_reset_after_apply`, :doc:`r54_read_clear_fence`.

@@ -86,21 +86,25 @@ result".
   pending state one edge late through a hold register (interface, "Clear on
   read"). The model and bench pass 17 of 17, and the four-state simulation
   of the patched RTL passes. On the derivative after the root-gate ECO
-  (r52) the ECO joins 167 spares in metal alone, each flip-flop on a leaf
-  of registers, routes cleanly, meets hold at FF in both modes, and passes
-  frozen, equivalence, RTL, routing and DRC; its own clock report gives
-  58.9 ps among unscheduled registers at SS. Setup at SS misses by 22.4 ps
-  on 12 endpoints: the ID's gate on read value bit 4, the bank's read path
-  into bit 13, and path 1's hold on the counters' read. It is not signed
-  off. Against the derivative, its shift-mode hold at FF is 3.7 ps (4.5 ps)
-  and its port register skew 34.3 ps (34.0 ps); run record r52 says what
-  moved each.
+  (r54) the ECO joins 167 spares in metal alone, each flip-flop on a leaf
+  of registers, and routes inside a fence of obstructions on the free
+  tracks beside the clock nets on the way to port registers; it routes
+  cleanly, meets hold at FF in both modes, and passes frozen, equivalence,
+  RTL, routing and DRC; its own clock report gives 58.6 ps among
+  unscheduled registers at SS. Setup at SS misses by 21.2 ps on 16
+  endpoints: the ID's gate on read value bit 4, the bank's read path into
+  bit 13, and path 1's hold on the counters' read. Port register skew is
+  33.9 ps (the derivative's 34.0 ps, limited by it). The ECO's coupling
+  check (`make rc-coupling`) still fails: 9 clock nets on the way to port
+  registers gain 4.48 um of another net's wire on the next track, most of
+  it beside the clock trunk, which the fence leaves out. It is not signed
+  off; run record r54 gives each figure.
 - The full `make signoff` of the four builds, the `--release` runs and the
   release record have not been run or written.
 
 signoff/pending lists every miss at this commit with its figure and reason:
 the sign-off checks by their names, and any of the project's own checks
-under its make target, a key without a colon (none fails at this commit).
+under its make target, a key without a colon (at this commit `rc-coupling`).
 
 ## What is closed and what is open
 
@@ -182,7 +186,8 @@ each has been seen to fail on a bad input: the clock report and skew table,
 the hand-off views, the ECO's routing and its choice between rounds, the
 scan chains, unknown outputs after reset, asynchronous resets at clock gate
 enables (the root-gate check), the SLVT, hold-buffer and
-utilization check, idle power, and the floorplan, scan and spare check.
+utilization check, idle power, the floorplan, scan and spare check, and
+the clear-on-read ECO's check of new wires beside port register clocks.
 Metal fill is not done: the platform has no fill rules.
 
 ## Tools
